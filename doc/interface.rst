@@ -1,0 +1,415 @@
+Quire-SB interface specification
+================================
+
+Quire-SB is the compute unit's scoped store buffer. It accepts one coalesced
+128-byte store line per cycle from the load-store unit, keeps each line in an
+entry of a shared pool, forwards buffered bytes to younger loads of the same
+wave, and drains the oldest eligible line each cycle to the L1 and fabric.
+Releases order each wave's stores by memory scope. This document gives what is
+seen at the ports and registers, in enough detail to verify the block from.
+The reasoning behind the numbers is in the plan.
+
+Both revisions, ``quire_sb`` and ``quire_sb_wc``, have the same ports and
+registers. The write-combining rules of ``quire_sb_wc`` are in their own
+section at the end.
+
+Terms
+-----
+
+A *cycle* is one period of ``clk`` in the core domain. An input is *sampled* at
+the rising edge that ends its cycle, and an output that is *registered* changes
+just after a rising edge. "Cycle n" of a transfer is the cycle at whose end the
+input was sampled.
+
+A *line* is 128 bytes at a 128-byte aligned address. A line address is the byte
+address bits [47:7] (41 bits).
+
+Scopes are ordered, narrowest first:
+
+=====  ==========
+code   scope
+=====  ==========
+0      wavefront
+1      workgroup
+2      agent
+3      system
+=====  ==========
+
+Parameters
+----------
+
+==============  =======  ==================================================
+name            value    meaning
+==============  =======  ==================================================
+``ENTRIES``     48       entries in the pool (allowed 40 to 56)
+``CREDITS``     16       drain credits held at reset (receiver buffer depth)
+``WAVES``       32       wave slots
+==============  =======  ==================================================
+
+Ports
+-----
+
+Clock, resets and test
+~~~~~~~~~~~~~~~~~~~~~~
+
+================  ====  =====  ===================================================
+port              dir   width  description
+================  ====  =====  ===================================================
+``clk``           in    1      core clock, 937.5 MHz; the test clock in shift mode
+``rst_n``         in    1      core-domain reset, active low
+``axi_rst_n``     in    1      AXI4-Lite domain reset, active low
+``axi_clk_en``    in    1      phase of the divided AXI4-Lite clock (see below)
+``scan_en``       in    1      scan shift enable; 0 in functional mode
+``test_mode``     in    1      test mode; holds both internal resets inactive
+``scan_in``       in    16     scan chain inputs
+``scan_out``      out   16     scan chain outputs; 0 in the RTL, stitched later
+================  ====  =====  ===================================================
+
+Store in (west)
+~~~~~~~~~~~~~~~
+
+================  ====  =====  ===================================================
+port              dir   width  description
+================  ====  =====  ===================================================
+``st_valid``      in    1      a line is offered
+``st_ready``      out   1      registered; the line is accepted when both are high
+``st_addr``       in    41     line address
+``st_wave``       in    5      wave slot
+``st_scope``      in    2      memory scope of the store
+``st_release``    in    1      the line is a release at ``st_scope``
+``st_data``       in    1024   line data, byte k in bits [8k+7:8k]
+``st_mask``       in    128    byte-valid mask, bit k for byte k
+================  ====  =====  ===================================================
+
+Lookup (west)
+~~~~~~~~~~~~~
+
+================  ====  =====  ===================================================
+port              dir   width  description
+================  ====  =====  ===================================================
+``lk_valid``      in    1      a lookup is made; there is no ready
+``lk_addr``       in    48     byte address; bits [6:0] are not used
+``lk_mask``       in    128    bytes the load reads
+``lk_wave``       in    5      wave slot of the load
+``lk_tag``        in    8      load tag, returned with the result
+================  ====  =====  ===================================================
+
+Forward return (west)
+~~~~~~~~~~~~~~~~~~~~~
+
+================  ====  =====  ===================================================
+port              dir   width  description
+================  ====  =====  ===================================================
+``fw_valid``      out   1      result of the lookup made four cycles earlier
+``fw_hit``        out   1      an entry matched
+``fw_partial``    out   1      the entry's mask does not cover every byte of
+                               ``lk_mask``
+``fw_tag``        out   8      ``lk_tag`` of that lookup
+``fw_data``       out   1024   the entry's bytes
+``fw_mask``       out   128    the entry's byte mask; 0 on a miss
+================  ====  =====  ===================================================
+
+Drain (east)
+~~~~~~~~~~~~
+
+================  ====  =====  ===================================================
+port              dir   width  description
+================  ====  =====  ===================================================
+``dr_valid``      out   1      a line is sent; one credit is spent
+``dr_id``         out   6      entry number, named again by the acknowledgment
+``dr_addr``       out   41     line address
+``dr_wave``       out   5      wave slot
+``dr_scope``      out   2      scope
+``dr_release``    out   1      the line is a release
+``dr_data``       out   1024   line data
+``dr_mask``       out   128    byte mask
+``dr_credit``     in    1      one credit returned in this cycle
+================  ====  =====  ===================================================
+
+Scope acknowledgment (east)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  ====  =====  ===================================================
+port              dir   width  description
+================  ====  =====  ===================================================
+``ack_valid``     in    1      an acknowledgment is given
+``ack_id``        in    6      entry number from ``dr_id``
+``ack_scope``     in    2      the scope that the line has now reached
+================  ====  =====  ===================================================
+
+AXI4-Lite slave (south)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The usual AXI4-Lite signals, all sampled and driven on the divided clock:
+``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
+``s_axi_awprot[2:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
+``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_araddr[11:0]``, ``s_axi_arprot[2:0]``, ``s_axi_rvalid``,
+``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``. The ``prot``
+inputs are not used.
+
+Every output of the block is driven by a register, except ``scan_out``, which
+the scan chains drive after stitching.
+
+Clocks and resets
+-----------------
+
+The AXI4-Lite domain runs on ``axi_clk``, which is ``clk`` passed through a
+clock gate whose enable is ``axi_clk_en``. The gate passes the rising edge
+that ends a cycle in which ``axi_clk_en`` is high. The parent drives
+``axi_clk_en`` from the divider of its own AXI4-Lite clock, high in the core
+cycle that ends with the parent's AXI rising edge, so that the block's AXI
+edges fall exactly on the parent's. ``axi_clk_en`` is high in every other
+cycle, keeps toggling during reset, and may change phase only while
+``axi_rst_n`` is low. The AXI4-Lite inputs are sampled only at those edges,
+and the outputs change only just after them.
+
+Each domain has its own active-low reset, taken through a two-flop
+synchronizer clocked in its domain. Every register resets synchronously, so
+the clock must run during reset. The internal reset follows the port by two
+edges of its own clock, in both directions. ``test_mode`` high holds both
+internal resets inactive.
+
+What each reset does alone:
+
+- ``rst_n`` low empties the pool, drops every line held, clears the drain
+  and forward pipelines, sets the credit count back to ``CREDITS``, and clears
+  the counters and the error status. ``st_ready`` is low, ``dr_valid`` and
+  ``fw_valid`` are low, and lookups, credits and acknowledgments are ignored.
+  The AXI4-Lite port accepts no address while the core domain is in reset,
+  and the configuration registers (``CTRL``, ``WATERMARK``, ``TIMEOUT``) keep
+  their values.
+- ``axi_rst_n`` low resets the AXI4-Lite slave and the configuration
+  registers to their reset values. A transfer in progress is dropped: no
+  response is given for it. ``s_axi_awready``, ``s_axi_wready``,
+  ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. The core
+  domain goes on storing, forwarding and draining under the reset values of
+  the configuration.
+
+The drain receiver in the L1 is reset by the same ``rst_n``, so no credit or
+acknowledgment from before a core reset arrives after it.
+
+After ``rst_n`` rises, the first cycle in which ``st_ready`` is high is the
+first cycle in which every core input is taken: a store, a lookup, a credit or
+an acknowledgment made in that cycle is handled. An acknowledgment in that
+cycle names an entry that is not drained, so it is dropped with an error bit.
+After ``axi_rst_n`` rises, the first AXI edge at which ``s_axi_awready`` or
+``s_axi_arready`` is high accepts an address.
+
+Store in
+--------
+
+A line is accepted in a cycle in which ``st_valid`` and ``st_ready`` are both
+high, and is then held in an entry until it has drained and has been
+acknowledged at its own scope. ``st_ready`` is high exactly when the core
+domain is out of reset, ``CTRL.ENABLE`` is 1, and an entry is free for the
+line. The pool holds up to ``ENTRIES`` lines at once: with no drains, exactly
+``ENTRIES`` lines are accepted, and ``st_ready`` then stays low. An entry freed
+by an acknowledgment can take a new line at most four cycles later, unless a
+lookup that matched it is still in flight.
+
+The signals other than ``st_valid`` are read only in the cycle of acceptance.
+``st_mask`` may be any value, zeros included. A line with ``st_release`` set
+is a release at ``st_scope``, and also stores its bytes like any other line.
+
+Entries
+-------
+
+An entry is *free*, *pending* (accepted, not yet sent) or *drained* (sent,
+waiting for acknowledgment). A drained entry records the widest scope reached
+by its acknowledgments, and it is freed in the cycle after an acknowledgment
+at or above its own scope.
+
+Drain
+-----
+
+Eligibility. A pending line is eligible when all of these hold:
+
+- draining is on (see the watermarks below);
+- it is not a release, and no older release of its wave is still held in the
+  pool; or it is a release, and no older line of its wave is held in the pool
+  at all (every one of them has been acknowledged at its own scope and freed).
+
+Each cycle the selector takes the oldest eligible line, if a credit is left,
+and sends it. The line appears on the ``dr_`` ports with ``dr_valid`` high.
+Lines of one wave are sent in the order they were accepted. With no release
+in the pool, draining on and credits available, every line is sent in the
+order of acceptance, one per cycle, except in a cycle that a forward hit takes
+(below). The latency from acceptance to sending is not part of the interface.
+
+Credits. The block starts with ``CREDITS`` credits, spends one for each
+``dr_valid`` and gets one back for each cycle in which ``dr_credit`` is high.
+It never sends a line without a credit, so the number of lines sent and not
+returned never exceeds ``CREDITS``. A credit returned in the same cycle as the
+last one is spent is counted, and a line is sent on it. A ``dr_credit`` that
+would raise the count above ``CREDITS`` is dropped and sets
+``ERR_STATUS.CREDIT``.
+
+Watermarks. Draining is on when the number of pending lines is at least
+``WATERMARK.HIGH``, and goes off when it has fallen to ``WATERMARK.LOW`` or
+below. When the count lies between the two, draining keeps its last state;
+when ``LOW`` is at least ``HIGH``, the high test wins. The watermarks are
+overridden in two cases, so that no line waits for ever:
+
+- while any release is held in the pool, draining is on;
+- when lines are pending and none has been sent for ``TIMEOUT.CYCLES``
+  cycles, draining turns on, and stays on until the low watermark is reached.
+
+The reset values (``HIGH`` = 1, ``LOW`` = 0) keep draining on whenever a line
+is pending. A change of the watermarks takes effect within four cycles.
+
+Acknowledgments. An acknowledgment names a drained entry and the scope that
+its line has now reached. The L1 may report a line's progress in several
+acknowledgments of widening scope. The acknowledgment at or above the line's
+own scope is its last: the L1 sends no other for that id until a line is
+drained from it again. An acknowledgment whose id is ``ENTRIES`` or more is
+dropped and sets ``ERR_STATUS.ACK_ID``. One that names an entry that is not
+drained is dropped and sets ``ERR_STATUS.ACK_STATE``.
+
+Release ordering rule of the drain port. The L1 and fabric acknowledge a
+release at scope S only after every line of the same wave that was
+acknowledged before it is visible at S. They also give the first
+acknowledgments of lines to the same address in the order the lines were
+drained. With this rule, a release completes (is freed) only when every older
+store of its wave is visible at S, because the block sends the release only
+after all of those stores were acknowledged at their own scopes.
+
+Release example. Wave 3 stores A (wavefront) and B (agent), then a release R at
+agent, then C. A and B drain. C is held. R is held until A has been
+acknowledged at wavefront and B at agent. R then drains, and once R is
+acknowledged at agent it is freed and C becomes eligible.
+
+Forwarding
+----------
+
+A lookup made in cycle n is answered in cycle n+4, with ``fw_valid`` high and
+``fw_tag`` equal to ``lk_tag``. Every lookup gets exactly one answer, in the
+order made.
+
+The lookup matches an entry when the entry holds a line of the same wave
+(``lk_wave``) and line address (``lk_addr[47:7]``), and the entry is pending or
+drained and not yet acknowledged. From its first acknowledgment on, an entry
+no longer matches, because the L1 then holds its line. Only lines accepted in
+a cycle before n are seen: a store accepted in the cycle of the lookup is not.
+The answer comes from the youngest matching entry:
+
+- ``fw_hit`` is 1, ``fw_data`` holds that entry's bytes, and ``fw_mask`` its
+  byte mask;
+- ``fw_partial`` is 1 when ``lk_mask`` has a byte that ``fw_mask`` lacks.
+
+On a miss ``fw_hit``, ``fw_partial`` and ``fw_mask`` are 0. When ``fw_valid``
+is low, ``fw_hit``, ``fw_partial`` and ``fw_mask`` are 0. ``fw_data`` keeps the
+last hit's bytes whenever ``fw_hit`` is 0, and ``fw_tag`` keeps the last
+lookup's tag whenever ``fw_valid`` is 0. Only the bytes that ``fw_mask`` covers
+are meaningful.
+
+A partial hit carries the youngest match only, and older buffered lines of the
+line address may hold other requested bytes. The load-store unit therefore
+takes no bytes from the L1 after a partial hit: it repeats the lookup, spaced
+by at least one idle cycle so that drains get the read port, until it gets a
+full hit or a miss. A lookup whose ``lk_mask`` shares no byte with the youngest
+match is a partial hit too.
+
+Example. Wave 0 stores bytes 0 to 7 of line L (entry 3), then bytes 8 to 15
+(entry 4), both pending. A lookup of bytes 0 to 15 returns entry 4, with
+``fw_mask`` covering bytes 8 to 15 and ``fw_partial`` set.
+
+Requests that meet
+------------------
+
+================================  ==================================================
+case                              outcome
+================================  ==================================================
+store and lookup to one line      The lookup does not see that store. A lookup made
+in one cycle                      one cycle later does.
+forward hit and drain on the      The forward hit reads the banks. The drain waits
+read port                         one cycle, and its order is kept.
+acknowledgment frees an entry     The lookup still answers with that line (a hit),
+that a lookup has matched         because the entry is not given a new line until
+                                  the lookup has read its row.
+credit returned in the cycle      The credit is counted and a further line is sent
+of the last pick                  on it; the count never goes above ``CREDITS``.
+acknowledgment and lookup to      The lookup made in the acknowledgment's cycle or
+one entry in one cycle            later does not match; one made earlier does.
+AXI4-Lite write and a counter     The write wins. The counter takes the written
+event in one cycle                value, and events after that edge count from it.
+AXI4-Lite write and read of       The read returns the value before the write.
+one register at one edge
+error event and W1C of the        The bit stays set.
+same status bit in one cycle
+core reset with lines in the      Every line is dropped. The L1 receiver, reset
+L1 and the pool                   with it, sends no credit or acknowledgment from
+                                  before the reset.
+two lookups to one line in        Each gets its own answer, in order.
+consecutive cycles
+================================  ==================================================
+
+Registers
+---------
+
+Addresses are byte offsets, 32-bit aligned; ``awaddr[1:0]`` and
+``araddr[1:0]`` are ignored. The slave accepts a write when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response is
+waiting, raising ``s_axi_awready`` and ``s_axi_wready`` together for that edge
+and ``s_axi_bvalid`` after it. It accepts a read when ``s_axi_arvalid`` is high
+and no read response is waiting, with ``s_axi_rvalid`` after it. A write and a
+read may be accepted at the same edge. ``WSTRB`` selects the bytes written. An
+address outside the map answers ``SLVERR`` (``2'b10``), with read data 0, and
+changes nothing. A write to a read-only register is ignored and answers
+``OKAY``.
+
+=======  ================  ======  =====================================  =============
+offset   name              access  fields                                 reset
+=======  ================  ======  =====================================  =============
+0x000    ``ID``            RO      [31:16] 0x5153, [15:8] ``ENTRIES``,    see fields
+                                   [0] 1 in ``quire_sb_wc``
+0x004    ``CTRL``          RW      [0] ``ENABLE``: accept stores          0x0000_0001
+0x008    ``WATERMARK``     RW      [5:0] ``HIGH``, [21:16] ``LOW``        0x0000_0001
+0x00C    ``TIMEOUT``       RW      [15:0] ``CYCLES``                      0x0000_0040
+0x010    ``ERR_STATUS``    W1C     [0] ``ACK_ID``, [1] ``ACK_STATE``,     0
+                                   [2] ``CREDIT``
+0x014    ``OCCUPANCY``     RO      [6:0] entries held, [14:8] pending     0
+                                   lines, [20:16] credits left
+0x020    ``STORE_COUNT``   RW      lines accepted                         0
+0x024    ``DRAIN_COUNT``   RW      lines sent                             0
+0x028    ``LOOKUP_COUNT``  RW      lookups made                           0
+0x02C    ``HIT_COUNT``     RW      lookups answered with a hit            0
+0x030    ``PARTIAL_COUNT`` RW      hits that were partial                 0
+0x034    ``RELEASE_COUNT`` RW      releases freed                         0
+=======  ================  ======  =====================================  =============
+
+``CTRL``, ``WATERMARK`` and ``TIMEOUT`` belong to the AXI4-Lite domain and
+keep their values over a core reset. ``ERR_STATUS``, ``OCCUPANCY`` and the
+counters belong to the core domain and clear on a core reset.
+
+Counters are 32 bits and wrap. A write loads a counter as if at the AXI edge
+of the write handshake: events whose port transfer is at that edge or earlier
+are lost, and later ones count from the written value. A read returns a value
+that includes every event at least two cycles before the edge of the read
+handshake. ``HIT_COUNT`` and ``PARTIAL_COUNT`` count at the answer
+(``fw_valid``), ``DRAIN_COUNT`` at ``dr_valid`` and ``RELEASE_COUNT`` when the
+release is freed.
+
+Write combining (``quire_sb_wc``)
+---------------------------------
+
+The final revision merges a store into its wave's youngest open entry on the
+same line, through the banks' write mask, instead of allocating a new entry.
+The merged entry then holds the OR of both masks, the newer store's bytes
+where its mask is set, and the wider of the two scopes. A store allocates its
+own entry instead of merging whenever any of these holds:
+
+- the store is a release;
+- the youngest entry of its wave on that line is a release, is drained, has
+  been picked for drain, or is not the youngest entry of its wave (a release
+  or any other line of the wave lies behind it);
+- a lookup of the same wave and line is in stages 1 to 3 of the forward
+  pipeline;
+- the selector picks that entry in the cycle in which the merge is decided.
+  The merge is then cancelled and the store is written to a new entry,
+  reserved when the store was accepted.
+
+A merged store is counted in ``STORE_COUNT``. Lines sent, lookups and
+acknowledgments behave as in the base revision, so a merge is seen at the
+ports only as one line carrying the bytes of two stores.
