@@ -1,0 +1,227 @@
+Quire-SB integration notes
+==========================
+
+Quire-SB is the compute unit's scoped store buffer, a flat ASAP7 block with
+one core clock at 937.5 MHz and 18 SRAM macros. It sits between the load-store
+unit on its west side and the L1 and fabric on its east side, and is
+configured over AXI4-Lite from the south. These notes give what the parent
+must do for the block to behave as the Quire-SB interface specification
+states. Both revisions, ``quire_sb`` and ``quire_sb_wc``, share the outline,
+the pins and their positions, and one integration serves both. Bit 0 of the
+``ID`` register tells them apart.
+
+Drain receiver in the L1
+------------------------
+
+The L1's drain receiver must be reset by the same ``rst_n`` as the block. Its
+credit count then restarts full at ``CREDITS`` (16) together with the block's,
+and no credit or acknowledgment from before a core reset arrives after it. A
+receiver that kept its state over a core reset could free a new line in a
+reused entry or push the block's credit count over 16 (Quire-SB design review,
+R8).
+
+The block holds at most 16 lines sent and not yet returned. The drain runs at
+one line per cycle only while each credit comes back within 16 cycles of its
+line, less the few cycles the block needs to turn a returned credit into the
+next send.
+
+Acknowledgments
+---------------
+
+Each acknowledgment names a drained line by ``ack_id`` (the ``dr_id`` it was
+sent with) and the scope the line has reached. The L1 and fabric must keep the
+rules of the interface specification, section Drain:
+
+- A release at scope S is acknowledged at S only after every line of the
+  same wave that was acknowledged before it is visible at S.
+- The first acknowledgments of lines to one address come in the order the
+  lines were drained.
+- A line may be acknowledged several times at widening scope, but the
+  acknowledgment at or above its own scope is its last. No other
+  acknowledgment for that id follows until a line is drained from that entry
+  again.
+
+The block frees an entry on the acknowledgment at its own scope and can give
+the entry to a new line a few cycles later. A late acknowledgment of the old
+line would then be taken for the new one, which the third rule prevents. The
+first rule is what makes a completed release mean that every older store of
+its wave is visible at S. The second keeps forwarding correct, because an
+entry stops matching lookups from its first acknowledgment. The Quire-SB
+design review gives the failing cases in R6, C1 and C5.
+
+Load-store unit
+---------------
+
+A lookup made in cycle n is answered in cycle n+4, within the 5 cycles the
+load-store unit allows. A store accepted in the same cycle as a lookup is not
+seen by it, and a lookup made one cycle later is. A load issued together with
+an older store to the same line must therefore be looked up again a cycle
+later, or be served from the load-store unit's own store path.
+
+A partial hit returns the youngest matching store only, and older buffered
+stores to the same line may hold other requested bytes. After a partial hit
+the load-store unit must take no bytes from the L1. It repeats the lookup,
+with at least one idle cycle between tries so that drains get the bank read
+port, until it gets a full hit or a miss. Filling the missing bytes from the
+L1 could return data older than a buffered store (Quire-SB design review, C6).
+
+Clocks and resets
+-----------------
+
+``clk`` enters on the west edge by the southwest corner, where the unit's
+clock spine drops beside the load-store unit's root. The block's insertion
+delay is at most 350 ps at SS and its skew at most 80 ps. The parent balances
+its spine so that the block's registers are clocked together with those of the
+load-store unit and the L1, because the port budgets below are counted from
+the mean clock arrival at the block's registers. The insertion delay of the
+built block is in its clock-tree report and in the Liberty views.
+
+The AXI4-Lite domain runs on ``clk`` through a clock gate whose enable is
+``axi_clk_en``. The gate passes the edge that ends a cycle in which its enable
+is high. The parent must drive ``axi_clk_en`` from the divider of its own
+AXI4-Lite clock, with these three properties:
+
+- It is high in the core cycle that ends with the parent's AXI rising edge,
+  and low in the other.
+- It keeps toggling during reset, so that the AXI domain sees its reset.
+- It changes phase only while ``axi_rst_n`` is low.
+
+An enable copied from the divider's output would put the block's AXI edges one
+core cycle after the parent's, which static timing does not show (Quire-SB
+design review, R9).
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite domain. Both
+are active low and synchronized inside the block by two flip-flops, so the
+internal reset follows each port by two edges. Registers reset synchronously,
+and ``clk`` and ``axi_clk_en`` must run during reset. What each reset does
+alone is given in the interface specification, section Clocks and resets.
+
+Port timing
+-----------
+
+Outside delays are counted from the mean clock arrival at the block's
+registers. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and
+the load given for each output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ports
+     - Clock
+     - Outside delay (ps)
+     - Output load (fF)
+   * - ``st_``, ``lk_``, ``fw_``
+     - ``core_clk``
+     - 430 in and out
+     - 4
+   * - ``axi_clk_en``
+     - ``core_clk``
+     - 430 in
+     -
+   * - ``dr_``
+     - ``core_clk``
+     - 530 in and out
+     - 8
+   * - ``ack_``
+     - ``core_clk``
+     - 480 in
+     -
+   * - ``s_axi_``
+     - ``axi_clk``
+     - 1,070 in and out
+     - 8
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Edge
+     - Ports
+     - Layers
+   * - West
+     - ``st_``, ``lk_``, ``fw_``, and ``clk``, ``rst_n``, ``axi_rst_n``,
+       ``axi_clk_en`` next to the southwest corner
+     - M4 and M6, alternating
+   * - East
+     - ``dr_``, ``ack_``
+     - M4 and M6, alternating
+   * - South
+     - ``s_axi_``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M4 and M6
+
+The data and mask pins on the west edge are grouped by 8-byte column. The
+block routes signals on M1 to M7 and keeps M8 and M9 for power.
+
+Power
+-----
+
+The supply pins (VDD and VSS) are on M9. Static IR drop inside the block is
+held to 3% of the supply on each rail, measured from those pins. The drop in
+the parent's grid down to the pins adds to it, since the two levels are in
+series, so the parent must keep its own share such that the sum stays within
+the chip's limit. The block's analysis counts 1.2 mW for each of the 18 banks
+at full rate, about 34 mA at 0.63 V, with the standard cells at the activity
+of the testbench's workload run.
+
+Scan and modes
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - func
+     - 0
+     - 0
+     - Normal operation on ``core_clk`` and ``axi_clk``.
+   * - shift
+     - 1
+     - 1
+     - Scan shift at 100 MHz, with the test clock on ``clk`` and every
+       clock gate open.
+
+There are 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
+location after placement, and their order is found in the hand-off netlist.
+``test_mode`` high holds both internal resets inactive, so that a reset input
+cannot disturb the chains. In functional use the parent holds ``scan_en`` and
+``test_mode`` low.
+
+Hand-off views
+--------------
+
+``make`` builds every view of a revision in ``build/REVISION/final/`` of the
+checkout, where REVISION is ``quire_sb`` or ``quire_sb_wc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``REVISION.gds``
+     - Merged GDS with the standard cells and banks
+   * - Abstract
+     - ``REVISION.lef``
+     - Outline, pins and routing obstructions
+   * - Timing
+     - ``REVISION_ss.lib``, ``REVISION_ff.lib``
+     - Liberty model at the slow and fast corners
+   * - Netlist
+     - ``REVISION.v``
+     - Routed netlist with scan chains and clock tree
+   * - Parasitics
+     - ``REVISION.spef``
+     - Extracted parasitics of the routed block
+   * - Constraints
+     - ``REVISION.sdc``
+     - Clocks, port budgets and mode settings

@@ -1,0 +1,668 @@
+Quire-SB implementation plan
+============================
+
+Quire-SB is the scoped store buffer of one compute unit. It takes one
+coalesced 128-byte store line per cycle from the load-store unit, holds it in
+a pool of entries shared by all 32 wave slots, forwards buffered bytes to
+younger loads of the same wave, and drains the oldest eligible line each cycle
+to the L1 and fabric. A release at a memory scope holds the younger stores of
+its wave until every older store of that wave is visible at that scope.
+
+The block is built flat in ASAP7 as one level, with the core clock at
+937.5 MHz (1066.667 ps) and 18 SRAM macros. It ships in two revisions from one
+top module, ``quire_sb``. The base revision ``quire_sb`` is built first. The
+final drop ``quire_sb_wc`` adds same-wave write combining and keeps the
+outline, pins and macro placement of the base. What is seen at the ports and
+registers is defined in the Quire-SB interface specification, and this plan
+does not repeat it. It says how the block is built, and derives the sizes and
+margins that the floorplan and the constraints rest on.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Contents
+   * - ``qsb_store_in``
+     - Store-in register at the west edge, entry allocation, ``st_ready``,
+       bank writes. The write-combining compare of the final drop.
+   * - ``qsb_entry_table``
+     - Tags, state and reached scope of every entry in flip-flops, the free
+       list, acknowledgment handling and per-wave release state.
+   * - ``qsb_age_matrix``
+     - One bit per pair of entries. Gives the oldest of an eligible vector
+       and the youngest of a match vector.
+   * - ``qsb_drain_select``
+     - Eligibility, release holds, watermarks and timeout, the selection
+       loop, the credit count and read-port arbitration.
+   * - ``qsb_lookup``
+     - Forward stages 2 and 3: the compare against every entry and the
+       youngest-match register.
+   * - ``qsb_bank_array``
+     - The 18 bank wrappers, the shared read address and the write paths.
+   * - ``qsb_drain_out``, ``qsb_forward_out``
+     - Output registers at the east and west edges.
+   * - ``qsb_csr``
+     - AXI4-Lite slave, configuration registers, error status and counters.
+   * - ``qsb_sram_64x64``, ``qsb_clock_gate``, ``qsb_sync``
+     - Wrappers for the bank macro, the clock-gate cell and the two-flop
+       synchronizers.
+
+Every port is registered at the block edge. The table follows a store, a drain
+and a lookup through the pipeline. Cycle n is the cycle at whose end the first
+register samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Cycle
+     - Store in
+     - Drain
+     - Forward
+   * - n
+     - ``st_`` sampled into the store-in register
+     - Selection loop registers the pick
+     - Stage 1 registers the lookup at the west edge
+   * - n+1
+     - Tags and age row written, bank row written
+     - Pick presents its row to the read port
+     - Stage 2 compares with every entry and registers the youngest match
+   * - n+2
+     -
+     - Bank data reach the east drain registers
+     - Stage 3 presents the matched row to the read port
+   * - n+3
+     -
+     - Line on the ``dr_`` ports
+     - Stage 4 registers data, mask, hit and partial at the west edge
+   * - n+4
+     -
+     -
+     - Answer on the ``fw_`` ports
+
+Store in
+~~~~~~~~
+
+The store-in register takes the whole line when ``st_valid`` and ``st_ready``
+are both high. The entry for it is chosen a cycle ahead and held in a
+register, which makes the bank write address known in the cycle of acceptance.
+``st_ready`` is a register output that is high while the core domain is out of
+reset, ``CTRL.ENABLE`` is set and the registered free entry is valid. In the
+next cycle the data and mask are written to row *entry* of every bank, and the
+entry's tags and its row of the age matrix are loaded. A lookup therefore sees
+a line from the cycle after its acceptance, and never in the same cycle.
+
+Entry table and age matrix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry holds its line address, wave, scope, release flag, state (free,
+pending, drained), the widest scope its acknowledgments have reached and an
+acknowledged flag. An entry's number is also its row in every bank. The age
+matrix keeps one bit per pair of entries, set when the row's entry is older.
+Because a new entry is younger than every entry present, allocation writes its
+row and column in one cycle. Per-wave state records whether a release of the
+wave is held and how many older lines it still waits for.
+
+An acknowledgment is registered at the east edge and applied a cycle later. It
+raises the reached scope and sets the acknowledged flag, which stops the entry
+from matching lookups. Stage 2 of forwarding also treats the entry named by
+the registered acknowledgment as acknowledged, because a lookup made in the
+cycle of an acknowledgment must not match that entry. It frees the entry once
+the reached scope is at least the line's own. A freed entry joins the free
+list only after every lookup that matched it has read its row, which a small
+per-entry count of lookups in stages 2 and 3 tracks.
+
+Selection loop
+~~~~~~~~~~~~~~
+
+The loop reads a registered eligible vector, finds the oldest eligible entry
+through the age matrix, registers the pick as a one-hot vector and clears that
+entry's eligibility for the next cycle. Release holds, credits, watermarks and
+the timeout are computed a cycle ahead and registered, and only the pick and
+the clear sit in the loop. The credit flag counts the pick in flight, to avoid
+spending the last credit twice. The pick is encoded and drives the banks' read
+address in the next cycle, which keeps the encoder, the read-port mux and the
+spread to 18 banks out of the loop (Quire-SB design review, R14).
+
+Drain and read-port arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks have one read port. A forward hit in stage 3 owns it, and the
+registered pick then waits one cycle in its register while the loop holds.
+Otherwise the pick reads its row and the line reaches the east registers a
+cycle later, together with its tags from the entry table. With no release
+held, no lookup hit and credits left, one line leaves per cycle. Draining is
+switched by the watermarks, and is forced on while a release is held in the
+pool or after ``TIMEOUT.CYCLES`` cycles without a send, as the interface
+specification states in section Drain.
+
+Forwarding stages 1 to 4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage 1 registers the lookup at the west edge. Stage 2 compares its line
+address and wave with every entry that holds data and has no acknowledgment,
+picks the youngest match through the age matrix and registers it. Stage 3 puts
+that row on the read port. Stage 4 registers the bank data, the mask, hit and
+partial at the west edge, and the ``fw_`` ports show them in cycle n+4. The
+load-store unit accepts up to 5 cycles, and one further stage can be added if
+stage 2 does not meet timing.
+
+Final drop
+~~~~~~~~~~
+
+In ``quire_sb_wc`` a store can merge into its wave's youngest open entry on
+the same line. The store-in stage compares the store with that entry and
+decides the merge a cycle before the bank write. The decision is registered
+and masks the entry from selection in the next cycle. A spare entry is
+reserved at acceptance, so that a merge cancelled because the selector picked
+the target in the decision cycle can still write the store to its own entry.
+The cases in which a store allocates instead of merging are listed in the
+interface specification, section Write combining. The data banks then take the
+byte mask as their write mask. The mask banks take the store's mask as data
+and, on a merge, also as write mask. The stored mask then becomes the OR of
+both. The compare adds about 8% logic.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 20 25
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``core_clk``
+     - port ``clk``
+     - 1066.667 ps
+     - func
+   * - ``axi_clk``
+     - output of the AXI clock gate ``u_axi_clock_gate``, edges 1, 2 and 5
+       of ``core_clk``
+     - 2133.333 ps
+     - func
+   * - ``test_clk``
+     - port ``clk``
+     - 10 ns
+     - shift
+
+The AXI4-Lite domain runs on a gated branch of the core tree. Its gate is
+enabled by ``axi_clk_en`` and passes every other core edge. ``axi_clk`` is
+therefore high for half a core period in every two core periods. Because it is
+a branch of the same tree, the tree builder balances it with the core
+registers, and paths between the two domains are ordinary synchronous paths of
+one core period. Configuration writes reach the core side through a toggle, so
+that each lands exactly once.
+
+Each domain has an active-low reset taken through a ``qsb_sync`` in its own
+domain. Registers reset synchronously, because the kit has no scan flip-flop
+with an asynchronous reset, and the clock must run during reset. Control
+registers take the reset. Line data and masks in the port stages are qualified
+by their valid bits and are not reset, except ``fw_mask``, which must read 0
+while ``fw_valid`` is low. ``test_mode`` holds both internal resets inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clock
+   * - func
+     - 0
+     - 0
+     - ``core_clk`` and ``axi_clk``
+   * - shift
+     - 1
+     - 1
+     - ``test_clk`` on ``clk``, every clock gate open through its test enable
+
+Setup uncertainty is 32 ps and hold uncertainty 8 ps in every mode, with 5%
+on-chip variation early and late. Timing is signed off at SS (0.63 V, 100 C)
+and FF.
+
+Memories
+--------
+
+There are 16 data banks and 2 mask banks. Each is the kit's two-port
+``fakeregfile_64x64`` (64 words of 64 bits, 8.36 × 28 um) behind
+``qsb_sram_64x64``, which gates the write and read clocks with one clock gate
+each. Data bank *b* holds bytes 8\ *b* to 8\ *b*\ +7 of every entry, and the
+two mask banks hold the 128-bit byte mask. With 64 rows, the banks hold every
+allowed entry count. All 18 banks are written together and read together, so
+they share the write address, read address and enables.
+
+The kit ships no usable simulation model of this macro, and the project writes
+its own from the LEF's pins. The macro has a typical view only. The
+constraints derate its delays by 10% in place of the 5% used for cells, and
+every figure below that rests on the macro (read path, bank hold, bank power)
+is an estimate.
+
+The macro needs 50 ps of hold on its inputs at every corner. At FF a scan
+flip-flop's clock to output is about 38 ps, and a bank input fed straight from
+a register misses hold. A bank clock made early enough to cover this at FF
+would have to be about 50 ps early at SS, which with the rest of the tree
+exceeds the 80 ps skew limit. We therefore clock the banks with the registers
+that feed them (Quire-SB design review, R13) and add one to three hold cells
+on each bank input net, placed in the channel beside the bank pins. The base
+revision drives about 1,170 distinct input nets (1,024 write data, 128 mask
+data, 6 write and 6 read address bits, 2 enables), since the data banks' write
+masks are tied high there. The final drop adds 128 data-bank byte enables and
+128 mask-bank write mask bits, about 1,420 nets. One to three cells per net
+gives about 1,200 to 4,300 hold cells. They are inserted at repair and are not
+in the base netlist.
+
+Power and IR drop count 1.2 mW per bank at full rate, as the Quire-SB
+partition hand-off states in section Targets, in place of the clock-pin energy
+of the kit's view. The 18 banks thus take 21.6 mW, or about 34 mA at 0.63 V.
+This enters the power report as a fixed figure per bank instance and the
+static IR-drop analysis as a current source at each bank. Each of the three
+bank columns draws about 11 mA.
+
+Sizes
+-----
+
+Entry count
+~~~~~~~~~~~
+
+``ENTRIES`` is 48 in the plan, and 40 to 56 are allowed. At one line in and
+one line out per cycle, the pool holds as many lines as cycles a line spends
+from acceptance to the acknowledgment at its own scope. With 48 entries a line
+can stay 48 cycles on average. Each step of eight entries costs about 430 tag
+flip-flops, 350 to 410 age-matrix bits and their compare and select logic,
+about 500 um2 in all, which is as much as the write-combining drop adds.
+
+The first synthesis runs at 48. Its measured cell count and area set
+``ENTRIES`` within 40 to 56, and the outline is then fixed from the base
+netlist at that count.
+
+Flip-flops and cells
+~~~~~~~~~~~~~~~~~~~~
+
+The flip-flop count at 48 entries is an estimate from the interface widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Group
+     - Flip-flops
+     - Derivation
+   * - Entry tags
+     - 2,592
+     - 48 × 54 (line address 41, wave 5, scope 2, release 1, state 2,
+       reached scope 2, acknowledged 1)
+   * - Age matrix
+     - 1,128
+     - 48 × 47 / 2
+   * - Port stages
+     - 3,767
+     - store in 1,203, lookup 183, forward out 1,163, drain out and credit
+       1,209, acknowledgment 9
+   * - Pipeline, per-wave state, CSRs
+     - about 1,200
+     - forward stages 2 and 3 about 290, eligibility and pick about 110,
+       release state 32 × 8, reuse counts 96, credit, watermark and timeout
+       counters about 30, CSRs and AXI4-Lite slave about 420
+   * - Total
+     - about 8,700
+     - we plan with 9,000
+
+Logic is estimated at 20,000 to 25,000 cells, mostly the 48 line compares, the
+two age-matrix selects, the drain tag mux and fan-out buffers. There are about
+90 clock gates (36 for the banks, 48 for the entry tags, a few for the port
+and pipeline stages, and the AXI gate). After the floorplan, repair adds 1,200
+to 4,300 bank hold cells, about 3,900 port buffers, and clock and timing
+buffers. At the upper end this reaches the 47,000 instances expected for the
+base revision, half the locked ceiling of 94,000 cells.
+
+Standard-cell area follows from the kit's cell sizes. A scan flip-flop
+(``SDFHx1``) is 1.35 × 0.27 = 0.3645 um2, and 9,000 take 3,280 um2. Logic
+cells average 0.08 to 0.13 um2 here (a ``NAND2xp5`` is 0.058 um2, an
+``AOI22xp5`` 0.088 um2, and the wide fan-outs use larger drives), and 20,000
+to 25,000 of them take 1,600 to 3,250 um2. The base netlist is then 4,900 to
+6,500 um2, and we size the outline from the upper end, 6,500 um2, until the
+first synthesis gives the figure.
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area of the base netlist, scan flip-flops
+included, before clock tree and repair, over the core area less the banks. The
+banks take 18 × 8.36 × 28 = 4,213 um2, and at 44% the core area is
+
+  core area = 4,213 + 6,500 / 0.44 = 4,213 + 14,773 = 18,986 um2
+
+A rectangle twice as tall as wide gives a width of √(18,986 / 2) = 97.4 um, so
+the first estimate is 97 × 195 um (18,915 um2, 722 rows of 0.27 um). The base
+netlist then fills 6,500 / (18,915 − 4,213) = 44.2%. The final drop adds about
+8% logic, 520 um2, which gives 7,020 / 14,702 = 47.7%, close to the 48%
+expected in the same outline. Had the banks been counted in the 44%, the drop
+would land at 46%, which is why the definition leaves them out (Quire-SB
+design review, R12). The outline is fixed from the measured base netlist at
+RTL freeze.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. Store data and lookups
+enter on the west edge, the banks stand west of centre, the control core lies
+east of them and the drain leaves on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - Region
+     - Place (x, y in um)
+     - Area (um2)
+     - Contents and density (estimate)
+   * - West strip
+     - 0 to 12, full height
+     - 2,340
+     - Store-in, lookup and forward registers, 2,549 flip-flops (930 um2)
+       and some logic. About 42% base, 50% with the port buffers.
+   * - Bank columns
+     - 12 to 52.1, 12 to 195
+     - 7,335
+     - Three columns of six banks, each a 5 um channel and an 8.36 um bank.
+       Banks 4,213 um2, cell-free gaps 376 um2, channels 2,745 um2 with
+       about 310 um2 of hold cells and gates at most.
+   * - South strip
+     - 12 to 52.1, 0 to 12
+     - 481
+     - AXI4-Lite slave and CSRs, about 260 um2, 54%.
+   * - Control core and east strip
+     - 52.1 to 97, full height
+     - 8,759
+     - Entry table, age matrix, lookup compare, selector, and the drain and
+       acknowledgment registers in the eastmost 5 um. About 5,240 um2, 60%
+       base and 66% after the drop.
+
+The column widths add up as 12 + 3 × (5 + 8.36) + 44.9 = 97 um, and the bank
+stack is 6 × 28 + 5 × 3 = 183 um, leaving the 12 um south strip below it. Each
+bank sits in its default orientation with its 210 signal pins on M4 along the
+west face, facing the channel. The channel is sized for pin access and the
+hold cells, not for cell density. The control core is at the upper end of the
+50 to 60% that the regions are sized for, and reaches about 66% with the drop.
+If the first synthesis lands near 6,500 um2, we narrow the west strip to 10 um
+and move the bank columns west, which brings the control core to about 63%
+after the drop.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 15 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - West
+     - ``st_``, ``lk_``, ``fw_``, and ``clk``, ``rst_n``, ``axi_rst_n``,
+       ``axi_clk_en`` by the southwest corner
+     - 2,560
+     - M4 and M6, alternating
+   * - East
+     - ``dr_``, ``ack_``
+     - 1,218
+     - M4 and M6, alternating
+   * - South
+     - ``s_axi_``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 146
+     - M4 and M6
+
+The west edge is the dense one, with 2,560 pins in 195 um, one per 76 nm. On
+alternating layers that is one pin per 152 nm on each layer, every third M4
+track (48 nm pitch) and every second or third M6 track (64 nm pitch). Data and
+mask pins are grouped by 8-byte column so that a bank's write and forward data
+enter level with its row. A bank row of three banks is 31 um high and takes
+3 × 128 = 384 of these pins, one per 80 nm. M4 and M6 are horizontal, so the
+south pins lie along the edge on the lowest tracks and are reached through M5
+and M7. The first floorplan run must show that the pin placer puts them
+legally and that the router reaches them. The west pin order is set from a
+global route of the first floorplan, since pin positions are then fixed for
+both revisions.
+
+Routing over the banks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The banks block M1 to M4, and M5 and M7 are vertical, so M6 is the only signal
+layer that crosses a bank from east to west. The westmost column must carry
+its own drain data (6 × 64 = 384 nets), the write and forward data of the two
+columns east of it (2 × 6 × 64 × 2 = 1,536) and the control, about 2,200 nets.
+Over the 168 um of six banks, M6 has 168 / 0.064 = 2,625 tracks, and at 75%
+usable about 1,970, which is short (Quire-SB design review, R10). We therefore
+leave a cell-free gap of 3 um between bank rows, which makes the stack 183 um.
+That gives 183 / 0.064 × 0.75 = 2,144 usable M6 tracks, and the five gaps add
+15 / 0.048 × 0.75 = 234 M4 tracks, 2,378 in all against 2,200 nets. The margin
+is about 8%. No power strap runs on M6 over the banks, and the few via stacks
+from M5 to M8 above the banks are counted against it.
+
+Timing budgets
+--------------
+
+All budgets are at SS. We take 32 ps of uncertainty from the period, derate
+cells and wires by 5%, and count the macro at 218 × 1.1 = 240 ps clock to
+output and 50 × 1.1 = 55 ps setup. A scan flip-flop has about 73 ps clock to
+output and 30 ps setup at SS in the kit's library. Inside the control core the
+launch and capture clocks share nearly all of the tree, and we apply the
+derate to the data path only.
+
+Selection loop budget
+~~~~~~~~~~~~~~~~~~~~~
+
+Between two flip-flops the data path has
+
+  (1066.667 − 32 − 30) / 1.05 − 73 = 884 ps.
+
+A gate level at SS costs about 50 ps with its local wire (a ``NAND2xp5`` at
+fan-out three is 27 to 33 ps, an ``AOI22xp5`` about 40 ps). The loop is
+budgeted at 15 levels, 750 ps, leaving about 130 ps for the wires across the
+48-entry matrix. The pick needs about ten levels: the fan-out of the eligible
+vector to 47 rows (two), AND of eligible and older bits (one), the 47-input OR
+tree (three to four), the final AND (one) and the clear and set of the next
+eligible vector (two).
+
+Forward and bank paths
+~~~~~~~~~~~~~~~~~~~~~~
+
+Stage 2 has the same 884 ps. The lookup crosses the bank columns from the west
+strip (about 50 um, 80 ps with repeaters in the channels), fans out to 48
+comparators (two levels), compares 46 bits (five levels) and selects the
+youngest match through the age matrix (six levels). That is about 730 ps, with
+150 ps to spare. Stage 3 and the drain read share the bank read address path,
+which has (1066.667 − 32 − 55) / 1.05 − 73 = 860 ps for the one-hot encode,
+the forward-or-drain mux, the spread to 18 banks over 183 um and up to three
+hold cells (about 130 ps at SS). We expect it to use about 550 ps. Stage 4 and
+the drain data have (1066.667 − 32 − 240 − 30) / 1.05 = 728 ps from the bank
+output to the west or east registers. The longest wire runs from the westmost
+column to the east strip, about 85 um, and the partial flag takes five levels
+after the mask banks. The bank write path from the store-in register has the
+same 860 ps as the read address.
+
+Port budgets
+~~~~~~~~~~~~
+
+Outside delays are counted from the mean clock arrival at the block's
+registers. Inside, a path keeps the period less the outside delay and the
+uncertainty, then the setup or clock to output and the derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 40
+
+   * - Ports
+     - Outside (ps)
+     - Inside (ps)
+     - Left for pin wire and buffers (ps)
+   * - ``st_``, ``lk_`` in
+     - 430
+     - 604.7
+     - (604.7 − 30) / 1.05 = 547
+   * - ``st_ready``, ``fw_`` out
+     - 430
+     - 604.7
+     - 604.7 / 1.05 − 73 = 503
+   * - ``dr_credit`` in
+     - 530
+     - 504.7
+     - (504.7 − 30) / 1.05 = 452
+   * - ``dr_`` out
+     - 530
+     - 504.7
+     - 504.7 / 1.05 − 73 = 408
+   * - ``ack_`` in
+     - 480
+     - 554.7
+     - (554.7 − 30) / 1.05 = 500
+   * - ``s_axi_`` in, on ``axi_clk``
+     - 1,070
+     - 1,031.3
+     - (1,031.3 − 30) / 1.05 = 954
+   * - ``s_axi_`` out
+     - 1,070
+     - 1,031.3
+     - 1,031.3 / 1.05 − 73 = 909
+   * - ``axi_clk_en`` to the AXI gate
+     - 430
+     - 604.7
+     - about 300 to 400, see below
+
+Every port register sits within a few um of its pin, and these margins are
+large. ``axi_clk_en`` is the exception. It ends at the clock gate's enable,
+and the gate's clock pin sees the edge earlier than the registers by the
+gate's own delay and the AXI branch below it, about 150 to 250 ps. With the
+gate's 48 ps setup, about 300 to 400 ps remain, so the gate is placed beside
+the pin at the southwest corner.
+
+Clock tree
+----------
+
+The clock enters on the west edge by the southwest corner, where the unit's
+spine drops beside the load-store unit's root. Insertion delay must stay at
+most 350 ps and skew at most 80 ps at SS, measured by the project's own
+script. The farthest registers, the drain flip-flops at the northeast corner,
+are 97 + 195 = 292 um away along the routes. The trunk uses M6 and M7 with a
+non-default rule (double width and spacing). It runs east along the south
+strip, below the bank stack, and then north on M7 to the centre of the control
+core, where it branches, so it takes no M6 track over the banks. At about
+40 ps per buffered 50 um of trunk, the far corner costs about 240 ps, and the
+clock gate and two leaf levels add about 80 ps. This estimate of 320 ps leaves
+only 30 ps, and the first clock-tree run must confirm it.
+
+The near registers in the west and south strips get delay from the tree
+builder to stay within the skew limit. The AXI gate sits by the corner, and
+its branch is balanced with the core tree like any other gated branch. The
+bank clock gates sit in the channels beside their banks, and the banks are
+balanced with the registers that feed them, without a deliberate offset.
+
+Power grid
+----------
+
+Standard-cell rows get M1 and M2 rails. Vertical M5 straps run across the
+whole core, including over the banks, where they reach the banks' M4 supply
+pins. Horizontal M6 straps run only in the west strip and east of the bank
+columns. M8 and M9 form the upper mesh, and the block's supply pins are on M9.
+Static IR drop must stay within 3% of the supply, about 19 mV at 0.63 V, on
+each rail. This 3% is the block's share from its M9 pins down to the cells.
+The parent's drop down to those pins adds to it and is the parent's own share.
+The analysis uses the switching activity of the testbench's workload run for
+the standard cells and 1.2 mW for each bank.
+
+Scan and clock gating
+---------------------
+
+Every register is a scan flip-flop (``SDFH``), swapped in after the floorplan.
+After global placement the flip-flops are stitched by location into 16 chains
+of about 560, each a compact group of neighbours with both ends near the south
+edge, where ``scan_in`` and ``scan_out`` sit. A shift of 560 bits at 100 MHz
+takes 5.6 us. No chain ends on the first stage of a synchronizer, because that
+flip-flop samples an asynchronous reset and may be unsettled after a capture,
+and at the end of a chain it would drive ``scan_out`` directly.
+
+Clock gates switch the entry tags (one gate per entry, since tags are only
+written at allocation), the port and pipeline stages, the write and read
+clocks of each bank and the AXI domain. Each gate's test enable is tied to
+``scan_en`` and opens every gate in shift mode.
+
+Threshold voltages
+------------------
+
+Flip-flops and clock buffers use LVT. SLVT is limited to 28% of cells, about
+13,160 at 47,000 instances and 14,280 at 51,000 after the drop. It is meant
+for the selection loop and forward stage 2. Hold cells and port buffers do not
+use it, and RVT recovers leakage on paths with slack.
+
+Verification
+------------
+
+The specification and a reference model of the block come before the RTL. Two
+Murphi models, run by ``make model`` outside CI, check ownership, data, order
+and deadlock at the smallest size at which requests collide. The messages
+model covers stores, drains, acknowledgments, releases and lookups against an
+L1 that keeps the drain port's ordering rule, with three entries, two waves,
+two lines, two credits and two scope levels (wavefront and one wider). The
+pipeline model follows the selector, the read port, the forward stages and the
+reuse count cycle by cycle, and covers merging for the final drop. Each
+counterexample they find becomes a bench test.
+
+The self-checking testbench is written from the interface specification by
+someone other than the RTL's author. It compares every port with the reference
+model, and a run is chosen with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives and checks
+   * - ``workload``
+     - Sustained traffic with no release, no hit and credits available over
+       1,000 steady cycles. Reports store, lookup and drain lines per 1,000
+       cycles and the longest forward latency, which the limits hold to
+       1,000, 1,000, 1,000 and 5. Gives the activity for power.
+   * - ``random``
+     - Random stores, releases, lookups, credits and widening
+       acknowledgments from an L1 model that keeps the drain port's rules.
+   * - ``forward``
+     - Store and lookup in one cycle, partial hits and their repeats, an
+       acknowledgment freeing a matched entry, lookups after a younger line
+       was freed.
+   * - ``full``
+     - A full pool, exactly ``ENTRIES`` lines accepted, and reuse of a freed
+       entry.
+   * - ``credits``
+     - Zero and one credit, a credit returned with the last pick, and an
+       excess credit.
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic, and a store, lookup and
+       acknowledgment in the first cycle after it.
+   * - ``axi_reset``
+     - ``axi_rst_n`` alone in mid-traffic, ``axi_clk_en`` from a model of
+       the parent's divider with a phase change during reset, and the first
+       AXI edge after it.
+   * - ``csr``
+     - Register map, W1C, counter writes against events, watermarks,
+       timeout and a release turning draining on.
+
+The sign-off command runs the bench on the RTL and the netlists, with coverage
+and mutants. A surviving mutant gets a better test. The project's own scripts
+cover a scan shift simulation through every chain, a short four-state
+simulation in which no control output is unknown after reset, the floorplan
+and scan targets (utilization, keep-outs, pin sides, macro orientation,
+chains, routing layers), clock insertion and skew, and the Vt mix.
+
+Measured at first synthesis
+---------------------------
+
+The measured cell count, standard-cell area, chosen ``ENTRIES`` and outline
+will be entered here from the first synthesis and placement run.
