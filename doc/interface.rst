@@ -150,7 +150,9 @@ The usual AXI4-Lite signals, all sampled and driven on the divided clock:
 inputs are not used.
 
 Every output of the block is driven by a register, except ``scan_out``, which
-the scan chains drive after stitching.
+the scan chains drive after stitching. The payload outputs (``fw_tag``,
+``fw_data``, and the ``dr_`` signals other than ``dr_valid``) are not reset,
+and are unknown until the first transfer after reset.
 
 Clocks and resets
 -----------------
@@ -218,8 +220,9 @@ Entries
 
 An entry is *free*, *pending* (accepted, not yet sent) or *drained* (sent,
 waiting for acknowledgment). A drained entry records the widest scope reached
-by its acknowledgments, and it is freed in the cycle after an acknowledgment
-at or above its own scope.
+by its acknowledgments, and it is freed by an acknowledgment at or above its
+own scope. An entry picked for sending counts as pending until its line is on
+the ``dr_`` ports.
 
 Drain
 -----
@@ -246,15 +249,18 @@ last one is spent is counted, and a line is sent on it. A ``dr_credit`` that
 would raise the count above ``CREDITS`` is dropped and sets
 ``ERR_STATUS.CREDIT``.
 
-Watermarks. Draining is on when the number of pending lines is at least
+Watermarks. Draining is on when the number of lines not yet picked for
+sending is at least
 ``WATERMARK.HIGH``, and goes off when it has fallen to ``WATERMARK.LOW`` or
 below. When the count lies between the two, draining keeps its last state;
 when ``LOW`` is at least ``HIGH``, the high test wins. The watermarks are
 overridden in two cases, so that no line waits for ever:
 
 - while any release is held in the pool, draining is on;
-- when lines are pending and none has been sent for ``TIMEOUT.CYCLES``
-  cycles, draining turns on, and stays on until the low watermark is reached.
+- when lines are pending and none has been picked for ``TIMEOUT.CYCLES``
+  cycles, draining turns on until a line is picked. It then stays on while the
+  count is above the low watermark, so at or below it one line is sent for
+  each time-out.
 
 The reset values (``HIGH`` = 1, ``LOW`` = 0) keep draining on whenever a line
 is pending. A change of the watermarks takes effect within four cycles.
