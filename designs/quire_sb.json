@@ -22,11 +22,11 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "quire_sb_tb",
-    "files": ["tb/quire_sb_tb.sv"],
+    "files": ["tb/qsb_reference.sv", "tb/quire_sb_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=mixed +seed=1", "+test=mixed +seed=2", "+test=mixed +seed=3", "+test=forward", "+test=full", "+test=reset", "+test=axi"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/qsb_reference.sv",
