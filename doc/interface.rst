@@ -121,7 +121,7 @@ port              dir   width  description
 ``dr_wave``       out   5      wave slot
 ``dr_scope``      out   2      scope
 ``dr_release``    out   1      the line is a release
-``dr_data``       out   1024   line data
+``dr_data``       out   1024   line data, all 128 bytes as accepted
 ``dr_mask``       out   128    byte mask
 ``dr_credit``     in    1      one credit returned in this cycle
 ================  ====  =====  ===================================================
@@ -257,13 +257,15 @@ when ``LOW`` is at least ``HIGH``, the high test wins. The watermarks are
 overridden in two cases, so that no line waits for ever:
 
 - while any release is held in the pool, draining is on;
-- when lines are pending and none has been picked for ``TIMEOUT.CYCLES``
-  cycles, draining turns on until a line is picked. It then stays on while the
+- when lines are waiting and none has been picked for ``TIMEOUT.CYCLES``
+  cycles (the count restarts at every pick and while no line waits),
+  draining turns on until a line is picked. It then stays on while the
   count is above the low watermark, so at or below it one line is sent for
   each time-out.
 
 The reset values (``HIGH`` = 1, ``LOW`` = 0) keep draining on whenever a line
-is pending. A change of the watermarks takes effect within four cycles.
+is pending. A change of the watermarks or of ``CTRL.ENABLE`` takes effect
+within four cycles of the write handshake.
 
 Acknowledgments. An acknowledgment names a drained entry and the scope that
 its line has now reached. The L1 may report a line's progress in several
@@ -356,34 +358,34 @@ Registers
 
 Addresses are byte offsets, 32-bit aligned; ``awaddr[1:0]`` and
 ``araddr[1:0]`` are ignored. The slave accepts a write when both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response is
-waiting, raising ``s_axi_awready`` and ``s_axi_wready`` together for that edge
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high and ``s_axi_bvalid`` is low,
+raising ``s_axi_awready`` and ``s_axi_wready`` together for that edge
 and ``s_axi_bvalid`` after it. It accepts a read when ``s_axi_arvalid`` is high
-and no read response is waiting, with ``s_axi_rvalid`` after it. A write and a
+and ``s_axi_rvalid`` is low, with ``s_axi_rvalid`` after it. A write and a
 read may be accepted at the same edge. ``WSTRB`` selects the bytes written. An
 address outside the map answers ``SLVERR`` (``2'b10``), with read data 0, and
 changes nothing. A write to a read-only register is ignored and answers
-``OKAY``.
+``OKAY``. Bits that no field names read 0.
 
-=======  ================  ======  =====================================  =============
-offset   name              access  fields                                 reset
-=======  ================  ======  =====================================  =============
-0x000    ``ID``            RO      [31:16] 0x5153, [15:8] ``ENTRIES``,    see fields
-                                   [0] 1 in ``quire_sb_wc``
-0x004    ``CTRL``          RW      [0] ``ENABLE``: accept stores          0x0000_0001
-0x008    ``WATERMARK``     RW      [5:0] ``HIGH``, [21:16] ``LOW``        0x0000_0001
-0x00C    ``TIMEOUT``       RW      [15:0] ``CYCLES``                      0x0000_0040
-0x010    ``ERR_STATUS``    W1C     [0] ``ACK_ID``, [1] ``ACK_STATE``,     0
-                                   [2] ``CREDIT``
-0x014    ``OCCUPANCY``     RO      [6:0] entries held, [14:8] pending     0
-                                   lines, [20:16] credits left
-0x020    ``STORE_COUNT``   RW      lines accepted                         0
-0x024    ``DRAIN_COUNT``   RW      lines sent                             0
-0x028    ``LOOKUP_COUNT``  RW      lookups made                           0
-0x02C    ``HIT_COUNT``     RW      lookups answered with a hit            0
-0x030    ``PARTIAL_COUNT`` RW      hits that were partial                 0
-0x034    ``RELEASE_COUNT`` RW      releases freed                         0
-=======  ================  ======  =====================================  =============
+=======  =================  ======  =====================================  =============
+offset   name               access  fields                                 reset
+=======  =================  ======  =====================================  =============
+0x000    ``ID``             RO      [31:16] 0x5153, [15:8] ``ENTRIES``,    see fields
+                                    [0] 1 in ``quire_sb_wc``
+0x004    ``CTRL``           RW      [0] ``ENABLE``: accept stores          0x0000_0001
+0x008    ``WATERMARK``      RW      [5:0] ``HIGH``, [21:16] ``LOW``        0x0000_0001
+0x00C    ``TIMEOUT``        RW      [15:0] ``CYCLES``                      0x0000_0040
+0x010    ``ERR_STATUS``     W1C     [0] ``ACK_ID``, [1] ``ACK_STATE``,     0
+                                    [2] ``CREDIT``
+0x014    ``OCCUPANCY``      RO      [6:0] entries held, [14:8] pending     0
+                                    lines, [20:16] credits left
+0x020    ``STORE_COUNT``    RW      lines accepted                         0
+0x024    ``DRAIN_COUNT``    RW      lines sent                             0
+0x028    ``LOOKUP_COUNT``   RW      lookups made                           0
+0x02C    ``HIT_COUNT``      RW      lookups answered with a hit            0
+0x030    ``PARTIAL_COUNT``  RW      hits that were partial                 0
+0x034    ``RELEASE_COUNT``  RW      releases freed                         0
+=======  =================  ======  =====================================  =============
 
 ``CTRL``, ``WATERMARK`` and ``TIMEOUT`` belong to the AXI4-Lite domain and
 keep their values over a core reset. ``ERR_STATUS``, ``OCCUPANCY`` and the
@@ -393,7 +395,7 @@ Counters are 32 bits and wrap. A write loads a counter as if at the AXI edge
 of the write handshake: events whose port transfer is at that edge or earlier
 are lost, and later ones count from the written value. A read returns a value
 that includes every event at least two cycles before the edge of the read
-handshake. ``HIT_COUNT`` and ``PARTIAL_COUNT`` count at the answer
+address handshake. ``HIT_COUNT`` and ``PARTIAL_COUNT`` count at the answer
 (``fw_valid``), ``DRAIN_COUNT`` at ``dr_valid`` and ``RELEASE_COUNT`` when the
 release is freed.
 
