@@ -271,7 +271,8 @@ Acknowledgments. An acknowledgment names a drained entry and the scope that
 its line has now reached. The L1 may report a line's progress in several
 acknowledgments of widening scope. The acknowledgment at or above the line's
 own scope is its last: the L1 sends no other for that id until a line is
-drained from it again. An acknowledgment whose id is ``ENTRIES`` or more is
+drained from it again. A repeated or narrower acknowledgment of a drained
+line changes nothing and sets no error bit. An acknowledgment whose id is ``ENTRIES`` or more is
 dropped and sets ``ERR_STATUS.ACK_ID``. One that names an entry that is not
 drained is dropped and sets ``ERR_STATUS.ACK_STATE``.
 
@@ -279,9 +280,12 @@ Release ordering rule of the drain port. The L1 and fabric acknowledge a
 release at scope S only after every line of the same wave that was
 acknowledged before it is visible at S. They also give the first
 acknowledgments of lines to the same address in the order the lines were
-drained. With this rule, a release completes (is freed) only when every older
-store of its wave is visible at S, because the block sends the release only
-after all of those stores were acknowledged at their own scopes.
+drained, across waves too. With this rule, a release completes (is freed)
+only when every older store of its wave is visible at S, because the block
+sends the release only after all of those stores were acknowledged at their
+own scopes. The address order also keeps forwarding right: an entry stops
+matching at its first acknowledgment, so an older line to the same address
+must not still match once a younger one has been acknowledged.
 
 Release example. Wave 3 stores A (wavefront) and B (agent), then a release R at
 agent, then C. A and B drain. C is held. R is held until A has been
@@ -417,6 +421,13 @@ own entry instead of merging whenever any of these holds:
 - the selector picks that entry in the cycle in which the merge is decided.
   The merge is then cancelled and the store is written to a new entry,
   reserved when the store was accepted.
+
+The merge of a store accepted in cycle n is decided in cycle n+1 and written
+to the banks at the end of n+2. A lookup "in stages 1 to 3" at the deciding
+cycle is one made in n+1, n or n-1. The target is the youngest held entry of
+the wave and line, and it must be pending and not picked. Every accepted store
+reserves a spare entry, so ``st_ready`` keeps its meaning, and a merged store
+gives its spare back.
 
 A merged store is counted in ``STORE_COUNT``. Lines sent, lookups and
 acknowledgments behave as in the base revision, so a merge is seen at the
