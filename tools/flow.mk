@@ -1,0 +1,121 @@
+# Tool steps of the flow: synthesis (gatesyn), layout through placement (laypnr in the
+# OpenROAD-flow-scripts stages) and equivalence (eqcheck). Included by the Makefile.
+
+THREADS ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build/quire_sb
+SYNTH_DIR := $(BUILD)/synth
+PLACE_DIR := $(BUILD)/place
+STAMPS := $(BUILD)/stamps
+FLOW_WORK := $(abspath build/flow)
+RESULTS := $(FLOW_WORK)/results/asap7/quire_sb/base
+LOGS := $(FLOW_WORK)/logs/asap7/quire_sb/base
+REPORTS := $(FLOW_WORK)/reports/asap7/quire_sb/base
+
+DESIGN_JSON := designs/quire_sb.json
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+SDC := constraints/quire_sb.sdc
+
+# The platform overwrites DONT_USE_CELLS from the design's config, so it goes on the command line.
+# Flip-flops keep to LVT scan-capable masters, and the clock gates to ICGx1.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* \
+  DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL ICG*
+
+ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+# A stage runs only when the content of its inputs, or the settings given to make,
+# differ from those of its last good run.
+STAGE_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(THREADS)
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { sha256sum $(2); echo "$(STAGE_SETTINGS)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ] && [ -f $(3) ]; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  echo "$(1): running"; \
+	  ( $(4) ) && echo $$hash > $(STAMPS)/$(1); \
+	fi; \
+	test -f $(STAMPS)/$(1)
+endef
+
+.PHONY: flow-synth flow-floorplan flow-place flow-eqcheck flow-congestion
+
+# Synthesis
+flow-synth:
+	$(call stage,synth,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC),$(SYNTH_DIR)/quire_sb.v, \
+	  rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && \
+	  env DESIGN_NAME=quire_sb SYNTH_OUT=$(SYNTH_DIR) NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC) \
+	    gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+# Floorplan: netlist into the database, outline and pins, banks, taps, power grid
+FLOORPLAN_SCRIPTS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/post_floorplan.tcl flow/scan.tcl
+flow-floorplan: flow-synth
+	$(call stage,1_synth,$(SYNTH_DIR)/quire_sb.v $(SDC) flow/config.mk,$(RESULTS)/1_synth.odb, \
+	  mkdir -p $(RESULTS) && cp $(SYNTH_DIR)/quire_sb.v $(RESULTS)/1_2_yosys.v && \
+	  cp $(SDC) $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth)
+	$(call stage,2_1_floorplan,$(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS),$(RESULTS)/2_1_floorplan.odb, \
+	  $(ORFS) do-2_1_floorplan)
+	$(call stage,2_2_floorplan_macro,$(RESULTS)/2_1_floorplan.odb flow/geometry.tcl flow/floorplan.tcl flow/config.mk,$(RESULTS)/2_2_floorplan_macro.odb, \
+	  $(ORFS) do-2_2_floorplan_macro)
+	$(call stage,2_3_floorplan_tapcell,$(RESULTS)/2_2_floorplan_macro.odb flow/config.mk,$(RESULTS)/2_3_floorplan_tapcell.odb, \
+	  $(ORFS) do-2_3_floorplan_tapcell)
+	$(call stage,2_4_floorplan_pdn,$(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl,$(RESULTS)/2_floorplan.odb, \
+	  $(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+# Placement: global placement, scan stitching, port buffers and repair, detailed placement
+flow-place: flow-floorplan
+	$(call stage,3_1_place_gp_skip_io,$(RESULTS)/2_floorplan.odb,$(RESULTS)/3_2_place_iop.odb, \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop)
+	$(call stage,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb flow/post_global_place.tcl flow/scan.tcl flow/config.mk,$(RESULTS)/3_3_place_gp.odb, \
+	  $(ORFS) do-3_3_place_gp)
+	$(call stage,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/3_4_place_resized.odb, \
+	  $(ORFS) do-3_4_place_resized)
+	$(call stage,3_5_place_dp,$(RESULTS)/3_4_place_resized.odb,$(RESULTS)/3_place.odb, \
+	  $(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call stage,place_report,$(RESULTS)/3_place.odb flow/report_place.tcl,$(PLACE_DIR)/quire_sb.def, \
+	  mkdir -p $(PLACE_DIR) && $(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) \
+	    RUN_LOG_NAME_STEM=3_6_report PLACE_OUT=$(abspath $(PLACE_DIR)))
+	@grep -h "^worst\|^total\|^hold" $(PLACE_DIR)/summary.txt || true
+
+# Global route of the placed design, for its congestion map (outside CI)
+flow-congestion: flow-place
+	$(call stage,congestion,$(RESULTS)/3_place.odb flow/congestion.tcl,$(PLACE_DIR)/congestion.rpt, \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/congestion.tcl) RUN_LOG_NAME_STEM=3_7_congestion \
+	    PLACE_OUT=$(abspath $(PLACE_DIR)) > $(PLACE_DIR)/congestion.log 2>&1)
+	@grep -h "Total\|overflow" $(PLACE_DIR)/congestion.log | tail -12 || true
+
+# Equivalence of the placed netlist (scan stitched) with the RTL, in two proofs: the
+# RTL against the synthesized netlist, guided by the synthesis stages, and that netlist
+# against the placed one, register by register, with scan_en held low and scan_out
+# left out of both. eqcheck refuses paths through the build link, so each job runs in
+# the real folder with its inputs one level down.
+EQ_DIR = $(BUILD)/eqcheck
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+comma := ,
+space := $(subst ,, )
+EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))
+DROP_SCAN_OUT = -e '/^module /,/;$$/s/ *scan_out,//' -e 's/^ *output \[15:0\] scan_out;/  wire [15:0] scan_out;/'
+
+flow-eqcheck: flow-place
+	$(call stage,eqcheck_rtl,$(RTL_FILES) $(SYNTH_DIR)/quire_sb.v tools/eqcheck_rtl.yaml,$(EQ_DIR)/rtl/pass, \
+	  rm -rf $(EQ_DIR)/rtl && mkdir -p $(EQ_DIR)/rtl/in && \
+	  cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/quire_sb.v $(EQ_DIR)/rtl/in/ && \
+	  gatesyn ref --top quire_sb $(addprefix --lib ,$(EQ_LIBS)) --findings $(EQ_DIR)/rtl/in/ref.found \
+	    -o $(EQ_DIR)/rtl/in/ref.v $(RTL_FILES) > $(EQ_DIR)/rtl/ref.log 2>&1 && \
+	  sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" tools/eqcheck_rtl.yaml > $(EQ_DIR)/rtl/job.yaml && \
+	  cd $$(realpath $(EQ_DIR)/rtl) && eqcheck --config job.yaml > eqcheck.log 2>&1 && touch pass \
+	  || { tail -12 $(EQ_DIR)/rtl/eqcheck.log; exit 1; })
+	$(call stage,eqcheck_place,$(SYNTH_DIR)/quire_sb.v $(PLACE_DIR)/quire_sb.v tools/eqcheck_place.yaml,$(EQ_DIR)/place/pass, \
+	  rm -rf $(EQ_DIR)/place && mkdir -p $(EQ_DIR)/place/in && \
+	  sed $(DROP_SCAN_OUT) $(SYNTH_DIR)/quire_sb.v > $(EQ_DIR)/place/in/synth.v && \
+	  sed $(DROP_SCAN_OUT) $(PLACE_DIR)/quire_sb.v > $(EQ_DIR)/place/in/place.v && \
+	  sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" tools/eqcheck_place.yaml > $(EQ_DIR)/place/job.yaml && \
+	  cd $$(realpath $(EQ_DIR)/place) && eqcheck --config job.yaml > eqcheck.log 2>&1 && touch pass \
+	  || { tail -12 $(EQ_DIR)/place/eqcheck.log; exit 1; })
+	@grep -h "Verdict" $(EQ_DIR)/rtl/eqcheck.log $(EQ_DIR)/place/eqcheck.log || true
