@@ -1,0 +1,144 @@
+# Quire-SB constraints, in ps and fF
+
+# Sign-off names the mode (func or shift) through MODE. The layout flow names none: it
+# gets the functional clocks with scan_en and test_mode left free, so that the shift
+# paths between scan flip-flops are timed for hold and repaired with the rest.
+if {[info exists ::MODE]} {
+  set mode $::MODE
+} elseif {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {func shift flow}} {
+  error "quire_sb.sdc: unknown MODE $mode"
+}
+
+set core_period 1066.667
+set test_period 10000.0
+
+# Port groups
+set west_inputs [get_ports -filter "direction == input" {st_* lk_*}]
+set west_outputs [get_ports -filter "direction == output" {st_* fw_*}]
+set east_inputs [get_ports -filter "direction == input" {dr_* ack_*}]
+set east_outputs [get_ports -filter "direction == output" dr_*]
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set reset_inputs [get_ports {rst_n axi_rst_n}]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set scan_controls [get_ports {scan_en test_mode}]
+
+# Clocks
+if {$mode eq "shift"} {
+  create_clock -name test_clk -period $test_period [get_ports clk]
+} else {
+  create_clock -name core_clk -period $core_period [get_ports clk]
+
+  # The AXI4-Lite clock is the core clock through the gate that axi_clk_en opens in
+  # every other cycle: it rises with every other rising edge of core_clk.
+  set axi_gate [get_cells -filter "ref_name =~ ICG*" *u_axi_clock_gate*u_icg]
+  create_generated_clock -name axi_clk -source [get_ports clk] -master_clock core_clk \
+    -edges {1 2 5} [get_pins -of_objects $axi_gate -filter "direction == output"]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 32 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bank macro has only a typical view, so it gets twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# Mode settings
+if {$mode eq "func"} {
+  # Functional mode holds scan shift and the test-mode reset bypass off.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "shift"} {
+  # Shift mode holds every flip-flop on its scan input and every clock gate open.
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 $west_outputs
+set_load 8 $east_outputs
+set_load 8 $axi_outputs
+set_load 8 $scan_outputs
+
+source /opt/signoff/sdc.tcl
+
+if {$mode ne "shift"} {
+  set core [at_mean_arrival core_clk]
+  set axi [at_mean_arrival axi_clk]
+
+  # Load-store unit, west
+  set_input_delay {*}$core -max 430 $west_inputs
+  set_input_delay {*}$core -min 0 $west_inputs
+  set_output_delay {*}$core -max 430 $west_outputs
+  set_output_delay {*}$core -min 0 $west_outputs
+
+  # AXI clock phase, west corner
+  set_input_delay {*}$core -max 430 [get_ports axi_clk_en]
+  set_input_delay {*}$core -min 0 [get_ports axi_clk_en]
+
+  # Drain and scope acknowledgments, east
+  set_input_delay {*}$core -max 530 [get_ports dr_credit]
+  set_input_delay {*}$core -min 0 [get_ports dr_credit]
+  set_input_delay {*}$core -max 480 [get_ports ack_*]
+  set_input_delay {*}$core -min 0 [get_ports ack_*]
+  set_output_delay {*}$core -max 530 $east_outputs
+  set_output_delay {*}$core -min 0 $east_outputs
+
+  # AXI4-Lite, south
+  set_input_delay {*}$axi -max 1070 $axi_inputs
+  set_input_delay {*}$axi -min 0 $axi_inputs
+  set_output_delay {*}$axi -max 1070 $axi_outputs
+  set_output_delay {*}$axi -min 0 $axi_outputs
+
+  # Scan ports, south. In functional mode scan_in reaches only the scan inputs and
+  # scan_out shows a chain's last flip-flop; both get the load-store unit's budget.
+  set_input_delay {*}$core -max 430 $scan_inputs
+  set_input_delay {*}$core -min 0 $scan_inputs
+  set_output_delay {*}$core -max 430 $scan_outputs
+  set_output_delay {*}$core -min 0 $scan_outputs
+}
+
+# Without case analysis the scan enable and the test mode are live inputs. They then
+# get the same budget, so that the scan enable is buffered for at-speed capture.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -max 430 $scan_controls
+  set_input_delay {*}$core -min 0 $scan_controls
+}
+
+# In shift mode the tester drives and samples every port on the test clock, with
+# 40% of its period outside the block.
+if {$mode eq "shift"} {
+  set test [at_mean_arrival test_clk]
+  set shift_inputs [concat $west_inputs $east_inputs $axi_inputs $scan_inputs [get_ports axi_clk_en]]
+  set shift_outputs [concat $west_outputs $east_outputs $axi_outputs $scan_outputs]
+  set_input_delay {*}$test -max 4000 $shift_inputs
+  set_input_delay {*}$test -min 0 $shift_inputs
+  set_output_delay {*}$test -max 4000 $shift_outputs
+  set_output_delay {*}$test -min 0 $shift_outputs
+}
+
+# Resets
+# rst_n and axi_rst_n come from the parent's reset controller, unrelated to this
+# block's clock edges, and enter only the first stage of their two-flop synchronizers.
+# Bound them to one core period so that both synchronizers see a release within one
+# cycle of each other, and drop the hold check that has no meaning for them.
+set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
+set_false_path -hold -from $reset_inputs
