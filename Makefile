@@ -1,0 +1,57 @@
+# Quire-SB build: synthesis to placement, checks, and sign-off
+
+.DEFAULT_GOAL := ci
+SHELL := /bin/bash
+
+include tools/flow.mk
+-include tools/sim.mk
+
+.PHONY: synth floorplan place eqcheck early check-floorplan ci model signoff congestion picture
+
+synth: flow-synth
+
+floorplan: flow-floorplan
+
+place: flow-place
+
+eqcheck: flow-eqcheck
+
+# Constraints and taps of the placed design, before routing
+early: place
+	signoff run signoff/quire_sb.toml --early $(PLACE_DIR)/quire_sb.def --out $(BUILD)/early
+
+# Floorplan and scan targets on the placed design. The bad case (a turned bank, a pin
+# on M5, a chain that ends on a synchronizer's first stage and more) must fail, and
+# by those checks, not by a crash.
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk \
+  --netlist $(SYNTH_DIR)/quire_sb.v --scan-swap $(REPORTS)/scan_swap.txt
+check-floorplan: place
+	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/quire_sb.def
+	@$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def > $(BUILD)/check_floorplan_bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL  bank orientation" $(BUILD)/check_floorplan_bad.log \
+	  && grep -q "^FAIL  pins on M4 and M6 only" $(BUILD)/check_floorplan_bad.log \
+	  && grep -q "ends on synchronizer first stage" $(BUILD)/check_floorplan_bad.log; then \
+	  echo "check-floorplan: the bad case fails as it must ($$(grep -c '^FAIL' $(BUILD)/check_floorplan_bad.log) checks)"; \
+	else \
+	  echo "check-floorplan: the bad case did not fail as expected (exit $$status)"; exit 1; \
+	fi
+
+ci: place eqcheck early check-floorplan
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C model
+
+signoff:
+	signoff run signoff/quire_sb.toml
+
+# Congestion map and picture of the placed design, outside CI
+congestion: flow-congestion
+
+# The picture is cut to eight colours, which keeps it near 40 kB.
+picture: place
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/quire_sb.def PICTURE_PNG=$(BUILD)/place.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	/usr/bin/python3 -c "from PIL import Image; Image.open('$(BUILD)/place.png').convert('RGB')\
+	  .quantize(colors=8).save('runs/quire_sb_place.png', optimize=True)"

@@ -1,0 +1,68 @@
+# Quire-SB layout settings, by stage of the flow
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# Design
+export DESIGN_NAME = quire_sb
+export DESIGN_NICKNAME = quire_sb
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_ROOT)/constraints/quire_sb.sdc
+export WORK_HOME ?= $(PROJECT_ROOT)/build/flow
+export NUM_CORES ?= 8
+
+# Libraries
+# LVT first: it gives the flip-flops, clock gates and clock buffers. The bank macro has
+# only a typical view, which both corners take.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# The core is twice as tall as wide. Its area is the standard-cell area of the base
+# netlist (scan flip-flops in) over 44%, plus the 18 banks of 8.36 x 28 um. The first
+# synthesis at 48 entries gives 5,497 um2 of cells, so 4,213 + 5,497 / 0.44 = 16,707 um2,
+# and 91.26 x 182.52 um on the row grid (44.2%). Six bank rows then keep gaps of
+# 2.67 um between them (flow/geometry.tcl).
+export CORE_WIDTH ?= 91.26
+export CORE_HEIGHT ?= 182.52
+export CORE_MARGIN_X = 1.08
+export CORE_MARGIN_Y = 1.08
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
+
+# Synthesis has sized the netlist for the clock. The floorplan's own timing repair, with
+# nothing placed to time against, swapped 10,000 cells to RVT, the flip-flops among
+# them; taking the synthesis buffers out instead changes nothing that timing-driven
+# placement would keep, since it removes them too.
+export REMOVE_ABC_BUFFERS = 1
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/post_floorplan.tcl
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export MACRO_PLACE_HALO = 0.5 1.5
+
+# Taps
+# Rows stop 0.5 um from a bank's sides and 1.5 um above and below it, so the gaps
+# between bank rows hold no row at all.
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 1.5
+
+# Power grid
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Global placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl

@@ -1,0 +1,4 @@
+# After the floorplan: scan flip-flops in
+
+source [file join [file dirname [info script]] scan.tcl]
+scan_swap_flops

@@ -1,0 +1,212 @@
+# Scan insertion by database edits: flip-flop swap and chain stitching
+
+set ::scan_chains 16
+
+proc scan_net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { return "NULL" }
+  return [$iterm getNet]
+}
+
+proc scan_port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "scan: no port $name" }
+  return [$bterm getNet]
+}
+
+# The instance that drives a net, or the port that does, as {kind object}.
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [list inst [$iterm getInst]] }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return [list port $bterm] }
+  }
+  return {none {}}
+}
+
+proc scan_is_tie {inst} {
+  return [string match TIE* [[$inst getMaster] getName]]
+}
+
+# Swap
+# Every flip-flop becomes the LVT SDFH of its drive strength, under its own name, with
+# its scan enable on scan_en. Clock gates that synthesis inferred have their test enable
+# tied low; it goes to scan_en too, so that shift reaches the registers behind them.
+proc scan_swap_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_en [scan_port_net scan_en]
+  set swapped 0
+  set counts {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_\w+$} $master -> drive]} continue
+    set twin [$db findMaster "SDFHx${drive}_ASAP7_75t_L"]
+    if {$twin eq "NULL"} { error "scan: $master has no scan twin" }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} { dict set nets $pin [scan_net_of $inst $pin] }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+    }
+    [$scan findITerm SE] connect $scan_en
+    dict incr counts "$master [$twin getName]"
+    incr swapped
+  }
+
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set se [$inst findITerm SE]
+    set net [$se getNet]
+    if {$net ne "NULL" && $net eq $scan_en} continue
+    if {$net ne "NULL"} {
+      lassign [scan_driver $net] kind driver
+      if {$kind ne "inst" || ![scan_is_tie $driver]} {
+        error "scan: clock gate [$inst getName] has its test enable on [$net getName]"
+      }
+      $se disconnect
+    }
+    $se connect $scan_en
+    incr gates
+  }
+
+  # Tie cells left without loads
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![scan_is_tie $inst]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isSpecial]} continue
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set used 1 }
+    }
+    if {!$used} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$iterm isSpecial]} { $iterm disconnect; odb::dbNet_destroy $net }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+
+  set report [open $::env(REPORTS_DIR)/scan_swap.txt w]
+  puts $report "# from to count"
+  dict for {pair count} $counts { puts $report "$pair $count" }
+  close $report
+  puts "scan: $swapped flip-flops swapped, $gates clock gates on scan_en, $removed tie cells removed"
+}
+
+# First stages of the reset synchronizers: flip-flops whose data come from an
+# asynchronous port through buffers alone. A chain must not end on one, because its
+# output would then also drive a scan_out port.
+proc scan_first_stages {ports} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [scan_net_of $inst D]
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+      lassign [scan_driver $net] kind driver
+      if {$kind eq "port"} {
+        if {[$driver getName] in $ports} { lappend found $inst }
+        break
+      }
+      if {$kind ne "inst" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set net [scan_net_of $driver A]
+    }
+  }
+  return $found
+}
+
+# A buffer beside a scan port, as every other port has. It goes in the core's bottom
+# row below the pin, and legalisation moves it to a free site.
+proc scan_port_buffer {port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set net [odb::dbNet_create $block "${name}_buffered"]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $net]
+}
+
+# Stitch
+# The flip-flops are cut by x into 16 stripes of equal count. Each chain climbs the
+# western half of its stripe and comes down the eastern half, so that both ends lie by
+# its pins on the south edge.
+proc scan_stitch_chains {} {
+  set scan_chains $::scan_chains
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+  set total [llength $flops]
+  if {$total < $scan_chains} { error "scan: only $total flip-flops" }
+  set first_stages [scan_first_stages {rst_n axi_rst_n}]
+  set flops [lsort -integer -index 0 $flops]
+
+  set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+  puts $report "# chain length first last"
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set from [expr {$chain * $total / $scan_chains}]
+    set to [expr {($chain + 1) * $total / $scan_chains - 1}]
+    set stripe [lrange $flops $from $to]
+    set middle [expr {[llength $stripe] / 2}]
+    set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$middle - 1}]]]
+    set down [lsort -integer -decreasing -index 1 [lrange $stripe $middle end]]
+    set order [lmap entry [concat $up $down] { lindex $entry 2 }]
+
+    # Move the last flip-flop that is no first stage to the end.
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+      if {[lindex $order $last] ni $first_stages} break
+    }
+    if {$last < 0} { error "scan: chain $chain holds only synchronizer first stages" }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    lassign [scan_port_buffer $port] buffer source
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm Y] connect $source
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} { $si disconnect }
+      $si connect $source
+      set source [scan_net_of $inst QN]
+      if {$source eq "NULL"} {
+        set source [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        [$inst findITerm QN] connect $source
+      }
+    }
+
+    # The RTL ties scan_out low; the chain's last output takes the port over.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    if {$old ne "NULL"} {
+      $port disconnect
+      foreach iterm [$old getITerms] {
+        set inst [$iterm getInst]
+        $iterm disconnect
+        if {[scan_is_tie $inst]} { odb::dbInst_destroy $inst }
+      }
+      if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+    }
+    lassign [scan_port_buffer $port] buffer net
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $port connect $net
+    puts $report "$chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+  }
+  close $report
+  puts "scan: $total flip-flops stitched into $scan_chains chains"
+}
