@@ -1,0 +1,10 @@
+run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+01,01_first_placement,global placement,62.9,0.0,-10.1,not run,not routed,6202.3,42871
+02,02_lvt_flops,global placement,-80.3,-294.5,-10.2,not run,not routed,6159.2,43180
+03,03_first_route,global placement,-20.3,-36.1,-11.6,11,not routed,6158.8,43069
+04,03_first_route,global placement,-34.5,-97.9,-12.2,not run,not routed,6162.4,43099
+05,04_bank_supply,global placement,-33.2,-89.6,-12.2,68,not routed,,
+06,04_bank_supply,global placement,-34.4,-94.1,-12.2,91,not routed,6162.4,43099
+07,05_pin_spread,global placement,-51.8,-199.0,-10.4,29,not routed,6163.7,43102
+08,06_counter_margin,global placement,17.0,0.0,-10.2,29,not routed,6194.4,42836
+09,06_counter_margin,global placement,18.0,0.0,-9.8,14,not routed,6196.8,42868
