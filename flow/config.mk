@@ -25,11 +25,11 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # The core is twice as tall as wide. Its area is the standard-cell area of the base
 # netlist (scan flip-flops in) over 44%, plus the 18 banks of 8.36 x 28 um. The first
-# synthesis at 48 entries gives 5,497 um2 of cells, so 4,213 + 5,497 / 0.44 = 16,707 um2,
-# and 91.26 x 182.52 um on the row grid (44.2%). Six bank rows then keep gaps of
-# 2.67 um between them (flow/geometry.tcl).
-export CORE_WIDTH ?= 91.26
-export CORE_HEIGHT ?= 182.52
+# synthesis at 56 entries gives about 6,180 um2 of cells, so 4,128 + 6,180 / 0.44 =
+# 18,170 um2, and 95.31 x 190.62 um on the row and site grid (706 rows of 1,765 sites).
+# Six bank rows then keep gaps of about 3 um between them (flow/geometry.tcl).
+export CORE_WIDTH ?= 95.31
+export CORE_HEIGHT ?= 190.62
 export CORE_MARGIN_X = 1.08
 export CORE_MARGIN_Y = 1.08
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)

@@ -5,7 +5,7 @@
 module quire_sb
   import qsb_pkg::*;
 #(
-  parameter int ENTRIES = 48,
+  parameter int ENTRIES = 56,
   parameter int CREDITS = 16
 ) (
   // clock, resets and test
