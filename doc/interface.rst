@@ -41,7 +41,7 @@ Parameters
 ==============  =======  ==================================================
 name            value    meaning
 ==============  =======  ==================================================
-``ENTRIES``     48       entries in the pool (allowed 40 to 56)
+``ENTRIES``     56       entries in the pool (allowed 40 to 56)
 ``CREDITS``     16       drain credits held at reset (receiver buffer depth)
 ``WAVES``       32       wave slots
 ==============  =======  ==================================================

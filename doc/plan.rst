@@ -664,5 +664,41 @@ chains, routing layers), clock insertion and skew, and the Vt mix.
 Measured at first synthesis
 ---------------------------
 
-The measured cell count, standard-cell area, chosen ``ENTRIES`` and outline
-will be entered here from the first synthesis and placement run.
+The first synthesis at 48 entries held 30,368 instances, the 18 banks included,
+against the planned 47,000. We therefore set ``ENTRIES`` to 56, the largest
+count allowed, which comes nearest. The layout then adds taps, port buffers and
+repair, and the clock tree and hold cells are still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (run)
+     - 48 entries (run 09)
+     - 56 entries (run 10)
+   * - Synthesized instances, banks included
+     - 30,318
+     - 34,344
+   * - Flip-flops
+     - 8,963
+     - 9,879
+   * - Base standard-cell area, scan flip-flops in
+     - 5,497 um2
+     - 6,183 um2
+   * - Core at 44% (width x height)
+     - 91.26 x 182.52 um
+     - 95.31 x 190.62 um
+   * - Gap between bank rows
+     - 2.67 um
+     - 3.01 um
+   * - Placed cells
+     - 42,868
+     - 48,192
+   * - Worst setup slack at SS, placed
+     - +18.0 ps
+     - +6.8 ps
+
+The outline is 4,128 + 6,183 / 0.44 = 18,180 um2 of core, rounded to the row
+and site grid as 706 rows of 1,765 sites. This is the outline that both
+revisions keep. The final drop's 8% more logic moves utilization to about
+6,680 / 13,955 = 47.9%.

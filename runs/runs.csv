@@ -8,3 +8,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 07,05_pin_spread,global placement,-51.8,-199.0,-10.4,29,not routed,6163.7,43102
 08,06_counter_margin,global placement,17.0,0.0,-10.2,29,not routed,6194.4,42836
 09,06_counter_margin,global placement,18.0,0.0,-9.8,14,not routed,6196.8,42868
+10,07_entries_56,global placement,6.8,0.0,-10.1,32,not routed,6908.6,48192
