@@ -1485,6 +1485,119 @@ module quire_sb_tb;
     end
   endtask
 
+  task automatic wait_sent(int count);
+    int waited;
+    waited = 0;
+    while (model.sent < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%0d lines sent, expected %0d", model.sent, count));
+        return;
+      end
+    end
+  endtask
+
+  // the pool filled with sent lines of one wave, their acknowledgments withheld
+  task automatic fill_sent(logic [4:0] wave);
+    int count_before;
+    count_before = model.sent;
+    for (int k = 0; k < entries; k++) begin
+      push_store(make_store(wave, {1'b0, random32(), 8'(random32())}, 2'(below(4)), 1'b0, random_mask(), random_line()));
+    end
+    wait_commands();
+    wait_sent(count_before + entries);
+  endtask
+
+  // Release holds with more than 32 older lines, on every entry. Each round
+  // fills the pool with sent lines, frees a set of entries and gives them the
+  // line under test, so that the next rounds reach every entry whatever the
+  // order of allocation. More than 32 lines stay held in the other entries.
+  task automatic run_release_holds();
+    qsb_line tested[$];
+    qsb_line others[$];
+    int rounds;
+    int count_before;
+    rounds = (2 * entries - 34) / (entries - 33);
+    auto_acks = 0;
+    ack_min = 1;
+    ack_max = 2;
+
+    note($sformatf("releases behind 33 or more held lines of their wave, in %0d rounds", rounds));
+    for (int round = 0; round < rounds; round++) begin
+      fill_sent(5'd23);
+      count_before = model.sent;
+      tested.delete();
+      others.delete();
+      foreach (model.held[k]) begin
+        if (model.held[k].id % rounds == round) begin
+          tested.push_back(model.held[k]);
+        end else begin
+          others.push_back(model.held[k]);
+        end
+      end
+      foreach (tested[k]) begin
+        push_ack(tested[k], tested[k].store.scope);
+      end
+      foreach (tested[k]) begin
+        push_store(make_store(5'd23, {1'b0, random32(), 8'(random32())}, 2'(below(4)), 1'b1, random_mask(), random_line()));
+      end
+      wait_commands();
+      cycles(10);
+      if (model.sent != count_before) begin
+        fail("a release sent while older lines of its wave are held");
+      end
+      check_occupancy();
+
+      // one by one, with a gap, so that an early count reaching zero shows as a send
+      foreach (others[k]) begin
+        push_ack(others[k], others[k].store.scope);
+        commands.push_back(idle_command());
+        commands.push_back(idle_command());
+      end
+      wait_commands();
+      auto_acks = 1;
+      wait_idle(1000);
+      auto_acks = 0;
+    end
+
+    note("lines behind 33 or more held releases of their wave");
+    for (int round = 0; round < rounds; round++) begin
+      fill_sent(5'd24);
+      count_before = model.sent;
+      tested.delete();
+      others.delete();
+      foreach (model.held[k]) begin
+        if (model.held[k].id % rounds == round) begin
+          tested.push_back(model.held[k]);
+        end else begin
+          others.push_back(model.held[k]);
+        end
+      end
+      foreach (others[k]) begin
+        push_ack(others[k], others[k].store.scope);
+      end
+      foreach (others[k]) begin
+        push_store(make_store(5'd25, {1'b0, random32(), 8'(random32())}, 2'(below(4)), 1'b1, random_mask(), random_line()));
+      end
+      wait_commands();
+      wait_sent(count_before + 1);
+      foreach (tested[k]) begin
+        push_ack(tested[k], tested[k].store.scope);
+        push_store(make_store(5'd25, {1'b0, random32(), 8'(random32())}, 2'(below(4)), 1'b0, random_mask(), random_line()));
+      end
+      wait_commands();
+      cycles(10);
+      if (model.sent != count_before + 1) begin
+        fail("a line sent while older releases of its wave are held");
+      end
+      check_occupancy();
+      auto_acks = 1;
+      wait_idle(2000);
+      auto_acks = 0;
+    end
+  endtask
+
   // Full pool, credits at 0 and 1, credit overflow
   task automatic run_full();
     qsb_line line;
@@ -1604,6 +1717,8 @@ module quire_sb_tb;
     auto_acks = 1;
     wait_idle(2000);
 
+    run_release_holds();
+
     note("entries reused after lines that reached system scope");
     auto_acks = 0;
     for (int round = 0; round < 2; round++) begin
@@ -1612,15 +1727,14 @@ module quire_sb_tb;
         push_store(make_store(5'(k), {1'b0, random32(), 8'(random32())}, 2'd3, 1'b0, '1, random_line()));
       end
       wait_commands();
-      while (model.sent - count_before < entries) begin
-        @(negedge clk);
-      end
+      wait_sent(count_before + entries);
       foreach (model.held[k]) begin
-        push_ack(model.held[k], round == 0 ? 2'd3 : 2'd0);
+        push_ack(model.held[k], round == 0 ? 2'd3 : 2'(below(3)));
       end
       wait_commands();
       cycles(8);
     end
+    check_occupancy();
     count_before = model.accepted;
     push_store(make_store(5'd0, addr_pool[50], 2'd0, 1'b0, '1, random_line()));
     cycles(20);
