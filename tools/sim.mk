@@ -26,20 +26,20 @@ $(BENCH_DIR)/obj/Vquire_sb_tb: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
 bench: $(BENCH_DIR)/obj/Vquire_sb_tb
 	@python3 -c "import json; [print(p) for p in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']]" \
 	  > $(BENCH_DIR)/plusargs.txt
-	@status=0; total=0; \
+	@status=0; total=0; passed=0; failed=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  start=$$(date +%s%N); \
 	  $(BENCH_DIR)/obj/Vquire_sb_tb $$args $(BENCH_LIMIT) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
 	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + took)); \
 	  if grep -q '^BENCH PASS' $(BENCH_DIR)/$$name.log && ! grep -q 'BENCH FAIL\|%Error' $(BENCH_DIR)/$$name.log; then \
-	    echo "PASS $$name ($$took ms)"; \
+	    echo "PASS $$name ($$took ms)"; passed=$$((passed + 1)); \
 	  else \
-	    echo "FAIL $$name ($$took ms)"; status=1; \
+	    echo "FAIL $$name ($$took ms)"; failed=$$((failed + 1)); status=1; \
 	  fi; \
 	  grep '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
 	done < $(BENCH_DIR)/plusargs.txt; \
-	echo "all runs: $$total ms"; exit $$status
+	echo "all runs: $$total ms"; echo "$$passed passed, $$failed failed"; exit $$status
 
 # XCHECK_ARGS=+skip_reset holds both resets inactive from the start, which must fail
 XCHECK_ARGS ?=
