@@ -63,13 +63,13 @@ Findings
        nothing showing A visible at agent.
      - R waits until every older line is acknowledged at its own scope, and
        the L1 acknowledges R at S only after those lines are visible at S.
-     - ``messages`` model with the L1 keeping that rule, ``+test=random``
+     - ``messages`` model with the L1 keeping that rule, ``+test=mixed``
    * - R7
      - high
      - The credit flag is registered without the pick in flight. With one
        credit left two lines go out and the count wraps.
      - Credit availability counts the pick in flight.
-     - ``+test=credits``
+     - ``+test=full``
    * - R8
      - high
      - The core domain alone is reset with lines in the L1. Old credits and
@@ -77,7 +77,7 @@ Findings
        reused entry.
      - ``rst_n`` also resets the drain receiver. Stray acknowledgments are
        dropped with an error bit.
-     - ``+test=core_reset``
+     - ``+test=reset``
    * - R9
      - high
      - An ``axi_clk_en`` that follows the parent's divider output puts the
@@ -85,7 +85,7 @@ Findings
        in reset never resets the AXI domain.
      - ``axi_clk_en`` is high in the core cycle ending with the parent's
        edge, toggles in reset, and changes phase only in AXI reset.
-     - ``+test=axi_reset``, ``+test=csr``, both with a divider model
+     - ``+test=reset``, ``+test=axi``, both with a divider model
    * - R10
      - high
      - Only M6 crosses the banks. The westmost column needs about 2,200
@@ -164,14 +164,14 @@ A second reading of the plan found six further cases.
        stores before it never drain.
      - Fixed in the specification. A held release turns draining on, and
        so does ``TIMEOUT.CYCLES`` without a send.
-     - ``+test=csr``
+     - ``+test=axi``
    * - C5
      - high
      - A late acknowledgment of a freed line is applied to the next line in
        that entry.
      - Fixed in the drain port's rules. The acknowledgment at or above the
        line's own scope is its last.
-     - ``+test=random`` with widening acknowledgments
+     - ``+test=mixed`` with widening acknowledgments
    * - C6
      - high
      - After a partial hit the load-store unit fills the other bytes from

@@ -630,29 +630,26 @@ model, and a run is chosen with ``+test=NAME``.
        1,000 steady cycles. Reports store, lookup and drain lines per 1,000
        cycles and the longest forward latency, which the limits hold to
        1,000, 1,000, 1,000 and 5. Gives the activity for power.
-   * - ``random``
-     - Random stores, releases, lookups, credits and widening
-       acknowledgments from an L1 model that keeps the drain port's rules.
+   * - ``mixed`` (three seeds)
+     - Random stores, releases at every scope, lookups, credits at random
+       latency and acknowledgments in widening steps from an L1 model that
+       keeps the drain port's rules.
    * - ``forward``
-     - Store and lookup in one cycle, partial hits and their repeats, an
-       acknowledgment freeing a matched entry, lookups after a younger line
-       was freed.
+     - Youngest match, partial hits, misses and other waves, a store in the
+       lookup's own cycle and one cycle earlier, lookups after a line was
+       acknowledged, and an acknowledgment freeing a matched entry.
    * - ``full``
-     - A full pool, exactly ``ENTRIES`` lines accepted, and reuse of a freed
-       entry.
-   * - ``credits``
-     - Zero and one credit, a credit returned with the last pick, and an
-       excess credit.
-   * - ``core_reset``
-     - ``rst_n`` alone in mid-traffic, and a store, lookup and
-       acknowledgment in the first cycle after it.
-   * - ``axi_reset``
-     - ``axi_rst_n`` alone in mid-traffic, ``axi_clk_en`` from a model of
-       the parent's divider with a phase change during reset, and the first
-       AXI edge after it.
-   * - ``csr``
-     - Register map, W1C, counter writes against events, watermarks,
-       timeout and a release turning draining on.
+     - A full pool with exactly ``ENTRIES`` lines accepted, zero and one
+       credit, a credit returned with the last spend, an excess credit,
+       releases held behind more than 32 lines, and reuse of freed entries.
+   * - ``reset``
+     - ``rst_n`` alone and ``axi_rst_n`` alone in mid-traffic, each followed
+       by an access in the first cycle after it, with a divider phase change
+       during the AXI reset.
+   * - ``axi``
+     - ``axi_clk_en`` from a model of the parent's divider, the register
+       map, W1C, counter writes against events, watermarks, time-out and a
+       release turning draining on.
 
 The sign-off command runs the bench on the RTL and the netlists, with coverage
 and mutants. A surviving mutant gets a better test. The project's own scripts
