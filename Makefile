@@ -1,12 +1,12 @@
 # Quire-SB build: synthesis to placement, checks, and sign-off
 
-.DEFAULT_GOAL := ci
+.DEFAULT_GOAL := test
 SHELL := /bin/bash
 
 include tools/flow.mk
 -include tools/sim.mk
 
-.PHONY: synth floorplan place eqcheck early check-floorplan ci model signoff congestion picture
+.PHONY: test function xcheck-bad synth floorplan place eqcheck early check-floorplan ci model signoff congestion picture cts grt route final route-picture
 
 synth: flow-synth
 
@@ -15,6 +15,15 @@ floorplan: flow-floorplan
 place: flow-place
 
 eqcheck: flow-eqcheck
+
+cts: flow-cts
+
+grt: flow-grt
+
+route: flow-route
+
+# Routed database, DEF, GDS and netlist in build/quire_sb/final
+final: flow-final
 
 # Constraints and taps of the placed design, before routing
 early: place
@@ -39,6 +48,23 @@ check-floorplan: place
 
 ci: place eqcheck early check-floorplan
 
+# What CI runs: the sign-off command's checks on the sources, the four-state reset
+# check, then the layout through placement with its checks
+function:
+	signoff run signoff/quire_sb.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function
+
+# The four-state check must fail when the bench skips the reset
+xcheck-bad:
+	@mkdir -p build
+	@if $(MAKE) --no-print-directory xcheck XCHECK_ARGS=+skip_reset XCHECK_DIR=build/xcheck_bad \
+	  > build/xcheck_bad.log 2>&1; then \
+	  echo "xcheck: the bad case passed, which it must not"; exit 1; \
+	else \
+	  echo "xcheck: the bad case fails as it must"; \
+	fi
+
+test: function xcheck xcheck-bad ci
+
 # Murphi models, outside CI
 model:
 	$(MAKE) -C model
@@ -55,3 +81,9 @@ picture: place
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	/usr/bin/python3 -c "from PIL import Image; Image.open('$(BUILD)/place.png').convert('RGB')\
 	  .quantize(colors=8).save('runs/quire_sb_place.png', optimize=True)"
+
+route-picture: final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/quire_sb.def PICTURE_PNG=$(BUILD)/route.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/route_picture.log 2>&1
+	/usr/bin/python3 -c "from PIL import Image; Image.open('$(BUILD)/route.png').convert('RGB')\
+	  .quantize(colors=8).save('runs/quire_sb_route.png', optimize=True)"

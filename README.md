@@ -1,0 +1,82 @@
+# Quire-SB
+
+Quire-SB is the scoped store buffer of one compute unit. It accepts one
+coalesced 128-byte store line per cycle from the load-store unit, holds it in a
+pool of 56 entries shared by 32 wave slots, forwards buffered bytes to younger
+loads of the same wave within four cycles, and drains the oldest eligible line
+each cycle to the L1 and fabric under a credit count. Releases hold each wave's
+younger stores until its older stores are visible at the release's scope. The
+block is built flat in ASAP7 at 937.5 MHz, with its line data in 18 two-port
+64 x 64 register-file macros, and ships in two revisions: the base `quire_sb`
+and the final drop `quire_sb_wc` with write combining.
+
+![Placed base revision, run 10](runs/quire_sb_place.png)
+
+The picture shows the placed base revision (run 10): the banks in three columns
+of six west of centre, the west strip of port registers, and the control core
+and drain registers to the east.
+
+**Status: not signed off.** The base revision is placed, with scan stitched,
+and proved equal to its RTL. The clock tree, routing and a whole sign-off run
+are not done yet, and every open item stands in `signoff/pending`. The final
+drop `quire_sb_wc` is specified (the interface specification, "Write
+combining") but not built.
+
+## Targets and results
+
+| target (the specification's) | measured | run |
+|---|---|---|
+| core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | +6.8 ps worst setup slack, ideal clocks, placed | run 10 |
+| hold, 8 ps uncertainty, at SS and FF | -10.1 ps at FF before hold repair | run 10 |
+| port budgets 430 / 530 / 480 / 1,070 ps | constraints pass the early sign-off check | run 10 |
+| insertion delay at most 350 ps, skew at most 80 ps | not measured, no clock tree yet | |
+| SLVT at most 28% of cells | 5.4% of the placed cells | run 10 |
+| outline twice as tall as wide, 44% utilization of the base netlist | 95.31 x 190.62 um, 44.3% | run 10 |
+| signals on M1 to M7, power on M8 and M9, pins on M4 and M6 | floorplan check passes | run 10 |
+| static IR drop at most 3% per rail | not measured | |
+| about 47,000 instances and 18 macros | 34,344 synthesized, 48,192 placed, 18 banks | run 10 |
+| one line in, one lookup and one line out per cycle | 1,000, 1,000 and 1,000 per 1,000 cycles | bench `workload` |
+| forward return within 5 cycles | 4 cycles | bench `workload` |
+
+Run numbers refer to `runs/runs.csv` and the records beside it. Placed timing
+uses ideal clocks and estimated wires. Figures that rest on the bank macro's
+typical-only view are estimates.
+
+## Tools
+
+The project needs:
+
+- `signoff`, the installed sign-off command, which judges every check. Only its
+  SIGNOFF PASS signs the design off.
+- The team's synthesis, place-and-route, simulation and equivalence tools.
+  Their versions, and which one runs each step, are in `tools/README.rst`.
+- OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator,
+  OpenROAD for pictures, and rumur for the Murphi models (`make model`).
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make test` | what CI runs: lock, design, bench, coverage and mutants in sign-off, the four-state reset check, then `make ci` |
+| `make ci` | synthesis, floorplan, placement with scan, equivalence to the RTL, the early sign-off run on the placed DEF, and the floorplan check with its bad case |
+| `make bench` | every testbench run in Verilator |
+| `make model` | the Murphi models (outside CI, about ten minutes) |
+| `make signoff` | the whole sign-off on the current layout |
+
+Everything is built under `build/`, which a fresh checkout creates.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `tb/` | the testbench, its reference model, the four-state check and the simulation models of the bank and clock gate |
+| `model/` | Murphi models of the drain messages and of the drain and forward pipeline |
+| `constraints/` | the SDC for the functional and shift modes |
+| `flow/` | floorplan, pin, power-grid, scan and placement scripts and the layout settings |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `designs/` | the design description that sign-off reads |
+| `doc/` | the plan, the interface specification, integration notes and the review table |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tools/` | everything that names the team's own tools |
