@@ -658,6 +658,17 @@ simulation in which no control output is unknown after reset, the floorplan
 and scan targets (utilization, keep-outs, pin sides, macro orientation,
 chains, routing layers), clock insertion and skew, and the Vt mix.
 
+The final drop adds a run of its own for write combining, from the cases that
+the pipeline model and the review found. It drives two stores of one wave to
+one line with gaps of 0 to 4 cycles while draining is on, so that the selector
+picks the merge target in the deciding cycle, and checks that the second
+store's bytes leave either merged or in a line of their own. It sends a store
+and a lookup of the same line together and checks that the answer carries
+only the older bytes. It stores behind a release of the same wave and checks
+that the store neither merges past the release nor drains before it
+completes, and it checks that a release never merges. A system-scope store
+merged into a wavefront-scope entry must leave with system scope.
+
 Measured at first synthesis
 ---------------------------
 
