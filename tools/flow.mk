@@ -6,6 +6,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build/quire_sb
 SYNTH_DIR := $(BUILD)/synth
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
 STAMPS := $(BUILD)/stamps
 FLOW_WORK := $(abspath build/flow)
 RESULTS := $(FLOW_WORK)/results/asap7/quire_sb/base
@@ -41,7 +44,7 @@ define stage
 	test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place flow-eqcheck flow-congestion
+.PHONY: flow-synth flow-floorplan flow-place flow-eqcheck flow-congestion flow-cts flow-grt flow-route flow-final
 
 # Synthesis
 flow-synth:
@@ -88,6 +91,52 @@ flow-congestion: flow-place
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/congestion.tcl) RUN_LOG_NAME_STEM=3_7_congestion \
 	    PLACE_OUT=$(abspath $(PLACE_DIR)) > $(PLACE_DIR)/congestion.log 2>&1)
 	@grep -h "Total\|overflow" $(PLACE_DIR)/congestion.log | tail -12 || true
+
+# Clock tree: trunk, tree, port budgets from the tree, setup and hold repair
+CTS_SCRIPTS := flow/config.mk flow/geometry.tcl flow/clock_trunk.tcl flow/post_cts.tcl $(SDC)
+REPORT_STAGE = $(ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl)
+flow-cts: flow-place
+	$(call stage,4_1_cts,$(RESULTS)/3_place.odb $(CTS_SCRIPTS),$(RESULTS)/4_cts.odb, \
+	  $(ORFS) do-4_1_cts do-4_cts)
+	$(call stage,cts_report,$(RESULTS)/4_cts.odb flow/report_stage.tcl,$(CTS_DIR)/summary.txt, \
+	  $(REPORT_STAGE) RUN_LOG_NAME_STEM=4_2_report REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc \
+	    REPORT_PARASITICS=placement REPORT_OUT=$(abspath $(CTS_DIR)) > /dev/null)
+	@cat $(CTS_DIR)/summary.txt
+
+# Global route with repair, and its congestion map
+flow-grt: flow-cts
+	$(call stage,5_1_grt,$(RESULTS)/4_cts.odb flow/config.mk,$(RESULTS)/5_1_grt.odb, \
+	  $(ORFS) do-5_1_grt)
+	$(call stage,grt_report,$(RESULTS)/5_1_grt.odb flow/report_stage.tcl,$(ROUTE_DIR)/global/summary.txt, \
+	  mkdir -p $(ROUTE_DIR)/global && \
+	  cp $(REPORTS)/congestion_post_recover_power.rpt $(ROUTE_DIR)/global/congestion.rpt && \
+	  { grep -A12 "Final congestion report" $(LOGS)/5_1_grt.log; grep "GRT-9010\|GRT-9011\|GRT-0752" $(LOGS)/5_1_grt.log; } \
+	    > $(ROUTE_DIR)/global/overflow.txt; \
+	  $(REPORT_STAGE) RUN_LOG_NAME_STEM=5_1_report REPORT_ODB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc \
+	    REPORT_PARASITICS=global_routing REPORT_OUT=$(abspath $(ROUTE_DIR)/global) > /dev/null)
+	@cat $(ROUTE_DIR)/global/overflow.txt $(ROUTE_DIR)/global/summary.txt
+
+# Detailed route and filler cells
+flow-route: flow-grt
+	$(call stage,5_2_route,$(RESULTS)/5_1_grt.odb flow/config.mk,$(RESULTS)/5_2_route.odb, \
+	  $(ORFS) do-5_2_route)
+	$(call stage,5_3_fillcell,$(RESULTS)/5_2_route.odb,$(RESULTS)/5_route.odb, \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final views: database, DEF and netlist written before extraction, then the
+# extracted report, the supply drop and the GDS
+flow-final: flow-route
+	$(call stage,6_report,$(RESULTS)/5_route.odb flow/final.tcl,$(RESULTS)/6_final.def, \
+	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call stage,6_gds,$(RESULTS)/6_final.def,$(RESULTS)/6_final.gds, \
+	  $(ORFS) do-gds)
+	$(call stage,final_report,$(RESULTS)/6_final.def $(RESULTS)/6_final.gds flow/report_stage.tcl,$(FINAL_DIR)/summary.txt, \
+	  mkdir -p $(FINAL_DIR) && cp $(RESULTS)/6_final.def $(FINAL_DIR)/quire_sb.def && \
+	  cp $(RESULTS)/6_final.gds $(FINAL_DIR)/quire_sb.gds && cp $(RESULTS)/6_final.v $(FINAL_DIR)/quire_sb.v && \
+	  cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/quire_sb.sdc && \
+	  $(REPORT_STAGE) RUN_LOG_NAME_STEM=6_2_report REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
+	    REPORT_PARASITICS=$(RESULTS)/6_final.spef REPORT_OUT=$(abspath $(FINAL_DIR)) > /dev/null)
+	@cat $(FINAL_DIR)/summary.txt
 
 # Equivalence of the placed netlist (scan stitched) with the RTL, in two proofs: the
 # RTL against the synthesized netlist, guided by the synthesis stages, and that netlist
