@@ -5,8 +5,9 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 -include tools/sim.mk
+include scripts/checks.mk
 
-.PHONY: test function xcheck-bad synth floorplan place eqcheck early check-floorplan ci model signoff congestion picture cts grt route final route-picture
+.PHONY: test function xcheck-bad synth floorplan place equivalence early check-floorplan ci model signoff congestion picture cts grt route final route-picture
 
 synth: flow-synth
 
@@ -14,7 +15,7 @@ floorplan: flow-floorplan
 
 place: flow-place
 
-eqcheck: flow-eqcheck
+equivalence: flow-eqcheck
 
 cts: flow-cts
 
@@ -46,7 +47,7 @@ check-floorplan: place
 	  echo "check-floorplan: the bad case did not fail as expected (exit $$status)"; exit 1; \
 	fi
 
-ci: place eqcheck early check-floorplan
+ci: place equivalence early check-floorplan
 
 # What CI runs: the sign-off command's checks on the sources, the four-state reset
 # check, then the layout through placement with its checks
@@ -69,8 +70,26 @@ test: function xcheck xcheck-bad ci
 model:
 	$(MAKE) -C model
 
+# Sign-off, then the project's own checks of the final layout. Both run, and either
+# failing fails the target.
 signoff:
-	signoff run signoff/quire_sb.toml
+	@status=0; \
+	signoff run signoff/quire_sb.toml || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
+# Every own check and its bad case, each run to its end
+SIGNOFF_SCRIPTS := clock-tree check-vt scan-shift check-final-floorplan xcheck xcheck-bad
+.PHONY: signoff-scripts
+signoff-scripts:
+	@passed=0; failed=0; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else echo "== $$check failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff-scripts: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Congestion map and picture of the placed design, outside CI
 congestion: flow-congestion

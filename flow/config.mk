@@ -66,3 +66,29 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
+
+# Clock tree
+# A trunk of buffers from the clock pin to the branch point comes first (flow/clock_trunk.tcl);
+# the tree builder then takes the registers, clock gates and banks from its last net. The
+# banks hang on their own clock gates, which the builder balances as gated branches, so
+# their pins land among the registers' arrivals. Clock buffers stay LVT. Unbounded, the
+# builder spends skew on the data paths: 50 ps keeps the tree well inside the 80 ps limit.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_trunk.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -max_skew 50 -apply_ndr half
+
+# Repair after the tree
+# The port budgets follow the tree, so the stage's own repair is skipped and
+# flow/post_cts.tcl reads the constraints again before repairing setup and hold.
+# The flow has dropped SDC_FILE by then, hence a name of our own.
+export TIMING_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+
+# Hold is repaired 15 ps past the need, at the tree and again at global route, because
+# detailed routing and extraction took 6 to 12 ps of it back at the bank inputs.
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final.tcl

@@ -61,23 +61,27 @@ proc place_group {edge names from to} {
 }
 
 proc place_edge {edge} {
-  global targets die_left die_right pin_depth tracks_y
+  global targets die_left die_right die_bottom pin_depth tracks_y
   set index 0
   foreach entry [lsort -real -index 0 $targets($edge)] {
     lassign $entry target name
     set layer [expr {$index % 2 ? "M6" : "M4"}]
     set width [expr {$layer eq "M4" ? 0.024 : 0.032}]
     set position [free_track $edge $layer $target]
+    set size [list $pin_depth $width]
     switch $edge {
       west { set location [list [expr {$die_left + $pin_depth / 2}] $position] }
       east { set location [list [expr {$die_right - $pin_depth / 2}] $position] }
       south {
-        # A horizontal layer on the south edge lies along its first track, which touches
-        # the edge, and is reached from M5 or M7 above.
-        set location [list $position [lindex $tracks_y($layer) 0]]
+        # A horizontal layer on the south edge runs along the edge and is reached from
+        # M5 or M7 above. A via on the first track sticks out of the die, so the pin is
+        # centred on the second track and reaches down to the edge, three tracks tall.
+        set centre [lindex $tracks_y($layer) 1]
+        set location [list $position $centre]
+        set size [list $pin_depth [expr {2 * ($centre - $die_bottom)}]]
       }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $pin_depth $width]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     incr index
   }
 }

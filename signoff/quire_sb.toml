@@ -6,6 +6,11 @@ synth = "build/quire_sb/synth/quire_sb.v"
 def = "build/quire_sb/final/quire_sb.def"
 gds = "build/quire_sb/final/quire_sb.gds"
 
+[power]
+# Each bank draws 1.2 mW at full rate, as the specification states, in place of the
+# clock-pin energy of the macro's typical view.
+macro_mw.fakeregfile_64x64 = 1.2
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
