@@ -1,0 +1,100 @@
+# Checks of the final layout that the sign-off command does not make. Each runs once
+# on the layout and once on a bad input, which must fail by that check. Included by
+# the Makefile after tools/flow.mk.
+
+CHECKS_DIR := build/own_checks
+LAYOUT_DEF := $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/quire_sb.toml', 'rb'))['files']['def'])")
+LAYOUT_NETLIST := $(dir $(LAYOUT_DEF))quire_sb.v
+STITCH_REPORT := $(REPORTS)/scan_chains.txt
+CHECK_THREADS := 4
+
+.PHONY: clock-tree check-vt scan-shift check-final-floorplan
+
+# The bad case runs COMMAND into LOG and must exit non-zero with PATTERN in its log.
+# $(call bad_case,NAME,LOG,PATTERN,COMMAND)
+define bad_case
+	@$(4) > $(2) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "$(3)" $(2); then \
+	  echo "$(1): the bad case fails as it must ($(3))"; \
+	else \
+	  echo "$(1): the bad case did not fail as expected (exit $$status, $(2))"; exit 1; \
+	fi
+endef
+
+# The good case runs COMMAND into LOG and must exit 0 with PATTERN in its log.
+# $(call good_case,NAME,LOG,PATTERN,COMMAND)
+define good_case
+	@$(4) > $(2) 2>&1; status=$$?; \
+	grep -h "^PASS\|^FAIL\|^earliest\|^latest\|^AXI\|^corner\|^sinks\|^      \|^SCAN\|^chain" $(2) || true; \
+	if [ $$status -eq 0 ] && grep -q "$(3)" $(2); then \
+	  echo "$(1): passed"; \
+	else \
+	  echo "$(1): failed (exit $$status, $(2))"; exit 1; \
+	fi
+endef
+
+# Clock tree
+# Insertion delay and skew at both corners. The placed design, which has no tree,
+# is the bad case.
+CLOCK_TREE = openroad -no_init -no_splash -exit scripts/clock_tree.tcl
+clock-tree:
+	@mkdir -p $(CHECKS_DIR)/clock
+	$(call good_case,clock tree slow,$(CHECKS_DIR)/clock/slow.log,^all checks passed, \
+	  CLOCK_DEF=$(LAYOUT_DEF) CLOCK_CORNER=slow $(CLOCK_TREE))
+	$(call good_case,clock tree fast,$(CHECKS_DIR)/clock/fast.log,^all checks passed, \
+	  CLOCK_DEF=$(LAYOUT_DEF) CLOCK_CORNER=fast $(CLOCK_TREE))
+	$(call bad_case,clock tree,$(CHECKS_DIR)/clock/bad.log,^FAIL  clock tree built, \
+	  CLOCK_DEF=$(PLACE_DIR)/quire_sb.def CLOCK_CORNER=slow $(CLOCK_TREE))
+
+# Threshold voltages
+# The bad case turns every RVT cell into SLVT and every flip-flop into RVT.
+check-vt:
+	@mkdir -p $(CHECKS_DIR)/vt
+	$(call good_case,threshold voltages,$(CHECKS_DIR)/vt/layout.log,^all checks passed, \
+	  python3 scripts/check_vt.py $(LAYOUT_DEF))
+	@sed -e '/^COMPONENTS/,/^END COMPONENTS/{s/_ASAP7_75t_R /_ASAP7_75t_SL /;s/\(SDFHx[0-9]_ASAP7_75t\)_L /\1_R /}' \
+	  $(LAYOUT_DEF) > $(CHECKS_DIR)/vt/bad.def
+	$(call bad_case,threshold voltages,$(CHECKS_DIR)/vt/bad.log,^FAIL  flip-flops LVT, \
+	  python3 scripts/check_vt.py $(CHECKS_DIR)/vt/bad.def)
+	@grep -q "^FAIL  SLVT share" $(CHECKS_DIR)/vt/bad.log || { echo "threshold voltages: the bad case passed the SLVT share"; exit 1; }
+
+# Scan shift
+# The cells are modelled from the kit's typical Liberty files, which leave out the
+# clock gate: the project's own model stands in for it. Tap, fill and decap cells
+# have no function and are taken out of the netlist's copy. The bad netlist has the
+# first scan input in the file tied low, which cuts one chain.
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+  SEQ_$(vt)_TT_nldm_220123.lib SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
+SCAN_MODELS := $(SCAN_DIR)/cells.v tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_64x64.sv
+SCAN_BUILD = verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps -j $(CHECK_THREADS) --top-module scan_shift_tb
+SCAN_RUN = +chains=$(SCAN_DIR)/chains.txt +verilator+rand+reset+2
+
+$(SCAN_DIR)/cells.v: $(SCAN_LIBS)
+	mkdir -p $(SCAN_DIR)
+	yosys -q -l $(SCAN_DIR)/cells.log -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) \
+	  write_verilog -noattr $@"
+
+scan-shift: $(SCAN_DIR)/cells.v
+	python3 scripts/scan_chains.py --netlist $(LAYOUT_NETLIST) --stitch $(STITCH_REPORT) --out $(SCAN_DIR)/chains.txt
+	sed -E '/^\s*(TAPCELL|FILLER|DECAP)\w* .*;\s*$$/d' $(LAYOUT_NETLIST) > $(SCAN_DIR)/layout.v
+	sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_DIR)/layout.v > $(SCAN_DIR)/bad.v
+	$(SCAN_BUILD) -Mdir $(SCAN_DIR)/layout $(SCAN_MODELS) $(SCAN_DIR)/layout.v tb/scan_shift_tb.sv \
+	  > $(SCAN_DIR)/build_layout.log 2>&1 || { tail -20 $(SCAN_DIR)/build_layout.log; exit 1; }
+	$(call good_case,scan shift,$(SCAN_DIR)/layout.log,^SCAN PASS, \
+	  $(SCAN_DIR)/layout/Vscan_shift_tb $(SCAN_RUN))
+	$(SCAN_BUILD) -Mdir $(SCAN_DIR)/bad $(SCAN_MODELS) $(SCAN_DIR)/bad.v tb/scan_shift_tb.sv \
+	  > $(SCAN_DIR)/build_bad.log 2>&1 || { tail -20 $(SCAN_DIR)/build_bad.log; exit 1; }
+	$(call bad_case,scan shift,$(SCAN_DIR)/bad.log,^SCAN FAIL: 1 of 16 chains, \
+	  $(SCAN_DIR)/bad/Vscan_shift_tb $(SCAN_RUN))
+
+# Floorplan and scan targets on the final layout; the bad case is that of check-floorplan.
+check-final-floorplan:
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	$(call good_case,floorplan,$(CHECKS_DIR)/floorplan/layout.log,^all checks passed, \
+	  $(CHECK_FLOORPLAN) --def $(LAYOUT_DEF))
+	$(call bad_case,floorplan,$(CHECKS_DIR)/floorplan/bad.log,^FAIL  pins on M4 and M6 only, \
+	  $(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def)
+
