@@ -9,3 +9,11 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 08,06_counter_margin,global placement,17.0,0.0,-10.2,29,not routed,6194.4,42836
 09,06_counter_margin,global placement,18.0,0.0,-9.8,14,not routed,6196.8,42868
 10,07_entries_56,global placement,6.8,0.0,-10.1,32,not routed,6908.6,48192
+11,08_clock_tree,global route,43.3,0.0,15.0,10,not routed,7971.4,59659
+12,08_clock_tree,global route,73.3,0.0,14.9,7,136,7921.5,58923
+13,09_global_route,global route,88.4,0.0,15.0,2,not routed,7922.4,58791
+14,10_routed,clock tree,49.1,0.0,14.9,not run,not routed,7835.2,58331
+14,10_routed,global route,28.6,0.0,15.0,4,not routed,7967.8,59480
+14,10_routed,detailed route (extracted),57.3,0.0,8.8,4,0,7967.8,59480
+15,11_bank_supply,detailed route (extracted),84.8,0.0,2.9,6,0,7964.2,59087
+16,11_bank_supply,detailed route (extracted),85.0,0.0,6.2,2,0,8267.7,63033
