@@ -17,3 +17,8 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 14,10_routed,detailed route (extracted),57.3,0.0,8.8,4,0,7967.8,59480
 15,11_bank_supply,detailed route (extracted),84.8,0.0,2.9,6,0,7964.2,59087
 16,11_bank_supply,detailed route (extracted),85.0,0.0,6.2,2,0,8267.7,63033
+17,12_bank_grid,clock tree,34.0,0.0,14.9,not run,not routed,7813.4,57907
+17,12_bank_grid,global route,27.0,0.0,15.0,2,not routed,7906.2,58542
+17,12_bank_grid,detailed route (extracted),32.8,0.0,9.7,2,0,7906.2,58542
+18,12_bank_grid,detailed route (extracted),34.0,0.0,5.1,6,0,7932.2,59193
+14,13_first_signoff,sign-off,70.0,0.0,7.4,4,0,7794.9,59480

@@ -96,3 +96,40 @@ input_ns = [0.0, 4.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, and both have bit 0 low"
+
+[[allow]]
+what = "unread_input"
+names = ["lk_addr[0]", "lk_addr[1]", "lk_addr[2]", "lk_addr[3]", "lk_addr[4]", "lk_addr[5]", "lk_addr[6]"]
+reason = "a lookup compares line addresses; the byte offset is given by lk_mask"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the registers have no protection levels, so the AXI4-Lite protection inputs are not used"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit aligned, and the two low address bits are ignored as the specification states"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the port and goes through a two-flop synchronizer on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "the AXI4-Lite reset is asynchronous at the port and goes through a two-flop synchronizer on the AXI clock"
+
