@@ -7,7 +7,7 @@ include tools/flow.mk
 -include tools/sim.mk
 include scripts/checks.mk
 
-.PHONY: test function xcheck-bad synth floorplan place equivalence early check-floorplan ci model signoff congestion picture cts grt route final route-picture
+.PHONY: test function xcheck-bad synth floorplan place equivalence early check-floorplan ci model signoff congestion picture cts grt route final route-picture views view-files
 
 synth: flow-synth
 
@@ -25,6 +25,62 @@ route: flow-route
 
 # Routed database, DEF, GDS and netlist in build/quire_sb/final
 final: flow-final
+
+# Hand-off views in build/quire_sb/views, from the final DEF: the abstract, a timing
+# view and parasitics for each corner, and the constraints of both signed-off modes,
+# each written by an OpenROAD session of its own
+VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := build/views_work
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/quire_sb,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+VIEW_SESSION = VIEW_DEF=$(FINAL_DIR)/quire_sb.def VIEW_WORK=$(VIEWS_WORK) VIEW_SDC_SOURCE=$(SDC) \
+  openroad -no_init -no_splash -threads 4 -exit flow/views.tcl
+
+CHECK_VIEWS = python3 scripts/check_views.py --def $(FINAL_DIR)/quire_sb.def \
+  --gds $(VIEWS_DIR)/quire_sb.gds $(FINAL_DIR)/quire_sb.gds --netlist $(VIEWS_DIR)/quire_sb.v \
+  $(foreach corner,$(VIEW_CORNERS),--spef $(corner) $(VIEWS_DIR)/quire_sb_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),--sdc $(mode) $(VIEWS_DIR)/quire_sb_$(mode).sdc)
+
+# The view files are made by a second make once the final layout is up to date, so
+# that their dates are compared with those of the new layout. The views are then
+# checked against the layout, and the bad case, with the slow and fast timing views
+# swapped and a narrower abstract, must fail by those checks.
+views: final
+	@$(MAKE) --no-print-directory view-files
+	$(call good_case,views,$(VIEWS_WORK)/check.log,^all checks passed, \
+	  $(CHECK_VIEWS) --lef $(VIEWS_DIR)/quire_sb.lef $(foreach corner,$(VIEW_CORNERS),--lib $(corner) $(VIEWS_DIR)/quire_sb_$(corner).lib))
+	@sed -E 's/^(  SIZE )[0-9.]+/\190.000/' $(VIEWS_DIR)/quire_sb.lef > $(VIEWS_WORK)/bad.lef
+	$(call bad_case,views,$(VIEWS_WORK)/check_bad.log,^FAIL  clock-to-output ss below ff, \
+	  $(CHECK_VIEWS) --lef $(VIEWS_WORK)/bad.lef --lib ff $(VIEWS_DIR)/quire_sb_ff.lib --lib ss $(VIEWS_DIR)/quire_sb_ss.lib)
+	@grep -q "^FAIL  LEF size" $(VIEWS_WORK)/check_bad.log || { echo "views: the bad case passed the LEF size"; exit 1; }
+
+view-files: $(VIEW_FILES)
+
+$(VIEWS_DIR)/quire_sb.gds: $(FINAL_DIR)/quire_sb.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/quire_sb.v: $(FINAL_DIR)/quire_sb.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/quire_sb.lef: $(FINAL_DIR)/quire_sb.def flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	VIEW_LEF=$@ $(VIEW_SESSION) > $(VIEWS_WORK)/lef.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_WORK)/lef.log; exit 1; }
+
+# Timing view and parasitics of one corner, in functional mode
+$(VIEWS_DIR)/quire_sb_%.lib $(VIEWS_DIR)/quire_sb_%.spef: $(FINAL_DIR)/quire_sb.def flow/views.tcl $(SDC)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	VIEW_CORNER=$* VIEW_MODE=func VIEW_EXTRACT=1 VIEW_SPEF=$(VIEWS_DIR)/quire_sb_$*.spef \
+	  VIEW_LIB=$(VIEWS_DIR)/quire_sb_$*.lib $(VIEW_SESSION) > $(VIEWS_WORK)/$*.log 2>&1 \
+	  || { rm -f $(VIEWS_DIR)/quire_sb_$*.lib $(VIEWS_DIR)/quire_sb_$*.spef; tail -20 $(VIEWS_WORK)/$*.log; exit 1; }
+
+# Constraints of one mode, with the port budgets resolved at the slow corner
+$(VIEWS_DIR)/quire_sb_%.sdc: $(VIEWS_DIR)/quire_sb_ss.spef flow/views.tcl $(SDC)
+	VIEW_CORNER=ss VIEW_MODE=$* VIEW_SPEF=$(VIEWS_DIR)/quire_sb_ss.spef VIEW_SDC=$@ \
+	  $(VIEW_SESSION) > $(VIEWS_WORK)/$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_WORK)/$*.log; exit 1; }
 
 # Constraints and taps of the placed design, before routing
 early: place

@@ -197,31 +197,64 @@ cannot disturb the chains. In functional use the parent holds ``scan_en`` and
 Hand-off views
 --------------
 
-``make`` builds every view of a revision in ``build/REVISION/final/`` of the
-checkout, where REVISION is ``quire_sb`` or ``quire_sb_wc``.
+``make views`` writes the views of ``quire_sb`` into ``build/quire_sb/views/``
+of the checkout. It first brings the final layout in ``build/quire_sb/final/``
+up to date, and every view is made from that layout's DEF, GDS and netlist.
+``quire_sb_wc`` has no layout yet, so it has no views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 16 34 50
 
    * - View
      - File
      - Contents
    * - Layout
-     - ``REVISION.gds``
-     - Merged GDS with the standard cells and banks
+     - ``quire_sb.gds``
+     - Merged GDS with the standard cells and banks, a copy of the final
+       layout's
    * - Abstract
-     - ``REVISION.lef``
-     - Outline, pins and routing obstructions
+     - ``quire_sb.lef``
+     - Outline of 97.47 by 192.78 um, signal pins on M4 and M6, ``VDD`` and
+       ``VSS`` on M9, and M1 to M9 obstructed over the block
    * - Timing
-     - ``REVISION_ss.lib``, ``REVISION_ff.lib``
-     - Liberty model at the slow and fast corners
+     - ``quire_sb_ss.lib``, ``quire_sb_tt.lib``, ``quire_sb_ff.lib``
+     - Liberty model of functional mode at the slow, typical and fast
+       corners, in ps and fF
    * - Netlist
-     - ``REVISION.v``
+     - ``quire_sb.v``
      - Routed netlist with scan chains and clock tree
    * - Parasitics
-     - ``REVISION.spef``
-     - Extracted parasitics of the routed block
+     - ``quire_sb_ss.spef``, ``quire_sb_tt.spef``, ``quire_sb_ff.spef``
+     - Parasitics of the routed block, extracted with the kit's rules
    * - Constraints
-     - ``REVISION.sdc``
-     - Clocks, port budgets and mode settings
+     - ``quire_sb_func.sdc``, ``quire_sb_shift.sdc``
+     - Clocks, port budgets, drivers, loads and case analysis of the two
+       signed-off modes
+
+Each timing view is written in a session that has only its own corner
+loaded, because with several corners the fast view takes the slow
+clock-to-output delays. The model is written without the driving cell that
+the constraints put on the inputs, since it would otherwise count that cell
+into every arc of ``clk``. The parent's own drivers are then counted once, by
+the parent. Setup and hold arcs are against the rising edge of ``clk``, and
+outputs carry clock-to-output arcs from it. The ``s_axi_`` ports have theirs
+against ``clk`` as well, because the AXI4-Lite registers are clocked by
+``clk`` through their gate. The parent applies them at the edges of its AXI
+clock, every other core cycle. Inputs that the block does not read, the two
+response bits tied low, and ``scan_en`` and ``test_mode``, which functional
+mode holds low, have no arcs. ``rst_n`` and ``axi_rst_n`` have a setup arc
+only, from their bound of one core period. The insertion delay is on ``clk``
+as its clock-tree path.
+
+The kit's extraction rules describe a single RC corner, so the three SPEF
+files carry the same parasitics and the corners differ only in their cell
+libraries. In the two constraint files the port budgets are resolved against
+the layout, with the register clock pin that sits closest to the mean
+arrival at the slow corner as the reference. They need the final netlist to
+be read.
+
+``make views`` ends with a check of the views against the layout: the
+abstract's size and pins against the DEF, the arcs of each port group in
+every timing view, fast delays below slow ones, one SPEF net for each routed
+net of the layout, and the clocks of each mode.
