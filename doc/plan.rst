@@ -256,7 +256,11 @@ data, 6 write and 6 read address bits, 2 enables), since the data banks' write
 masks are tied high there. The final drop adds 128 data-bank byte enables and
 128 mask-bank write mask bits, about 1,420 nets. One to three cells per net
 gives about 1,200 to 4,300 hold cells. They are inserted at repair and are not
-in the base netlist.
+in the base netlist. In the first routed layout (run 14) far fewer were needed:
+only 70 of the 2,556 bank input pins missed hold without help, and repair
+placed 87 cells on them, 69 in the channels. The rest meet the 50 ps through
+their own logic or fan-out buffers. The bank inputs' worst hold slack at FF is
++9.5 ps.
 
 Power and IR drop count 1.2 mW per bank at full rate, as the Quire-SB
 partition hand-off states in section Targets, in place of the clock-pin energy
@@ -426,8 +430,9 @@ track (48 nm pitch) and every second or third M6 track (64 nm pitch). Data and
 mask pins are grouped by 8-byte column so that a bank's write and forward data
 enter level with its row. A bank row of three banks is 31 um high and takes
 3 × 128 = 384 of these pins, one per 80 nm. M4 and M6 are horizontal, so the
-south pins lie along the edge on the lowest tracks and are reached through M5
-and M7. The first floorplan run must show that the pin placer puts them
+south pins lie along the edge and are reached through M5 and M7. Each is
+centred on its layer's second track and reaches down to the edge, because a
+via onto a pin on the first track puts metal outside the die (run 14). The first floorplan run must show that the pin placer puts them
 legally and that the router reaches them. The west pin order is set from a
 global route of the first floorplan, since pin positions are then fixed for
 both revisions.
@@ -558,6 +563,13 @@ core, where it branches, so it takes no M6 track over the banks. At about
 40 ps per buffered 50 um of trunk, the far corner costs about 240 ps, and the
 clock gate and two leaf levels add about 80 ps. This estimate of 320 ps leaves
 only 30 ps, and the first clock-tree run must confirm it.
+
+The clock-tree runs changed two points. The west-strip registers are as far
+from the corner as the east ones, so the trunk branches at (57, 96) um, near
+the middle of the core, rather than in the control core. That gave 296 to 316
+ps of insertion against 321 to 342 ps at the planned point. Trunk buffers 60 um
+apart saved 35 ps over 30 um. The routed layout (run 14) measured 289 ps mean
+insertion at SS and 26 ps of skew by sign-off.
 
 The near registers in the west and south strips get delay from the tree
 builder to stay within the skew limit. The AXI gate sits by the corner, and
