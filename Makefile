@@ -128,7 +128,8 @@ model:
 
 # Sign-off, then the project's own checks of the final layout. Both run, and either
 # failing fails the target.
-signoff:
+# The whole sign-off: the layout and its views are rebuilt first where their inputs changed
+signoff: final views
 	@status=0; \
 	signoff run signoff/quire_sb.toml || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \

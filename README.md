@@ -10,37 +10,44 @@ block is built flat in ASAP7 at 937.5 MHz, with its line data in 18 two-port
 64 x 64 register-file macros, and ships in two revisions: the base `quire_sb`
 and the final drop `quire_sb_wc` with write combining.
 
-![Placed base revision, run 10](runs/quire_sb_place.png)
+![Routed base revision, run 14](runs/quire_sb_route.png)
 
-The picture shows the placed base revision (run 10): the banks in three columns
+The picture shows the routed base revision (run 14): the banks in three columns
 of six west of centre, the west strip of port registers, and the control core
 and drain registers to the east.
 
-**Status: not signed off.** The base revision is placed, with scan stitched,
-and proved equal to its RTL. The clock tree, routing and a whole sign-off run
-are not done yet, and every open item stands in `signoff/pending`. The final
-drop `quire_sb_wc` is specified (the interface specification, "Write
-combining") but not built.
+**Status: not signed off.** The base revision is routed and has had a whole
+sign-off run. Every check passed but the static IR drop, which is 39.7% of the
+supply at the banks and stands in `signoff/pending`. Its RTL is frozen at
+commit d324de6. The final drop `quire_sb_wc` is specified (the interface
+specification, "Write combining") but not built.
 
 ## Targets and results
 
-| target (the specification's) | measured | run |
+Figures come from the whole sign-off run on run 14's layout (commit b1980a8
+for the layout scripts, d324de6 for the RTL), unless the row names another
+source.
+
+| target (the specification's) | measured | source |
 |---|---|---|
-| core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | +6.8 ps worst setup slack, ideal clocks, placed | run 10 |
-| hold, 8 ps uncertainty, at SS and FF | -10.1 ps at FF before hold repair | run 10 |
-| port budgets 430 / 530 / 480 / 1,070 ps | constraints pass the early sign-off check | run 10 |
-| insertion delay at most 350 ps, skew at most 80 ps | not measured, no clock tree yet | |
-| SLVT at most 28% of cells | 5.4% of the placed cells | run 10 |
-| outline twice as tall as wide, 44% utilization of the base netlist | 95.31 x 190.62 um, 44.3% | run 10 |
-| signals on M1 to M7, power on M8 and M9, pins on M4 and M6 | floorplan check passes | run 10 |
-| static IR drop at most 3% per rail | not measured | |
-| about 47,000 instances and 18 macros | 34,344 synthesized, 48,192 placed, 18 banks | run 10 |
+| core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | +70.0 ps worst setup slack | sign-off, run 14 |
+| hold with 8 ps uncertainty, at SS and FF | +7.4 ps worst, at FF | sign-off, run 14 |
+| port budgets 430 / 530 / 480 / 1,070 ps | met; port register skew 12.6 ps | sign-off, run 14 |
+| insertion delay at most 350 ps | 289 ps mean at SS, 178 ps at FF | sign-off, run 14 |
+| skew at most 80 ps | 25.7 ps | sign-off, run 14 |
+| SLVT at most 28% of cells | 1.5% | own check, run 14 |
+| outline twice as tall as wide, 44% utilization of the base netlist | 95.31 x 190.62 um, 44.3% | own check, run 10 |
+| signals on M1 to M7, power on M8 and M9, pins on M4 and M6 | met | own check, run 14 |
+| static IR drop at most 3% per rail | **39.7% VDD, 39.4% VSS (not met)** | sign-off, run 14 |
+| about 47,000 instances and 18 macros | 34,326 synthesized, 59,480 routed, 18 banks | sign-off, run 14 |
 | one line in, one lookup and one line out per cycle | 1,000, 1,000 and 1,000 per 1,000 cycles | bench `workload` |
 | forward return within 5 cycles | 4 cycles | bench `workload` |
+| DRC, LVS, routing | no marker beyond a stock block's; 0 opens, shorts or router markers | sign-off, run 14 |
 
-Run numbers refer to `runs/runs.csv` and the records beside it. Placed timing
-uses ideal clocks and estimated wires. Figures that rest on the bank macro's
-typical-only view are estimates.
+Run numbers refer to `runs/runs.csv` and the records beside it; the whole
+sign-off run is recorded in `runs/13_first_signoff.rst` and `runs/signoff.csv`.
+Figures on paths through the banks rest on their typical-only view and are
+estimates.
 
 ## Tools
 
@@ -61,7 +68,9 @@ The project needs:
 | `make ci` | synthesis, floorplan, placement with scan, equivalence to the RTL, the early sign-off run on the placed DEF, and the floorplan check with its bad case |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the Murphi models (outside CI, about ten minutes) |
-| `make signoff` | the whole sign-off on the current layout |
+| `make final` | the layout from the RTL to the routed GDS, DEF and netlist |
+| `make views` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) |
+| `make signoff` | the whole sign-off on the final layout, then the project's own checks |
 
 Everything is built under `build/`, which a fresh checkout creates.
 
