@@ -7,8 +7,9 @@ def = "build/quire_sb/final/quire_sb.def"
 gds = "build/quire_sb/final/quire_sb.gds"
 
 [power]
-# Each bank draws 1.2 mW at full rate, as the specification states, in place of the
-# clock-pin energy of the macro's typical view.
+# Each bank draws 1.2 mW at full rate, as the specification states. Sign-off adds this
+# to the power of the macro's typical view at the workload's activity (about 4.7 mW),
+# so the banks are counted at about 5.9 mW each, which makes the drop pessimistic.
 macro_mw.fakeregfile_64x64 = 1.2
 
 [[macro]]
