@@ -588,7 +588,20 @@ Static IR drop must stay within 3% of the supply, about 19 mV at 0.63 V, on
 each rail. This 3% is the block's share from its M9 pins down to the cells.
 The parent's drop down to those pins adds to it and is the parent's own share.
 The analysis uses the switching activity of the testbench's workload run for
-the standard cells and 1.2 mW for each bank.
+the standard cells and 1.2 mW for each bank. Sign-off adds the 1.2 mW to the
+power of the bank's typical view at the workload's activity, about 4.7 mW, so
+each bank is counted at about 5.9 mW and the drop it reports is pessimistic.
+
+The first routed layout (run 14) dropped 39.7% at the banks, because each bank
+reached the M8 mesh through one to four stacks of single cuts, and none where
+a core M7 strap pair lay over it. The grid now gives each bank its own macro
+grid: four pairs of 0.312 um M5 straps on the bank's M4 supply stripes, each
+reaching every M8 strap of its net through stacks of four cuts a layer. Core
+M7 straps stop short of the banks, so the stacks can stand anywhere over them,
+and the M8/M9 mesh repeats every 10.8 um so that two or three M8 straps of
+each net cross every bank. A stack has one row of cuts and takes one M6 track,
+about 1.3% of the M6 tracks over the banks in all. Sign-off then measured
+1.78% on VDD and 1.63% on VSS (run 17).
 
 Scan and clock gating
 ---------------------
