@@ -22,3 +22,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 17,12_bank_grid,detailed route (extracted),32.8,0.0,9.7,2,0,7906.2,58542
 18,12_bank_grid,detailed route (extracted),34.0,0.0,5.1,6,0,7932.2,59193
 14,13_first_signoff,sign-off,70.0,0.0,7.4,4,0,7794.9,59480
+17,14_signoff_pass,sign-off,41.4,0.0,11.0,2,0,7733.3,58542
