@@ -742,8 +742,8 @@ RTL freeze
 The RTL of the base revision is frozen at commit d324de6, which set ``ENTRIES``
 to 56. The first whole sign-off run (on run 14's layout) called for no RTL
 change: setup, hold, clocks, equivalence, gate-level simulation and mutants
-passed, and its only fault, the static drop at the banks, lies in the power
-grid. From here on an RTL change needs a reason from a report, a review or a
+passed, and its only fault, the static drop at the banks, lay in the power
+grid. With the grid mended, run 17's layout passed the whole sign-off. From here on an RTL change needs a reason from a report, a review or a
 failing test, and the final drop's changes come as their own revision. The
 base netlist's standard-cell area, 6,183 um2 with the scan flip-flops, and the
 outline of 95.31 x 190.62 um that 44% gives are the figures for the limits.

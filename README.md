@@ -10,44 +10,45 @@ block is built flat in ASAP7 at 937.5 MHz, with its line data in 18 two-port
 64 x 64 register-file macros, and ships in two revisions: the base `quire_sb`
 and the final drop `quire_sb_wc` with write combining.
 
-![Routed base revision, run 14](runs/quire_sb_route.png)
+![Routed base revision, run 17](runs/quire_sb_route.png)
 
-The picture shows the routed base revision (run 14): the banks in three columns
-of six west of centre, the west strip of port registers, and the control core
-and drain registers to the east.
+The picture shows the routed base revision (run 17): the banks in three columns
+of six west of centre under their own supply grid, the west strip of port
+registers, and the control core and drain registers to the east.
 
-**Status: not signed off.** The base revision is routed and has had a whole
-sign-off run. Every check passed but the static IR drop, which is 39.7% of the
-supply at the banks and stands in `signoff/pending`. Its RTL is frozen at
-commit d324de6. The final drop `quire_sb_wc` is specified (the interface
-specification, "Write combining") but not built.
+**Status: the base revision `quire_sb` is signed off.** A whole run of the
+sign-off command on run 17's layout gave SIGNOFF PASS, with an empty pending
+list, and the project's own checks passed on the same layout. The RTL is frozen
+at commit d324de6; the layout scripts of that run are those of commit 012d865.
+The final drop `quire_sb_wc` is specified (the interface specification, "Write
+combining") but not built, so it is not signed off.
 
 ## Targets and results
 
-Figures come from the whole sign-off run on run 14's layout (commit b1980a8
-for the layout scripts, d324de6 for the RTL), unless the row names another
-source.
+Figures come from the whole sign-off run on run 17's layout
+(`runs/14_signoff_pass.rst`, `runs/signoff.csv`), or from the project's own
+checks on the same layout, unless the row names another source.
 
 | target (the specification's) | measured | source |
 |---|---|---|
-| core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | +70.0 ps worst setup slack | sign-off, run 14 |
-| hold with 8 ps uncertainty, at SS and FF | +7.4 ps worst, at FF | sign-off, run 14 |
-| port budgets 430 / 530 / 480 / 1,070 ps | met; port register skew 12.6 ps | sign-off, run 14 |
-| insertion delay at most 350 ps | 289 ps mean at SS, 178 ps at FF | sign-off, run 14 |
-| skew at most 80 ps | 25.7 ps | sign-off, run 14 |
-| SLVT at most 28% of cells | 1.5% | own check, run 14 |
-| outline twice as tall as wide, 44% utilization of the base netlist | 95.31 x 190.62 um, 44.3% | own check, run 10 |
-| signals on M1 to M7, power on M8 and M9, pins on M4 and M6 | met | own check, run 14 |
-| static IR drop at most 3% per rail | **39.7% VDD, 39.4% VSS (not met)** | sign-off, run 14 |
-| about 47,000 instances and 18 macros | 34,326 synthesized, 59,480 routed, 18 banks | sign-off, run 14 |
+| core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | +41.4 ps worst setup slack | sign-off |
+| hold with 8 ps uncertainty, at SS and FF | +11.0 ps worst, at FF | sign-off |
+| port budgets 430 / 530 / 480 / 1,070 ps | met; port register skew 12.0 ps | sign-off |
+| insertion delay at most 350 ps | 282.4 ps at SS, 171.4 ps at FF | own check |
+| skew at most 80 ps | 23.4 ps at SS, 15.8 ps at FF | own check |
+| SLVT at most 28% of cells | 0.7%; flip-flops and clock cells all LVT | own check |
+| outline twice as tall as wide, 44% utilization of the base netlist | 95.31 x 190.62 um, 44.3% | own check |
+| signals on M1 to M7, power on M8 and M9, pins on M4 and M6 | met | own check |
+| static IR drop at most 3% per rail | 1.78% VDD, 1.63% VSS (banks counted pessimistically) | sign-off |
+| about 47,000 instances and 18 macros | 34,326 synthesized, 58,542 routed, 18 banks | sign-off, run 17 |
 | one line in, one lookup and one line out per cycle | 1,000, 1,000 and 1,000 per 1,000 cycles | bench `workload` |
 | forward return within 5 cycles | 4 cycles | bench `workload` |
-| DRC, LVS, routing | no marker beyond a stock block's; 0 opens, shorts or router markers | sign-off, run 14 |
+| DRC, LVS, routing | no marker beyond a stock block's; 0 opens, shorts or router markers | sign-off |
 
-Run numbers refer to `runs/runs.csv` and the records beside it; the whole
-sign-off run is recorded in `runs/13_first_signoff.rst` and `runs/signoff.csv`.
-Figures on paths through the banks rest on their typical-only view and are
-estimates.
+Run numbers refer to `runs/runs.csv` and the records beside it. Figures on
+paths through the banks, and the banks' power and drop, rest on their
+typical-only view and are estimates. Sign-off adds the specification's 1.2 mW
+per bank to the view's own power, so the drop is pessimistic.
 
 ## Tools
 
