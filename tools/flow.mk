@@ -44,7 +44,7 @@ define stage
 	test -f $(STAMPS)/$(1)
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place flow-eqcheck flow-congestion flow-cts flow-grt flow-route flow-final
+.PHONY: flow-synth flow-floorplan flow-place flow-equivalence flow-congestion flow-cts flow-grt flow-route flow-final
 
 # Synthesis
 flow-synth:
@@ -151,7 +151,7 @@ space := $(subst ,, )
 EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))
 DROP_SCAN_OUT = -e '/^module /,/;$$/s/ *scan_out,//' -e 's/^ *output \[15:0\] scan_out;/  wire [15:0] scan_out;/'
 
-flow-eqcheck: flow-place
+flow-equivalence: flow-place
 	$(call stage,eqcheck_rtl,$(RTL_FILES) $(SYNTH_DIR)/quire_sb.v tools/eqcheck_rtl.yaml,$(EQ_DIR)/rtl/pass, \
 	  rm -rf $(EQ_DIR)/rtl && mkdir -p $(EQ_DIR)/rtl/in && \
 	  cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/quire_sb.v $(EQ_DIR)/rtl/in/ && \
