@@ -15,7 +15,7 @@ floorplan: flow-floorplan
 
 place: flow-place
 
-equivalence: flow-eqcheck
+equivalence: flow-equivalence
 
 cts: flow-cts
 
