@@ -105,3 +105,10 @@ min = 1000
 [[goal]]
 figure = "bench_forward_latency_cycles"
 max = 5
+
+# Outline, fixed at RTL freeze from the base netlist at 44% utilization:
+# core 95.31 x 190.62 um, die 18,790.3 um2. Both revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+min = 18780
+max = 18800
