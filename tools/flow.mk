@@ -2,21 +2,23 @@
 # OpenROAD-flow-scripts stages) and equivalence (eqcheck). Included by the Makefile.
 
 THREADS ?= 8
+REVISION ?= quire_sb
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-BUILD := build/quire_sb
+BUILD ?= build/$(REVISION)
 SYNTH_DIR := $(BUILD)/synth
 PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 STAMPS := $(BUILD)/stamps
-FLOW_WORK := $(abspath build/flow)
+FLOW_WORK := $(abspath $(BUILD)/flow)
 RESULTS := $(FLOW_WORK)/results/asap7/quire_sb/base
 LOGS := $(FLOW_WORK)/logs/asap7/quire_sb/base
 REPORTS := $(FLOW_WORK)/reports/asap7/quire_sb/base
 
-DESIGN_JSON := designs/quire_sb.json
+DESIGN_JSON := designs/$(REVISION).json
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines', [])))")
 SDC := constraints/quire_sb.sdc
 
 # The platform overwrites DONT_USE_CELLS from the design's config, so it goes on the command line.
@@ -26,11 +28,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* 
 
 ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
-  OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+  OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+  REVISION=$(REVISION)
 
 # A stage runs only when the content of its inputs, or the settings given to make,
 # differ from those of its last good run.
-STAGE_SETTINGS := $(CORE_WIDTH) $(CORE_HEIGHT) $(THREADS)
+STAGE_SETTINGS := $(REVISION) $(CORE_WIDTH) $(CORE_HEIGHT) $(THREADS)
 define stage
 	@mkdir -p $(STAMPS)
 	@hash=$$( { sha256sum $(2); echo "$(STAGE_SETTINGS)"; } | sha256sum | cut -c1-64 ); \
@@ -51,7 +54,7 @@ flow-synth:
 	$(call stage,synth,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC),$(SYNTH_DIR)/quire_sb.v, \
 	  rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && \
 	  env DESIGN_NAME=quire_sb SYNTH_OUT=$(SYNTH_DIR) NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC) \
+	    SYNTH_FILES="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(SDC) \
 	    gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
@@ -155,7 +158,7 @@ flow-equivalence: flow-place
 	$(call stage,eqcheck_rtl,$(RTL_FILES) $(SYNTH_DIR)/quire_sb.v tools/eqcheck_rtl.yaml,$(EQ_DIR)/rtl/pass, \
 	  rm -rf $(EQ_DIR)/rtl && mkdir -p $(EQ_DIR)/rtl/in && \
 	  cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/quire_sb.v $(EQ_DIR)/rtl/in/ && \
-	  gatesyn ref --top quire_sb $(addprefix --lib ,$(EQ_LIBS)) --findings $(EQ_DIR)/rtl/in/ref.found \
+	  gatesyn ref --top quire_sb $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -D ,$(RTL_DEFINES)) --findings $(EQ_DIR)/rtl/in/ref.found \
 	    -o $(EQ_DIR)/rtl/in/ref.v $(RTL_FILES) > $(EQ_DIR)/rtl/ref.log 2>&1 && \
 	  sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" tools/eqcheck_rtl.yaml > $(EQ_DIR)/rtl/job.yaml && \
 	  cd $$(realpath $(EQ_DIR)/rtl) && eqcheck --config job.yaml > eqcheck.log 2>&1 && touch pass \

@@ -1,13 +1,14 @@
 # Simulation: every testbench run in Verilator as sign-off runs it, and a
 # four-state reset check in Poppy. Include from the project's root.
 
-DESIGN_JSON ?= designs/quire_sb.json
-BENCH_DIR ?= build/bench
-XCHECK_DIR ?= build/xcheck
+DESIGN_JSON ?= designs/$(REVISION).json
+BENCH_DIR ?= $(BUILD)/bench
+XCHECK_DIR ?= $(BUILD)/xcheck
 SIM_MODELS := tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
 
 json = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print($(1))")
 RTL_FILES := $(call json,' '.join(d['files']))
+RTL_DEFINES := $(call json,' '.join(d.get('defines', [])))
 BENCH_FILES := $(call json,' '.join(d['bench']['files']))
 PERIOD_NS := $(call json,d['clocks'][0]['period_ns'])
 
@@ -20,7 +21,7 @@ BENCH_LIMIT := +verilator+error+limit+20
 $(BENCH_DIR)/obj/Vquire_sb_tb: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
-	  --top-module quire_sb_tb -Mdir $(BENCH_DIR)/obj $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	  $(addprefix +define+,$(RTL_DEFINES)) --top-module quire_sb_tb -Mdir $(BENCH_DIR)/obj $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; exit 1)
 
 bench: $(BENCH_DIR)/obj/Vquire_sb_tb
@@ -47,6 +48,7 @@ XCHECK_ARGS ?=
 xcheck:
 	mkdir -p $(XCHECK_DIR)
 	poppy sim --timescale 1ns/1ps --top quire_sb_xcheck_tb --seed 1 --threads 4 --build-threads 4 \
+	  $(addprefix -D ,$(RTL_DEFINES)) \
 	  $(SIM_MODELS) $(RTL_FILES) tb/quire_sb_xcheck_tb.sv $(XCHECK_ARGS) > $(XCHECK_DIR)/xcheck.log 2>&1; \
 	  status=$$?; tail -5 $(XCHECK_DIR)/xcheck.log; \
 	  grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log && exit $$status || exit 1

@@ -34,7 +34,11 @@ set_dont_use {
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 
 # Design
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_FILES)
 set_reset_inputs {rst_n axi_rst_n}
 set_register_policy keep
 set_keep_registers
