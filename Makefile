@@ -7,7 +7,7 @@ include tools/flow.mk
 -include tools/sim.mk
 include scripts/checks.mk
 
-.PHONY: test function xcheck-bad synth floorplan place equivalence early check-floorplan ci model signoff congestion picture cts grt route final route-picture views view-files
+.PHONY: test check-pins check-final-pins function xcheck-bad synth floorplan place equivalence early check-floorplan ci model signoff congestion picture cts grt route final route-picture views view-files
 
 synth: flow-synth
 
@@ -30,7 +30,7 @@ final: flow-final
 # view and parasitics for each corner, and the constraints of both signed-off modes,
 # each written by an OpenROAD session of its own
 VIEWS_DIR := $(BUILD)/views
-VIEWS_WORK := build/views_work
+VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/quire_sb,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
@@ -84,7 +84,7 @@ $(VIEWS_DIR)/quire_sb_%.sdc: $(VIEWS_DIR)/quire_sb_ss.spef flow/views.tcl $(SDC)
 
 # Constraints and taps of the placed design, before routing
 early: place
-	signoff run signoff/quire_sb.toml --early $(PLACE_DIR)/quire_sb.def --out $(BUILD)/early
+	signoff run signoff/$(REVISION).toml --early $(PLACE_DIR)/quire_sb.def --out $(BUILD)/early
 
 # Floorplan and scan targets on the placed design. The bad case (a turned bank, a pin
 # on M5, a chain that ends on a synchronizer's first stage and more) must fail, and
@@ -108,19 +108,41 @@ ci: place equivalence early check-floorplan
 # What CI runs: the sign-off command's checks on the sources, the four-state reset
 # check, then the layout through placement with its checks
 function:
-	signoff run signoff/quire_sb.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function
+	signoff run signoff/$(REVISION).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function
 
 # The four-state check must fail when the bench skips the reset
 xcheck-bad:
-	@mkdir -p build
-	@if $(MAKE) --no-print-directory xcheck XCHECK_ARGS=+skip_reset XCHECK_DIR=build/xcheck_bad \
-	  > build/xcheck_bad.log 2>&1; then \
+	@mkdir -p $(BUILD)
+	@if $(MAKE) --no-print-directory xcheck XCHECK_ARGS=+skip_reset XCHECK_DIR=$(BUILD)/xcheck_bad \
+	  > $(BUILD)/xcheck_bad.log 2>&1; then \
 	  echo "xcheck: the bad case passed, which it must not"; exit 1; \
 	else \
 	  echo "xcheck: the bad case fails as it must"; \
 	fi
 
-test: function xcheck xcheck-bad ci
+# Both revisions run side by side, each in its own build folder, and their placed
+# layouts are then held to one outline and one set of pins.
+REVISIONS := quire_sb quire_sb_wc
+CI_THREADS := 7
+test:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse $(addprefix test-,$(REVISIONS))
+	$(MAKE) --no-print-directory check-pins
+
+test-%:
+	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function xcheck xcheck-bad ci
+
+# Pins, outline, rows and banks of the final drop against the base, on the placed
+# layouts (CI) or the final ones. The bad case has one pin moved and must fail by it.
+PIN_CHECK_DIR := build/pin_check
+check-pins: PIN_STAGE := place
+check-final-pins: PIN_STAGE := final
+check-pins check-final-pins:
+	@mkdir -p $(PIN_CHECK_DIR)
+	$(call good_case,pins $(PIN_STAGE),$(PIN_CHECK_DIR)/$(PIN_STAGE).log,^all checks passed, \
+	  python3 scripts/check_pins.py build/quire_sb/$(PIN_STAGE)/quire_sb.def build/quire_sb_wc/$(PIN_STAGE)/quire_sb.def)
+	$(call bad_case,pins,$(PIN_CHECK_DIR)/bad.log,^FAIL  pin layers and positions, \
+	  python3 scripts/check_pins.py tests/cases/floorplan_bad.def tests/cases/pins_moved.def)
+	@test $$(grep -c "^FAIL" $(PIN_CHECK_DIR)/bad.log) -eq 1 || { echo "pins: the bad case failed by more than the moved pin"; exit 1; }
 
 # Murphi models, outside CI
 model:
@@ -131,7 +153,7 @@ model:
 # The whole sign-off: the layout and its views are rebuilt first where their inputs changed
 signoff: final views
 	@status=0; \
-	signoff run signoff/quire_sb.toml || status=1; \
+	signoff run signoff/$(REVISION).toml || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
@@ -156,10 +178,10 @@ picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/quire_sb.def PICTURE_PNG=$(BUILD)/place.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	/usr/bin/python3 -c "from PIL import Image; Image.open('$(BUILD)/place.png').convert('RGB')\
-	  .quantize(colors=8).save('runs/quire_sb_place.png', optimize=True)"
+	  .quantize(colors=8).save('runs/$(REVISION)_place.png', optimize=True)"
 
 route-picture: final
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/quire_sb.def PICTURE_PNG=$(BUILD)/route.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/route_picture.log 2>&1
 	/usr/bin/python3 -c "from PIL import Image; Image.open('$(BUILD)/route.png').convert('RGB')\
-	  .quantize(colors=8).save('runs/quire_sb_route.png', optimize=True)"
+	  .quantize(colors=8).save('runs/$(REVISION)_route.png', optimize=True)"

@@ -2,8 +2,8 @@
 # on the layout and once on a bad input, which must fail by that check. Included by
 # the Makefile after tools/flow.mk.
 
-CHECKS_DIR := build/own_checks
-LAYOUT_DEF := $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/quire_sb.toml', 'rb'))['files']['def'])")
+CHECKS_DIR := $(BUILD)/own_checks
+LAYOUT_DEF := $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/$(REVISION).toml', 'rb'))['files']['def'])")
 LAYOUT_NETLIST := $(dir $(LAYOUT_DEF))quire_sb.v
 STITCH_REPORT := $(REPORTS)/scan_chains.txt
 CHECK_THREADS := 4

@@ -1,136 +1,7 @@
-include = "signoff/quire_sb.limits.toml"
+include = ["signoff/quire_sb.limits.toml", "signoff/block.toml"]
 design = "designs/quire_sb.json"
 
 [files]
 synth = "build/quire_sb/synth/quire_sb.v"
 def = "build/quire_sb/final/quire_sb.def"
 gds = "build/quire_sb/final/quire_sb.gds"
-
-[power]
-# Each bank draws 1.2 mW at full rate, as the specification states. Sign-off adds this
-# to the power of the macro's typical view at the workload's activity (about 4.7 mW),
-# so the banks are counted at about 5.9 mW each, which makes the drop pessimistic.
-macro_mw.fakeregfile_64x64 = 1.2
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/quire_sb.sdc"]
-vars = { MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/quire_sb.sdc"]
-vars = { MODE = "shift" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
-
-# Port budgets that the specification leaves to the designers. The clock phase input
-# axi_clk_en takes the west edge's 430 ps, as do the scan ports in functional mode.
-# In shift mode every port gets 4 ns of the 10 ns test clock, outside and inside alike.
-[[timing.port]]
-name = "axi_clk_en"
-modes = ["func"]
-input_ns = [0.0, 0.43]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.43]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.43]
-
-[[timing.port]]
-name = "st_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "lk_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "fw_*"
-modes = ["shift"]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "dr_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "ack_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "s_axi_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "axi_clk_en"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 4.0]
-
-# Structure
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers OKAY or SLVERR only, and both have bit 0 low"
-
-[[allow]]
-what = "unread_input"
-names = ["lk_addr[0]", "lk_addr[1]", "lk_addr[2]", "lk_addr[3]", "lk_addr[4]", "lk_addr[5]", "lk_addr[6]"]
-reason = "a lookup compares line addresses; the byte offset is given by lk_mask"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awprot", "s_axi_arprot"]
-reason = "the registers have no protection levels, so the AXI4-Lite protection inputs are not used"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "registers are 32-bit aligned, and the two low address bits are ignored as the specification states"
-
-# Crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset_sync.stage1_q"]
-modes = ["func"]
-reason = "the core reset is asynchronous at the port and goes through a two-flop synchronizer on the core clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["axi_rst_n"]
-to = ["u_axi_reset_sync.stage1_q"]
-modes = ["func"]
-reason = "the AXI4-Lite reset is asynchronous at the port and goes through a two-flop synchronizer on the AXI clock"
-
