@@ -7,7 +7,7 @@ include tools/flow.mk
 -include tools/sim.mk
 include scripts/checks.mk
 
-.PHONY: test check-pins check-final-pins function xcheck-bad synth floorplan place equivalence early check-floorplan ci model signoff congestion picture cts grt route final route-picture views view-files
+.PHONY: frozen-equivalence test check-pins check-final-pins function xcheck-bad synth floorplan place equivalence early check-floorplan ci model signoff congestion picture cts grt route final route-picture views view-files
 
 synth: flow-synth
 
@@ -16,6 +16,9 @@ floorplan: flow-floorplan
 place: flow-place
 
 equivalence: flow-equivalence
+
+# The base revision's RTL against the frozen base RTL, outside CI
+frozen-equivalence: flow-frozen-equivalence
 
 cts: flow-cts
 
@@ -43,6 +46,9 @@ CHECK_VIEWS = python3 scripts/check_views.py --def $(FINAL_DIR)/quire_sb.def \
   $(foreach corner,$(VIEW_CORNERS),--spef $(corner) $(VIEWS_DIR)/quire_sb_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),--sdc $(mode) $(VIEWS_DIR)/quire_sb_$(mode).sdc)
 
+# The final drop's abstract must also match the base revision's in outline and pins.
+SAME_ABSTRACT := $(if $(filter-out quire_sb,$(REVISION)),--same-as build/quire_sb/views/quire_sb.lef)
+
 # The view files are made by a second make once the final layout is up to date, so
 # that their dates are compared with those of the new layout. The views are then
 # checked against the layout, and the bad case, with the slow and fast timing views
@@ -50,7 +56,7 @@ CHECK_VIEWS = python3 scripts/check_views.py --def $(FINAL_DIR)/quire_sb.def \
 views: final
 	@$(MAKE) --no-print-directory view-files
 	$(call good_case,views,$(VIEWS_WORK)/check.log,^all checks passed, \
-	  $(CHECK_VIEWS) --lef $(VIEWS_DIR)/quire_sb.lef $(foreach corner,$(VIEW_CORNERS),--lib $(corner) $(VIEWS_DIR)/quire_sb_$(corner).lib))
+	  $(CHECK_VIEWS) --lef $(VIEWS_DIR)/quire_sb.lef $(SAME_ABSTRACT) $(foreach corner,$(VIEW_CORNERS),--lib $(corner) $(VIEWS_DIR)/quire_sb_$(corner).lib))
 	@sed -E 's/^(  SIZE )[0-9.]+/\190.000/' $(VIEWS_DIR)/quire_sb.lef > $(VIEWS_WORK)/bad.lef
 	$(call bad_case,views,$(VIEWS_WORK)/check_bad.log,^FAIL  clock-to-output ss below ff, \
 	  $(CHECK_VIEWS) --lef $(VIEWS_WORK)/bad.lef --lib ff $(VIEWS_DIR)/quire_sb_ff.lib --lib ss $(VIEWS_DIR)/quire_sb_ss.lib)

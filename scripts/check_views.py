@@ -122,7 +122,8 @@ def untimed_ports(layout):
 
 
 # Abstract
-def check_lef(path, layout):
+def read_lef(path):
+    """Macro name, class line, size and pins of an abstract."""
     text = read_text(path)
     macro = re.search(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S)
     if not macro:
@@ -131,12 +132,6 @@ def check_lef(path, layout):
     size = re.search(r"SIZE ([0-9.]+) BY ([0-9.]+)", body)
     if not size:
         raise Unreadable(f"{path}: no SIZE")
-    width, height = float(size.group(1)), float(size.group(2))
-    check(macro.group(1) == "quire_sb" and re.search(r"CLASS BLOCK", body) is not None,
-          f"LEF macro {macro.group(1)} of class BLOCK")
-    check(abs(width - layout["width"]) < 0.001 and abs(height - layout["height"]) < 0.001,
-          f"LEF size {width:.3f} x {height:.3f} um, die {layout['width']:.3f} x {layout['height']:.3f} um")
-
     pins = {}
     for match in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.M | re.S):
         pin_body = match.group(2)
@@ -147,6 +142,16 @@ def check_lef(path, layout):
                  re.findall(r"RECT\s+(-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+)", pin_body)]
         pins[match.group(1)] = {"direction": direction, "use": use.group(1) if use else "SIGNAL",
                                 "layers": layers, "rects": rects}
+    return macro.group(1), body, (float(size.group(1)), float(size.group(2))), pins
+
+
+def check_lef(path, layout):
+    name, body, (width, height), pins = read_lef(path)
+    check(name == "quire_sb" and re.search(r"CLASS BLOCK", body) is not None,
+          f"LEF macro {name} of class BLOCK")
+    check(abs(width - layout["width"]) < 0.001 and abs(height - layout["height"]) < 0.001,
+          f"LEF size {width:.3f} x {height:.3f} um, die {layout['width']:.3f} x {layout['height']:.3f} um")
+
     signal = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     supply = {name: pin for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
 
@@ -181,6 +186,19 @@ def check_lef(path, layout):
     missing = [layer for layer in SIGNAL_LAYERS if layer not in covered]
     check(not missing, f"LEF obstructions on the routing layers M1 to M7" +
           (f" (missing {', '.join(missing)})" if missing else ""))
+    return (width, height), signal
+
+
+def check_same_abstract(path, other_path, layout):
+    """The other revision's abstract must have the same outline and signal pins."""
+    size, signal = check_lef(path, layout)
+    _, _, other_size, other_pins = read_lef(other_path)
+    other_signal = {name: pin for name, pin in other_pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    check(size == other_size, f"LEF outline {size[0]:.3f} x {size[1]:.3f} um, other revision "
+          f"{other_size[0]:.3f} x {other_size[1]:.3f} um")
+    differ = sorted(name for name in set(signal) | set(other_signal) if signal.get(name) != other_signal.get(name))
+    check(not differ, f"LEF signal pins equal the other revision's ({len(differ)} of {len(signal)} differ"
+          + (f", such as {', '.join(differ[:3])}" if differ else "") + ")")
 
 
 # Timing views
@@ -333,6 +351,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="final layout")
     parser.add_argument("--gds", nargs=2, metavar=("VIEW", "FINAL"), required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--same-as", help="the other revision's abstract, which must match in outline and pins")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", nargs=2, action="append", metavar=("CORNER", "FILE"), required=True,
                         help="timing view of a corner, slowest first")
@@ -346,7 +365,10 @@ def main():
         print(f"untimed by design: {len(unread)} unread inputs, {len(constant)} constant outputs "
               f"({', '.join(sorted(unread | constant)[:6])})")
         check(digest(arguments.gds[0]) == digest(arguments.gds[1]), "GDS equals the final layout's")
-        check_lef(arguments.lef, layout)
+        if arguments.same_as:
+            check_same_abstract(arguments.lef, arguments.same_as, layout)
+        else:
+            check_lef(arguments.lef, layout)
         check_netlist(arguments.netlist, layout)
         views = [(corner, check_liberty(path, corner, layout, unread, constant)) for corner, path in arguments.lib]
         for (slower_name, slower), (faster_name, faster) in zip(views, views[1:]):
