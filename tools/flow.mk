@@ -171,3 +171,25 @@ flow-equivalence: flow-place
 	  cd $$(realpath $(EQ_DIR)/place) && eqcheck --config job.yaml > eqcheck.log 2>&1 && touch pass \
 	  || { tail -12 $(EQ_DIR)/place/eqcheck.log; exit 1; })
 	@grep -h "Verdict" $(EQ_DIR)/rtl/eqcheck.log $(EQ_DIR)/place/eqcheck.log || true
+
+# The RTL frozen at FROZEN_COMMIT against the base revision's synthesized netlist, as
+# in the first proof above, so that with that proof the base RTL of today, read
+# without the final drop's define, is shown to be the signed-off base. The frozen
+# files come from the repository's history.
+FROZEN_COMMIT := d324de6
+FROZEN_DIR := build/frozen_equivalence
+.PHONY: flow-frozen-equivalence
+flow-frozen-equivalence:
+	$(MAKE) --no-print-directory REVISION=quire_sb flow-synth
+	$(call stage,eqcheck_frozen,build/quire_sb/synth/quire_sb.v tools/eqcheck_rtl.yaml,$(FROZEN_DIR)/pass, \
+	  rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)/in $(FROZEN_DIR)/frozen && \
+	  git archive $(FROZEN_COMMIT) rtl designs/quire_sb.json | tar -x -C $(FROZEN_DIR)/frozen && \
+	  cp -r build/quire_sb/synth/stages build/quire_sb/synth/hints build/quire_sb/synth/quire_sb.v $(FROZEN_DIR)/in/ && \
+	  cd $(FROZEN_DIR)/frozen && gatesyn ref --top quire_sb $(addprefix --lib ,$(EQ_LIBS)) \
+	    --findings ../in/ref.found -o ../in/ref.v \
+	    $$(python3 -c "import json; print(' '.join(json.load(open('designs/quire_sb.json'))['files']))") \
+	    > ../ref.log 2>&1 && cd - > /dev/null && \
+	  sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" tools/eqcheck_rtl.yaml > $(FROZEN_DIR)/job.yaml && \
+	  cd $$(realpath $(FROZEN_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1 && touch pass \
+	  || { tail -12 $(abspath $(FROZEN_DIR))/eqcheck.log; exit 1; })
+	@grep -h "Verdict" $(FROZEN_DIR)/eqcheck.log || true
