@@ -7,7 +7,7 @@ include tools/flow.mk
 -include tools/sim.mk
 include scripts/checks.mk
 
-.PHONY: frozen-equivalence test check-pins check-final-pins function xcheck-bad synth floorplan place equivalence early check-floorplan ci model signoff congestion picture cts grt route final route-picture views view-files
+.PHONY: signoff-revision frozen-equivalence test check-pins check-final-pins function xcheck-bad synth floorplan place equivalence early check-floorplan ci model signoff congestion picture cts grt route final route-picture views view-files
 
 synth: flow-synth
 
@@ -154,14 +154,38 @@ check-pins check-final-pins:
 model:
 	$(MAKE) -C model
 
-# Sign-off, then the project's own checks of the final layout. Both run, and either
-# failing fails the target.
-# The whole sign-off: the layout and its views are rebuilt first where their inputs changed
-signoff: final views
+# Sign-off of both revisions, one after the other: each is rebuilt to GDS and its
+# views where its inputs changed, judged by a whole run of the sign-off command, and
+# held to the project's own checks. The final layouts' pins are then compared, and
+# a summary line is printed for each revision. SIGNOFF_FLAGS passes --release or
+# --record to the command.
+SIGNOFF_FLAGS ?=
+signoff:
+	@mkdir -p build
+	@rm -f build/signoff_summary.txt
 	@status=0; \
-	signoff run signoff/$(REVISION).toml || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-final-pins > build/pin_check.log 2>&1 \
+	  && pins="passed" || { pins="failed"; status=1; }; \
+	cat build/pin_check.log; \
+	cat build/signoff_summary.txt; \
+	echo "pins and outline of both final layouts: $$pins"; \
 	exit $$status
+
+signoff-revision:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory final views > $(BUILD)/layout.log 2>&1 \
+	  && layout="built" || layout="failed"; \
+	tail -n 3 $(BUILD)/layout.log; \
+	signoff run signoff/$(REVISION).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; \
+	verdict=$$(grep -o "SIGNOFF [A-Z]*" $(BUILD)/signoff.log | tail -n 1); \
+	$(MAKE) --no-print-directory signoff-scripts 2>&1 | tee $(BUILD)/signoff_scripts.log; \
+	scripts=$$(grep "^signoff-scripts:" $(BUILD)/signoff_scripts.log | tail -n 1 | sed "s/^signoff-scripts: //"); \
+	echo "$(REVISION): layout and views $$layout, $${verdict:-no verdict}, own checks $${scripts:-did not run}" \
+	  >> build/signoff_summary.txt; \
+	test "$$layout" = built && test "$$verdict" = "SIGNOFF PASS" && echo "$$scripts" | grep -q " 0 failed$$"
 
 # Every own check and its bad case, each run to its end
 SIGNOFF_SCRIPTS := clock-tree check-vt scan-shift check-final-floorplan xcheck xcheck-bad
