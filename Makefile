@@ -7,7 +7,7 @@ include tools/flow.mk
 -include tools/sim.mk
 include scripts/checks.mk
 
-.PHONY: signoff-revision frozen-equivalence test check-pins check-final-pins function xcheck-bad synth floorplan place equivalence early check-floorplan ci model signoff congestion picture cts grt route final route-picture views view-files
+.PHONY: layout-picture signoff-revision frozen-equivalence test check-pins check-final-pins function xcheck-bad synth floorplan place equivalence early check-floorplan ci model signoff congestion picture cts grt route final route-picture views view-files
 
 synth: flow-synth
 
@@ -209,6 +209,12 @@ picture: place
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	/usr/bin/python3 -c "from PIL import Image; Image.open('$(BUILD)/place.png').convert('RGB')\
 	  .quantize(colors=8).save('runs/$(REVISION)_place.png', optimize=True)"
+
+# Both revisions' final layouts side by side, for the README
+layout-picture:
+	/usr/bin/python3 scripts/layout_picture.py runs/layout.png \
+	  quire_sb=build/quire_sb/final/quire_sb.def \
+	  quire_sb_wc=build/quire_sb_wc/final/quire_sb.def
 
 route-picture: final
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/quire_sb.def PICTURE_PNG=$(BUILD)/route.png \
