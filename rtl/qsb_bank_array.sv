@@ -1,6 +1,7 @@
 // The 16 data banks and 2 mask banks, with the shared read port. Row r of every bank belongs to entry r.
-// A line is written whole (every bit of the row), and a forward hit takes the read port ahead of the
-// drain pick.
+// A new line is written whole, and a forward hit takes the read port ahead of the drain pick. With write
+// combining a merge writes only the store's bytes: the data banks through their write mask, and the mask
+// banks with the store's mask as both data and write mask, so the row's mask becomes the OR of the two.
 module qsb_bank_array
   import qsb_pkg::*;
 (
@@ -11,6 +12,7 @@ module qsb_bank_array
   input  logic [ROW_BITS-1:0]  write_row,
   input  logic [DATA_BITS-1:0] write_data,
   input  logic [MASK_BITS-1:0] write_mask,
+  input  logic [MASK_BITS-1:0] write_bytes,
   // read
   input  logic                 forward_read,
   input  logic [ROW_BITS-1:0]  forward_row,
@@ -27,6 +29,23 @@ module qsb_bank_array
   assign read_enable = forward_read | drain_read;
   assign read_row    = forward_read ? forward_row : drain_row;
 
+  // write masks, one bit of write_bytes for each byte of data and each mask bit
+  logic [DATA_BITS-1:0] data_enable;
+  logic [MASK_BITS-1:0] mask_enable;
+
+  if (WRITE_COMBINING) begin : g_byte_write
+    for (genvar byte_index = 0; byte_index < MASK_BITS; byte_index++) begin : g_byte
+      assign data_enable[byte_index*8 +: 8] = {8{write_bytes[byte_index]}};
+    end
+    assign mask_enable = write_bytes;
+  end else begin : g_whole_write
+    logic unused_write_bytes;
+
+    assign unused_write_bytes = ^write_bytes;
+    assign data_enable        = '1;
+    assign mask_enable        = '1;
+  end
+
   // data banks, bytes 8b to 8b+7 in bank b
   for (genvar bank = 0; bank < DATA_BANKS; bank++) begin : g_data_bank
     qsb_sram_64x64 u_bank (
@@ -35,7 +54,7 @@ module qsb_bank_array
       .write_enable (write),
       .write_address(write_row),
       .write_data   (write_data[bank*BANK_BITS +: BANK_BITS]),
-      .write_mask   ({BANK_BITS{1'b1}}),
+      .write_mask   (data_enable[bank*BANK_BITS +: BANK_BITS]),
       .read_enable  (read_enable),
       .read_address (read_row),
       .read_data    (read_data[bank*BANK_BITS +: BANK_BITS])
@@ -50,7 +69,7 @@ module qsb_bank_array
       .write_enable (write),
       .write_address(write_row),
       .write_data   (write_mask[bank*BANK_BITS +: BANK_BITS]),
-      .write_mask   ({BANK_BITS{1'b1}}),
+      .write_mask   (mask_enable[bank*BANK_BITS +: BANK_BITS]),
       .read_enable  (read_enable),
       .read_address (read_row),
       .read_data    (read_mask[bank*BANK_BITS +: BANK_BITS])

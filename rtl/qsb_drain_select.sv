@@ -132,18 +132,14 @@ module qsb_drain_select
   assign credits_left = credit_count_q;
 
   // queued (not picked) and pending (not sent) line counts
-  logic [COUNT_BITS-1:0] queued_kept;
-  logic [COUNT_BITS-1:0] queued_picked;
-
-  assign queued_kept   = queued_q + COUNT_BITS'(allocate);
-  assign queued_picked = queued_kept - COUNT_BITS'(1);
+  logic [COUNT_BITS-1:0] queued_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queued_q  <= '0;
       pending_q <= '0;
     end else begin
-      queued_q  <= pick_made ? queued_picked : queued_kept;
+      queued_q  <= queued_next;
       pending_q <= pending_q + COUNT_BITS'(allocate) - COUNT_BITS'(send_valid_q);
     end
   end
@@ -173,12 +169,50 @@ module qsb_drain_select
   logic mode_picked;
   logic drain_mode_next;
 
-  assign mode_kept       = (queued_kept >= COUNT_BITS'(watermark_high))
-                         | expired
-                         | (drain_mode_q & (queued_kept > COUNT_BITS'(watermark_low)));
-  assign mode_picked     = (queued_picked >= COUNT_BITS'(watermark_high))
-                         | (drain_mode_q & (queued_picked > COUNT_BITS'(watermark_low)));
-  assign drain_mode_next = pick_made ? mode_picked : mode_kept;
+  if (WRITE_COMBINING) begin : g_late_allocate
+
+    // A line is counted in the cycle of its bank write, once the merge is known, and that comes late.
+    // The queued count is prepared one below, at and one above the register, and the allocation and the
+    // pick only select.
+    logic [COUNT_BITS-1:0] queued_below;
+    logic [COUNT_BITS-1:0] queued_above;
+    logic                  mode_below;
+    logic                  mode_level;
+    logic                  mode_above;
+
+    assign queued_below = queued_q - COUNT_BITS'(1);
+    assign queued_above = queued_q + COUNT_BITS'(1);
+
+    assign mode_below = (queued_below >= COUNT_BITS'(watermark_high))
+                      | (drain_mode_q & (queued_below > COUNT_BITS'(watermark_low)));
+    assign mode_level = (queued_q >= COUNT_BITS'(watermark_high))
+                      | (drain_mode_q & (queued_q > COUNT_BITS'(watermark_low)));
+    assign mode_above = (queued_above >= COUNT_BITS'(watermark_high))
+                      | (drain_mode_q & (queued_above > COUNT_BITS'(watermark_low)));
+
+    assign mode_kept       = (allocate ? mode_above : mode_level) | expired;
+    assign mode_picked     = allocate ? mode_level : mode_below;
+    assign drain_mode_next = pick_made ? mode_picked : mode_kept;
+    assign queued_next     = pick_made ? (allocate ? queued_q : queued_below)
+                                       : (allocate ? queued_above : queued_q);
+
+  end else begin : g_early_allocate
+
+    logic [COUNT_BITS-1:0] queued_kept;
+    logic [COUNT_BITS-1:0] queued_picked;
+
+    assign queued_kept   = queued_q + COUNT_BITS'(allocate);
+    assign queued_picked = queued_kept - COUNT_BITS'(1);
+
+    assign mode_kept       = (queued_kept >= COUNT_BITS'(watermark_high))
+                           | expired
+                           | (drain_mode_q & (queued_kept > COUNT_BITS'(watermark_low)));
+    assign mode_picked     = (queued_picked >= COUNT_BITS'(watermark_high))
+                           | (drain_mode_q & (queued_picked > COUNT_BITS'(watermark_low)));
+    assign drain_mode_next = pick_made ? mode_picked : mode_kept;
+    assign queued_next     = pick_made ? queued_picked : queued_kept;
+
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -3,7 +3,8 @@
 // selector, and freed in the cycle after the registered acknowledgment that reaches its own scope. We keep
 // release order with a per-entry count of the older entries of its wave that hold it, which are the older
 // releases for a plain line and every older entry for a release. The count starts from per-wave counts at
-// allocation and is counted down as those entries are freed.
+// allocation and is counted down as those entries are freed. With write combining every store still takes
+// its entry here, and a store that merges gives it back a cycle later, when the target takes its scope.
 module qsb_entry_table
   import qsb_pkg::*;
 #(
@@ -20,6 +21,15 @@ module qsb_entry_table
   input  logic                                  write_release,
   output logic [ENTRIES-1:0]                    allocate_entry,
   output logic [ENTRIES-1:0]                    free,
+  // merge
+  input  logic                                  merge,
+  input  logic [ENTRIES-1:0]                    merge_entry,
+  input  logic [ENTRIES-1:0]                    merge_spare,
+  input  logic [SCOPE_BITS-1:0]                 merge_scope,
+  input  logic [WAVE_BITS-1:0]                  merge_wave,
+  input  logic                                  line_added,
+  output logic [ENTRIES-1:0]                    mergeable,
+  output logic [ENTRIES-1:0]                    sending,
   // drain
   output logic [ENTRIES-1:0]                    candidate,
   input  logic [ENTRIES-1:0]                    pick,
@@ -95,6 +105,7 @@ module qsb_entry_table
     for (int entry = 0; entry < ENTRIES; entry++) begin
       free[entry]         = state_q[entry] == ENTRY_FREE;
       pending[entry]      = state_q[entry] == ENTRY_PENDING;
+      sending[entry]      = state_q[entry] == ENTRY_SENDING;
       ack_hit[entry]      = ack_entry[entry] & (state_q[entry] == ENTRY_DRAINED);
       reached_next[entry] = (ack_scope_q > reached_q[entry]) ? ack_scope_q : reached_q[entry];
       free_now[entry]     = ack_hit[entry] & (reached_next[entry] >= scope_q[entry]);
@@ -145,6 +156,7 @@ module qsb_entry_table
   logic [ENTRIES-1:0]  unheld_next;
   logic [ROW_BITS-1:0] older_start;
   logic                write_event_same_wave;
+  logic                write_merge_same_wave;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -159,10 +171,15 @@ module qsb_entry_table
   assign write_event_same_wave = event_valid_q
                                & (event_wave_q == write_wave)
                                & (write_release | event_release_q);
-  assign older_start           = (write_release ? wave_held_q[write_wave] : wave_releases_q[write_wave])
+  assign write_merge_same_wave = merge & (merge_wave == write_wave);
+  assign older_start           = (write_release ? wave_held_q[write_wave] - ROW_BITS'(write_merge_same_wave)
+                                                : wave_releases_q[write_wave])
                                - ROW_BITS'(write_event_same_wave);
-  assign candidate             = (pending & unheld_next) | (allocate_entry & {ENTRIES{older_start == '0}});
   assign release_held          = (|(release_q & ~free & ~free_now)) | (write & write_release);
+
+  // The entry that a merge gives back has been eligible for one cycle without being picked, because its
+  // target is older and waits for the same releases. Its eligibility ends with the merge.
+  assign candidate = ((pending & unheld_next) | (allocate_entry & {ENTRIES{older_start == '0}})) & ~merge_spare;
 
   // entry state
   always_ff @(posedge clk) begin
@@ -175,7 +192,7 @@ module qsb_entry_table
         state_q[entry] <= ENTRY_SENDING;
       end else if (sent_entry[entry]) begin
         state_q[entry] <= ENTRY_DRAINED;
-      end else if (free_now[entry]) begin
+      end else if (free_now[entry] | merge_spare[entry]) begin
         state_q[entry] <= ENTRY_FREE;
       end
     end
@@ -189,6 +206,8 @@ module qsb_entry_table
         wave_q[entry]    <= write_wave;
         scope_q[entry]   <= write_scope;
         release_q[entry] <= write_release;
+      end else if (merge_entry[entry] & (merge_scope > scope_q[entry])) begin
+        scope_q[entry] <= merge_scope;
       end
     end
   end
@@ -218,11 +237,13 @@ module qsb_entry_table
   // per-wave counts of held entries and held releases
   logic [WAVES-1:0] wave_written;
   logic [WAVES-1:0] wave_freed;
+  logic [WAVES-1:0] wave_merged;
 
   always_comb begin
     for (int wave = 0; wave < WAVES; wave++) begin
       wave_written[wave] = write & (write_wave == WAVE_BITS'(wave));
       wave_freed[wave]   = event_valid_q & (event_wave_q == WAVE_BITS'(wave));
+      wave_merged[wave]  = merge & (merge_wave == WAVE_BITS'(wave));
     end
   end
 
@@ -234,7 +255,8 @@ module qsb_entry_table
       end else begin
         wave_held_q[wave]     <= wave_held_q[wave]
                                + ROW_BITS'(wave_written[wave])
-                               - ROW_BITS'(wave_freed[wave]);
+                               - ROW_BITS'(wave_freed[wave])
+                               - ROW_BITS'(wave_merged[wave]);
         wave_releases_q[wave] <= wave_releases_q[wave]
                                + ROW_BITS'(wave_written[wave] & write_release)
                                - ROW_BITS'(wave_freed[wave] & event_release_q);
@@ -246,7 +268,7 @@ module qsb_entry_table
     if (reset) begin
       held_count_q <= '0;
     end else begin
-      held_count_q <= held_count_q + COUNT_BITS'(write) - COUNT_BITS'(free_valid);
+      held_count_q <= held_count_q + COUNT_BITS'(line_added) - COUNT_BITS'(free_valid);
     end
   end
 
@@ -274,5 +296,30 @@ module qsb_entry_table
   assign forwardable   = ~free & ~acked_q & ~ack_hit;
   assign entry_address = address_q;
   assign entry_wave    = wave_q;
+
+  // Merge targets. Each entry flags whether it is the youngest of its wave; a store that merges took that
+  // flag at allocation, so the target gets it back in the cycle of the merge. Once the youngest entry of a
+  // wave is picked, every older entry of the wave is too, so a freed youngest entry hands its flag to no one.
+  if (WRITE_COMBINING) begin : g_youngest
+    logic [ENTRIES-1:0] youngest_q;
+    logic [ENTRIES-1:0] youngest;
+
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (allocate_entry[entry]) begin
+          youngest_q[entry] <= 1'b1;
+        end else if (write & (wave_q[entry] == write_wave)) begin
+          youngest_q[entry] <= 1'b0;
+        end else if (merge_entry[entry]) begin
+          youngest_q[entry] <= 1'b1;
+        end
+      end
+    end
+
+    assign youngest  = (youngest_q & ~merge_spare) | merge_entry;
+    assign mergeable = pending & ~release_q & youngest;
+  end else begin : g_no_youngest
+    assign mergeable = '0;
+  end
 
 endmodule

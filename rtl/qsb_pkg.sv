@@ -27,6 +27,13 @@ package qsb_pkg;
   localparam logic [SCOPE_BITS-1:0] SCOPE_AGENT     = 2'd2;
   localparam logic [SCOPE_BITS-1:0] SCOPE_SYSTEM    = 2'd3;
 
+  // revision: write combining in the final drop only
+`ifdef QSB_WRITE_COMBINING
+  localparam bit WRITE_COMBINING = 1'b1;
+`else
+  localparam bit WRITE_COMBINING = 1'b0;
+`endif
+
   // entry states
   localparam logic [1:0] ENTRY_FREE    = 2'd0;
   localparam logic [1:0] ENTRY_PENDING = 2'd1;

@@ -145,9 +145,27 @@ module quire_sb
   logic [WAVE_BITS-1:0]    write_wave;
   logic [SCOPE_BITS-1:0]   write_scope;
   logic                    write_release;
-  logic [DATA_BITS-1:0]    write_data;
-  logic [MASK_BITS-1:0]    write_mask;
+  logic                    bank_write;
+  logic [ROW_BITS-1:0]     bank_row;
+  logic [DATA_BITS-1:0]    bank_write_data;
+  logic [MASK_BITS-1:0]    bank_write_mask;
+  logic [MASK_BITS-1:0]    bank_bytes;
   logic [ENTRIES-1:0]      free;
+
+  // merge compare and outcome
+  logic [2:0]                           merge_lookup_valid;
+  logic [2:0][ADDRESS_BITS-1:0]         merge_lookup_line;
+  logic [2:0][WAVE_BITS-1:0]            merge_lookup_wave;
+  logic [ENTRIES-1:0]                   mergeable;
+  logic [ENTRIES-1:0]                   sending;
+  logic [ENTRIES-1:0][ADDRESS_BITS-1:0] entry_address;
+  logic [ENTRIES-1:0][WAVE_BITS-1:0]    entry_wave;
+  logic                                 merge;
+  logic [ENTRIES-1:0]                   merge_entry;
+  logic [ENTRIES-1:0]                   merge_spare;
+  logic [SCOPE_BITS-1:0]                merge_scope;
+  logic [WAVE_BITS-1:0]                 merge_wave;
+  logic                                 line_added;
 
   qsb_store_in #(
     .ENTRIES(ENTRIES)
@@ -170,8 +188,24 @@ module quire_sb
     .write_wave   (write_wave),
     .write_scope  (write_scope),
     .write_release(write_release),
-    .write_data   (write_data),
-    .write_mask   (write_mask)
+    .bank_write   (bank_write),
+    .bank_row     (bank_row),
+    .bank_data    (bank_write_data),
+    .bank_mask    (bank_write_mask),
+    .bank_bytes   (bank_bytes),
+    .lookup_valid (merge_lookup_valid),
+    .lookup_line  (merge_lookup_line),
+    .lookup_wave  (merge_lookup_wave),
+    .mergeable    (mergeable),
+    .sending      (sending),
+    .entry_address(entry_address),
+    .entry_wave   (entry_wave),
+    .merge        (merge),
+    .merge_entry  (merge_entry),
+    .merge_spare  (merge_spare),
+    .merge_scope  (merge_scope),
+    .merge_wave   (merge_wave),
+    .line_added   (line_added)
   );
 
   // entry table
@@ -189,8 +223,6 @@ module quire_sb
   logic                                 ack_state_error;
   logic                                 release_freed;
   logic [ENTRIES-1:0]                   forwardable;
-  logic [ENTRIES-1:0][ADDRESS_BITS-1:0] entry_address;
-  logic [ENTRIES-1:0][WAVE_BITS-1:0]    entry_wave;
   logic [COUNT_BITS-1:0]                entries_held;
 
   qsb_entry_table #(
@@ -206,6 +238,14 @@ module quire_sb
     .write_release  (write_release),
     .allocate_entry (allocate_entry),
     .free           (free),
+    .merge          (merge),
+    .merge_entry    (merge_entry),
+    .merge_spare    (merge_spare),
+    .merge_scope    (merge_scope),
+    .merge_wave     (merge_wave),
+    .line_added     (line_added),
+    .mergeable      (mergeable),
+    .sending        (sending),
     .candidate      (candidate),
     .pick           (pick),
     .release_held   (release_held),
@@ -265,7 +305,7 @@ module quire_sb
     .eligible      (eligible),
     .oldest        (oldest),
     .pick          (pick),
-    .allocate      (write),
+    .allocate      (line_added),
     .release_held  (release_held),
     .watermark_high(watermark_high),
     .watermark_low (watermark_low),
@@ -289,6 +329,11 @@ module quire_sb
   logic [MASK_BITS-1:0] answer_mask;
   logic [TAG_BITS-1:0]  answer_tag;
 
+  // a lookup at the port is in stage 1
+  assign merge_lookup_valid[0] = lookup_valid;
+  assign merge_lookup_line[0]  = lk_addr[47:7];
+  assign merge_lookup_wave[0]  = lk_wave;
+
   qsb_lookup #(
     .ENTRIES(ENTRIES)
   ) u_lookup (
@@ -306,6 +351,12 @@ module quire_sb
     .youngest     (youngest),
     .forward_read (forward_read),
     .forward_row  (forward_row),
+    .compare_valid(merge_lookup_valid[1]),
+    .compare_line (merge_lookup_line[1]),
+    .compare_wave (merge_lookup_wave[1]),
+    .read_valid   (merge_lookup_valid[2]),
+    .read_line    (merge_lookup_line[2]),
+    .read_wave    (merge_lookup_wave[2]),
     .lookup_taken (lookup_taken),
     .answer_valid (answer_valid),
     .answer_hit   (answer_hit),
@@ -320,10 +371,11 @@ module quire_sb
   qsb_bank_array u_bank_array (
     .clk         (clk),
     .test_enable (scan_en),
-    .write       (write),
-    .write_row   (write_row),
-    .write_data  (write_data),
-    .write_mask  (write_mask),
+    .write       (bank_write),
+    .write_row   (bank_row),
+    .write_data  (bank_write_data),
+    .write_mask  (bank_write_mask),
+    .write_bytes (bank_bytes),
     .forward_read(forward_read),
     .forward_row (forward_row),
     .drain_read  (drain_read),
@@ -374,7 +426,7 @@ module quire_sb
   // registers and counters
   qsb_csr #(
     .ENTRIES        (ENTRIES),
-    .WRITE_COMBINING(1'b0)
+    .WRITE_COMBINING(WRITE_COMBINING)
   ) u_csr (
     .clk            (clk),
     .axi_clk        (axi_clk),
