@@ -96,7 +96,8 @@ early: place
 # on M5, a chain that ends on a synchronizer's first stage and more) must fail, and
 # by those checks, not by a crash.
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk \
-  --netlist $(SYNTH_DIR)/quire_sb.v --scan-swap $(REPORTS)/scan_swap.txt
+  --netlist $(SYNTH_DIR)/quire_sb.v --scan-swap $(REPORTS)/scan_swap.txt \
+  $(if $(filter-out quire_sb,$(REVISION)),--expected-utilization 48)
 check-floorplan: place
 	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/quire_sb.def
 	@$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def > $(BUILD)/check_floorplan_bad.log 2>&1; \

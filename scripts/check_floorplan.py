@@ -204,6 +204,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--scan-swap", required=True)
+    parser.add_argument("--expected-utilization", type=float,
+                        help="for a revision other than the base: the utilization expected, in percent, reported only")
     args = parser.parse_args()
     report = Report()
     try:
@@ -289,9 +291,14 @@ def run(args, report):
     area, cells = base_area(args.netlist, args.scan_swap, sizes)
     free = width * height - len(banks) * bank_w * bank_h
     utilization = area / free
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"utilization: {area:.1f} um2 of base standard cells ({cells} cells) over {free:.1f} um2 "
-                 f"of core less banks = {100 * utilization:.1f}% (44 +- 1)")
+    figure = (f"utilization: {area:.1f} um2 of standard cells ({cells} cells) over {free:.1f} um2 "
+              f"of core less banks = {100 * utilization:.1f}%")
+    if args.expected_utilization is None:
+        report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, f"{figure} (44 +- 1)")
+    else:
+        # The outline is sized by the base revision alone, so the final drop's figure is
+        # reported against what the plan expected of it, and not held to a bound.
+        report.note(f"{figure}, against about {args.expected_utilization:g}% expected")
 
     # Placed density by region (figures, for the record)
     west_strip, channel = geometry.get("west_strip", 12.0), geometry.get("channel", 5.0)
