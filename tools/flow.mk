@@ -96,7 +96,7 @@ flow-congestion: flow-place
 	@grep -h "Total\|overflow" $(PLACE_DIR)/congestion.log | tail -12 || true
 
 # Clock tree: trunk, tree, port budgets from the tree, setup and hold repair
-CTS_SCRIPTS := flow/config.mk flow/geometry.tcl flow/clock_trunk.tcl flow/post_cts.tcl $(SDC)
+CTS_SCRIPTS := flow/config.mk flow/geometry.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/scan.tcl $(SDC)
 REPORT_STAGE = $(ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl)
 flow-cts: flow-place
 	$(call stage,4_1_cts,$(RESULTS)/3_place.odb $(CTS_SCRIPTS),$(RESULTS)/4_cts.odb, \
