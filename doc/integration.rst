@@ -189,7 +189,7 @@ Scan and modes
        clock gate open.
 
 There are 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
-location after placement, and their order is found in the hand-off netlist.
+clock leaf after the clock tree, and their order is found in the hand-off netlist.
 ``test_mode`` high holds both internal resets inactive, so that a reset input
 cannot disturb the chains. In functional use the parent holds ``scan_en`` and
 ``test_mode`` low.

@@ -138,6 +138,15 @@ proc scan_port_buffer {port} {
   return [list $buffer $net]
 }
 
+# The last flip-flop of a chain that is no synchronizer first stage goes to its end.
+proc scan_end_off_first_stages {chain order first_stages} {
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+    if {[lindex $order $last] ni $first_stages} break
+  }
+  if {$last < 0} { error "scan: chain $chain holds only synchronizer first stages" }
+  return [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+}
+
 # Stitch
 # The flip-flops are cut by x into 16 stripes of equal count. Each chain climbs the
 # western half of its stripe and comes down the eastern half, so that both ends lie by
@@ -167,12 +176,7 @@ proc scan_stitch_chains {} {
     set down [lsort -integer -decreasing -index 1 [lrange $stripe $middle end]]
     set order [lmap entry [concat $up $down] { lindex $entry 2 }]
 
-    # Move the last flip-flop that is no first stage to the end.
-    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-      if {[lindex $order $last] ni $first_stages} break
-    }
-    if {$last < 0} { error "scan: chain $chain holds only synchronizer first stages" }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    set order [scan_end_off_first_stages $chain $order $first_stages]
 
     set port [$block findBTerm "scan_in\[$chain\]"]
     lassign [scan_port_buffer $port] buffer source
@@ -209,4 +213,161 @@ proc scan_stitch_chains {} {
   }
   close $report
   puts "scan: $total flip-flops stitched into $scan_chains chains"
+}
+
+# Clock tree walk
+# Depth first from the clock pin: a net's flip-flops first, then the cells that it
+# clocks, each group nearest first, so that a leaf's flip-flops follow one another.
+proc scan_nearest {items} {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach item $items {
+    lassign [[lindex $item 1] getLocation] x y
+    set distance [expr {abs($x - [lindex $::scan_walk_at 0]) + abs($y - [lindex $::scan_walk_at 1])}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+proc scan_walk_clock {net} {
+  if {[dict exists $::scan_walk_seen [$net getId]]} return
+  dict set ::scan_walk_seen [$net getId] 1
+  set flops {}
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[string match SDFH* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} { lappend flops [list flop $inst] }
+    } else {
+      lappend cells [list cell $inst]
+    }
+  }
+  foreach group [list $flops $cells] {
+    while {[llength $group] > 0} {
+      set index [scan_nearest $group]
+      set inst [lindex $group $index 1]
+      set group [lreplace $group $index $index]
+      set ::scan_walk_at [$inst getLocation]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend ::scan_walk_order $inst
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { scan_walk_clock [$iterm getNet] }
+      }
+    }
+  }
+}
+
+# Unloaded nets and buffers
+proc scan_sweep {nets} {
+  set removed 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]] > 0} continue
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0} continue
+    if {$driver eq "NULL"} { odb::dbNet_destroy $net; continue }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} { lappend nets $input }
+    incr removed
+  }
+  return $removed
+}
+
+# Stitch by clock leaf
+# The walk is cut into 16 chains of equal length. Only SI pins and the scan_out
+# buffers' inputs are reconnected, and the pieces take the port pairs in order of x.
+proc scan_restitch_by_leaf {} {
+  set scan_chains $::scan_chains
+  set block [ord::get_db_block]
+  set ::scan_walk_order {}
+  set ::scan_walk_seen {}
+  set clock [[$block findBTerm clk] getNet]
+  set box [[$block findBTerm clk] getBBox]
+  set ::scan_walk_at [list [$box xMin] [$box yMin]]
+  scan_walk_clock $clock
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+  }
+  set total [llength $flops]
+  if {[llength $::scan_walk_order] != $total} {
+    error "scan: the clock walk reached [llength $::scan_walk_order] of $total flip-flops"
+  }
+  set first_stages [scan_first_stages {rst_n axi_rst_n}]
+
+  # Old scan connections off
+  set touched {}
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    set net [$si getNet]
+    if {$net ne "NULL"} {
+      $si disconnect
+      lappend touched $net
+    }
+  }
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set buffer [$block findInst "scan_out_${chain}_buffer"]
+    if {$buffer eq "NULL"} { error "scan: no buffer at scan_out\[$chain\]" }
+    set input [$buffer findITerm A]
+    lappend touched [$input getNet]
+    $input disconnect
+  }
+
+  # Pieces of the walk
+  set pieces {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set from [expr {$chain * $total / $scan_chains}]
+    set to [expr {($chain + 1) * $total / $scan_chains - 1}]
+    set order [scan_end_off_first_stages $chain [lrange $::scan_walk_order $from $to] $first_stages]
+    lassign [[lindex $order 0] getLocation] first_x
+    lassign [[lindex $order end] getLocation] last_x
+    lappend pieces [list [expr {($first_x + $last_x) / 2}] $order]
+  }
+  set pieces [lsort -integer -index 0 $pieces]
+  set ports {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    lappend ports [list [$box xMin] $chain]
+  }
+  set ports [lsort -integer -index 0 $ports]
+
+  set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+  puts $report "# chain length first last"
+  set lines {}
+  foreach piece $pieces port $ports {
+    set chain [lindex $port 1]
+    set order [lindex $piece 1]
+    set buffer [$block findInst "scan_in_${chain}_buffer"]
+    if {$buffer eq "NULL"} { error "scan: no buffer at scan_in\[$chain\]" }
+    set source [[$buffer findITerm Y] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $source
+      set source [scan_net_of $inst QN]
+    }
+    [[$block findInst "scan_out_${chain}_buffer"] findITerm A] connect $source
+    lappend lines [list $chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+  }
+  foreach line [lsort -integer -index 0 $lines] { puts $report [join $line] }
+  close $report
+  set removed [scan_sweep $touched]
+  puts "scan: $total flip-flops stitched again by clock leaf into $scan_chains chains, $removed buffers removed"
 }

@@ -23,3 +23,9 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 18,12_bank_grid,detailed route (extracted),34.0,0.0,5.1,6,0,7932.2,59193
 14,13_first_signoff,sign-off,70.0,0.0,7.4,4,0,7794.9,59480
 17,14_signoff_pass,sign-off,41.4,0.0,11.0,2,0,7733.3,58542
+19,15_scan_by_leaf,clock tree,44.1,0.0,15.0,not run,not routed,7651.9,55648
+19,15_scan_by_leaf,global route,38.9,0.0,15.0,9,not routed,7736.5,56199
+19,15_scan_by_leaf,detailed route (extracted),41.1,0.0,-0.8,9,0,7736.5,56199
+20,15_scan_by_leaf,clock tree,39.1,0.0,15.0,not run,not routed,7637.4,55646
+20,15_scan_by_leaf,global route,98.9,0.0,15.0,6,not routed,7730.0,56057
+20,15_scan_by_leaf,detailed route (extracted),106.2,0.0,1.0,6,0,7730.0,56057
