@@ -26,7 +26,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=mixed +seed=1", "+test=mixed +seed=2", "+test=mixed +seed=3", "+test=forward", "+test=full", "+test=reset", "+test=axi"]
+    "plusargs": ["+test=workload", "+test=mixed +seed=1", "+test=mixed +seed=2", "+test=mixed +seed=3", "+test=forward", "+test=full", "+test=reset", "+test=axi", "+test=combine"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/qsb_reference.sv",

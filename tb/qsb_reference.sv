@@ -19,6 +19,13 @@ package qsb_reference_pkg;
   localparam int RELEASE_EVENT = 5;
   localparam int COUNTERS = 6;
 
+  // Placement of a store in quire_sb_wc, as far as the ports have shown it.
+  // PLACE_EITHER stands for a merge that the selector may have cancelled.
+  localparam int PLACE_UNDECIDED = 0;
+  localparam int PLACE_OWN = 1;
+  localparam int PLACE_MERGED = 2;
+  localparam int PLACE_EITHER = 3;
+
   // ERR_STATUS bits
   localparam int ERR_ACK_ID = 0;
   localparam int ERR_ACK_STATE = 1;
@@ -66,6 +73,20 @@ package qsb_reference_pkg;
     return bits;
   endfunction
 
+  // a newer store written over an entry
+  function automatic store_t combine(store_t older, store_t newer);
+    store_t merged;
+    logic [1023:0] bits;
+    bits = byte_bits(newer.mask);
+    merged = older;
+    merged.mask = older.mask | newer.mask;
+    merged.data = (older.data & ~bits) | (newer.data & bits);
+    if (newer.scope > older.scope) begin
+      merged.scope = newer.scope;
+    end
+    return merged;
+  endfunction
+
   class qsb_line;
     int      seq;
     store_t  store;
@@ -77,6 +98,8 @@ package qsb_reference_pkg;
     longint  first_ack_cycle;
     longint  free_cycle;
     longint  unblock_cycle;
+    int      place;
+    qsb_line target;
 
     function new(int seq, store_t store, longint cycle);
       this.seq = seq;
@@ -89,6 +112,8 @@ package qsb_reference_pkg;
       first_ack_cycle = -1;
       free_cycle = -1;
       unblock_cycle = cycle + 1;
+      place = PLACE_UNDECIDED;
+      target = null;
     endfunction
   endclass
 
@@ -132,16 +157,57 @@ package qsb_reference_pkg;
     endfunction
   endclass
 
-  typedef struct {
+  // Answers that a lookup may get. Option k holds when path[option_head[k]]
+  // has an entry of its own and the younger lines of the path merged into it.
+  class qsb_expected;
     longint  cycle;
-    answer_t answer;
     bit      reported;
-  } expected_t;
+    logic [7:0] tag;
+    answer_t options[$];
+    int      option_head[$];
+    qsb_line path[$];
+
+    function bit possible(int k);
+      if (option_head[k] < 0) begin
+        return 1;
+      end
+      if (path[option_head[k]].place == PLACE_MERGED) begin
+        return 0;
+      end
+      for (int j = 0; j < option_head[k]; j++) begin
+        if (path[j].place == PLACE_OWN) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function void settle(int k);
+      if (option_head[k] < 0) begin
+        return;
+      end
+      if (path[option_head[k]].place == PLACE_EITHER) begin
+        path[option_head[k]].place = PLACE_OWN;
+      end
+      for (int j = 0; j < option_head[k]; j++) begin
+        if (path[j].place == PLACE_EITHER) begin
+          path[j].place = PLACE_MERGED;
+        end
+      end
+    endfunction
+  endclass
+
+  typedef struct {
+    longint     cycle;
+    logic [4:0] wave;
+    logic [40:0] addr;
+  } recent_lookup_t;
 
   class qsb_reference;
     int         entries;
     int         errors;
     longint     now;
+    bit         combining;
 
     // pool, in order of acceptance
     qsb_line    held[$];
@@ -153,9 +219,12 @@ package qsb_reference_pkg;
     int         accepted;
     int         sent;
     int         freed;
+    int         merged;
+    qsb_line    undecided;
+    recent_lookup_t recent_lookups[$];
 
     // forward return
-    expected_t  answers[$];
+    qsb_expected answers[$];
     bit         have_tag;
     logic [7:0] last_tag;
     bit         have_hit_data;
@@ -173,6 +242,7 @@ package qsb_reference_pkg;
 
     function new(int entries);
       this.entries = entries;
+      combining = 0;
       errors = 0;
       now = 0;
       max_latency = 0;
@@ -201,6 +271,9 @@ package qsb_reference_pkg;
       accepted = 0;
       sent = 0;
       freed = 0;
+      merged = 0;
+      undecided = null;
+      recent_lookups.delete();
       answers.delete();
       have_tag = 0;
       last_tag = '0;
@@ -252,19 +325,25 @@ package qsb_reference_pkg;
       end
     endfunction
 
-    function int held_count();
-      return held.size();
-    endfunction
-
-    function int pending_count();
+    // entries that the held lines take; upper counts an undecided merge as its own entry
+    function int used_entries(bit upper, bit pending_only = 0);
       int total;
       total = 0;
       foreach (held[k]) begin
-        if (!held[k].drained) begin
+        if (held[k].place != PLACE_MERGED && (upper || held[k].place != PLACE_EITHER)
+            && !(pending_only && held[k].drained)) begin
           total++;
         end
       end
       return total;
+    endfunction
+
+    function int held_count();
+      return used_entries(1);
+    endfunction
+
+    function int pending_count();
+      return used_entries(1, 1);
     endfunction
 
     // entries free and past the reuse delay after their acknowledgment
@@ -276,7 +355,64 @@ package qsb_reference_pkg;
           recent++;
         end
       end
-      return entries - held.size() - recent;
+      return entries - used_entries(1) - recent;
+    endfunction
+
+    // the youngest held line of the wave older than this one
+    function qsb_line wave_predecessor(qsb_line line);
+      qsb_line found;
+      found = null;
+      foreach (held[k]) begin
+        if (held[k] == line) begin
+          return found;
+        end
+        if (held[k].store.wave == line.store.wave) begin
+          found = held[k];
+        end
+      end
+      return found;
+    endfunction
+
+    function bit release_held(logic [4:0] wave);
+      foreach (held[k]) begin
+        if (held[k].store.wave == wave && held[k].store.is_release) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Merge decision for the store accepted in the last cycle, taken after
+    // this cycle's lookup. A merge that the selector may cancel stays open
+    // until a drain or an answer shows it, except behind a held release of
+    // the wave, where the target cannot be picked.
+    function void decide();
+      qsb_line line;
+      qsb_line target;
+      line = undecided;
+      undecided = null;
+      if (line == null) begin
+        return;
+      end
+      line.place = PLACE_OWN;
+      if (!combining || line.store.is_release) begin
+        return;
+      end
+      target = wave_predecessor(line);
+      if (target == null || target.store.addr != line.store.addr || target.store.is_release || target.drained) begin
+        return;
+      end
+      foreach (recent_lookups[k]) begin
+        if (recent_lookups[k].cycle >= line.accept_cycle - 1 && recent_lookups[k].wave == line.store.wave
+            && recent_lookups[k].addr == line.store.addr) begin
+          return;
+        end
+      end
+      line.target = target;
+      line.place = release_held(line.store.wave) ? PLACE_MERGED : PLACE_EITHER;
+      if (line.place == PLACE_MERGED) begin
+        recent_free.push_back(now + 1);
+      end
     endfunction
 
     function qsb_line youngest(logic [4:0] wave, logic [40:0] addr);
@@ -315,7 +451,14 @@ package qsb_reference_pkg;
 
     function void drain(drain_t d);
       qsb_line line;
-      int position;
+      qsb_line chain[$];
+      qsb_line kept[$];
+      store_t  group;
+      store_t  fitting;
+      int      position;
+      int      taken;
+      int      fits;
+      bit      ambiguous;
       logic [1023:0] bits;
 
       if (d.id >= entries) begin
@@ -335,16 +478,87 @@ package qsb_reference_pkg;
       end
       line = held[position];
 
-      // payload
-      bits = byte_bits(line.store.mask);
-      if (d.addr != line.store.addr || d.scope != line.store.scope || d.is_release != line.store.is_release
-          || d.mask != line.store.mask) begin
-        fail($sformatf("line %0d of wave %0d drained as address %h scope %0d release %0d mask %h, expected address %h scope %0d release %0d mask %h",
-                       line.seq, d.wave, d.addr, d.scope, d.is_release, d.mask,
-                       line.store.addr, line.store.scope, line.store.is_release, line.store.mask));
+      // Younger stores of the wave that may share the entry. The first k of
+      // them leave in this line; a store accepted in cycle m can be among
+      // them only if the line was picked after m + 1.
+      for (int k = position + 1; k < held.size(); k++) begin
+        if (held[k].store.wave == d.wave) begin
+          if (held[k].place != PLACE_MERGED && held[k].place != PLACE_EITHER) begin
+            break;
+          end
+          chain.push_back(held[k]);
+        end
       end
-      if ((d.data & bits) != (line.store.data & bits)) begin
-        fail($sformatf("line %0d of wave %0d drained with wrong bytes", line.seq, d.wave));
+      group = line.store;
+      fits = 0;
+      taken = -1;
+      ambiguous = 0;
+      for (int k = 0; k <= chain.size(); k++) begin
+        if (k > 0) begin
+          if (chain[k-1].accept_cycle + 3 > now) begin
+            break;
+          end
+          group = combine(group, chain[k-1].store);
+        end
+        if (k < chain.size() && chain[k].place == PLACE_MERGED) begin
+          continue;
+        end
+        bits = byte_bits(group.mask);
+        if (d.addr == group.addr && d.scope == group.scope && d.is_release == group.is_release && d.mask == group.mask
+            && (d.data & bits) == (group.data & bits)) begin
+          ambiguous = fits > 0;
+          fits++;
+          taken = k;
+          fitting = group;
+        end
+      end
+
+      // payload
+      if (taken < 0) begin
+        group = line.store;
+        bits = byte_bits(group.mask);
+        if (d.addr != group.addr || d.scope != group.scope || d.is_release != group.is_release || d.mask != group.mask) begin
+          fail($sformatf("line %0d of wave %0d drained as address %h scope %0d release %0d mask %h, expected address %h scope %0d release %0d mask %h",
+                         line.seq, d.wave, d.addr, d.scope, d.is_release, d.mask,
+                         group.addr, group.scope, group.is_release, group.mask));
+        end else if ((d.data & bits) != (group.data & bits)) begin
+          fail($sformatf("line %0d of wave %0d drained with wrong bytes", line.seq, d.wave));
+        end
+        if (chain.size() > 0) begin
+          fail($sformatf("line %0d of wave %0d drained with bytes of no possible merge of the %0d younger stores that may share its entry",
+                         line.seq, d.wave, chain.size()));
+        end
+        taken = 0;
+        while (taken < chain.size() && chain[taken].place == PLACE_MERGED) begin
+          taken++;
+        end
+        fitting = line.store;
+        for (int k = 0; k < taken; k++) begin
+          fitting = combine(fitting, chain[k].store);
+        end
+      end
+      if (ambiguous) begin
+        $display("cycle %0d: line %0d of wave %0d fits more than one merge, taken as %0d merged stores", now, line.seq, d.wave, taken);
+      end
+
+      // the stores that left in this line give up their records
+      line.store = fitting;
+      for (int k = 0; k < taken; k++) begin
+        chain[k].place = PLACE_MERGED;
+        chain[k].drained = 1;
+        chain[k].drain_cycle = now;
+        merged++;
+      end
+      if (taken < chain.size() && chain[taken].place == PLACE_EITHER) begin
+        chain[taken].place = PLACE_OWN;
+      end
+      if (taken > 0) begin
+        foreach (held[k]) begin
+          if (!(held[k].place == PLACE_MERGED && held[k].drained)) begin
+            kept.push_back(held[k]);
+          end
+        end
+        held = kept;
       end
 
       // entry number
@@ -373,7 +587,8 @@ package qsb_reference_pkg;
         qsb_line older;
         longint since;
         older = held[k];
-        if (!older.drained && older.store.wave != d.wave && !release_blocked(k)) begin
+        if (!older.drained && older.place != PLACE_MERGED && older.place != PLACE_EITHER
+            && older.store.wave != d.wave && !release_blocked(k)) begin
           since = older.unblock_cycle;
           if (now - since - hits_between(since - 4, now) > ORDER_SLACK) begin
             fail($sformatf("line %0d of wave %0d drained ahead of older line %0d of wave %0d, eligible since cycle %0d",
@@ -462,10 +677,15 @@ package qsb_reference_pkg;
       end
     endfunction
 
-    // youngest entry of the wave and line accepted before this cycle and not yet acknowledged
+    // Youngest entry of the wave and line accepted before this cycle and not
+    // yet acknowledged. While a merge is open, every grouping of the youngest
+    // store with the older stores it may have joined gives an option.
     function void lookup(lookup_t l);
-      expected_t expected;
+      qsb_expected expected;
       qsb_line match;
+      store_t  group;
+      answer_t option;
+      recent_lookup_t record;
       match = null;
       foreach (held[k]) begin
         if (held[k].store.wave == l.wave && held[k].store.addr == l.addr[47:7]
@@ -473,29 +693,63 @@ package qsb_reference_pkg;
           match = held[k];
         end
       end
+      expected = new();
       expected.cycle = now;
       expected.reported = 0;
-      expected.answer.tag = l.tag;
+      expected.tag = l.tag;
+      option.tag = l.tag;
       if (match != null) begin
-        expected.answer.hit = 1;
-        expected.answer.mask = match.store.mask;
-        expected.answer.data = match.store.data;
-        expected.answer.partial = |(l.mask & ~match.store.mask);
+        expected.path.push_back(match);
+        while (expected.path[expected.path.size() - 1].place == PLACE_MERGED
+               || expected.path[expected.path.size() - 1].place == PLACE_EITHER) begin
+          expected.path.push_back(expected.path[expected.path.size() - 1].target);
+        end
+        for (int head = 0; head < expected.path.size(); head++) begin
+          if (expected.path[head].place == PLACE_MERGED) begin
+            continue;
+          end
+          group = expected.path[head].store;
+          for (int k = head - 1; k >= 0; k--) begin
+            group = combine(group, expected.path[k].store);
+          end
+          option.hit = 1;
+          option.mask = group.mask;
+          option.data = group.data;
+          option.partial = |(l.mask & ~group.mask);
+          expected.options.push_back(option);
+          expected.option_head.push_back(head);
+        end
         hit_cycles.push_back(now);
       end else begin
-        expected.answer.hit = 0;
-        expected.answer.mask = '0;
-        expected.answer.data = '0;
-        expected.answer.partial = 0;
+        option.hit = 0;
+        option.mask = '0;
+        option.data = '0;
+        option.partial = 0;
+        expected.options.push_back(option);
+        expected.option_head.push_back(-1);
       end
       answers.push_back(expected);
       counters[LOOKUP_EVENT].count(now);
+
+      record.cycle = now;
+      record.wave = l.wave;
+      record.addr = l.addr[47:7];
+      recent_lookups.push_back(record);
+      while (recent_lookups.size() > 0 && recent_lookups[0].cycle < now - 3) begin
+        void'(recent_lookups.pop_front());
+      end
+    endfunction
+
+    function bit answer_fits(answer_t expected, answer_t seen);
+      return seen.tag == expected.tag && seen.hit == expected.hit && seen.partial == expected.partial
+             && seen.mask == expected.mask
+             && (!expected.hit || ((seen.data ^ expected.data) & byte_bits(expected.mask)) == '0);
     endfunction
 
     // the forward return ports as sampled in this cycle
     function void answer(logic fw_valid, answer_t seen);
       if (answers.size() > 0 && answers[0].cycle + 4 < now && !answers[0].reported) begin
-        fail($sformatf("no answer in cycle %0d to the lookup of cycle %0d (tag %h)", answers[0].cycle + 4, answers[0].cycle, answers[0].answer.tag));
+        fail($sformatf("no answer in cycle %0d to the lookup of cycle %0d (tag %h)", answers[0].cycle + 4, answers[0].cycle, answers[0].tag));
         answers[0].reported = 1;
       end
       if (answers.size() > 0 && answers[0].cycle + 64 < now) begin
@@ -503,8 +757,12 @@ package qsb_reference_pkg;
       end
 
       if (fw_valid) begin
-        expected_t expected;
+        qsb_expected expected;
+        answer_t shown;
         int latency;
+        int first;
+        int fitting;
+        int fits;
         if (answers.size() == 0) begin
           fail($sformatf("fw_valid with no lookup outstanding (tag %h)", seen.tag));
         end else begin
@@ -516,17 +774,42 @@ package qsb_reference_pkg;
           if (latency != 4 && !expected.reported) begin
             fail($sformatf("lookup of cycle %0d answered after %0d cycles", expected.cycle, latency));
           end
-          if (seen.tag != expected.answer.tag || seen.hit != expected.answer.hit || seen.partial != expected.answer.partial
-              || seen.mask != expected.answer.mask) begin
-            fail($sformatf("lookup of cycle %0d answered tag %h hit %0d partial %0d mask %h, expected tag %h hit %0d partial %0d mask %h",
-                           expected.cycle, seen.tag, seen.hit, seen.partial, seen.mask,
-                           expected.answer.tag, expected.answer.hit, expected.answer.partial, expected.answer.mask));
-          end else if (expected.answer.hit && ((seen.data ^ expected.answer.data) & byte_bits(expected.answer.mask)) != '0) begin
-            fail($sformatf("lookup of cycle %0d (tag %h) answered with wrong bytes", expected.cycle, seen.tag));
+          first = -1;
+          fitting = -1;
+          fits = 0;
+          foreach (expected.options[k]) begin
+            if (expected.possible(k)) begin
+              if (first < 0) begin
+                first = k;
+              end
+              if (answer_fits(expected.options[k], seen)) begin
+                fitting = k;
+                fits++;
+              end
+            end
           end
-          if (expected.answer.hit) begin
+          if (first < 0) begin
+            first = 0;
+          end
+          shown = expected.options[first];
+          if (fitting < 0) begin
+            if (seen.tag != shown.tag || seen.hit != shown.hit || seen.partial != shown.partial || seen.mask != shown.mask) begin
+              fail($sformatf("lookup of cycle %0d answered tag %h hit %0d partial %0d mask %h, expected tag %h hit %0d partial %0d mask %h%s",
+                             expected.cycle, seen.tag, seen.hit, seen.partial, seen.mask,
+                             shown.tag, shown.hit, shown.partial, shown.mask,
+                             expected.options.size() > 1 ? " or a grouping with older stores it may have merged with" : ""));
+            end else begin
+              fail($sformatf("lookup of cycle %0d (tag %h) answered with wrong bytes", expected.cycle, seen.tag));
+            end
+          end else begin
+            shown = expected.options[fitting];
+            if (fits == 1) begin
+              expected.settle(fitting);
+            end
+          end
+          if (shown.hit) begin
             counters[HIT_EVENT].count(now);
-            if (expected.answer.partial) begin
+            if (shown.partial) begin
               counters[PARTIAL_EVENT].count(now);
             end
           end
@@ -550,13 +833,14 @@ package qsb_reference_pkg;
       end
     endfunction
 
+    // st_ready may be high only while an entry is surely free
     function bit store_allowed();
-      return held.size() < entries;
+      return used_entries(0) < entries;
     endfunction
 
     function void store(store_t s);
       qsb_line line;
-      if (held.size() >= entries) begin
+      if (used_entries(0) >= entries) begin
         fail($sformatf("line accepted with all %0d entries held", entries));
       end
       line = new(next_seq, s, now);
@@ -564,6 +848,7 @@ package qsb_reference_pkg;
       accepted++;
       held.push_back(line);
       last_line = line;
+      undecided = line;
       counters[STORE_EVENT].count(now);
     endfunction
 

@@ -93,6 +93,7 @@ module quire_sb_tb;
   longint       cycle = 0;
   qsb_reference model;
   int           entries = 48;
+  bit           combining = 0;
   int           bench_errors = 0;
   logic [63:0]  rng = 64'h9E37_79B9_7F4A_7C15;
 
@@ -126,12 +127,21 @@ module quire_sb_tb;
     return low + below(high - low + 1);
   endfunction
 
+  // A bound held in a variable keeps this loop rolled, so that each of the
+  // many calls adds little to the compiled bench.
+  int line_words = 32;
+
   function automatic logic [1023:0] random_line();
     logic [1023:0] data;
-    for (int k = 0; k < 32; k++) begin
-      data[32*k +: 32] = random32();
+    data = '0;
+    for (int k = 0; k < line_words; k++) begin
+      data = {random32(), data[1023:32]};
     end
     return data;
+  endfunction
+
+  function automatic logic [40:0] random_addr();
+    return {1'b0, random32(), 8'(random32())};
   endfunction
 
   function automatic logic [127:0] byte_range(int first, int last);
@@ -191,6 +201,7 @@ module quire_sb_tb;
   bit          gen_lookups = 0;
   int          lookup_rate = 1000;
   int          hit_rate = 0;
+  int          pair_rate = 0;
   int          wave_count = 32;
   int          wave_base = 0;
   int          addr_count = 0;
@@ -203,6 +214,9 @@ module quire_sb_tb;
   int          credit_max = 3;
   int          step_rate = 0;
   logic [7:0]  next_tag = '0;
+  store_t      last_random = '0;
+  bit          wave_stored[32] = '{default: 1'b0};
+  logic [40:0] wave_last_addr[32];
 
   // floods that stop at the edge of a write handshake
   bit          credit_flood = 0;
@@ -228,6 +242,9 @@ module quire_sb_tb;
     int         ack_seq;
     logic [1:0] ack_line_scope;
     bit         credit;
+    bit         planned;
+    int         first_byte;
+    int         last_byte;
   } command_t;
 
   command_t commands[$];
@@ -262,6 +279,9 @@ module quire_sb_tb;
   longint  last_send_cycle = -1;
   longint  last_accept_cycle = -1;
   longint  last_credit_cycle = -1;
+  longint  last_lookup_cycle = -1;
+  longint  lookup_cycle_of[256];
+  qsb_line recorded[$];
   logic [5:0] last_dr_id = '0;
   longint  last_write_handshake = -1;
   longint  window_start = -1;
@@ -313,15 +333,31 @@ module quire_sb_tb;
     return l;
   endfunction
 
+  // A store with no bytes that may merge into a line of the same bytes and
+  // scope leaves no trace of whether it merged, so a store that follows one of
+  // its wave to the same line always carries bytes when the block combines.
   function automatic store_t random_store();
     logic [40:0] addr;
+    store_t s;
     if (addr_count > 0) begin
       addr = addr_pool[below(addr_count)];
     end else begin
-      addr = {1'b0, random32(), 8'(random32())};
+      addr = random_addr();
     end
-    return make_store(5'(wave_base + below(wave_count)), addr, 2'(below(4)), below(1000) < release_rate,
-                      random_mask(), random_line());
+    s = make_store(5'(wave_base + below(wave_count)), addr, 2'(below(4)), below(1000) < release_rate,
+                   random_mask(), random_line());
+    if (below(1000) < pair_rate) begin
+      s.wave = last_random.wave;
+      s.addr = last_random.addr;
+      s.is_release = 1'b0;
+    end
+    if (combining && s.mask == '0 && wave_stored[s.wave] && wave_last_addr[s.wave] == s.addr) begin
+      s.mask = byte_range(below(64), 64 + below(64));
+    end
+    wave_stored[s.wave] = 1;
+    wave_last_addr[s.wave] = s.addr;
+    last_random = s;
+    return s;
   endfunction
 
   function automatic lookup_t random_lookup();
@@ -616,10 +652,13 @@ module quire_sb_tb;
         looked.wave = lk_wave;
         looked.tag = lk_tag;
         model.lookup(looked);
+        last_lookup_cycle = now;
+        lookup_cycle_of[lk_tag] = now;
         if (now >= window_start && now < window_end) begin
           window_lookups++;
         end
       end
+      model.decide();
 
       // st_ready against the pool, CTRL.ENABLE and the reuse delay
       if (st_ready && !enable_model && now > enable_cycle + 8) begin
@@ -649,6 +688,7 @@ module quire_sb_tb;
         offered.mask = st_mask;
         offered.data = st_data;
         model.store(offered);
+        recorded.push_back(model.last_line);
         last_accept_cycle = now;
         if (store_queue.size() > 0) begin
           void'(store_queue.pop_front());
@@ -666,6 +706,10 @@ module quire_sb_tb;
       command = commands.pop_front();
       have_command = 1;
       if (command.has_store) begin
+        if (command.planned) begin
+          command.store.mask = byte_range(command.first_byte, command.last_byte);
+          command.store.data = random_line();
+        end
         store_queue.push_back(command.store);
       end
     end
@@ -803,6 +847,9 @@ module quire_sb_tb;
     command.ack_seq = -1;
     command.ack_line_scope = '0;
     command.credit = 0;
+    command.planned = 0;
+    command.first_byte = 0;
+    command.last_byte = 0;
     return command;
   endfunction
 
@@ -879,6 +926,30 @@ module quire_sb_tb;
       end
     end
     line = model.last_line;
+  endtask
+
+  // a store and a lookup in one cycle; the lookup's outcome is intended
+  task automatic store_beside_lookup(store_t s, lookup_t l, bit hit, bit partial, output qsb_line line);
+    command_t command;
+    int count_before;
+    wait_commands();
+    count_before = model.accepted;
+    command = idle_command();
+    command.has_store = 1;
+    command.store = s;
+    command.has_lookup = 1;
+    command.lookup = l;
+    intent_set[l.tag] = 1;
+    intent_hit[l.tag] = hit;
+    intent_partial[l.tag] = partial;
+    commands.push_back(command);
+    wait_commands();
+    line = null;
+    if (model.accepted != count_before + 1 || model.last_line.accept_cycle != last_lookup_cycle) begin
+      fail("a store planned beside a lookup was not accepted in the lookup's cycle");
+    end else begin
+      line = model.last_line;
+    end
   endtask
 
   task automatic wait_drained(qsb_line line);
@@ -1118,13 +1189,23 @@ module quire_sb_tb;
     end
   endtask
 
+  // an open merge leaves the entry counts within a range
   task automatic check_occupancy();
-    logic [31:0] expected;
-    expected = '0;
-    expected[6:0] = 7'(model.held_count());
-    expected[14:8] = 7'(model.pending_count());
-    expected[20:16] = 5'(model.credits);
-    expect_reg(REG_OCCUPANCY, expected, 32'h001F_7F7F, "OCCUPANCY");
+    logic [31:0] data;
+    int held_low;
+    int held_high;
+    int pending_low;
+    int pending_high;
+    held_low = model.used_entries(0);
+    held_high = model.used_entries(1);
+    pending_low = model.used_entries(0, 1);
+    pending_high = model.used_entries(1, 1);
+    read_reg(REG_OCCUPANCY, data);
+    if (int'(data[6:0]) < held_low || int'(data[6:0]) > held_high || int'(data[14:8]) < pending_low
+        || int'(data[14:8]) > pending_high || int'(data[20:16]) != model.credits || data[31:21] != '0 || data[15] || data[7]) begin
+      fail($sformatf("OCCUPANCY read %h, expected %0d to %0d entries held, %0d to %0d pending and %0d credits",
+                     data, held_low, held_high, pending_low, pending_high, model.credits));
+    end
   endtask
 
   task automatic check_errors();
@@ -1145,8 +1226,12 @@ module quire_sb_tb;
     if (id[31:16] !== 16'h5153) begin
       fail($sformatf("ID reads %h", id));
     end
-    if (id[0] !== 1'b0) begin
-      fail("ID marks the write-combining revision, which this bench does not model");
+    combining = id[0];
+    model.combining = combining;
+    if (combining) begin
+      $display("revision: write combining");
+    end else begin
+      $display("revision: base");
     end
     if (int'(id[15:8]) < 40 || int'(id[15:8]) > 56) begin
       fail($sformatf("ID gives ENTRIES %0d, outside 40 to 56", id[15:8]));
@@ -1155,7 +1240,7 @@ module quire_sb_tb;
       model.entries = entries;
     end
     for (int k = 0; k < 64; k++) begin
-      addr_pool[k] = {1'b0, random32(), 8'(random32())};
+      addr_pool[k] = random_addr();
     end
   endtask
 
@@ -1198,6 +1283,7 @@ module quire_sb_tb;
         store_rate = 700;
         lookup_rate = 500;
         hit_rate = 400;
+        pair_rate = 150;
         ack_min = 1;
         ack_max = 40;
         credit_min = 1;
@@ -1211,6 +1297,7 @@ module quire_sb_tb;
         store_rate = 900;
         lookup_rate = 300;
         hit_rate = 200;
+        pair_rate = 100;
         ack_min = 4;
         ack_max = 80;
         credit_min = 1;
@@ -1224,6 +1311,7 @@ module quire_sb_tb;
         store_rate = 600;
         lookup_rate = 900;
         hit_rate = 600;
+        pair_rate = 200;
         ack_min = 1;
         ack_max = 12;
         credit_min = 1;
@@ -1234,7 +1322,7 @@ module quire_sb_tb;
   endfunction
 
   // Workload: a line, a missing lookup and a drain every cycle, with hits
-  // count_before and after the measured window
+  // and same-line store pairs before and after the measured window
   task automatic run_workload();
     longint start;
     int span;
@@ -1252,6 +1340,7 @@ module quire_sb_tb;
     store_rate = 1000;
     lookup_rate = 1000;
     hit_rate = 250;
+    pair_rate = 200;
     start = cycle;
     window_start = start + 1000;
     window_end = window_start + 1000;
@@ -1259,8 +1348,10 @@ module quire_sb_tb;
     gen_lookups = 1;
     wait_until_cycle(window_start - 40);
     hit_rate = 0;
+    pair_rate = 0;
     wait_until_cycle(window_end + 20);
     hit_rate = 250;
+    pair_rate = 200;
     cycles(600);
     gen_stores = 0;
     gen_lookups = 0;
@@ -1273,6 +1364,7 @@ module quire_sb_tb;
     $display("FIGURE lookups_per_kcycle %0d", window_lookups * 1000 / span);
     $display("FIGURE drain_lines_per_kcycle %0d", window_drains * 1000 / span);
     $display("FIGURE forward_latency_cycles %0d", model.max_latency);
+    $display("FIGURE merged_stores %0d", model.accepted - model.sent);
   endtask
 
   // Mixed traffic with releases and acknowledgments in steps, counters read on the way
@@ -1347,9 +1439,12 @@ module quire_sb_tb;
     l4 = addr_pool[3];
     target = addr_pool[4];
 
+    // A lookup of the line in the cycle of the second store keeps the two
+    // stores in entries of their own when the block combines.
     note("bytes 0 to 7, then 8 to 15, of one line");
     store_line(make_store(5'd1, l1, 2'd0, 1'b0, byte_range(0, 7), random_line()), a);
-    store_line(make_store(5'd1, l1, 2'd0, 1'b0, byte_range(8, 15), random_line()), b);
+    store_beside_lookup(make_store(5'd1, l1, 2'd0, 1'b0, byte_range(8, 15), random_line()),
+                        make_lookup(5'd1, l1, byte_range(0, 15)), 1, 1, b);
     cycles(2);
     push_lookup(make_lookup(5'd1, l1, byte_range(0, 15)), 1, 1);
     push_lookup(make_lookup(5'd1, l1, byte_range(8, 15)), 1, 0);
@@ -1373,7 +1468,7 @@ module quire_sb_tb;
     intent_partial[l.tag] = 1;
     commands.push_back(command);
     push_lookup(make_lookup(5'd1, l1, '1), 1, 0);
-    push_store(make_store(5'd1, l1, 2'd0, 1'b0, byte_range(0, 3), random_line()));
+    plan_store(5'd1, l1, 2'd0, 1'b0, 0, 3);
     push_lookup(make_lookup(5'd1, l1, '1), 1, 1);
     push_lookup(make_lookup(5'd1, l1, byte_range(1, 2)), 1, 0);
     wait_commands();
@@ -1412,7 +1507,8 @@ module quire_sb_tb;
 
     note("an older system line and a younger wavefront line, both acknowledged at wavefront");
     store_line(make_store(5'd4, l4, 2'd3, 1'b0, '1, random_line()), o);
-    store_line(make_store(5'd4, l4, 2'd0, 1'b0, byte_range(0, 63), random_line()), y);
+    store_beside_lookup(make_store(5'd4, l4, 2'd0, 1'b0, byte_range(0, 63), random_line()),
+                        make_lookup(5'd4, l4, byte_range(0, 63)), 1, 0, y);
     wait_drained(y);
     cycles(2);
     push_lookup(make_lookup(5'd4, l4, byte_range(0, 63)), 1, 0);
@@ -1439,7 +1535,7 @@ module quire_sb_tb;
     // Every other entry is held, so a new line can take only the freed one.
     note("acknowledgment of an entry matched by lookups in flight");
     for (int k = 0; k < entries - 1; k++) begin
-      push_store(make_store(5'd5, addr_pool[8 + k % 40], 2'(k % 4), 1'b0, '1, random_line()));
+      plan_store(5'd5, addr_pool[8 + k % 40], 2'(k % 4), 1'b0, 0, 127);
     end
     store_line(make_store(5'd6, target, 2'd0, 1'b0, '1, random_line()), x);
     wait_drained(x);
@@ -1447,7 +1543,7 @@ module quire_sb_tb;
     for (int delay = 1; delay <= 3; delay++) begin
       int count_before;
       count_before = model.accepted;
-      push_store(make_store(5'd6, target, 2'd0, 1'b0, '1, random_line()));
+      plan_store(5'd6, target, 2'd0, 1'b0, 0, 127);
       cycles(6);
       if (model.accepted != count_before) begin
         fail("a line was accepted with every entry held");
@@ -1483,6 +1579,65 @@ module quire_sb_tb;
       x = next_line;
       cycles(4);
     end
+    auto_acks = 1;
+    wait_idle(1000);
+    youngest_pairs();
+  endtask
+
+  // Youngest match between every pair of entries, the higher one allocated
+  // first. Each round frees the entries from the highest down, giving each
+  // freed entry (the only free one) a line of wave 27, and the lines pair up
+  // the entries on shared addresses, a different pairing in each round. The
+  // pairs are those of a round-robin schedule, so all pairs are reached.
+  task automatic youngest_pairs();
+    qsb_line line;
+    qsb_line blocker;
+    logic [40:0] pair_addr[64];
+    int partner[64];
+    int first;
+    int second;
+    note("youngest match between every pair of entries, allocated from the highest down");
+    auto_acks = 0;
+    fill_sent(5'd26);
+    for (int round = 0; round < entries - 1; round++) begin
+      partner[entries - 1] = round;
+      partner[round] = entries - 1;
+      for (int k = 1; k < entries / 2; k++) begin
+        first = (round + k) % (entries - 1);
+        second = (round - k + entries - 1) % (entries - 1);
+        partner[first] = second;
+        partner[second] = first;
+      end
+      for (int id = 0; id < entries; id++) begin
+        if (partner[id] < id) begin
+          pair_addr[id] = random_addr();
+          pair_addr[partner[id]] = pair_addr[id];
+        end
+      end
+      for (int id = entries - 1; id >= 0; id--) begin
+        blocker = model.by_id[id];
+        if (blocker == null) begin
+          fail($sformatf("entry %0d holds no sent line", id));
+          return;
+        end
+        push_ack(blocker, blocker.store.scope);
+        store_line(make_store(5'd27, pair_addr[id], 2'd0, 1'b0, '1, random_line()), line);
+        wait_drained(line);
+        if (line == null || line.id != id) begin
+          fail($sformatf("a line took entry %0d while only entry %0d was free", line == null ? -1 : line.id, id));
+          return;
+        end
+      end
+      for (int id = 0; id < entries; id++) begin
+        if (partner[id] > id) begin
+          push_lookup(make_lookup(5'd27, pair_addr[id], '1), 1, 0);
+        end
+      end
+      wait_commands();
+      cycles(6);
+    end
+    auto_acks = 1;
+    wait_idle(2000);
   endtask
 
   task automatic wait_sent(int count);
@@ -1503,7 +1658,7 @@ module quire_sb_tb;
     int count_before;
     count_before = model.sent;
     for (int k = 0; k < entries; k++) begin
-      push_store(make_store(wave, {1'b0, random32(), 8'(random32())}, 2'(below(4)), 1'b0, random_mask(), random_line()));
+      push_store(make_store(wave, random_addr(), 2'(below(4)), 1'b0, random_mask(), random_line()));
     end
     wait_commands();
     wait_sent(count_before + entries);
@@ -1540,7 +1695,7 @@ module quire_sb_tb;
         push_ack(tested[k], tested[k].store.scope);
       end
       foreach (tested[k]) begin
-        push_store(make_store(5'd23, {1'b0, random32(), 8'(random32())}, 2'(below(4)), 1'b1, random_mask(), random_line()));
+        push_store(make_store(5'd23, random_addr(), 2'(below(4)), 1'b1, random_mask(), random_line()));
       end
       wait_commands();
       cycles(10);
@@ -1578,13 +1733,13 @@ module quire_sb_tb;
         push_ack(others[k], others[k].store.scope);
       end
       foreach (others[k]) begin
-        push_store(make_store(5'd25, {1'b0, random32(), 8'(random32())}, 2'(below(4)), 1'b1, random_mask(), random_line()));
+        push_store(make_store(5'd25, random_addr(), 2'(below(4)), 1'b1, random_mask(), random_line()));
       end
       wait_commands();
       wait_sent(count_before + 1);
       foreach (tested[k]) begin
         push_ack(tested[k], tested[k].store.scope);
-        push_store(make_store(5'd25, {1'b0, random32(), 8'(random32())}, 2'(below(4)), 1'b0, random_mask(), random_line()));
+        push_store(make_store(5'd25, random_addr(), 2'(below(4)), 1'b0, random_mask(), random_line()));
       end
       wait_commands();
       cycles(10);
@@ -1724,7 +1879,7 @@ module quire_sb_tb;
     for (int round = 0; round < 2; round++) begin
       count_before = model.sent;
       for (int k = 0; k < entries; k++) begin
-        push_store(make_store(5'(k), {1'b0, random32(), 8'(random32())}, 2'd3, 1'b0, '1, random_line()));
+        plan_store(5'(k), random_addr(), 2'd3, 1'b0, 0, 127);
       end
       wait_commands();
       wait_sent(count_before + entries);
@@ -1736,7 +1891,7 @@ module quire_sb_tb;
     end
     check_occupancy();
     count_before = model.accepted;
-    push_store(make_store(5'd0, addr_pool[50], 2'd0, 1'b0, '1, random_line()));
+    plan_store(5'd0, addr_pool[50], 2'd0, 1'b0, 0, 127);
     cycles(20);
     if (model.accepted != count_before) begin
       fail("a line accepted with every entry acknowledged below its scope");
@@ -1921,7 +2076,7 @@ module quire_sb_tb;
     count_before = model.sent;
     accepted_before = model.accepted;
     for (int k = 0; k < 3; k++) begin
-      push_store(make_store(5'd10, addr_pool[31 + k], 2'(k), 1'b0, '1, random_line()));
+      plan_store(5'd10, addr_pool[31 + k], 2'(k), 1'b0, 0, 127);
     end
     first_accept = cycle + 1;
     first_send = -1;
@@ -1960,19 +2115,19 @@ module quire_sb_tb;
     cycles(6);
     count_before = model.sent;
     for (int k = 0; k < 3; k++) begin
-      push_store(make_store(5'd12, addr_pool[40 + k], 2'(k), 1'b0, '1, random_line()));
+      plan_store(5'd12, addr_pool[40 + k], 2'(k), 1'b0, 0, 127);
     end
     cycles(40);
     if (model.sent != count_before) begin
       fail("lines sent below HIGH");
     end
-    push_store(make_store(5'd12, addr_pool[43], 2'd1, 1'b0, '1, random_line()));
+    plan_store(5'd12, addr_pool[43], 2'd1, 1'b0, 0, 127);
     cycles(40);
     if (model.sent - count_before != 2) begin
       fail($sformatf("%0d lines sent from 4 pending with HIGH 4 and LOW 2, expected 2", model.sent - count_before));
     end
     check_occupancy();
-    push_store(make_store(5'd12, addr_pool[44], 2'd0, 1'b0, '1, random_line()));
+    plan_store(5'd12, addr_pool[44], 2'd0, 1'b0, 0, 127);
     cycles(40);
     if (model.sent - count_before != 2) begin
       fail("lines sent between LOW and HIGH after draining went off");
@@ -1991,12 +2146,12 @@ module quire_sb_tb;
     write_reg(REG_WATERMARK, 32'h0005_0002);
     cycles(6);
     count_before = model.sent;
-    push_store(make_store(5'd13, addr_pool[45], 2'd0, 1'b0, '1, random_line()));
+    plan_store(5'd13, addr_pool[45], 2'd0, 1'b0, 0, 127);
     cycles(30);
     if (model.sent != count_before) begin
       fail("a line sent below HIGH 2");
     end
-    push_store(make_store(5'd13, addr_pool[46], 2'd0, 1'b0, '1, random_line()));
+    plan_store(5'd13, addr_pool[46], 2'd0, 1'b0, 0, 127);
     cycles(40);
     if (model.sent - count_before != 1) begin
       fail($sformatf("%0d lines sent from 2 pending with HIGH 2 and LOW 5, expected 1", model.sent - count_before));
@@ -2020,7 +2175,7 @@ module quire_sb_tb;
     logic [11:0] holes[6];
 
     note("reset values");
-    expect_reg(REG_ID, {16'h5153, 8'(entries), 8'h00}, 32'hFFFF_FF01, "ID");
+    expect_reg(REG_ID, {16'h5153, 8'(entries), 7'h00, combining}, 32'hFFFF_FFFF, "ID");
     expect_reg(REG_CTRL, 32'h1, 32'h1, "CTRL");
     expect_reg(REG_WATERMARK, 32'h1, 32'h003F_003F, "WATERMARK");
     expect_reg(REG_TIMEOUT, 32'h40, 32'h0000_FFFF, "TIMEOUT");
@@ -2047,7 +2202,7 @@ module quire_sb_tb;
 
     note("read-only registers");
     write_reg(REG_ID, 32'h0);
-    expect_reg(REG_ID, {16'h5153, 8'(entries), 8'h00}, 32'hFFFF_FF01, "ID after a write");
+    expect_reg(REG_ID, {16'h5153, 8'(entries), 7'h00, combining}, 32'hFFFF_FFFF, "ID after a write");
     write_reg(REG_OCCUPANCY, 32'hFFFF_FFFF);
     check_occupancy();
 
@@ -2229,6 +2384,448 @@ module quire_sb_tb;
     gen_stores = 0;
   endtask
 
+  // Write combining. Each case expects the base rules (every store in an
+  // entry of its own) when ID bit 0 is clear.
+  int combine_merged = 0;
+  int combine_own = 0;
+
+  task automatic push_idle(int count);
+    repeat (count) commands.push_back(idle_command());
+  endtask
+
+  // a store of bytes first to last (none when first > last) with fresh data
+  function automatic void plan_store(logic [4:0] wave, logic [40:0] addr, logic [1:0] scope, bit is_release,
+                                     int first, int last);
+    command_t command;
+    command = idle_command();
+    command.has_store = 1;
+    command.store.wave = wave;
+    command.store.addr = addr;
+    command.store.scope = scope;
+    command.store.is_release = is_release;
+    command.planned = 1;
+    command.first_byte = first;
+    command.last_byte = last;
+    commands.push_back(command);
+  endfunction
+
+  // draining held off by the watermarks and the time-out, or at reset values
+  task automatic set_draining(bit on);
+    if (on) begin
+      write_reg(REG_WATERMARK, 32'h0000_0001);
+      write_reg(REG_TIMEOUT, 32'h0000_0040);
+    end else begin
+      write_reg(REG_TIMEOUT, 32'h0000_FFFF);
+      write_reg(REG_WATERMARK, 32'h0000_003F);
+    end
+    cycles(6);
+  endtask
+
+  function automatic string place_name(int place);
+    case (place)
+      PLACE_OWN: return "in an entry of its own";
+      PLACE_MERGED: return "merged";
+      PLACE_EITHER: return "not yet shown";
+      default: return "undecided";
+    endcase
+  endfunction
+
+  function automatic void expect_place(qsb_line line, bit merge, string name);
+    int expected;
+    expected = (combining && merge) ? PLACE_MERGED : PLACE_OWN;
+    if (line == null) begin
+      fail($sformatf("%s: store not accepted", name));
+    end else if (line.place != expected) begin
+      fail($sformatf("%s: store %0d accepted in cycle %0d is %s, expected %s",
+                     name, line.seq, line.accept_cycle, place_name(line.place), place_name(expected)));
+    end
+  endfunction
+
+  function automatic void tally(qsb_line line);
+    if (line != null && line.place == PLACE_MERGED) begin
+      combine_merged++;
+    end else if (line != null && line.place == PLACE_OWN) begin
+      combine_own++;
+    end
+  endfunction
+
+  // the lines accepted since a mark, as many as planned
+  task automatic take_lines(int mark, int count, output qsb_line lines[$]);
+    lines.delete();
+    if (recorded.size() - mark != count) begin
+      fail($sformatf("%0d stores accepted, %0d planned", recorded.size() - mark, count));
+    end
+    for (int k = mark; k < recorded.size(); k++) begin
+      lines.push_back(recorded[k]);
+    end
+    while (lines.size() < count) begin
+      lines.push_back(null);
+    end
+  endtask
+
+  function automatic void expect_gap(qsb_line line, longint reference, int offset, string name);
+    if (line != null && line.accept_cycle - reference != offset) begin
+      fail($sformatf("%s: store accepted %0d cycles after the lookup, planned %0d", name, line.accept_cycle - reference, offset));
+    end
+  endfunction
+
+  // Two or three stores of one line with draining off, where every merge
+  // must happen, then a lookup of each line once the merges are written.
+  task automatic combine_quiet();
+    qsb_line lines[$];
+    int mark;
+    note("stores of one line merge while draining is off");
+    set_draining(0);
+    mark = recorded.size();
+    for (int gap = 0; gap <= 4; gap++) begin
+      plan_store(5'(gap), addr_pool[gap], 2'd0, 1'b0, 0, 63);
+      push_idle(gap);
+      plan_store(5'(gap), addr_pool[gap], 2'd1, 1'b0, 32, 95);
+    end
+    plan_store(5'd5, addr_pool[5], 2'd0, 1'b0, 0, 63);
+    plan_store(5'd5, addr_pool[5], 2'd3, 1'b0, 64, 127);
+    plan_store(5'd6, addr_pool[6], 2'd3, 1'b0, 0, 127);
+    push_idle(1);
+    plan_store(5'd6, addr_pool[6], 2'd1, 1'b0, 16, 47);
+    plan_store(5'd7, addr_pool[7], 2'd0, 1'b0, 0, 31);
+    push_idle(2);
+    plan_store(5'd7, addr_pool[7], 2'd2, 1'b0, 1, 0);
+    plan_store(5'd8, addr_pool[8], 2'd1, 1'b0, 0, 15);
+    plan_store(5'd8, addr_pool[8], 2'd0, 1'b0, 100, 127);
+    push_idle(3);
+    plan_store(5'd8, addr_pool[8], 2'd2, 1'b0, 8, 23);
+    wait_commands();
+    cycles(4);
+    for (int wave = 0; wave <= 8; wave++) begin
+      push_lookup(make_lookup(5'(wave), addr_pool[wave], '1), 1, !(combining && (wave == 5 || wave == 6)));
+    end
+    wait_commands();
+    cycles(6);
+    take_lines(mark, 19, lines);
+    for (int k = 0; k < 19; k++) begin
+      expect_place(lines[k], k % 2 == 1 && k < 16 || k >= 17, $sformatf("store %0d with draining off", k));
+      if (k % 2 == 1 && k < 16 || k >= 17) begin
+        tally(lines[k]);
+      end
+    end
+    check_occupancy();
+  endtask
+
+  // With every other entry held, a merged store gives its spare entry back,
+  // so stores to the youngest line go on being accepted.
+  task automatic combine_spare();
+    qsb_line lines[$];
+    int mark;
+    int planned;
+    note("merged stores give their spare entries back");
+    set_draining(0);
+    mark = recorded.size();
+    for (int k = 0; k < entries - 1; k++) begin
+      plan_store(5'd9, random_addr(), 2'(below(4)), 1'b0, 0, 127);
+    end
+    wait_commands();
+    cycles(4);
+    for (int k = 0; k < 12; k++) begin
+      plan_store(5'd9, recorded[recorded.size() - 1].store.addr, 2'd0, 1'b0, k * 10, k * 10 + 9);
+    end
+    cycles(80);
+    planned = combining ? entries - 1 + 12 : entries;
+    if (recorded.size() - mark != planned) begin
+      fail($sformatf("%0d stores accepted with draining off, expected %0d", recorded.size() - mark, planned));
+    end
+    check_occupancy();
+    set_draining(1);
+    wait_idle(2000);
+    take_lines(mark, entries - 1 + 12, lines);
+    for (int k = entries - 1; k < lines.size(); k++) begin
+      tally(lines[k]);
+    end
+  endtask
+
+  // Draining on: the target of a merge is picked around the cycle in which
+  // the merge is decided. Either outcome is right, and the model checks the
+  // bytes of both lines.
+  task automatic combine_racing();
+    qsb_line lines[$];
+    int mark;
+    int fillers;
+    longint handshake;
+    longint turned_on;
+    note("two stores of one line with draining on, gaps of 0 to 4 cycles");
+    for (int trial = 0; trial < 15; trial++) begin
+      fillers = trial / 5;
+      mark = recorded.size();
+      for (int k = 0; k < fillers; k++) begin
+        plan_store(5'd17, random_addr(), 2'd0, 1'b0, 0, 127);
+      end
+      plan_store(5'd16, addr_pool[16 + trial], 2'd0, 1'b0, 0, 63);
+      push_idle(trial % 5);
+      plan_store(5'd16, addr_pool[16 + trial], 2'd3, 1'b0, 48, 111);
+      wait_idle(500);
+      take_lines(mark, fillers + 2, lines);
+      expect_place(lines[fillers], 0, "first store of a pair with draining on");
+      if (lines[fillers + 1] != null && lines[fillers + 1].place != PLACE_MERGED && lines[fillers + 1].place != PLACE_OWN) begin
+        fail("second store of a pair with draining on left no trace");
+      end
+      tally(lines[fillers + 1]);
+      if (lines[fillers + 1] != null) begin
+        note($sformatf("gap %0d behind %0d lines: %s", trial % 5, fillers, place_name(lines[fillers + 1].place)));
+      end
+    end
+
+    // Three lines of another wave go first once draining turns on, so a
+    // store accepted up to two cycles after the write handshake is decided
+    // before the target can be picked and must merge.
+    note("a store at 0 to 10 cycles after draining turns on, behind three lines");
+    for (int delay = 0; delay <= 10; delay++) begin
+      set_draining(0);
+      mark = recorded.size();
+      for (int k = 0; k < 3; k++) begin
+        plan_store(5'd19, random_addr(), 2'd0, 1'b0, 0, 127);
+      end
+      plan_store(5'd18, addr_pool[32 + delay], 2'd1, 1'b0, 64, 127);
+      wait_commands();
+      cycles(2);
+      handshake = last_write_handshake;
+      fork
+        write_reg(REG_WATERMARK, 32'h0000_0001);
+        begin
+          while (last_write_handshake == handshake) begin
+            @(negedge clk);
+          end
+          turned_on = last_write_handshake;
+          push_idle(delay);
+          plan_store(5'd18, addr_pool[32 + delay], 2'd0, 1'b0, 0, 80);
+        end
+      join
+      write_reg(REG_TIMEOUT, 32'h0000_0040);
+      wait_idle(500);
+      take_lines(mark, 5, lines);
+      if (lines[4] != null) begin
+        tally(lines[4]);
+        note($sformatf("store %0d cycles after the handshake: %s", lines[4].accept_cycle - turned_on,
+                       place_name(lines[4].place)));
+        if (lines[4].accept_cycle <= turned_on + 2) begin
+          expect_place(lines[4], 1, "store decided before its target can be picked");
+        end
+      end
+    end
+  endtask
+
+  // A lookup of the wave and line made one cycle before, in or one cycle
+  // after the cycle of the store blocks the merge, so that the answer carries
+  // only the bytes that were buffered before it.
+  task automatic combine_lookups();
+    qsb_line lines[$];
+    lookup_t probe[7];
+    command_t command;
+    int mark;
+    logic [4:0] wave;
+    logic [40:0] line_addr;
+    note("a store and a lookup of one line together");
+    set_draining(0);
+    mark = recorded.size();
+    for (int c = 0; c < 7; c++) begin
+      wave = 5'(10 + c);
+      line_addr = addr_pool[10 + c];
+      plan_store(wave, line_addr, 2'd0, 1'b0, 0, 63);
+      push_idle(1);
+      command = idle_command();
+      command.has_store = 1;
+      command.store = make_store(wave, line_addr, 2'd0, 1'b0, byte_range(64, 127), random_line());
+      case (c)
+        0: probe[c] = make_lookup(wave, line_addr, '1);
+        1, 2, 3, 4: probe[c] = make_lookup(wave, line_addr, '1);
+        5: probe[c] = make_lookup(5'(wave + 8), line_addr, '1);
+        default: probe[c] = make_lookup(wave, addr_pool[60], '1);
+      endcase
+      case (c)
+        0, 5, 6: begin
+          command.has_lookup = 1;
+          command.lookup = probe[c];
+          commands.push_back(command);
+          intent_set[probe[c].tag] = 1;
+          intent_hit[probe[c].tag] = c == 0;
+          intent_partial[probe[c].tag] = c == 0;
+        end
+        1: begin
+          push_lookup(probe[c], 1, 1);
+          commands.push_back(command);
+        end
+        2: begin
+          commands.push_back(command);
+          push_lookup(probe[c], 1, 1);
+        end
+        3: begin
+          push_lookup(probe[c], 1, 1);
+          push_idle(1);
+          commands.push_back(command);
+        end
+        default: begin
+          commands.push_back(command);
+          push_idle(1);
+          push_lookup(probe[c], 1, !combining);
+        end
+      endcase
+      wait_commands();
+      cycles(6);
+    end
+    take_lines(mark, 14, lines);
+    set_draining(1);
+    wait_idle(1000);
+    expect_gap(lines[1], lookup_cycle_of[probe[0].tag], 0, "store with a lookup in its cycle");
+    expect_gap(lines[3], lookup_cycle_of[probe[1].tag], 1, "store a cycle after a lookup");
+    expect_gap(lines[5], lookup_cycle_of[probe[2].tag], -1, "store a cycle before a lookup");
+    expect_gap(lines[7], lookup_cycle_of[probe[3].tag], 2, "store two cycles after a lookup");
+    expect_gap(lines[9], lookup_cycle_of[probe[4].tag], -2, "store two cycles before a lookup");
+    expect_gap(lines[11], lookup_cycle_of[probe[5].tag], 0, "store with a lookup of another wave");
+    expect_gap(lines[13], lookup_cycle_of[probe[6].tag], 0, "store with a lookup of another line");
+    expect_place(lines[1], 0, "store with a lookup of its line in its cycle");
+    expect_place(lines[3], 0, "store a cycle after a lookup of its line");
+    expect_place(lines[5], 0, "store a cycle before a lookup of its line");
+    expect_place(lines[7], 1, "store two cycles after a lookup of its line");
+    expect_place(lines[9], 1, "store two cycles before a lookup of its line");
+    expect_place(lines[11], 1, "store with a lookup of its line by another wave");
+    expect_place(lines[13], 1, "store with a lookup of another line of its wave");
+    for (int k = 1; k < 14; k += 2) begin
+      tally(lines[k]);
+    end
+  endtask
+
+  // Releases: a release never merges, a store never merges past a release
+  // or another line of its wave, and it stays held until the release is
+  // freed. Stores behind a held release cannot be picked, so these merges are
+  // certain.
+  task automatic combine_releases();
+    qsb_line x;
+    qsb_line lines[$];
+    qsb_line older;
+    qsb_line younger;
+    int mark;
+    int sent_before;
+    logic [40:0] line_addr;
+    note("stores behind a release of their wave");
+    auto_acks = 0;
+    line_addr = addr_pool[45];
+    store_line(make_store(5'd24, addr_pool[44], 2'd0, 1'b0, '1, random_line()), x);
+    wait_drained(x);
+    sent_before = model.sent;
+    mark = recorded.size();
+    plan_store(5'd24, addr_pool[46], 2'd1, 1'b1, 0, 7);
+    plan_store(5'd24, line_addr, 2'd0, 1'b0, 0, 31);
+    plan_store(5'd24, line_addr, 2'd2, 1'b1, 32, 63);
+    plan_store(5'd24, line_addr, 2'd0, 1'b0, 64, 95);
+    plan_store(5'd24, line_addr, 2'd3, 1'b0, 96, 127);
+    plan_store(5'd24, line_addr, 2'd1, 1'b1, 90, 99);
+    wait_commands();
+    cycles(4);
+    push_lookup(make_lookup(5'd24, line_addr, '1), 1, 1);
+    plan_store(5'd24, addr_pool[47], 2'd1, 1'b0, 0, 127);
+    plan_store(5'd24, line_addr, 2'd0, 1'b0, 0, 15);
+    push_idle(2);
+    plan_store(5'd24, line_addr, 2'd1, 1'b0, 120, 127);
+    wait_commands();
+    cycles(10);
+    if (model.sent != sent_before) begin
+      fail("a line sent while an older line of its wave is held behind a release");
+    end
+    check_occupancy();
+
+    note("a store behind a drained line of its own line");
+    store_line(make_store(5'd25, addr_pool[48], 2'd1, 1'b0, byte_range(0, 63), random_line()), older);
+    wait_drained(older);
+    store_line(make_store(5'd25, addr_pool[48], 2'd0, 1'b0, byte_range(64, 127), random_line()), younger);
+    cycles(2);
+    push_lookup(make_lookup(5'd25, addr_pool[48], byte_range(64, 127)), 1, 0);
+    wait_commands();
+    cycles(6);
+
+    auto_acks = 1;
+    wait_idle(2000);
+    take_lines(mark, 11, lines);
+    expect_place(lines[2], 0, "release behind a store of its line");
+    expect_place(lines[3], 0, "store behind a release of its line");
+    expect_place(lines[4], 1, "store behind a store of its line, both behind releases");
+    expect_place(lines[5], 0, "release behind a store of its line");
+    expect_place(lines[7], 0, "store behind another line of its wave");
+    expect_place(lines[8], 1, "store two cycles behind a store of its line, both behind releases");
+    expect_place(younger, 0, "store behind a drained line");
+    tally(lines[4]);
+    tally(lines[8]);
+    if (lines[1] != null && lines[0] != null && lines[1].drain_cycle <= lines[0].free_cycle) begin
+      fail("a store drained before the older release of its wave was freed");
+    end
+    if (lines[3] != null && lines[2] != null && lines[3].drain_cycle <= lines[2].free_cycle) begin
+      fail("a store drained before the release of its line was freed");
+    end
+  endtask
+
+  // A system-scope store merged into a wavefront entry: the line leaves at
+  // system scope, and a wavefront acknowledgment leaves it held.
+  task automatic combine_scope();
+    qsb_line lines[$];
+    int mark;
+    note("a system-scope store merged into a wavefront entry");
+    set_draining(0);
+    mark = recorded.size();
+    plan_store(5'd26, addr_pool[50], 2'd0, 1'b0, 0, 63);
+    push_idle(1);
+    plan_store(5'd26, addr_pool[50], 2'd3, 1'b0, 64, 127);
+    wait_commands();
+    cycles(4);
+    push_lookup(make_lookup(5'd26, addr_pool[50], '1), 1, !combining);
+    wait_commands();
+    cycles(6);
+    take_lines(mark, 2, lines);
+    auto_acks = 0;
+    set_draining(1);
+    wait_drained(lines[0]);
+    if (!combining) begin
+      wait_drained(lines[1]);
+    end
+    cycles(2);
+    if (lines[0] != null && lines[0].store.scope != 2'd3 && combining) begin
+      fail("the merged line was not sent at system scope");
+    end
+    foreach (model.held[k]) begin
+      if (model.held[k].store.wave == 5'd26) begin
+        push_ack(model.held[k], 2'd0);
+      end
+    end
+    wait_commands();
+    cycles(6);
+    check_occupancy();
+    auto_acks = 1;
+    wait_idle(1000);
+    expect_place(lines[1], 1, "system-scope store behind a wavefront store");
+    tally(lines[1]);
+  endtask
+
+  task automatic run_combine();
+    auto_acks = 1;
+    auto_credits = 1;
+    ack_min = 1;
+    ack_max = 4;
+    credit_min = 1;
+    credit_max = 3;
+    step_rate = 0;
+    combine_quiet();
+    set_draining(1);
+    wait_idle(1000);
+    combine_spare();
+    combine_racing();
+    combine_lookups();
+    combine_releases();
+    combine_scope();
+    $display("combine: %0d stores merged, %0d in entries of their own", combine_merged, combine_own);
+    if (combining && combine_merged == 0) begin
+      fail("no store merged");
+    end
+    if (model.accepted != model.sent + model.merged) begin
+      fail($sformatf("%0d stores accepted, %0d lines sent and %0d stores merged", model.accepted, model.sent, model.merged));
+    end
+  endtask
+
   initial begin
     int unsigned name_hash;
     model = new(48);
@@ -2252,6 +2849,7 @@ module quire_sb_tb;
       "full": run_full();
       "reset": run_reset();
       "axi": run_axi();
+      "combine": run_combine();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
