@@ -29,26 +29,30 @@ Findings
        store's bytes.
      - No merge into an entry that a lookup in forward stages 1 to 3
        matches. The store allocates.
-     - ``pipeline`` model, planned bench test of the final drop
+     - ``pipeline`` model, ``+test=combine`` (lookup one cycle before, with
+       and one cycle after the store)
    * - R2
      - high
      - The selector picks entry A as a store merges into it. A drains
        without the new bytes and the store is lost when A is freed.
-     - The merge is decided a cycle early and registered, and the selector
-       skips that entry. No merge into a picked entry.
-     - ``pipeline`` model, planned bench test of the final drop
+     - The merge is decided a cycle early and registered. No merge into a
+       picked entry, and a pick in the deciding cycle cancels the merge
+       (C2).
+     - ``pipeline`` model, ``+test=combine`` (gaps of 0 to 4 cycles with
+       draining on)
    * - R3
      - high
      - A store merges into its wave's youngest entry, which is a release,
        and becomes visible before the release completes.
      - Never merge into a release.
-     - ``messages`` model, planned bench test of the final drop
+     - ``messages`` model, ``+test=combine`` (releases)
    * - R4
      - medium
      - A system-scope store merges into a wavefront-scope entry, which is
        freed at wavefront.
      - The merged entry takes the wider scope.
-     - Planned bench test of the final drop
+     - ``+test=combine`` (scope 0 then 3 leaves at 3, and a wavefront
+       acknowledgment leaves it held)
    * - R5
      - high
      - A lookup matches drained entry 7, an acknowledgment frees 7 and a new
@@ -149,15 +153,17 @@ A second reading of the plan found six further cases.
      - The selector picks the merge target in the cycle in which the merge
        is decided.
      - Rule in the specification. The merge is cancelled and the store goes
-       to a spare entry reserved at acceptance. Not built yet.
-     - ``pipeline`` model, planned bench test of the final drop
+       to a spare entry reserved at acceptance. Built in ``quire_sb_wc``.
+     - ``pipeline`` model, ``+test=combine`` (gaps of 0 to 4 cycles with
+       draining on, either outcome checked in full)
    * - C3
      - high
      - Write combining lets a store pass its wave's release, or lets a
        release merge.
      - Rules in the specification. No merge past a release of the wave, and
-       a release always allocates. Not built yet.
-     - ``messages`` model, planned bench test of the final drop
+       a release always allocates. Built in ``quire_sb_wc``.
+     - ``messages`` model, ``+test=combine`` (stores behind held releases,
+       releases that never merge, no drain before the release completes)
    * - C4
      - high
      - With the watermarks above the pending count, a release and the

@@ -49,6 +49,41 @@ its wave is visible at S. The second keeps forwarding correct, because an
 entry stops matching lookups from its first acknowledgment. The Quire-SB
 design review gives the failing cases in R6, C1 and C5.
 
+Merged lines in ``quire_sb_wc``
+-------------------------------
+
+In the final drop a store can merge into the youngest open entry of its wave
+on the same line, as the interface specification states in section Write
+combining. The L1 owner reviews what such a line means for the L1's partial
+writes before the final drop is used. At the drain port a merged line is one
+line with one ``dr_id``, and it differs from a plain line in three ways:
+
+- ``dr_mask`` is the OR of the two stores' masks, so the L1 writes bytes of
+  both stores in one partial write.
+- Where both stores wrote a byte, ``dr_data`` carries the later store's byte.
+  The earlier store's value of that byte never reaches the L1.
+- ``dr_scope`` is the wider of the two stores' scopes, and the line is
+  acknowledged and freed at that scope. A wavefront-scope store merged with a
+  system-scope one is therefore made visible at system scope.
+
+A store merges only into the youngest entry of its own wave, only when no
+release and no other line of the wave lies behind that entry, and never into
+a release or into a line that has been picked for drain. The merge therefore
+moves no byte past a release or past another line of the same wave, and
+lines of different waves are never merged. The L1 sees the same order of
+lines for each wave as it would from the base revision with the two stores
+in consecutive lines, less one line. What the L1 must confirm is that a
+single partial write of the OR mask is equal, for every agent that can
+observe the line, to the two partial writes in order. That holds when no
+observer can see the earlier store's bytes alone between the two stores,
+which the L1 owner checks against the L1's own partial-write and
+invalidation rules.
+
+For a lookup the merged entry answers with the merged bytes and mask. A
+lookup of the same wave and line that is in the forward pipeline when the
+second store arrives stops the merge, so the answer to any lookup is the
+content of one entry at one time.
+
 Load-store unit
 ---------------
 

@@ -155,16 +155,26 @@ Final drop
 ~~~~~~~~~~
 
 In ``quire_sb_wc`` a store can merge into its wave's youngest open entry on
-the same line. The store-in stage compares the store with that entry and
-decides the merge a cycle before the bank write. The decision is registered
-and masks the entry from selection in the next cycle. A spare entry is
-reserved at acceptance, so that a merge cancelled because the selector picked
-the target in the decision cycle can still write the store to its own entry.
-The cases in which a store allocates instead of merging are listed in the
-interface specification, section Write combining. The data banks then take the
-byte mask as their write mask. The mask banks take the store's mask as data
-and, on a merge, also as write mask. The stored mask then becomes the OR of
-both. The compare adds about 8% logic.
+the same line. Each entry carries a flag that is set while it is pending, not
+a release and the youngest entry of its wave. In the cycle after acceptance
+the store-in stage compares the store's line and wave with every flagged
+entry, and with the lookups at the port and in forward stages 2 and 3, and
+registers the decision together with the line. The line's own entry is still
+allocated in that cycle, exactly as in the base, so that a merge cancelled
+because the selector picked the target in the deciding cycle can still write
+the store whole. The cancel is read a cycle later from the target's sending
+state, which keeps it out of the selection loop.
+
+The banks are written a cycle later than in the base, for every store, since
+they have one write port. On a merge the data banks take the byte mask as
+their write mask and the target's row as address, and the mask banks take the
+store's mask as data and as write mask, so the stored mask becomes the OR of
+both. The target's scope widens and the spare entry is freed in the same
+cycle. The line counts behind the watermarks and the releases are raised only
+for a store that did not merge. A pick of the target one cycle after the
+decision reads the row after the merged write, so the target needs no mask
+from selection. The cases in which a store allocates instead of merging are
+listed in the interface specification, section Write combining.
 
 Clocks, resets and modes
 ------------------------
@@ -607,10 +617,17 @@ Scan and clock gating
 ---------------------
 
 Every register is a scan flip-flop (``SDFH``), swapped in after the floorplan.
-After global placement the flip-flops are stitched by location into 16 chains
-of about 560, each a compact group of neighbours with both ends near the south
-edge, where ``scan_in`` and ``scan_out`` sit. A shift of 560 bits at 100 MHz
-takes 5.6 us. No chain ends on the first stage of a synchronizer, because that
+After global placement the flip-flops are stitched by location into 16 chains,
+so that placement and its repair see the scan paths. Once the clock tree is
+built they are stitched again by clock leaf: a depth-first walk of the tree
+from the clock pin takes each leaf's flip-flops in turn, and the walk is cut
+into 16 chains of 617 or 618. Neighbours on a chain then share their clock
+branch, which keeps the fast corner's derates off most shift paths and saves
+hold buffers. The chain ends can lie anywhere in the core, so the wires to
+``scan_in`` and ``scan_out`` on the south edge are long and get buffers of
+their own. A shift of 618 bits at 100 MHz takes 6.2 us.
+
+No chain ends on the first stage of a synchronizer, because that
 flip-flop samples an asynchronous reset and may be unsettled after a capture,
 and at the end of a chain it would drive ``scan_out`` directly.
 
@@ -675,6 +692,10 @@ model, and a run is chosen with ``+test=NAME``.
      - ``axi_clk_en`` from a model of the parent's divider, the register
        map, W1C, counter writes against events, watermarks, time-out and a
        release turning draining on.
+   * - ``combine``
+     - Write combining: store pairs with gaps of 0 to 4 cycles with draining
+       off and on, a full pool, lookups beside stores, releases and scope
+       widening. The base keeps every store in a line of its own.
 
 The sign-off command runs the bench on the RTL and the netlists, with coverage
 and mutants. A surviving mutant gets a better test. The project's own scripts
@@ -683,8 +704,9 @@ simulation in which no control output is unknown after reset, the floorplan
 and scan targets (utilization, keep-outs, pin sides, macro orientation,
 chains, routing layers), clock insertion and skew, and the Vt mix.
 
-The final drop adds a run of its own for write combining, from the cases that
-the pipeline model and the review found. It drives two stores of one wave to
+The run ``combine`` covers write combining, from the cases that the pipeline
+model and the review found. Both revisions run it, and the base must keep
+every store in a line of its own. It drives two stores of one wave to
 one line with gaps of 0 to 4 cycles while draining is on, so that the selector
 picks the merge target in the deciding cycle, and checks that the second
 store's bytes leave either merged or in a line of their own. It sends a store
@@ -733,8 +755,50 @@ repair, and the clock tree and hold cells are still to come.
 
 The outline is 4,128 + 6,183 / 0.44 = 18,180 um2 of core, rounded to the row
 and site grid as 706 rows of 1,765 sites. This is the outline that both
-revisions keep. The final drop's 8% more logic moves utilization to about
-6,680 / 13,955 = 47.9%.
+revisions keep. The final drop's 8% more logic was expected to move
+utilization to about 6,680 / 13,955 = 47.9%.
+
+The final drop's first synthesis came out well above that. Against the
+planned 51,000 instances (the base's 47,000 and about 8%), it holds 43,423,
+which is 26% more than the base's 34,344 rather than 8%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (first synthesis and placement)
+     - ``quire_sb``
+     - ``quire_sb_wc``
+   * - Synthesized instances, banks included
+     - 34,344
+     - 43,423
+   * - Flip-flops
+     - 9,879
+     - 11,204
+   * - Standard-cell area, scan flip-flops in
+     - 6,183 um2
+     - 7,306 um2
+   * - Utilization of the core less banks
+     - 44.3%
+     - 52.4%
+   * - Placed cells
+     - 48,192
+     - 56,347
+   * - Worst setup slack at SS, placed
+     - +6.8 ps
+     - +27.6 ps
+
+Most of the difference comes from two parts of the merge that the estimate
+of 8% left out. The banks are written a cycle after the merge decision, so
+the whole line (1,024 data and 128 mask bits) is held for a second cycle in
+the store-in stage, which adds 1,223 flip-flops, 182 clock gates and about
+400 um2. The store's line and wave are compared with all 56 entries, a
+compare as wide as forwarding's stage 2, and together with the lookup
+compares, the write-mask selection and the changes to the entry table that
+adds about 7,600 logic cells and 590 um2. The drop therefore lands at 52.4%
+in the base's outline, not near 48%. We kept the outline, since the
+requirements fix it from the base netlist, and checked that the drop places,
+routes and closes in it (runs/ records).
 
 RTL freeze
 ----------
