@@ -3,10 +3,10 @@
 OUT ?= $(abspath $(CURDIR)/../build/model)
 export OUT
 
-.PHONY: all messages pipeline pipeline_base pipeline_waves check
+.PHONY: all messages pipeline pipeline_base pipeline_waves bad check
 .NOTPARALLEL:
 
-all: messages pipeline pipeline_base pipeline_waves
+all: messages pipeline pipeline_base pipeline_waves bad
 
 messages:
 	sh check.sh messages
@@ -24,3 +24,23 @@ pipeline_waves:
 # make check MODEL=pipeline SET="MERGE_CANCELLED_BY_PICK=0"
 check:
 	sh check.sh $(MODEL) $(SET)
+
+# Each rule that the models check, taken out, must give a counterexample. The
+# pipeline model's hold of a matched entry is left out: its cycle timing already
+# keeps a freed entry from reuse until matched lookups have read it, so the hold
+# gives no counterexample there.
+BAD_INPUTS := messages:RELEASE_WAITS_FOR_ACK=0 messages:L1_FIRST_ACK_IN_DRAIN_ORDER=0 \
+  messages:L1_RELEASE_RULE=0 messages:HOLD_MATCHED_ENTRY=0 pipeline:MERGE_BLOCKED_BY_LOOKUP=0 \
+  pipeline:MERGE_CANCELLED_BY_PICK=0 pipeline:CREDIT_COUNTS_PICK=0
+bad:
+	@failed=0; \
+	for input in $(BAD_INPUTS); do \
+	  if output=$$(sh check.sh $${input%%:*} $${input#*:} 2>&1); then \
+	    echo "$$input: no counterexample, which there must be"; failed=$$((failed + 1)); \
+	  elif echo "$$output" | grep -q "error trace for"; then \
+	    echo "$$input: counterexample found, as it must be"; \
+	  else \
+	    echo "$$input: failed without a counterexample"; echo "$$output" | tail -n 3; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0

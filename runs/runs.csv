@@ -29,3 +29,8 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 20,15_scan_by_leaf,clock tree,39.1,0.0,15.0,not run,not routed,7637.4,55646
 20,15_scan_by_leaf,global route,98.9,0.0,15.0,6,not routed,7730.0,56057
 20,15_scan_by_leaf,detailed route (extracted),106.2,0.0,1.0,6,0,7730.0,56057
+21,16_final_drop_layout,global placement,27.6,0.0,-10.8,not run,not routed,8049.1,56347
+21,16_final_drop_layout,global route,72.5,0.0,14.7,108,not routed,9166.5,68930
+22,16_final_drop_layout,clock tree,36.3,0.0,14.8,not run,not routed,8855.4,65356
+22,16_final_drop_layout,global route,14.2,0.0,15.0,88,not routed,8919.8,65989
+22,16_final_drop_layout,detailed route (extracted),20.0,0.0,11.5,88,0,8919.8,65989
