@@ -177,7 +177,8 @@ signoff:
 
 signoff-revision:
 	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory final views > $(BUILD)/layout.log 2>&1 \
+	@$(MAKE) --no-print-directory final > $(BUILD)/layout.log 2>&1 \
+	  && $(MAKE) --no-print-directory -j3 views >> $(BUILD)/layout.log 2>&1 \
 	  && layout="built" || layout="failed"; \
 	tail -n 3 $(BUILD)/layout.log; \
 	signoff run signoff/$(REVISION).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; \

@@ -224,7 +224,11 @@ Scan and modes
        clock gate open.
 
 There are 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
-clock leaf after the clock tree, and their order is found in the hand-off netlist.
+clock leaf after the clock tree, and their order is found in the hand-off
+netlist. The base revision's chains hold 617 or 618 flip-flops and the final
+drop's 700 or 701, so a full shift at 100 MHz takes 6.2 us and 7.0 us. Every
+flip-flop is an inverting scan cell (its scan output is QN), so the parent's
+test program takes each chain's inversions from the netlist.
 ``test_mode`` high holds both internal resets inactive, so that a reset input
 cannot disturb the chains. In functional use the parent holds ``scan_en`` and
 ``test_mode`` low.
@@ -233,9 +237,11 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of ``quire_sb`` into ``build/quire_sb/views/``
-of the checkout. It first brings the final layout in ``build/quire_sb/final/``
-up to date, and every view is made from that layout's DEF, GDS and netlist.
-``quire_sb_wc`` has no layout yet, so it has no views.
+of the checkout, and ``make views REVISION=quire_sb_wc`` those of the final
+drop into ``build/quire_sb_wc/views/``. Each first brings its revision's final
+layout in ``build/REVISION/final/`` up to date, and every view is made from
+that layout's DEF, GDS and netlist. The files have the same names in both
+folders, since both revisions have the top module ``quire_sb``.
 
 .. list-table::
    :header-rows: 1
@@ -292,4 +298,17 @@ be read.
 ``make views`` ends with a check of the views against the layout: the
 abstract's size and pins against the DEF, the arcs of each port group in
 every timing view, fast delays below slow ones, one SPEF net for each routed
-net of the layout, and the clocks of each mode.
+net of the layout, and the clocks of each mode. For the final drop it also
+holds the abstract to the base revision's, which must have the same outline
+and the same pins, layer for layer and rectangle for rectangle.
+
+The two revisions' abstracts are therefore interchangeable, and so are their
+pin positions and port budgets. Their timing views differ where the final
+drop's logic meets the ports. The largest difference is at ``lk_addr`` and
+``lk_wave``: a lookup made in the deciding cycle of a merge is compared with
+the store straight from the pins, so their setup arcs at SS are about 260 ps
+(``lk_addr``) and 140 ps (``lk_wave``) longer in ``quire_sb_wc`` than in the
+base, and still within the 430 ps budget. Every other arc differs by less than
+about 70 ps, from the different placement and tree, and the clock insertion
+on ``clk`` differs by a few picoseconds. The parent must time the final drop
+with its own views.
