@@ -167,6 +167,10 @@ the load given for each output.
      - 1,070 in and out
      - 8
 
+In shift mode every port, outside and inside alike, is given 4 ns of the
+10 ns test clock period, and the scan ports take the west edge's 430 ps in
+functional mode. Both revisions have the same budgets.
+
 Pins
 ----
 

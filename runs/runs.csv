@@ -34,3 +34,5 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 22,16_final_drop_layout,clock tree,36.3,0.0,14.8,not run,not routed,8855.4,65356
 22,16_final_drop_layout,global route,14.2,0.0,15.0,88,not routed,8919.8,65989
 22,16_final_drop_layout,detailed route (extracted),20.0,0.0,11.5,88,0,8919.8,65989
+20,17_signoff_both,sign-off,111.2,0.0,2.9,6,0,7557.2,56057
+22,17_signoff_both,sign-off,29.9,0.0,7.1,88,0,8746.9,65989
