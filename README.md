@@ -7,48 +7,79 @@ loads of the same wave within four cycles, and drains the oldest eligible line
 each cycle to the L1 and fabric under a credit count. Releases hold each wave's
 younger stores until its older stores are visible at the release's scope. The
 block is built flat in ASAP7 at 937.5 MHz, with its line data in 18 two-port
-64 x 64 register-file macros, and ships in two revisions: the base `quire_sb`
-and the final drop `quire_sb_wc` with write combining.
+64 x 64 register-file macros, and ships in two revisions from one RTL: the base
+`quire_sb` and the final drop `quire_sb_wc`, which merges a store into its
+wave's youngest open entry on the same line (write combining).
 
-![Routed base revision, run 17](runs/quire_sb_route.png)
+![Final layouts of both revisions](runs/layout.png)
 
-The picture shows the routed base revision (run 17): the banks in three columns
-of six west of centre under their own supply grid, the west strip of port
-registers, and the control core and drain registers to the east.
+The final layouts of `quire_sb` (left) and `quire_sb_wc` (right), drawn from
+their DEFs by `make layout-picture`: the 18 banks in three columns west of
+centre, the port units (blue) in the west strip, the control core (gold) east
+of the banks, the drain registers (green) along the east edge and the register
+block (teal) in the southeast corner. The clock trunk (thick dark red) runs
+from the `clk` pin at the southwest corner east along the bottom rows and north
+beside the banks, and the thin red lines are the tree down to the clock gates.
+Hold and repair buffers are light grey. Power wires, fill and taps are not
+drawn.
 
-**Status: the base revision `quire_sb` is signed off.** A whole run of the
-sign-off command on run 17's layout gave SIGNOFF PASS, with an empty pending
-list, and the project's own checks passed on the same layout. The RTL is frozen
-at commit d324de6; the layout scripts of that run are those of commit 012d865.
-The final drop `quire_sb_wc` is specified (the interface specification, "Write
-combining") but not built, so it is not signed off.
+**Status.** The base revision `quire_sb` is signed off: a whole run of the
+sign-off command gave SIGNOFF PASS on run 20's layout, and the project's own
+checks passed on it. The final drop `quire_sb_wc` (run 22) passed every check
+of the sign-off command and every own check, but over two runs: its first
+whole run ran past the command's 60-minute time-out in the port-budget audit
+and failed those four checks, which then passed in a run of their own with
+the time-outs doubled (runs/17_signoff_both.rst). The layouts come from the
+scripts and RTL of commit 8d55801, which rebuilds them exactly. The final drop
+lands at 52.4% utilization in the base's outline, not near the 48% that the
+requirements expected, because its logic came out 26% larger than the
+expected 8% (doc/drop_cost.rst). The thinnest margin is hold at FF at a bank's
+write data, +2.9 ps in the base.
 
 ## Targets and results
 
-Figures come from the whole sign-off run on run 17's layout
-(`runs/14_signoff_pass.rst`, `runs/signoff.csv`), or from the project's own
-checks on the same layout, unless the row names another source.
+| target (the specification's) | `quire_sb` | `quire_sb_wc` | source |
+|---|---|---|---|
+| core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | +111.2 ps worst setup | +29.9 ps | sign-off |
+| hold with 8 ps uncertainty, at SS and FF | +2.9 ps worst, at FF | +7.1 ps | sign-off |
+| port budgets 430 / 530 / 480 / 1,070 ps | met; port register skew 11.9 ps | met; port register skew 19.1 ps | sign-off |
+| insertion delay at most 350 ps | 282.1 ps SS, 170.9 ps FF | 287.7 ps SS, 173.6 ps FF | own check |
+| skew at most 80 ps | 23.1 ps SS, 15.3 ps FF | 35.7 ps SS, 22.9 ps FF | own check |
+| SLVT at most 28% of cells | 3.2% | 2.3% | own check |
+| outline twice as tall as wide, 44% utilization of the base netlist | 95.31 x 190.62 um, 44.3% | same outline, 52.4% (about 48% expected) | own check |
+| die area 18,780 to 18,800 um2 | 18,790 um2 | 18,790 um2 | sign-off |
+| same pins, pin positions, rows and banks in both revisions | reference | 0 of 3,926 pins differ | own check |
+| signals on M1 to M7, power on M8 and M9, pins on M4 and M6 | met | met | own check |
+| static IR drop at most 3% per rail | 1.78% VDD, 1.63% VSS | 1.85% VDD, 1.70% VSS | sign-off |
+| about 47,000 instances (51,000 after the drop) and 18 macros | 34,326 synthesized, 56,057 routed | 43,405 synthesized, 65,989 routed | sign-off, runs 20 and 22 |
+| one line in, one lookup and one line out per cycle | 1,000, 1,000 and 1,000 per 1,000 cycles | the same, 257 stores merged | bench `workload` |
+| forward return within 5 cycles | 4 cycles | 4 cycles | bench `workload` |
+| DRC, LVS, routing | no marker beyond a stock block's; 0 opens, shorts or router markers | the same | sign-off |
 
-| target (the specification's) | measured | source |
-|---|---|---|
-| core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | +41.4 ps worst setup slack | sign-off |
-| hold with 8 ps uncertainty, at SS and FF | +11.0 ps worst, at FF | sign-off |
-| port budgets 430 / 530 / 480 / 1,070 ps | met; port register skew 12.0 ps | sign-off |
-| insertion delay at most 350 ps | 282.4 ps at SS, 171.4 ps at FF | own check |
-| skew at most 80 ps | 23.4 ps at SS, 15.8 ps at FF | own check |
-| SLVT at most 28% of cells | 0.7%; flip-flops and clock cells all LVT | own check |
-| outline twice as tall as wide, 44% utilization of the base netlist | 95.31 x 190.62 um, 44.3% | own check |
-| signals on M1 to M7, power on M8 and M9, pins on M4 and M6 | met | own check |
-| static IR drop at most 3% per rail | 1.78% VDD, 1.63% VSS (banks counted pessimistically) | sign-off |
-| about 47,000 instances and 18 macros | 34,326 synthesized, 58,542 routed, 18 banks | sign-off, run 17 |
-| one line in, one lookup and one line out per cycle | 1,000, 1,000 and 1,000 per 1,000 cycles | bench `workload` |
-| forward return within 5 cycles | 4 cycles | bench `workload` |
-| DRC, LVS, routing | no marker beyond a stock block's; 0 opens, shorts or router markers | sign-off |
+Figures on paths through the banks, and the banks' power and drop, rest on
+their typical-only view and are estimates. Sign-off adds the specification's
+1.2 mW per bank to the view's own power, so the drop is pessimistic. Power at
+the workload is 131.1 mW for the base and 141.3 mW for the final drop, of
+which the banks take about 106 mW.
 
-Run numbers refer to `runs/runs.csv` and the records beside it. Figures on
-paths through the banks, and the banks' power and drop, rest on their
-typical-only view and are estimates. Sign-off adds the specification's 1.2 mW
-per bank to the view's own power, so the drop is pessimistic.
+## What is open
+
+- The final drop's utilization is 52.4%, above the 48% that the requirements
+  expected, for the reasons in doc/drop_cost.rst. It routes and closes in the
+  outline, with 88 overflowing gcell edges at global route (6 in the base),
+  all with free tracks.
+- Hold at FF is +2.9 ps in the base at a mask bank's write data, where global
+  routing priced a 141 um wire at 58 ps and extraction at 27 ps
+  (runs/15_scan_by_leaf.rst). It passes, but leaves little for a parent's
+  flat timing.
+- About 7,000 hold buffers remain in each revision. Stitching the chains by
+  clock leaf removed a quarter; the rest serve input ports, whose minimum
+  delay is zero from the mean clock arrival, and the banks' 50 ps hold.
+- The reached-scope flip-flops never decide a free under the drain port's
+  rules (tb/mutants.rst lists the four surviving mutants and why no input
+  reaches them).
+- CI takes about 24 minutes on this machine when a whole sign-off runs beside
+  it, over the 20-minute aim, because it now builds and checks both revisions.
 
 ## Tools
 
@@ -59,19 +90,25 @@ The project needs:
 - The team's synthesis, place-and-route, simulation and equivalence tools.
   Their versions, and which one runs each step, are in `tools/README.rst`.
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator,
-  OpenROAD for pictures, and rumur for the Murphi models (`make model`).
+  OpenROAD, Python with PIL for pictures, and rumur for the Murphi models
+  (`make model`).
 
 ## Commands
 
+Every command takes `REVISION=quire_sb` (the default) or
+`REVISION=quire_sb_wc`, and builds under `build/REVISION/`.
+
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, coverage and mutants in sign-off, the four-state reset check, then `make ci` |
+| `make test` | what CI runs, for both revisions side by side: lock, design, bench, coverage and mutants in sign-off, the four-state reset check, `make ci`, then the pin check of the two placed layouts |
 | `make ci` | synthesis, floorplan, placement with scan, equivalence to the RTL, the early sign-off run on the placed DEF, and the floorplan check with its bad case |
+| `make frozen-equivalence` | the base revision's synthesized netlist against the RTL frozen at d324de6 |
 | `make bench` | every testbench run in Verilator |
-| `make model` | the Murphi models (outside CI, about ten minutes) |
+| `make model` | the Murphi models and their bad inputs (outside CI, about ten minutes) |
 | `make final` | the layout from the RTL to the routed GDS, DEF and netlist |
-| `make views` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) |
-| `make signoff` | the whole sign-off on the final layout, then the project's own checks |
+| `make views` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) and their check |
+| `make signoff` | for both revisions: layout and views, the whole sign-off, the project's own checks, then the pin check of the final layouts and one summary line per revision |
+| `make layout-picture` | the picture above, from both final layouts |
 
 Everything is built under `build/`, which a fresh checkout creates.
 
@@ -79,14 +116,15 @@ Everything is built under `build/`, which a fresh checkout creates.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file |
-| `tb/` | the testbench, its reference model, the four-state check and the simulation models of the bank and clock gate |
+| `rtl/` | the RTL, one module per file; the define `QSB_WRITE_COMBINING` selects the final drop |
+| `tb/` | the testbench, its reference model, the four-state and scan shift benches, the simulation models of the bank and clock gate, and the mutants that no input reaches |
 | `model/` | Murphi models of the drain messages and of the drain and forward pipeline |
 | `constraints/` | the SDC for the functional and shift modes |
-| `flow/` | floorplan, pin, power-grid, scan and placement scripts and the layout settings |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `designs/` | the design description that sign-off reads |
-| `doc/` | the plan, the interface specification, integration notes and the review table |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `flow/` | floorplan, pin, power-grid, scan, clock-trunk, repair and view scripts and the layout settings |
+| `scripts/` | the project's own checks and the layout picture |
+| `signoff/` | sign-off configurations of both revisions, their shared settings and the locked limits |
+| `designs/` | the design descriptions that sign-off reads, one per revision |
+| `doc/` | the plan, the interface specification, integration notes, the review table and the note on what write combining cost |
+| `runs/` | the table of runs, a record of each run that decided something, the recorded sign-off figures and the pictures |
+| `tests/cases/` | bad inputs of the floorplan and pin checks |
 | `tools/` | everything that names the team's own tools |
