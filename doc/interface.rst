@@ -325,7 +325,10 @@ match is a partial hit too.
 
 Example. Wave 0 stores bytes 0 to 7 of line L (entry 3), then bytes 8 to 15
 (entry 4), both pending. A lookup of bytes 0 to 15 returns entry 4, with
-``fw_mask`` covering bytes 8 to 15 and ``fw_partial`` set.
+``fw_mask`` covering bytes 8 to 15 and ``fw_partial`` set. In ``quire_sb_wc``
+the second store would merge into entry 3 instead, unless a rule of section
+Write combining stops it, and the same lookup then returns entry 3 with bytes
+0 to 15 as a full hit.
 
 Requests that meet
 ------------------
@@ -429,6 +432,8 @@ the wave and line, and it must be pending and not picked. Every accepted store
 reserves a spare entry, so ``st_ready`` keeps its meaning, and a merged store
 gives its spare back.
 
-A merged store is counted in ``STORE_COUNT``. Lines sent, lookups and
+A merged store is counted in ``STORE_COUNT`` but never as a line in
+``OCCUPANCY``, which counts a stored line from one cycle later than in the
+base revision, once its merge is decided. Lines sent, lookups and
 acknowledgments behave as in the base revision, so a merge is seen at the
 ports only as one line carrying the bytes of two stores.
