@@ -88,3 +88,9 @@ The pin check of the two final layouts (``make check-final-pins``) found the
 same die, the same 2,776 rows, the same 18 bank placements and all 3,926 pins
 on the same layer at the same place, and its bad case, with one pin moved,
 failed by that pin alone.
+
+Release 1.0 then ran ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout (README, Release 1.0). It rebuilt both layouts byte for byte equal to
+runs 20 and 22, and gave SIGNOFF PASS on each under the release bars, with 20
+of 20 figures within 2% of this record, in 30 minutes for the base and 64 for
+the final drop. That whole run is the one that signs the final drop off.

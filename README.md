@@ -23,20 +23,21 @@ beside the banks, and the thin red lines are the tree down to the clock gates.
 Hold and repair buffers are light grey. Power wires, fill and taps are not
 drawn.
 
-**Status.** The base revision `quire_sb` is signed off: a whole run of the
-sign-off command gave SIGNOFF PASS on run 20's layout, and the project's own
-checks passed on it. The final drop `quire_sb_wc` (run 22) passed every check
-of the sign-off command and every own check, but over two runs: its first
-whole run ran past the command's 60-minute time-out in the port-budget audit
-and failed those four checks, which then passed in a run of their own with
-the time-outs doubled (runs/17_signoff_both.rst). The layouts come from the
-scripts and RTL of commit 8d55801, which rebuilds them exactly. The final drop
-lands at 52.4% utilization in the base's outline, not near the 48% that the
-requirements expected, because its logic came out 26% larger than the
-expected 8% (doc/drop_cost.rst). The thinnest margin is hold at FF at a bank's
-write data, +2.9 ps in the base.
+**Status: both revisions are signed off.** Release 1.0 (below) rebuilt both
+from a clean checkout and gave SIGNOFF PASS under the release bars for each,
+with an empty pending list, and the project's own checks and the pin check of
+the two final layouts passed. The layouts it built are byte for byte those of
+run 20 (`quire_sb`) and run 22 (`quire_sb_wc`), whose records are in `runs/`.
+The final drop lands at 52.4% utilization in the base's outline, not near the
+48% that the requirements expected, because its logic came out 26% larger
+than the expected 8% (doc/drop_cost.rst). The thinnest margin is hold at FF at
+a bank's write data, +2.9 ps in the base.
 
 ## Targets and results
+
+Figures come from the sign-off runs of release 1.0 on runs 20 and 22 (and the
+same figures from runs/17_signoff_both.rst), or from the project's own checks
+on the same layouts, unless the row names another source.
 
 | target (the specification's) | `quire_sb` | `quire_sb_wc` | source |
 |---|---|---|---|
@@ -61,6 +62,39 @@ their typical-only view and are estimates. Sign-off adds the specification's
 1.2 mW per bank to the view's own power, so the drop is pessimistic. Power at
 the workload is 131.1 mW for the base and 141.3 mW for the final drop, of
 which the banks take about 106 mW.
+
+## Release 1.0
+
+`make signoff SIGNOFF_FLAGS=--release` ran once from a clean checkout of
+commit 8d55801 with an empty `build/`, at the flow's 8 threads, in 136 minutes.
+It rebuilt both
+revisions from the RTL to the GDS and the hand-off views, ran the whole
+sign-off with `--release` on each, one after the other, then the project's own
+checks, and compared the two final layouts' pins. During the base revision's
+sign-off run the checkout was moved forward to commit 6836a10, which adds the
+final drop's four recorded timing figures to `runs/signoff.csv` (the release
+compares its figures with that record) and changes only documents besides; no
+input of either layout or sign-off configuration differs between the two
+commits. The run ended with:
+
+    quire_sb: layout and views built, SIGNOFF PASS, own checks 6 passed, 0 failed
+    quire_sb_wc: layout and views built, SIGNOFF PASS, own checks 6 passed, 0 failed
+    pins and outline of both final layouts: passed
+
+| figure | `quire_sb` | `quire_sb_wc` |
+|---|---|---|
+| verdict (28 checks; lock, frozen, antenna, rebuilt, levels and faults not applicable) | SIGNOFF PASS | SIGNOFF PASS |
+| worst setup at SS / hold at FF | +111.2 / +2.9 ps | +29.9 / +7.1 ps |
+| record (figures within 2% of `runs/signoff.csv`) | 20 of 20 | 20 of 20 |
+| power at the workload, TT | 131.1 mW | 141.3 mW |
+| synthesized cells, cell area | 34,326, 7,557 um2 | 43,405, 8,747 um2 |
+| sign-off run time | 30 minutes | 64 minutes, most of it the port-budget audit, under doubled time-outs |
+
+The lock check found no locked folder beside the release checkout and was not
+applicable there; it passed in the sign-off runs of runs/17_signoff_both.rst.
+The views of both revisions were built and checked by `make views` inside the
+run (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, and the SDC of both
+modes); they are built, not committed.
 
 ## What is open
 
