@@ -22,6 +22,7 @@ module qsb_entry_table
   output logic [ENTRIES-1:0]                    allocate_entry,
   output logic [ENTRIES-1:0]                    free,
   // merge
+  input  logic                                  write_merge,
   input  logic                                  merge,
   input  logic [ENTRIES-1:0]                    merge_entry,
   input  logic [ENTRIES-1:0]                    merge_spare,
@@ -29,7 +30,7 @@ module qsb_entry_table
   input  logic [WAVE_BITS-1:0]                  merge_wave,
   input  logic                                  line_added,
   output logic [ENTRIES-1:0]                    mergeable,
-  output logic [ENTRIES-1:0]                    sending,
+  output logic [ENTRIES-1:0]                    takeable,
   // drain
   output logic [ENTRIES-1:0]                    candidate,
   input  logic [ENTRIES-1:0]                    pick,
@@ -105,7 +106,6 @@ module qsb_entry_table
     for (int entry = 0; entry < ENTRIES; entry++) begin
       free[entry]         = state_q[entry] == ENTRY_FREE;
       pending[entry]      = state_q[entry] == ENTRY_PENDING;
-      sending[entry]      = state_q[entry] == ENTRY_SENDING;
       ack_hit[entry]      = ack_entry[entry] & (state_q[entry] == ENTRY_DRAINED);
       reached_next[entry] = (ack_scope_q > reached_q[entry]) ? ack_scope_q : reached_q[entry];
       free_now[entry]     = ack_hit[entry] & (reached_next[entry] >= scope_q[entry]);
@@ -177,9 +177,12 @@ module qsb_entry_table
                                - ROW_BITS'(write_event_same_wave);
   assign release_held          = (|(release_q & ~free & ~free_now)) | (write & write_release);
 
-  // The entry that a merge gives back has been eligible for one cycle without being picked, because its
-  // target is older and waits for the same releases. Its eligibility ends with the merge.
-  assign candidate = ((pending & unheld_next) | (allocate_entry & {ENTRIES{older_start == '0}})) & ~merge_spare;
+  // The own entry of a merging store must never be picked. The decision comes late in the cycle of its
+  // allocation and keeps it out of the next cycle's eligible vector, and the merge a cycle later keeps it out
+  // until it is free.
+  assign candidate = ((pending & unheld_next)
+                     | (allocate_entry & {ENTRIES{(older_start == '0) & ~write_merge}}))
+                   & ~merge_spare;
 
   // entry state
   always_ff @(posedge clk) begin
@@ -318,8 +321,10 @@ module qsb_entry_table
 
     assign youngest  = (youngest_q & ~merge_spare) | merge_entry;
     assign mergeable = pending & ~release_q & youngest;
+    assign takeable  = pending & ~release_q;
   end else begin : g_no_youngest
     assign mergeable = '0;
+    assign takeable  = '0;
   end
 
 endmodule

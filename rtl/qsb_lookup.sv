@@ -24,13 +24,10 @@ module qsb_lookup
   // read port
   output logic                                 forward_read,
   output logic [ROW_BITS-1:0]                  forward_row,
-  // lookups in stages 2 and 3, for the merge compare
+  // lookup in stage 2, for the merge compare
   output logic                                 compare_valid,
   output logic [ADDRESS_BITS-1:0]              compare_line,
   output logic [WAVE_BITS-1:0]                 compare_wave,
-  output logic                                 read_valid,
-  output logic [ADDRESS_BITS-1:0]              read_line,
-  output logic [WAVE_BITS-1:0]                 read_wave,
   // to the forward output registers
   output logic                                 lookup_taken,
   output logic                                 answer_valid,
@@ -108,29 +105,10 @@ module qsb_lookup
   assign forward_read = stage2_hit_q;
   assign forward_row  = encode_row(BANK_ROWS'(stage2_row_q));
 
-  // lookups that a merge must not pass
+  // lookup in stage 2, which a merge must not pass
   assign compare_valid = stage1_valid_q;
   assign compare_line  = stage1_address_q;
   assign compare_wave  = stage1_wave_q;
-  assign read_valid    = stage2_valid_q;
-
-  if (WRITE_COMBINING) begin : g_read_line
-    logic [ADDRESS_BITS-1:0] stage2_address_q;
-    logic [WAVE_BITS-1:0]    stage2_wave_q;
-
-    always_ff @(posedge clk) begin
-      if (stage1_valid_q) begin
-        stage2_address_q <= stage1_address_q;
-        stage2_wave_q    <= stage1_wave_q;
-      end
-    end
-
-    assign read_line = stage2_address_q;
-    assign read_wave = stage2_wave_q;
-  end else begin : g_no_read_line
-    assign read_line = '0;
-    assign read_wave = '0;
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

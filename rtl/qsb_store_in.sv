@@ -2,9 +2,9 @@
 // st_ready, together with the free entry chosen for it a cycle earlier, and in the next cycle it is written
 // to the entry's tags and to its row in every bank. The next free entry is chosen twice each cycle, once
 // from the entries that are free and not being written and once also without the entry that an acceptance
-// in this cycle takes, so the late st_valid only selects between the two. With write combining the line
-// also meets its wave's youngest entry in that cycle, the merge decision is registered with the line, and
-// the banks are written a cycle later, either into the target through the byte mask or whole into the
+// in this cycle takes, so the late st_valid only selects between the two. With write combining the wave's
+// open entry is found at acceptance, its line is compared with the store's in the next cycle, and the
+// banks are written in that same cycle, either into the target through the byte mask or whole into the
 // line's own entry.
 module qsb_store_in
   import qsb_pkg::*;
@@ -38,15 +38,17 @@ module qsb_store_in
   output logic [DATA_BITS-1:0]    bank_data,
   output logic [MASK_BITS-1:0]    bank_mask,
   output logic [MASK_BITS-1:0]    bank_bytes,
-  // merge compare: lookups in forward stages 1 to 3 and the entries
-  input  logic [2:0]                           lookup_valid,
-  input  logic [2:0][ADDRESS_BITS-1:0]         lookup_line,
-  input  logic [2:0][WAVE_BITS-1:0]            lookup_wave,
+  // merge compare: lookups at the port and in forward stage 2, and the entries
+  input  logic [1:0]                           lookup_valid,
+  input  logic [1:0][ADDRESS_BITS-1:0]         lookup_line,
+  input  logic [1:0][WAVE_BITS-1:0]            lookup_wave,
   input  logic [ENTRIES-1:0]                   mergeable,
-  input  logic [ENTRIES-1:0]                   sending,
+  input  logic [ENTRIES-1:0]                   takeable,
   input  logic [ENTRIES-1:0][ADDRESS_BITS-1:0] entry_address,
   input  logic [ENTRIES-1:0][WAVE_BITS-1:0]    entry_wave,
-  // merge, in the cycle of its bank write
+  // merge decision, in the cycle of the bank write
+  output logic                    write_merge,
+  // merge, a cycle after its bank write
   output logic                    merge,
   output logic [ENTRIES-1:0]      merge_entry,
   output logic [ENTRIES-1:0]      merge_spare,
@@ -131,89 +133,130 @@ module qsb_store_in
 
   if (WRITE_COMBINING) begin : g_combine
 
-    // merge target: the wave's youngest entry, on the same line
-    logic [ENTRIES-1:0] target;
-    logic [2:0]         lookup_same_line;
-    logic               merge_next;
+    // candidate: the wave's open entry, found at acceptance
+    logic [ENTRIES-1:0] candidate_next;
+    logic               follow_next;
+    logic [1:0]         lookup_ahead;
 
     always_comb begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        target[entry] = mergeable[entry]
-                      & (entry_address[entry] == stage_address_q)
-                      & (entry_wave[entry] == stage_wave_q);
+        candidate_next[entry] = mergeable[entry] & (entry_wave[entry] == st_wave);
       end
     end
 
-    // A lookup made in this cycle is still at the port (forward stage 1), so its line and wave come into
-    // this compare straight from the pins.
+    // A store of the same wave one cycle ahead is still deciding, and its entry has no flag yet. Its line
+    // is compared here, so that the deciding cycle reads no entry for it.
+    logic follow_line_next;
+
+    assign follow_next      = stage_valid_q & (stage_wave_q == st_wave);
+    assign follow_line_next = stage_address_q == st_addr;
+
     always_comb begin
-      for (int stage = 0; stage < 3; stage++) begin
-        lookup_same_line[stage] = lookup_valid[stage]
-                                & (lookup_line[stage] == stage_address_q)
-                                & (lookup_wave[stage] == stage_wave_q);
+      for (int stage = 0; stage < 2; stage++) begin
+        lookup_ahead[stage] = lookup_valid[stage]
+                            & (lookup_line[stage] == st_addr)
+                            & (lookup_wave[stage] == st_wave);
       end
     end
 
-    assign merge_next = ~stage_release_q & (|target) & ~(|lookup_same_line);
+    logic [ENTRIES-1:0] stage_candidate_q;
+    logic               stage_follow_q;
+    logic               stage_follow_line_q;
+    logic               stage_lookup_q;
+
+    always_ff @(posedge clk) begin
+      if (accept) begin
+        stage_candidate_q   <= candidate_next;
+        stage_follow_q      <= follow_next;
+        stage_follow_line_q <= follow_line_next;
+        stage_lookup_q      <= |lookup_ahead;
+      end
+    end
 
     // decision register
-    logic                    combine_valid_q;
-    logic                    combine_merge_q;
-    logic [ENTRIES-1:0]      combine_target_q;
-    logic [ROW_BITS-1:0]     combine_row_q;
-    logic [WAVE_BITS-1:0]    combine_wave_q;
-    logic [SCOPE_BITS-1:0]   combine_scope_q;
-    logic [DATA_BITS-1:0]    combine_data_q;
-    logic [MASK_BITS-1:0]    combine_mask_q;
+    logic                    decided_valid_q;
+    logic                    decided_merge_q;
+    logic [ENTRIES-1:0]      decided_target_q;
+    logic [ROW_BITS-1:0]     decided_row_q;
+    logic [WAVE_BITS-1:0]    decided_wave_q;
+    logic [SCOPE_BITS-1:0]   decided_scope_q;
+
+    // deciding cycle
+    logic [ENTRIES-1:0]      followed;
+    logic [ENTRIES-1:0]      target;
+    logic [ADDRESS_BITS-1:0] candidate_address;
+    logic                    same_line;
+    logic                    target_open;
+    logic                    lookup_now;
+    logic                    merge_now;
+
+    assign followed = decided_merge_q ? decided_target_q : ENTRIES'(decode_row(decided_row_q));
+    assign target   = stage_follow_q ? followed : stage_candidate_q;
+
+    always_comb begin
+      candidate_address = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        candidate_address = candidate_address
+                          | (entry_address[entry] & {ADDRESS_BITS{stage_candidate_q[entry]}});
+      end
+    end
+
+    assign same_line = stage_follow_q ? stage_follow_line_q : (candidate_address == stage_address_q);
+
+    // A pick of the target in the acceptance cycle reads its row at the edge of this write, and leaves it
+    // sending now, so the target must still be pending.
+    assign target_open = |(target & takeable);
+    assign lookup_now  = lookup_valid[0]
+                       & (lookup_line[0] == stage_address_q)
+                       & (lookup_wave[0] == stage_wave_q);
+    assign merge_now   = stage_valid_q
+                       & ~stage_release_q
+                       & target_open
+                       & same_line
+                       & ~stage_lookup_q
+                       & ~lookup_now;
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        combine_valid_q <= 1'b0;
-        combine_merge_q <= 1'b0;
+        decided_valid_q <= 1'b0;
+        decided_merge_q <= 1'b0;
       end else begin
-        combine_valid_q <= stage_valid_q;
-        combine_merge_q <= stage_valid_q & merge_next;
+        decided_valid_q <= stage_valid_q;
+        decided_merge_q <= merge_now;
       end
     end
 
     always_ff @(posedge clk) begin
       if (stage_valid_q) begin
-        combine_target_q <= target;
-        combine_row_q    <= stage_row_q;
-        combine_wave_q   <= stage_wave_q;
-        combine_scope_q  <= stage_scope_q;
-        combine_data_q   <= stage_data_q;
-        combine_mask_q   <= stage_mask_q;
+        decided_target_q <= target;
+        decided_row_q    <= stage_row_q;
+        decided_wave_q   <= stage_wave_q;
+        decided_scope_q  <= stage_scope_q;
       end
     end
 
-    // A target that the selector picked in the deciding cycle is sending now, and its row can be read at
-    // this edge. The merge is then cancelled and the line goes whole to the entry reserved at acceptance.
-    logic cancel;
-
-    assign cancel = |(combine_target_q & sending);
-    assign merge  = combine_merge_q & ~cancel;
-
     // bank write
-    assign bank_write = combine_valid_q;
-    assign bank_row   = merge ? encode_row(BANK_ROWS'(combine_target_q)) : combine_row_q;
-    assign bank_data  = combine_data_q;
-    assign bank_mask  = combine_mask_q;
-    assign bank_bytes = combine_mask_q | {MASK_BITS{~merge}};
+    assign bank_write  = stage_valid_q;
+    assign bank_row    = merge_now ? encode_row(BANK_ROWS'(target)) : stage_row_q;
+    assign bank_data   = stage_data_q;
+    assign bank_mask   = stage_mask_q;
+    assign bank_bytes  = stage_mask_q | {MASK_BITS{~merge_now}};
+    assign write_merge = merge_now;
 
-    // The line's own entry took its tags in the deciding cycle, and a merge gives it back here.
-    assign merge_entry = combine_target_q & {ENTRIES{merge}};
-    assign merge_spare = ENTRIES'(decode_row(combine_row_q)) & {ENTRIES{merge}};
-    assign merge_scope = combine_scope_q;
-    assign merge_wave  = combine_wave_q;
-    assign line_added  = combine_valid_q & ~merge;
+    // The line's own entry took its tags with the bank write, and a merge gives it back a cycle later.
+    assign merge       = decided_merge_q;
+    assign merge_entry = decided_target_q & {ENTRIES{decided_merge_q}};
+    assign merge_spare = ENTRIES'(decode_row(decided_row_q)) & {ENTRIES{decided_merge_q}};
+    assign merge_scope = decided_scope_q;
+    assign merge_wave  = decided_wave_q;
+    assign line_added  = decided_valid_q & ~decided_merge_q;
 
   end else begin : g_whole
 
     // Base revision: every line is written whole in the cycle of its tags.
     logic unused_merge_inputs;
 
-    assign unused_merge_inputs = ^{lookup_valid, lookup_line, lookup_wave, mergeable, sending,
+    assign unused_merge_inputs = ^{lookup_valid, lookup_line, lookup_wave, mergeable, takeable,
                                    entry_address, entry_wave};
 
     assign bank_write = stage_valid_q;
@@ -222,6 +265,7 @@ module qsb_store_in
     assign bank_mask  = stage_mask_q;
     assign bank_bytes = '1;
 
+    assign write_merge = 1'b0;
     assign merge       = 1'b0;
     assign merge_entry = '0;
     assign merge_spare = '0;

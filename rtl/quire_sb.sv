@@ -153,11 +153,12 @@ module quire_sb
   logic [ENTRIES-1:0]      free;
 
   // merge compare and outcome
-  logic [2:0]                           merge_lookup_valid;
-  logic [2:0][ADDRESS_BITS-1:0]         merge_lookup_line;
-  logic [2:0][WAVE_BITS-1:0]            merge_lookup_wave;
+  logic [1:0]                           merge_lookup_valid;
+  logic [1:0][ADDRESS_BITS-1:0]         merge_lookup_line;
+  logic [1:0][WAVE_BITS-1:0]            merge_lookup_wave;
   logic [ENTRIES-1:0]                   mergeable;
-  logic [ENTRIES-1:0]                   sending;
+  logic [ENTRIES-1:0]                   takeable;
+  logic                                 write_merge;
   logic [ENTRIES-1:0][ADDRESS_BITS-1:0] entry_address;
   logic [ENTRIES-1:0][WAVE_BITS-1:0]    entry_wave;
   logic                                 merge;
@@ -197,9 +198,10 @@ module quire_sb
     .lookup_line  (merge_lookup_line),
     .lookup_wave  (merge_lookup_wave),
     .mergeable    (mergeable),
-    .sending      (sending),
+    .takeable     (takeable),
     .entry_address(entry_address),
     .entry_wave   (entry_wave),
+    .write_merge  (write_merge),
     .merge        (merge),
     .merge_entry  (merge_entry),
     .merge_spare  (merge_spare),
@@ -238,6 +240,7 @@ module quire_sb
     .write_release  (write_release),
     .allocate_entry (allocate_entry),
     .free           (free),
+    .write_merge    (write_merge),
     .merge          (merge),
     .merge_entry    (merge_entry),
     .merge_spare    (merge_spare),
@@ -245,7 +248,7 @@ module quire_sb
     .merge_wave     (merge_wave),
     .line_added     (line_added),
     .mergeable      (mergeable),
-    .sending        (sending),
+    .takeable       (takeable),
     .candidate      (candidate),
     .pick           (pick),
     .release_held   (release_held),
@@ -354,9 +357,6 @@ module quire_sb
     .compare_valid(merge_lookup_valid[1]),
     .compare_line (merge_lookup_line[1]),
     .compare_wave (merge_lookup_wave[1]),
-    .read_valid   (merge_lookup_valid[2]),
-    .read_line    (merge_lookup_line[2]),
-    .read_wave    (merge_lookup_wave[2]),
     .lookup_taken (lookup_taken),
     .answer_valid (answer_valid),
     .answer_hit   (answer_hit),
