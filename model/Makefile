@@ -21,7 +21,7 @@ pipeline_waves:
 	sh check.sh pipeline WRITE_COMBINING=0 WAVES=2 LINES=1
 
 # One model with constants changed, for example
-# make check MODEL=pipeline SET="MERGE_CANCELLED_BY_PICK=0"
+# make check MODEL=pipeline SET="BYPASS_STORE_AHEAD=0"
 check:
 	sh check.sh $(MODEL) $(SET)
 
@@ -31,7 +31,9 @@ check:
 # gives no counterexample there.
 BAD_INPUTS := messages:RELEASE_WAITS_FOR_ACK=0 messages:L1_FIRST_ACK_IN_DRAIN_ORDER=0 \
   messages:L1_RELEASE_RULE=0 messages:HOLD_MATCHED_ENTRY=0 pipeline:MERGE_BLOCKED_BY_LOOKUP=0 \
-  pipeline:MERGE_CANCELLED_BY_PICK=0 pipeline:CREDIT_COUNTS_PICK=0
+  pipeline:CANDIDATE_RECHECKED=0 pipeline:BYPASS_STORE_AHEAD=0 \
+  pipeline:FLAGS_READ_THROUGH_DECISION=0 pipeline:OWN_ENTRY_NOT_ELIGIBLE=0 \
+  pipeline:TARGET_FLAG_RESTORED=0 pipeline:MERGE_NOT_COUNTED=0 pipeline:CREDIT_COUNTS_PICK=0
 bad:
 	@failed=0; \
 	for input in $(BAD_INPUTS); do \

@@ -43,7 +43,7 @@ if [ "$status" -eq 124 ]; then
   exit 1
 fi
 if [ "$status" -ne 0 ] || ! grep -q "No error found" "$out/$tag.log"; then
-  grep -m 1 -A 2 "error trace for" "$out/$tag.log" >&2 || true
+  grep -m 1 -A 2 "error trace for" "$out/$tag.log" >&2 || grep "not hit" "$out/$tag.log" >&2 || true
   echo "$tag: FAIL, trace in $out/$tag.log" >&2
   exit 1
 fi

@@ -22,7 +22,12 @@ const
 
   -- Rules that a 0 removes, to see the checks fail
   MERGE_BLOCKED_BY_LOOKUP: 1;
-  MERGE_CANCELLED_BY_PICK: 1;
+  CANDIDATE_RECHECKED: 1;
+  BYPASS_STORE_AHEAD: 1;
+  FLAGS_READ_THROUGH_DECISION: 1;
+  OWN_ENTRY_NOT_ELIGIBLE: 1;
+  TARGET_FLAG_RESTORED: 1;
+  MERGE_NOT_COUNTED: 1;
   HOLD_MATCHED_ENTRY: 1;
   CREDIT_COUNTS_PICK: 1;
 
@@ -41,6 +46,7 @@ type
   byte_t: 0..BYTES - 1;
   scope_t: 0..1;
   credit_t: 0..CREDITS;
+  count_t: 0..ENTRIES;
   mask_t: array [byte_t] of boolean;
 
   entry_state_t: enum { Free, Reserved, Pending, Drained };
@@ -54,7 +60,13 @@ type
     picked: boolean;
     acknowledged: boolean;
     reached: scope_t;
+    youngest: boolean;
     reference: mask_t;
+  end;
+
+  pick_r: record
+    valid: boolean;
+    entry: entry_t;
   end;
 
   store_r: record
@@ -64,19 +76,18 @@ type
     scope: scope_t;
     release: boolean;
     mask: mask_t;
-    spare: entry_t;
+    own: entry_t;
+    candidate: pick_r;
+    follows: boolean;
+    seen: boolean;
   end;
 
-  write_r: record
+  decision_r: record
     valid: boolean;
-    entry: entry_t;
     merge: boolean;
-    mask: mask_t;
-  end;
-
-  pick_r: record
-    valid: boolean;
-    entry: entry_t;
+    own: entry_t;
+    target: entry_t;
+    scope: scope_t;
   end;
 
   compare_r: record
@@ -99,12 +110,13 @@ var
   entries: array [entry_t] of entry_r;
   older: array [entry_t] of array [entry_t] of boolean;
   bank: array [entry_t] of mask_t;
+  lines: count_t;
 
--- Store in
+-- Store in and merge decision
 var
   reserve: pick_r;
   incoming: store_r;
-  bank_write: write_r;
+  decision: decision_r;
 
 -- Selector and credits
 var
@@ -152,9 +164,38 @@ begin
   return held(e) & !entries[e].acknowledged & entries[e].wave = w & entries[e].line = a;
 end;
 
-function youngest_of_wave(e: entry_t): boolean;
+function spare(e: entry_t): boolean;
 begin
-  return !exists f: entry_t do f != e & held(f) & entries[f].wave = entries[e].wave & older[e][f] endexists;
+  return decision.valid & decision.merge & decision.own = e;
+end;
+
+-- Youngest flag as the candidate logic sees it, through the registered decision
+function open(e: entry_t): boolean;
+begin
+  if entries[e].state != Pending | entries[e].picked | entries[e].release then
+    return false;
+  endif;
+  if FLAGS_READ_THROUGH_DECISION = 1 & decision.valid & decision.merge then
+    if decision.own = e then
+      return false;
+    endif;
+    if decision.target = e then
+      return true;
+    endif;
+  endif;
+  return entries[e].youngest;
+end;
+
+function pending_lines(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for e: entry_t do
+    if entries[e].state = Pending & !entries[e].picked then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
 end;
 
 function no_bytes(): mask_t;
@@ -182,7 +223,6 @@ begin
     older[e][f] := false;
     older[f][e] := false;
   endfor;
-  eligible[e] := false;
   if !keep_row then
     undefine bank[e];
   endif;
@@ -202,13 +242,14 @@ begin
   endfor;
   undefine l1_scope;
   undefine l1_reached;
+  lines := 0;
 
   undefine reserve;
   reserve.valid := false;
   undefine incoming;
   incoming.valid := false;
-  undefine bank_write;
-  bank_write.valid := false;
+  undefine decision;
+  decision.valid := false;
   undefine pick;
   pick.valid := false;
   credits := CREDITS;
@@ -238,9 +279,13 @@ ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
     forward_reads: boolean;
     drain_reads: boolean;
     new_pick: pick_r;
-    target: pick_r;
+    candidate: pick_r;
+    youngest: pick_r;
     merge: boolean;
-    next_write: write_r;
+    must_merge: boolean;
+    written: pick_r;
+    next_decision: decision_r;
+    next_incoming: store_r;
     next_lookup_read: read_r;
     ready: array [entry_t] of boolean;
     was_free: array [entry_t] of boolean;
@@ -249,8 +294,6 @@ ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
     credit_flag: boolean;
     e: entry_t;
     s: scope_t;
-    w: wave_t;
-    a: line_t;
     kind: 0..KINDS - 1;
     index: 0..STORES;
   begin
@@ -259,6 +302,73 @@ ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
       pinned[f] := lookup_read.valid & lookup_read.hit & lookup_read.entry = f;
     endfor;
 
+    -- Merge decision, cycle n+1 of the store in the store-in register
+    merge := false;
+    undefine written;
+    written.valid := false;
+    if incoming.valid then
+      undefine candidate;
+      candidate.valid := false;
+      if incoming.follows then
+        candidate.valid := true;
+        candidate.entry := decision.own;
+        if decision.merge then
+          candidate.entry := decision.target;
+        endif;
+      else
+        candidate := incoming.candidate;
+      endif;
+
+      merge := WRITE_COMBINING = 1 & candidate.valid & !incoming.release;
+      if merge & CANDIDATE_RECHECKED = 1 then
+        merge := entries[candidate.entry].state = Pending & !entries[candidate.entry].picked;
+      endif;
+      if merge then
+        merge := entries[candidate.entry].line = incoming.line;
+      endif;
+      if MERGE_BLOCKED_BY_LOOKUP = 1 then
+        merge := merge & !incoming.seen;
+        if lookup > 0 then
+          merge := merge & !((lookup - 1) / LINES = incoming.wave & (lookup - 1) % LINES = incoming.line);
+        endif;
+      endif;
+
+      -- Outcome that the interface rules give, from the table and the forward stages
+      undefine youngest;
+      youngest.valid := false;
+      for f: entry_t do
+        if held(f) & !spare(f) & entries[f].wave = incoming.wave
+           & !exists g: entry_t do g != f & held(g) & !spare(g) & entries[g].wave = incoming.wave & older[f][g] endexists then
+          youngest.valid := true;
+          youngest.entry := f;
+        endif;
+      endfor;
+      must_merge := WRITE_COMBINING = 1 & !incoming.release & youngest.valid;
+      if must_merge then
+        e := youngest.entry;
+        must_merge := entries[e].line = incoming.line & !entries[e].release
+                      & entries[e].state = Pending & !entries[e].picked;
+      endif;
+      if lookup > 0 then
+        must_merge := must_merge & !((lookup - 1) / LINES = incoming.wave & (lookup - 1) % LINES = incoming.line);
+      endif;
+      if lookup_compare.valid then
+        must_merge := must_merge & !(lookup_compare.wave = incoming.wave & lookup_compare.line = incoming.line);
+      endif;
+      if lookup_read.valid then
+        must_merge := must_merge & !(lookup_read.wave = incoming.wave & lookup_read.line = incoming.line);
+      endif;
+      assert !merge | (youngest.valid & candidate.entry = youngest.entry) "store merged into an entry that is not the youngest of its wave";
+      assert !merge | (entries[candidate.entry].line = incoming.line & !entries[candidate.entry].release) "store merged into a release or another line";
+      assert merge | !must_merge "store allocated where it must merge";
+
+      written.valid := true;
+      written.entry := incoming.own;
+      if merge then
+        written.entry := candidate.entry;
+      endif;
+    endif;
+
     -- Read port: a forward hit wins, the drain pick waits
     forward_reads := lookup_read.valid & lookup_read.hit;
     drain_reads := pick.valid & !forward_reads;
@@ -266,49 +376,9 @@ ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
     -- Forward read
     if forward_reads then
       e := lookup_read.entry;
-      assert !(bank_write.valid & bank_write.entry = e) "row written at the edge that a lookup that matched it reads it";
+      assert !(written.valid & written.entry = e) "row written at the edge that a lookup that matched it reads it";
       assert bank[e] = lookup_read.expected "forwarded bytes differ from the youngest older store";
     endif;
-
-    -- Drain read
-    if drain_reads then
-      e := pick.entry;
-      assert entries[e].state = Pending & entries[e].picked "drain of an entry that is not picked";
-      assert !(bank_write.valid & bank_write.entry = e) "row written at the edge that a drain reads it";
-      assert bank[e] = entries[e].reference "drained bytes miss a store";
-      assert !exists f: entry_t do same_wave_older(f, e) & entries[f].state = Pending endexists "line drains ahead of an older line of its wave";
-      assert entries[e].release | !exists f: entry_t do same_wave_older(f, e) & entries[f].release endexists "line drains before an older release of its wave completes";
-      assert !entries[e].release | !exists f: entry_t do same_wave_older(f, e) endexists "release drains before every older line of its wave is freed";
-      assert !l1_held[e] "drain to an id the L1 still holds";
-
-      entries[e].state := Drained;
-      entries[e].picked := false;
-      receiver := receiver + 1;
-      l1_held[e] := true;
-      l1_scope[e] := entries[e].scope;
-      undefine l1_reached[e];
-    endif;
-
-    -- Selection loop on the registered eligible vector
-    undefine new_pick;
-    new_pick.valid := false;
-    if !pick.valid | drain_reads then
-      for f: entry_t do
-        if eligible[f] & !exists g: entry_t do g != f & eligible[g] & older[g][f] endexists then
-          new_pick.valid := true;
-          new_pick.entry := f;
-        endif;
-      endfor;
-    endif;
-    if new_pick.valid then
-      assert credits >= 1 "line picked without a credit";
-      assert entries[new_pick.entry].state = Pending & !entries[new_pick.entry].picked "entry picked twice";
-    endif;
-
-    -- Eligibility a cycle ahead, before this cycle's table updates
-    for f: entry_t do
-      ready[f] := ready_to_drain(f);
-    endfor;
 
     -- Stage 2 compare and youngest match
     undefine next_lookup_read;
@@ -328,90 +398,157 @@ ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
       endfor;
     endif;
 
-    -- Bank write registered a cycle earlier
-    if bank_write.valid then
-      e := bank_write.entry;
-      if bank_write.merge then
-        for b: byte_t do
-          bank[e][b] := bank[e][b] | bank_write.mask[b];
-        endfor;
-      else
-        bank[e] := bank_write.mask;
+    -- Eligibility a cycle ahead, before this cycle's table updates
+    for f: entry_t do
+      ready[f] := ready_to_drain(f) & !(OWN_ENTRY_NOT_ELIGIBLE = 1 & spare(f));
+    endfor;
+
+    -- Store accepted in this cycle, with its candidate
+    undefine next_incoming;
+    next_incoming.valid := false;
+    if store > 0 then
+      index := store - 1;
+      next_incoming.valid := true;
+      next_incoming.own := reserve.entry;
+      next_incoming.mask := mask_of(index % MASKS);
+      index := index / MASKS;
+      kind := index % KINDS;
+      next_incoming.scope := (kind = 0) ? 0 : 1;
+      next_incoming.release := kind = 2;
+      index := index / KINDS;
+      next_incoming.line := index % LINES;
+      next_incoming.wave := index / LINES;
+
+      next_incoming.candidate.valid := false;
+      next_incoming.follows := false;
+      next_incoming.seen := false;
+      if WRITE_COMBINING = 1 then
+        -- The store ahead has no flag yet and decides only at the end of this cycle.
+        if BYPASS_STORE_AHEAD = 1 & incoming.valid & incoming.wave = next_incoming.wave then
+          next_incoming.follows := !incoming.release;
+        else
+          for f: entry_t do
+            if open(f) & entries[f].wave = next_incoming.wave then
+              next_incoming.candidate.valid := true;
+              next_incoming.candidate.entry := f;
+            endif;
+          endfor;
+        endif;
+
+        -- Lookups made in this cycle and the one before
+        if lookup > 0 then
+          next_incoming.seen := (lookup - 1) / LINES = next_incoming.wave & (lookup - 1) % LINES = next_incoming.line;
+        endif;
+        if lookup_compare.valid then
+          next_incoming.seen := next_incoming.seen
+                                | (lookup_compare.wave = next_incoming.wave & lookup_compare.line = next_incoming.line);
+        endif;
       endif;
     endif;
 
-    -- Merge or allocate the store accepted last cycle
-    undefine next_write;
-    next_write.valid := false;
-    if incoming.valid then
-      undefine target;
-      target.valid := false;
+    -- Selection loop on the registered eligible vector
+    undefine new_pick;
+    new_pick.valid := false;
+    if !pick.valid | drain_reads then
       for f: entry_t do
-        if held(f) & entries[f].wave = incoming.wave & entries[f].line = incoming.line
-           & !exists g: entry_t do g != f & held(g) & entries[g].wave = incoming.wave & entries[g].line = incoming.line & older[f][g] endexists then
-          target.valid := true;
-          target.entry := f;
+        if eligible[f] & !exists g: entry_t do g != f & eligible[g] & older[g][f] endexists then
+          new_pick.valid := true;
+          new_pick.entry := f;
         endif;
       endfor;
+    endif;
+    if new_pick.valid then
+      assert credits >= 1 "line picked without a credit";
+      assert entries[new_pick.entry].state = Pending & !entries[new_pick.entry].picked "entry picked twice";
+    endif;
+    if incoming.valid then
+      cover WRITE_COMBINING = 0 | (merge & new_pick.valid & new_pick.entry = written.entry) "merge into a line picked in the deciding cycle";
+    endif;
 
-      merge := WRITE_COMBINING = 1 & target.valid & !incoming.release;
-      if merge then
-        e := target.entry;
-        merge := !entries[e].release & entries[e].state = Pending & !entries[e].picked & youngest_of_wave(e);
-        -- Lookups of the wave and line in stages 1 to 3
-        if MERGE_BLOCKED_BY_LOOKUP = 1 then
-          if lookup > 0 then
-            merge := merge & !((lookup - 1) / LINES = incoming.wave & (lookup - 1) % LINES = incoming.line);
-          endif;
-          if lookup_compare.valid then
-            merge := merge & !(lookup_compare.wave = incoming.wave & lookup_compare.line = incoming.line);
-          endif;
-          if lookup_read.valid then
-            merge := merge & !(lookup_read.wave = incoming.wave & lookup_read.line = incoming.line);
-          endif;
+    -- Registered decision, cycle n+2
+    -- Applied ahead of the drain read, because the east register takes the tags a cycle after the row.
+    -- Applied ahead of this edge's allocation too, whose clear of the wave's flags wins over the restore.
+    if decision.valid then
+      if decision.merge then
+        e := decision.target;
+        if decision.scope > entries[e].scope then
+          entries[e].scope := decision.scope;
         endif;
-        -- Selector picks the target in the deciding cycle
-        if MERGE_CANCELLED_BY_PICK = 1 & new_pick.valid then
-          merge := merge & new_pick.entry != e;
+        if TARGET_FLAG_RESTORED = 1 & !entries[e].picked then
+          entries[e].youngest := true;
         endif;
+        free_entry(decision.own, next_lookup_read.valid & next_lookup_read.hit & next_lookup_read.entry = decision.own);
       endif;
+      if !decision.merge | MERGE_NOT_COUNTED = 0 then
+        lines := lines + 1;
+      endif;
+    endif;
 
-      next_write.valid := true;
-      next_write.mask := incoming.mask;
+    -- Drain read
+    if drain_reads then
+      e := pick.entry;
+      assert entries[e].state = Pending & entries[e].picked "drain of an entry that is not picked";
+      assert !(written.valid & written.entry = e) "row written at the edge that a drain reads it";
+      assert bank[e] = entries[e].reference "drained bytes miss a store";
+      assert !exists f: entry_t do same_wave_older(f, e) & entries[f].state = Pending endexists "line drains ahead of an older line of its wave";
+      assert entries[e].release | !exists f: entry_t do same_wave_older(f, e) & entries[f].release endexists "line drains before an older release of its wave completes";
+      assert !entries[e].release | !exists f: entry_t do same_wave_older(f, e) endexists "release drains before every older line of its wave is freed";
+      assert !l1_held[e] "drain to an id the L1 still holds";
+
+      entries[e].state := Drained;
+      entries[e].picked := false;
+      receiver := receiver + 1;
+      l1_held[e] := true;
+      l1_scope[e] := entries[e].scope;
+      undefine l1_reached[e];
+    endif;
+
+    -- Bank write and tags at the end of n+1
+    undefine next_decision;
+    next_decision.valid := false;
+    if incoming.valid then
+      e := written.entry;
       if merge then
-        e := target.entry;
-        next_write.entry := e;
-        next_write.merge := true;
         for b: byte_t do
+          bank[e][b] := bank[e][b] | incoming.mask[b];
           entries[e].reference[b] := entries[e].reference[b] | incoming.mask[b];
         endfor;
-        if incoming.scope > entries[e].scope then
-          entries[e].scope := incoming.scope;
-        endif;
-        free_entry(incoming.spare, false);
       else
-        e := incoming.spare;
-        assert entries[e].state = Reserved "store written to an entry that was not reserved";
-        entries[e].state := Pending;
-        entries[e].wave := incoming.wave;
-        entries[e].line := incoming.line;
-        entries[e].scope := incoming.scope;
-        entries[e].release := incoming.release;
-        entries[e].picked := false;
-        entries[e].acknowledged := false;
-        entries[e].reference := incoming.mask;
-        for f: entry_t do
-          older[f][e] := held(f) & f != e;
-        endfor;
-        next_write.entry := e;
-        next_write.merge := false;
+        bank[e] := incoming.mask;
+      endif;
+
+      -- Own entry takes its tags and the flag even on a merge; the decision undoes both in n+2.
+      e := incoming.own;
+      assert entries[e].state = Reserved "store written to an entry that was not reserved";
+      entries[e].state := Pending;
+      entries[e].wave := incoming.wave;
+      entries[e].line := incoming.line;
+      entries[e].scope := incoming.scope;
+      entries[e].release := incoming.release;
+      entries[e].picked := false;
+      entries[e].acknowledged := false;
+      entries[e].reference := merge ? no_bytes() : incoming.mask;
+      for f: entry_t do
+        older[f][e] := held(f) & f != e;
+        if f != e & entries[f].state = Pending & !entries[f].picked & entries[f].wave = incoming.wave then
+          entries[f].youngest := false;
+        endif;
+      endfor;
+      entries[e].youngest := true;
+
+      if WRITE_COMBINING = 1 then
+        next_decision.valid := true;
+        next_decision.merge := merge;
+        next_decision.own := e;
+        if merge then
+          next_decision.target := candidate.entry;
+          next_decision.scope := incoming.scope;
+        endif;
+      else
+        lines := lines + 1;
       endif;
     endif;
-    bank_write := next_write;
-    if !bank_write.valid then
-      undefine bank_write;
-      bank_write.valid := false;
-    endif;
+    decision := next_decision;
 
     -- Acknowledgment
     if ack > 0 then
@@ -446,6 +583,7 @@ ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
     credits_next := credits + credit;
     if new_pick.valid then
       credits_next := credits_next - 1;
+      lines := lines - 1;
     endif;
     assert credits_next <= CREDITS "credit count above CREDITS";
     if CREDIT_COUNTS_PICK = 1 then
@@ -458,13 +596,15 @@ ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
 
     -- Eligible register, less this cycle's pick
     for f: entry_t do
-      eligible[f] := ready[f] & credit_flag & held(f) & !(new_pick.valid & new_pick.entry = f);
+      eligible[f] := ready[f] & credit_flag & !(new_pick.valid & new_pick.entry = f);
     endfor;
 
     -- Pick register
     if new_pick.valid then
       pick := new_pick;
       entries[pick.entry].picked := true;
+      -- A picked line never takes a merge again, so its flag is dropped to keep the state count down.
+      undefine entries[pick.entry].youngest;
     elsif drain_reads then
       undefine pick;
       pick.valid := false;
@@ -484,21 +624,9 @@ ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
       lookup_compare.line := (lookup - 1) % LINES;
     endif;
 
-    -- Store accepted into the reserved entry
-    undefine incoming;
-    incoming.valid := false;
+    -- Store-in register
+    incoming := next_incoming;
     if store > 0 then
-      index := store - 1;
-      incoming.valid := true;
-      incoming.spare := reserve.entry;
-      incoming.mask := mask_of(index % MASKS);
-      index := index / MASKS;
-      kind := index % KINDS;
-      incoming.scope := (kind = 0) ? 0 : 1;
-      incoming.release := kind = 2;
-      index := index / KINDS;
-      incoming.line := index % LINES;
-      incoming.wave := index / LINES;
       undefine reserve;
       reserve.valid := false;
     endif;
@@ -526,7 +654,7 @@ begin
 end;
 
 rule "drained out"
-  quiesce & !incoming.valid & !bank_write.valid & !pick.valid & !lookup_compare.valid & !lookup_read.valid & receiver = 0
+  quiesce & !incoming.valid & !decision.valid & !pick.valid & !lookup_compare.valid & !lookup_read.valid & receiver = 0
   & forall e: entry_t do entries[e].state = Free | entries[e].state = Reserved endforall
 ==>
 begin
@@ -539,5 +667,16 @@ invariant "credits are conserved"
 
 invariant "one reserved entry at most"
   forall e: entry_t do
-    entries[e].state = Reserved -> ((reserve.valid & reserve.entry = e) | (incoming.valid & incoming.spare = e))
+    entries[e].state = Reserved -> ((reserve.valid & reserve.entry = e) | (incoming.valid & incoming.own = e))
+  endforall;
+
+-- The store decided last cycle has its own entry pending and is not counted yet.
+invariant "line count matches the pending lines"
+  lines + (decision.valid ? 1 : 0) = pending_lines();
+
+invariant "a wave has one open entry at most"
+  forall e: entry_t do
+    forall f: entry_t do
+      (e != f & open(e) & open(f)) -> entries[e].wave != entries[f].wave
+    endforall
   endforall;
