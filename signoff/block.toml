@@ -129,3 +129,10 @@ to = ["u_axi_reset_sync.stage1_q"]
 modes = ["func"]
 reason = "the AXI4-Lite reset is asynchronous at the port and goes through a two-flop synchronizer on the AXI clock"
 
+
+# The write-combining bench: the cases of the merge pipeline that the main bench
+# leaves out. Both revisions run it, and the base keeps every store on its own.
+[[extra_bench]]
+top = "quire_sb_combine_tb"
+files = ["tb/qsb_reference.sv", "tb/quire_sb_combine_tb.sv"]
+plusargs = ["+test=bypass", "+test=pick", "+test=lookup", "+test=reuse", "+test=reset", "+test=full"]
