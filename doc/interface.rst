@@ -417,20 +417,23 @@ own entry instead of merging whenever any of these holds:
 
 - the store is a release;
 - the youngest entry of its wave on that line is a release, is drained, has
-  been picked for drain, or is not the youngest entry of its wave (a release
-  or any other line of the wave lies behind it);
+  been picked for drain before the deciding cycle, or is not the youngest
+  entry of its wave (a release or any other line of the wave lies behind it);
 - a lookup of the same wave and line is in stages 1 to 3 of the forward
-  pipeline;
-- the selector picks that entry in the cycle in which the merge is decided.
-  The merge is then cancelled and the store is written to a new entry,
-  reserved when the store was accepted.
+  pipeline.
 
 The merge of a store accepted in cycle n is decided in cycle n+1 and written
-to the banks at the end of n+2. A lookup "in stages 1 to 3" at the deciding
-cycle is one made in n+1, n or n-1. The target is the youngest held entry of
-the wave and line, and it must be pending and not picked. Every accepted store
-reserves a spare entry, so ``st_ready`` keeps its meaning, and a merged store
-gives its spare back.
+to the banks at the end of n+1, the cycle in which the base revision writes a
+line. A lookup "in stages 1 to 3" at the deciding cycle is one made in n+1, n
+or n-1. The target is the youngest held entry of the wave, and it must be on
+the line, pending and not yet picked for drain at the start of n+1. An entry
+that the selector picks in n or earlier is not a target. One that it picks in
+the deciding cycle n+1 takes the merge, and its line leaves with the store's
+bytes. Every accepted store reserves a spare entry, so ``st_ready`` keeps its
+meaning, and a merged store gives its spare back at the end of n+2. A store
+that merges takes no line of the pool, so with no drains more than
+``ENTRIES`` stores can be accepted. In a full pool, a spare given back lets
+``st_ready`` rise in n+4.
 
 A merged store is counted in ``STORE_COUNT`` but never as a line in
 ``OCCUPANCY``, which counts a stored line from one cycle later than in the

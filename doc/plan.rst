@@ -28,7 +28,7 @@ Units and pipeline
      - Contents
    * - ``qsb_store_in``
      - Store-in register at the west edge, entry allocation, ``st_ready``,
-       bank writes. The write-combining compare of the final drop.
+       bank writes. The final drop's merge candidate and decision.
    * - ``qsb_entry_table``
      - Tags, state and reached scope of every entry in flip-flops, the free
        list, acknowledgment handling and per-wave release state.
@@ -51,7 +51,9 @@ Units and pipeline
      - Wrappers for the bank macro, the clock-gate cell and the two-flop
        synchronizers.
 
-Every port is registered at the block edge. The table follows a store, a drain
+Every port is registered at the block edge, with one exception in the final
+drop, where a lookup at the port also stops the merge that is written to the
+banks in that cycle (Final drop). The table follows a store, a drain
 and a lookup through the pipeline. Cycle n is the cycle at whose end the first
 register samples.
 
@@ -155,26 +157,104 @@ Final drop
 ~~~~~~~~~~
 
 In ``quire_sb_wc`` a store can merge into its wave's youngest open entry on
-the same line. Each entry carries a flag that is set while it is pending, not
-a release and the youngest entry of its wave. In the cycle after acceptance
-the store-in stage compares the store's line and wave with every flagged
-entry, and with the lookups at the port and in forward stages 2 and 3, and
-registers the decision together with the line. The line's own entry is still
-allocated in that cycle, exactly as in the base, so that a merge cancelled
-because the selector picked the target in the deciding cycle can still write
-the store whole. The cancel is read a cycle later from the target's sending
-state, which keeps it out of the selection loop.
+the same line. The banks are written in the same cycle as in the base, at the
+end of n+1, so the line is held only once, in the store-in register. The merge
+decision steers that write, through its row and its write mask, so it must be
+made in n+1 with time left to reach 18 banks. We therefore prepare most of it
+in the acceptance cycle and compare one entry, not all of them, in n+1.
 
-The banks are written a cycle later than in the base, for every store, since
-they have one write port. On a merge the data banks take the byte mask as
-their write mask and the target's row as address, and the mask banks take the
-store's mask as data and as write mask, so the stored mask becomes the OR of
-both. The target's scope widens and the spare entry is freed in the same
-cycle. The line counts behind the watermarks and the releases are raised only
-for a store that did not merge. A pick of the target one cycle after the
-decision reads the row after the merged write, so the target needs no mask
-from selection. The cases in which a store allocates instead of merging are
-listed in the interface specification, section Write combining.
+Each entry carries a youngest flag, set while it is the youngest entry of its
+wave. An entry that is pending (held and not yet picked), not a release and
+flagged is *open*. A pick moves an entry to the sending state at once, so a
+picked entry is never open. Since every wave has at most one youngest entry, a
+store's wave picks at most one open entry, its candidate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Write combining in the store-in stage
+   * - n
+     - ``st_wave`` is compared with the wave of every open entry, and the
+       one-hot candidate is registered with the line. The store's line and
+       wave are compared with the lookup at the port (made in n) and the one
+       in forward stage 2 (made in n-1), and the result is registered.
+   * - n+1
+     - The deciding cycle. The candidate's line address is read through a
+       one-hot mux and compared with the store's line, the lookup at the port
+       (made in n+1) is compared, and the candidate must still be pending.
+       The banks are written at the end of the cycle, either whole into the
+       store's own row, or into the candidate's row through the byte mask.
+       The own entry's tags are written as in the base, and the decision is
+       registered.
+   * - n+2
+     - A merged store gives its own entry back, and the target widens its
+       scope and takes its youngest flag back, unless a store of the same
+       wave is allocated in this cycle. The queued-line count behind the
+       watermarks and ``OCCUPANCY`` rise only for a store that did not merge.
+       The per-wave count of held lines that a new release waits for rose at
+       the allocation in n+1 and falls again with the merge.
+
+On a merge the data banks take the byte mask as their write mask and the
+target's row as address, and the mask banks take the store's mask as data and
+as write mask, so the stored mask becomes the OR of both. The cases in which a
+store allocates instead of merging are listed in the interface specification,
+section Write combining. The pipeline needs these bypasses and rules, and the
+pipeline model has each of them:
+
+- A store of the same wave accepted one cycle earlier is still in the
+  store-in register in n. Its own entry has no flag yet, and whether it merges
+  is known only at the end of n. A wave match with that store is registered
+  instead of the candidate, and in n+1 the candidate is the earlier store's
+  target if it merged and its own entry if not, both from the registered
+  decision. The two lines are compared in n, so no entry is read for them in
+  n+1. If the earlier store is a release, its own entry is the candidate and
+  is not open.
+- A store of the same wave accepted two cycles earlier has its decision in
+  the registers in n, while the flags still show it as allocated. The flags
+  are read through that decision: a merged store's own entry loses the flag,
+  and its target keeps it.
+- A pick of the candidate in n or earlier leaves it sending or drained in
+  n+1, and the store then allocates. This matters for a pick in n, whose row
+  is read at the end of n+1, the edge of the merged write. A pick in n+1
+  reads the row at the end of n+2, after the write, and the tags in n+3,
+  after the scope widened, so the merge goes ahead. The selection loop never
+  feeds the decision.
+- A lookup of the same wave and line made in n-1, n or n+1 stops the merge.
+  One made in n-1 reads the target's row at the end of n+1, the edge of the
+  write, and one made in n must not see the store at all. One made in n+1
+  would find the store's own entry in stage 2 (in n+2), which has tags but no
+  bytes, before the entry is given back.
+- The own entry of a merging store is taken out of the drain's candidates in
+  n+1 by the decision, so it is never picked, and it is freed at the end of
+  n+2. No lookup can match it, by the rule above.
+- A candidate is pending in n, and an entry is freed only after it drained,
+  so its tags cannot change before n+2. Its state and release bit are checked
+  again in n+1, since the candidate of a following store is read from the
+  decision register.
+- A release written in n+2 counts the held lines of its wave, and the count
+  still holds the own entry of a store that merges in that cycle. The merge is
+  taken off the release's count as it is loaded.
+- A core reset clears the valid bits of the store-in and decision registers
+  and every entry's state. The flags need no reset, since an entry that is
+  not pending is never open.
+
+Two paths end at the bank write pins in n+1 and are the longest of the drop.
+From the candidate register, the one-hot mux takes about five levels after
+the candidate's fan-out to 41 gates (two), the 41-bit compare five, the
+decision one, and the spread of the decision to the 18 banks and their row
+and byte selects four. That is 17 levels, or 850 ps with about 130 ps of
+wire, against the 860 ps that a bank input has. The follower's line is
+compared at acceptance, so its select does not lengthen this path. From the
+lookup port, the 430 ps outside leave (1066.667 - 32 - 430 - 55) / 1.05 =
+523 ps. The compare, the decision and the spread take ten levels, about
+500 ps, with 80 ps of wire. By this count neither path fits with gates of
+50 ps, and both rely on the faster threshold voltages, which repair uses
+for them. At placement with ideal clocks, the port path met by 6.9 ps and
+the candidate path was not among the worst (run 23), and sign-off times
+both on the routed layout. This is also the one place where a port reaches
+a macro pin without a register between them.
 
 Clocks, resets and modes
 ------------------------
@@ -697,8 +777,50 @@ model, and a run is chosen with ``+test=NAME``.
        off and on, a full pool, lookups beside stores, releases and scope
        widening. The base keeps every store in a line of its own.
 
-The sign-off command runs the bench on the RTL and the netlists, with coverage
-and mutants. A surviving mutant gets a better test. The project's own scripts
+A second bench, ``quire_sb_combine_tb``, covers the cases of the merge
+pipeline of release 1.1 that the first bench leaves out. It uses the same
+reference model and also predicts every grouping of a wave's stores that the
+rules allow, so that where they allow one, the drained lines and answers must
+match it exactly. Both revisions run it, and the base keeps every store in a
+line of its own. ``make bench`` runs both benches, and CI runs the second
+beside the sign-off command's run of the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives and checks
+   * - ``bypass``
+     - Three and four stores of one wave with gaps of 0 and 1 cycles, to
+       one line and to alternating lines, with a release or another wave's
+       store between them, where the earlier store allocates or merges.
+       Each pattern runs behind a held release (the merge is then
+       required), with no credit and with draining off.
+   * - ``pick``
+     - Single credits returned from six cycles before to two cycles after
+       the second store, so that the target is picked around the deciding
+       cycle. Where the ports cannot show the pick cycle, either outcome is
+       accepted, with no byte lost or repeated.
+   * - ``lookup``
+     - A lookup of the same wave and line from two cycles before to two
+       cycles after the second store, and lookups of other waves and lines.
+       Made in n-1, n or n+1 it stops the merge, and every answer is exact.
+   * - ``reuse``
+     - An entry freed and taken by another wave's store to the same line,
+       after which the first wave must not merge into it, and the target's
+       older lines acknowledged around the deciding cycle.
+   * - ``reset``
+     - ``rst_n`` falling from three cycles before to two after the second
+       store of a merge, then a full pool of new lines.
+   * - ``full``
+     - Merges into the youngest of 55 held lines, ``st_ready`` and
+       ``OCCUPANCY`` during them, and back-to-back merges that fill the
+       pool.
+
+The sign-off command runs the first bench on the RTL and the netlists, with
+coverage and mutants, which also count the second bench except at a
+release. A surviving mutant gets a better test. The project's own scripts
 cover a scan shift simulation through every chain, a short four-state
 simulation in which no control output is unknown after reset, the floorplan
 and scan targets (utilization, keep-outs, pin sides, macro orientation,
@@ -758,47 +880,60 @@ and site grid as 706 rows of 1,765 sites. This is the outline that both
 revisions keep. The final drop's 8% more logic was expected to move
 utilization to about 6,680 / 13,955 = 47.9%.
 
-The final drop's first synthesis came out well above that. Against the
-planned 51,000 instances (the base's 47,000 and about 8%), it holds 43,423,
-which is 26% more than the base's 34,344 rather than 8%.
+The final drop's first synthesis in release 1.0 came out well above that. It
+wrote the banks a cycle after the merge decision, so the whole line (1,024
+data and 128 mask bits) was held for a second cycle, and it compared the
+store's line and wave with all 56 entries. It landed at 52.4%. Release 1.1
+writes the banks in the base's cycle and compares one candidate entry, as
+described in Final drop.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
    * - Figure (first synthesis and placement)
      - ``quire_sb``
-     - ``quire_sb_wc``
+     - ``quire_sb_wc`` 1.0
+     - ``quire_sb_wc`` 1.1
    * - Synthesized instances, banks included
      - 34,344
      - 43,423
+     - 37,911
    * - Flip-flops
      - 9,879
      - 11,204
+     - 10,065
+   * - Clock gates, bank port gates included
+     - 1,122
+     - 1,304
+     - 1,141
    * - Standard-cell area, scan flip-flops in
      - 6,183 um2
      - 7,306 um2
+     - 6,644 um2
    * - Utilization of the core less banks
      - 44.3%
      - 52.4%
+     - 47.6%
    * - Placed cells
      - 48,192
      - 56,347
+     - 51,429
    * - Worst setup slack at SS, placed
      - +6.8 ps
      - +27.6 ps
+     - -30.5 ps
 
-Most of the difference comes from two parts of the merge that the estimate
-of 8% left out. The banks are written a cycle after the merge decision, so
-the whole line (1,024 data and 128 mask bits) is held for a second cycle in
-the store-in stage, which adds 1,223 flip-flops, 182 clock gates and about
-400 um2. The store's line and wave are compared with all 56 entries, a
-compare as wide as forwarding's stage 2, and together with the lookup
-compares, the write-mask selection and the changes to the entry table that
-adds about 7,600 logic cells and 590 um2. The drop therefore lands at 52.4%
-in the base's outline, not near 48%. We kept the outline, since the
-requirements fix it from the base netlist, and checked that the drop places,
-routes and closes in it (runs/ records).
+Release 1.1 adds 10.4% to the base's instances and 7.5% to its cell area,
+near the 8% that the requirements expected. The 186 new flip-flops are the
+one-hot candidate with three more bits of the store-in register (59), the
+decision register with its one-hot target (71) and the youngest flags (56),
+and the logic is the candidate's
+wave compare at every entry, the one-hot mux of 41 address bits, three
+lookup compares and the byte write mask. The worst path at placement was the
+held-line count after an acknowledgment (``held_count_q``), which repair
+closes after the clock tree, as in the base. We kept the outline, since the
+requirements fix it from the base netlist.
 
 RTL freeze
 ----------
