@@ -5,9 +5,9 @@ Quire-SB is the compute unit's scoped store buffer. Its plan was reviewed
 before design work from the requirements and the plan alone, by working
 concrete cases through it and recomputing its budgets. Every finding below has
 a failing case, and the plan or the interface specification was changed for
-it. Bench runs are named by their ``+test=`` argument, and the Murphi models
-``messages`` and ``pipeline`` run under ``make model``. Rows R1 to R4, C2 and
-C3 concern write combining, which is built only in the final drop
+it unless its outcome says otherwise. Bench runs are named by their ``+test=`` argument, and the Murphi models
+``messages`` and ``pipeline`` run under ``make model``. Rows R1 to R4, C2, C3 and M1
+to M8 concern write combining, which is built only in the final drop
 ``quire_sb_wc``.
 
 Findings
@@ -35,9 +35,9 @@ Findings
      - high
      - The selector picks entry A as a store merges into it. A drains
        without the new bytes and the store is lost when A is freed.
-     - The merge is decided a cycle early and registered. No merge into a
-       picked entry, and a pick in the deciding cycle cancels the merge
-       (C2).
+     - No merge into a picked entry. In release 1.0 a pick in the deciding
+       cycle cancelled the merge (C2). In release 1.1 the banks are written
+       before such a pick reads them, and it takes the merge (M4).
      - ``pipeline`` model, ``+test=combine`` (gaps of 0 to 4 cycles with
        draining on)
    * - R3
@@ -152,8 +152,10 @@ A second reading of the plan found six further cases.
      - high
      - The selector picks the merge target in the cycle in which the merge
        is decided.
-     - Rule in the specification. The merge is cancelled and the store goes
-       to a spare entry reserved at acceptance. Built in ``quire_sb_wc``.
+     - Rule in the specification for release 1.0: the merge is cancelled
+       and the store goes to a spare entry reserved at acceptance. Release
+       1.1 writes the banks in the deciding cycle, before the pick reads
+       the row, so the merge goes ahead (M4).
      - ``pipeline`` model, ``+test=combine`` (gaps of 0 to 4 cycles with
        draining on, either outcome checked in full)
    * - C3
@@ -185,3 +187,100 @@ A second reading of the plan found six further cases.
      - Fixed in the specification. The load-store unit repeats the lookup
        and takes no bytes from the L1.
      - ``+test=forward``
+
+Merge pipeline of release 1.1
+-----------------------------
+
+Release 1.1 of the final drop writes the banks in the base's cycle and
+compares one candidate entry (the plan, Final drop). The new pipeline was
+reviewed from the requirements, the plan and the interface specification, by
+working gaps of 0 to 4 cycles, picks, lookups in each forward stage,
+releases, acknowledgments, a full pool, a core reset and the two bank-write
+budgets through it. The second bench is ``quire_sb_combine_tb``, whose runs
+are named like the first bench's. The fault entries are the sign-off
+configuration's ``[[fault]]`` patches. Rule C2 changes with it: a pick of the
+target in the deciding cycle no longer cancels the merge, since its read now
+comes a cycle after the write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - M1
+     - high
+     - A release of a wave is accepted in n, and a store of that wave and
+       line in n+1. The store follows the release through the decision
+       register, whose own entry is pending and unpicked, and merges into
+       the release.
+     - Fixed in the plan and built. The deciding cycle checks the release
+       bit of the candidate as well as its state.
+     - ``pipeline`` model (merge into a release asserted), fault
+       ``merge_into_release``, second bench ``bypass``
+   * - M2
+     - high
+     - A store merges in n+1. At the edge that restores its target's
+       youngest flag, a store of the same wave is allocated, and both
+       entries are flagged. A later store merges into the older one, past
+       a release or into two rows.
+     - Fixed in the plan and built. A same-wave allocation in that cycle
+       wins over the restore.
+     - ``pipeline`` model (``TARGET_FLAG_RESTORED``, one open entry per
+       wave), fault ``merge_past_release``, ``+test=mixed``
+   * - M3
+     - high
+     - A release written in n+2 loads its count of held lines while a
+       store of its wave merges, and either misses an older line or counts
+       the merged store's own entry.
+     - Fixed in the plan. The count rises at the allocation in n+1 and
+       falls with the merge, and the merge is taken off a release's count
+       as it is loaded, as release 1.0 already did.
+     - ``pipeline`` model (``MERGE_NOT_COUNTED``, line count), second
+       bench ``bypass`` (releases between stores)
+   * - M4
+     - medium
+     - The plan's entry states had no picked state, so a target picked in
+       n read as pending in n+1 and would merge at the edge of its read.
+     - Fixed in the plan. Pending means held and not yet picked, and a
+       pick moves the entry to sending at once.
+     - ``pipeline`` model (``CANDIDATE_RECHECKED``), fault
+       ``merge_into_picked``, second bench ``pick``
+   * - M5
+     - medium
+     - From the lookup port to the bank write pins the plan counted nine
+       levels against a budget taken from the output formula. Recounted,
+       ten levels and 580 ps against 523 ps, and the path breaks the rule
+       that every port is registered.
+     - Budget recounted in the plan. The proposed fix, masking the merged
+       store's own entry in stage 2 instead of stopping the merge, would
+       change a rule at the ports (a lookup made in n+1 stops the merge),
+       which the specification keeps. The path is left to faster cells and
+       timed at sign-off: +6.9 ps at placement and +62.4 ps at sign-off,
+       where it is the worst setup path (run 23).
+     - ``slack`` at sign-off, runs/18_merge_in_write_cycle.rst
+   * - M6
+     - medium
+     - From the candidate register to the bank write pins the plan left
+       out the candidate's fan-out and the follower's select, 16 to 18
+       levels against 860 ps.
+     - Recounted in the plan. The follower's line is compared at
+       acceptance, so its select is off the mux path. Timed at sign-off on
+       run 23, where it is not the worst path.
+     - ``slack`` at sign-off
+   * - M7
+     - low
+     - The specification said that exactly ``ENTRIES`` lines are accepted
+       with no drains, and gave no cycle for ``st_ready`` after a spare
+       comes back.
+     - Fixed in the specification. Merged stores take no line, and a spare
+       given back lets ``st_ready`` rise in n+4.
+     - second bench ``full``
+   * - M8
+     - low
+     - The plan's measured figures were release 1.0's.
+     - The plan gives both releases' first synthesis.
+     - the plan, Measured at first synthesis

@@ -4,118 +4,134 @@ What write combining cost
 The final drop ``quire_sb_wc`` adds same-wave write combining to the base
 revision ``quire_sb`` and keeps its outline, pins, rows and bank placement.
 Both revisions go through the same scripts with the same settings. The table
-sets the two side by side. Figures marked "sign-off" come from the sign-off
-runs recorded in runs/17_signoff_both.rst (base on run 20's layout, final
-drop on run 22's), "own check" from ``make signoff-scripts`` on the same
-layouts, and the rest from the flow's stage reports of those runs and the
-first synthesis (the plan, Measured at first synthesis).
+sets the base beside both releases of the final drop. Figures marked
+"sign-off" come from the sign-off runs recorded in runs/17_signoff_both.rst
+(base on run 20's layout, release 1.0 on run 22's) and
+runs/18_merge_in_write_cycle.rst (release 1.1 on run 23's), "own check" from
+``make signoff-scripts`` on the same layouts, and the rest from the flow's
+stage reports of those runs and the first synthesis (the plan, Measured at
+first synthesis).
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 18 18 20
+   :widths: 40 15 15 15 15
 
    * - Figure
      - ``quire_sb``
-     - ``quire_sb_wc``
+     - ``quire_sb_wc`` 1.0
+     - ``quire_sb_wc`` 1.1
      - Source
-   * - Standard-cell area, base netlist with scan, before tree and repair
+   * - Standard-cell area, netlist with scan, before tree and repair
      - 6,183 um2
      - 7,306 um2
+     - 6,644 um2
      - first synthesis
    * - Utilization of the core less banks (13,955 um2)
      - 44.3%
      - 52.4%
+     - 47.6%
      - floorplan check
    * - Synthesized instances
      - 34,326
      - 43,405
+     - 37,893
      - sign-off
+   * - Flip-flops and clock gates
+     - 9,879 and 1,122
+     - 11,204 and 1,304
+     - 10,065 and 1,141
+     - first synthesis
    * - Routed instances
      - 56,057
      - 65,989
-     - run 20, run 22
+     - 59,564
+     - runs 20, 22, 23
    * - Cell area, routed
      - 7,557 um2
      - 8,747 um2
+     - 8,026 um2
      - sign-off
    * - Worst setup slack at SS
      - +111.2 ps
      - +29.9 ps
+     - +62.4 ps
      - sign-off
    * - Total negative slack
+     - 0
      - 0
      - 0
      - sign-off
    * - Worst hold slack at FF
      - +2.9 ps
      - +7.1 ps
+     - +11.4 ps
      - sign-off
    * - Insertion delay at SS / FF
      - 282.1 / 170.9 ps
      - 287.7 / 173.6 ps
+     - 283.2 / 171.3 ps
      - own check
    * - Skew at SS / FF
      - 23.1 / 15.3 ps
      - 35.7 / 22.9 ps
+     - 20.5 / 14.5 ps
      - own check
    * - Hold buffers
      - 7,046
      - 7,983
-     - run 20, run 22
+     - 6,922
+     - runs 20, 22, 23
    * - Static IR drop, worst rail
      - 1.78% (VDD)
+     - 1.85% (VDD)
      - 1.85% (VDD)
      - sign-off
    * - Power at the workload, TT
      - 131.1 mW
      - 141.3 mW
+     - 137.8 mW
      - sign-off
    * - Global-route overflow after repair
      - 6 edges
      - 88 edges
-     - run 20, run 22
+     - 39 edges
+     - runs 20, 22, 23
 
 Where the cost came from
 ------------------------
 
-The requirements expected about 8% more logic, which would have put the final
-drop near 48%. It came out at 26% more instances and 18% more standard-cell
-area, and lands at 52.4%. Three parts of the merge make up the difference.
+The requirements expected about 8% more logic, which would put the final
+drop near 48%. Release 1.1 adds 10.4% to the base's instances and 7.5% to its
+standard-cell area, and lands at 47.6%. Release 1.0 had added 26% and 18%,
+and landed at 52.4%.
 
-The compare on the store-in path checks the store's line and wave against
-every entry that can take a merge, one cycle after acceptance, and against the
-lookups in forward stages 1 to 3. It is as wide as forwarding's stage 2.
-Together with the entry table's youngest-of-wave flags, the merge's row and
-write-mask selection and the changes to the counts, the logic grew by about
-7,600 cells and 590 um2 at synthesis. The compare was the new worst path at
-placement (+27.6 ps at SS, run 21), but after the tree and routing the event
-counters in the register block are worse again.
+Release 1.0 wrote the banks a cycle after the merge decision, so the whole
+line (1,024 data and 128 mask bits) was held a second cycle in the store-in
+stage, with 1,223 flip-flops and 182 clock gates (about 400 um2). It also
+compared the store's line and wave with every entry that could take a merge,
+one cycle after acceptance, a compare as wide as forwarding's stage 2, and
+with its selection that was about 7,600 cells and 590 um2.
 
-The write-mask fan-out follows from writing the banks a cycle after the
-decision. The whole line (1,024 data and 128 mask bits) is held for a second
-cycle in the store-in stage, which adds 1,223 flip-flops and 182 clock gates
-(about 400 um2), and the store's byte mask now drives the write mask of every
-bank instead of a constant. The overflowing global-route edges lie just east
-of the bank columns (run 22); we did not trace which nets crowd them.
-
-The release eligibility change is small in area. A merged store allocates its
-spare entry and gives it back a cycle later, and the line counts behind the
-watermarks and releases are raised only when a store did not merge. The
-queued-line count is therefore prepared one below, at and one above its
-register, so that the late merge decision only selects.
+Release 1.1 writes the banks in the base's cycle, so the line is held once.
+It finds the wave's open entry at acceptance with a 5-bit wave compare at
+every entry against the youngest flags, and in the next cycle reads only that
+entry's line through a one-hot mux and compares it. Its 186 new flip-flops
+are the one-hot candidate, the decision register with its one-hot target and
+the youngest flags. The rest is the mux, three lookup compares, the byte
+write mask and the late line count of release 1.0, about 460 um2 in all.
 
 What it left of the margins
 ---------------------------
 
-Setup still closes in both revisions, with +111.2 ps in the base and
-+29.9 ps in the final drop, whose worst path is again the event counters'
-carry. Hold at FF is thin in the base (+2.9 ps at the write data of the first
-mask bank) and +7.1 ps in the final drop. The clock tree grew with the 1,325
-extra flip-flops, and insertion and skew stay far inside the 350 ps and 80 ps
-limits. Power at the workload rose by 10.2 mW: 4.2 mW in the banks (an
-estimate, from their typical view), 2.7 mW in the flip-flops, 1.5 mW in the
-clock tree and 1.8 mW in the logic. The static drop is set by the banks and
-rose from 1.78% to 1.85%. The routing margin
-is what the final drop spent most of: 88 overflowing gcell edges at global
-route against 6, all with free tracks, and detailed routing closed both with
-no violation. A larger final drop would need a larger outline.
+Release 1.1's worst setup path at sign-off is the merge itself: a lookup at
+the port stops a merge that is written to the banks in the same cycle, so
+``lk_addr`` reaches the mask banks' write mask through the lookup compare
+and the decision, with +62.4 ps at SS. This is the one path on which a port
+reaches a macro pin with no register between them. Hold at FF is +11.4 ps at
+the store mask's input register. The clock tree is as balanced as the base's,
+and insertion and skew stay far inside the 350 ps and 80 ps limits. Power at
+the workload is 6.7 mW above the base's, against 10.2 mW in release 1.0, and
+the bank power in both is an estimate from the bank's typical view. Global
+routing overflows at 39 gcell edges after repair, all with free tracks,
+against 6 for the base and 88 for release 1.0, and detailed routing closed
+every revision with no violation.
