@@ -36,3 +36,7 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 22,16_final_drop_layout,detailed route (extracted),20.0,0.0,11.5,88,0,8919.8,65989
 20,17_signoff_both,sign-off,111.2,0.0,2.9,6,0,7557.2,56057
 22,17_signoff_both,sign-off,29.9,0.0,7.1,88,0,8746.9,65989
+23,18_merge_in_write_cycle,global placement,-30.5,-54.6,-10.5,not run,not routed,7387.8,51429
+23,18_merge_in_write_cycle,global route,26.8,0.0,15.0,39,not routed,8198.8,59564
+23,18_merge_in_write_cycle,detailed route (extracted),49.3,0.0,13.1,39,0,8198.8,59564
+23,18_merge_in_write_cycle,sign-off,62.4,0.0,11.4,39,0,8026.0,59564

@@ -20,18 +20,18 @@ quire_sb,wire_length_um,474842
 quire_sb_wc,bench_drain_lines_per_kcycle,1000
 quire_sb_wc,bench_forward_latency_cycles,4
 quire_sb_wc,bench_lookups_per_kcycle,1000
-quire_sb_wc,bench_merged_stores,257
+quire_sb_wc,bench_merged_stores,261
 quire_sb_wc,bench_store_lines_per_kcycle,1000
-quire_sb_wc,cell_area_um2,8746.92
+quire_sb_wc,cell_area_um2,8025.97
 quire_sb_wc,core_area_um2,18168
 quire_sb_wc,die_area_um2,18790.3
 quire_sb_wc,excepted_endpoints,8
 quire_sb_wc,exceptions,6
-quire_sb_wc,hold_slack_ns,0.007071
+quire_sb_wc,hold_slack_ns,0.011377
 quire_sb_wc,max_delays_ns,1.06667
 quire_sb_wc,period_ns,1.06667
-quire_sb_wc,power_mw,141.308
-quire_sb_wc,setup_slack_ns,0.029852
-quire_sb_wc,synth_cells,43405
-quire_sb_wc,timed_endpoints,57389
-quire_sb_wc,wire_length_um,539537
+quire_sb_wc,power_mw,137.796
+quire_sb_wc,setup_slack_ns,0.062398
+quire_sb_wc,synth_cells,37893
+quire_sb_wc,timed_endpoints,52507
+quire_sb_wc,wire_length_um,517069
