@@ -68,7 +68,9 @@ line with one ``dr_id``, and it differs from a plain line in three ways:
 
 A store merges only into the youngest entry of its own wave, only when no
 release and no other line of the wave lies behind that entry, and never into
-a release or into a line that has been picked for drain. The merge therefore
+a release or into a line that was picked for drain before the merge was
+decided. A line picked in the deciding cycle is read after the merged write,
+so it leaves with both stores' bytes. The merge therefore
 moves no byte past a release or past another line of the same wave, and
 lines of different waves are never merged. The L1 sees the same order of
 lines for each wave as it would from the base revision with the two stores
@@ -230,7 +232,7 @@ Scan and modes
 There are 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 clock leaf after the clock tree, and their order is found in the hand-off
 netlist. The base revision's chains hold 617 or 618 flip-flops and the final
-drop's 700 or 701, so a full shift at 100 MHz takes 6.2 us and 7.0 us. Every
+drop's 629 or 630, so a full shift at 100 MHz takes 6.2 us and 6.3 us. Every
 flip-flop is an inverting scan cell (its scan output is QN), so the parent's
 test program takes each chain's inversions from the netlist.
 ``test_mode`` high holds both internal resets inactive, so that a reset input
@@ -308,11 +310,15 @@ and the same pins, layer for layer and rectangle for rectangle.
 
 The two revisions' abstracts are therefore interchangeable, and so are their
 pin positions and port budgets. Their timing views differ where the final
-drop's logic meets the ports. The largest difference is at ``lk_addr`` and
-``lk_wave``: a lookup made in the deciding cycle of a merge is compared with
-the store straight from the pins, so their setup arcs at SS are about 260 ps
-(``lk_addr``) and 140 ps (``lk_wave``) longer in ``quire_sb_wc`` than in the
-base, and still within the 430 ps budget. Every other arc differs by less than
-about 70 ps, from the different placement and tree, and the clock insertion
-on ``clk`` differs by a few picoseconds. The parent must time the final drop
+drop's logic meets the ports. In release 1.1 a lookup at the port stops a
+merge that is written to the banks in the same cycle, and a store's line and
+wave are compared with the open entries and the lookups in its acceptance
+cycle. The setup arcs at SS of the worst bit are therefore longer in
+``quire_sb_wc`` than in the base: ``lk_addr`` 207 ps (base -111 ps),
+``lk_wave`` 198 ps (-99 ps), ``st_addr`` 182 ps (-92 ps) and ``st_wave``
+168 ps (-111 ps). The ``lk_`` arcs end at the banks' write-mask and address
+pins. All stay well within the 430 ps budget, which leaves 637 ps before the
+edge. Every other arc differs by less than about 100 ps, from the different
+placement and tree, and the clock insertion on ``clk`` differs by a few
+picoseconds. The parent must time the final drop
 with its own views.
