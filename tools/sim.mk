@@ -23,7 +23,7 @@ toml = $(shell python3 -c "import tomllib; d = tomllib.load(open('$(EXTRA_CONFIG
 EXTRA_TOP := $(call toml,d['extra_bench'][0]['top'])
 EXTRA_FILES := $(call toml,' '.join(d['extra_bench'][0]['files']))
 
-.PHONY: bench xcheck
+.PHONY: bench bench-extra xcheck
 
 $(BENCH_DIR)/obj/Vquire_sb_tb: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
@@ -31,9 +31,13 @@ $(BENCH_DIR)/obj/Vquire_sb_tb: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
 	  $(addprefix +define+,$(RTL_DEFINES)) --top-module quire_sb_tb -Mdir $(BENCH_DIR)/obj $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; exit 1)
 
+# The second bench's stimulus becomes one large coroutine, which takes the C++
+# compiler over ten minutes to optimise; unoptimised it builds in under two and
+# its six runs still take about three seconds.
 $(BENCH_DIR)/extra/V$(EXTRA_TOP): $(SIM_MODELS) $(RTL_FILES) $(EXTRA_FILES)
 	mkdir -p $(BENCH_DIR)/extra
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $(addprefix +define+,$(RTL_DEFINES)) --top-module $(EXTRA_TOP) -Mdir $(BENCH_DIR)/extra $(SIM_MODELS) $(RTL_FILES) $(EXTRA_FILES) \
 	  > $(BENCH_DIR)/extra_build.log 2>&1 || (tail -20 $(BENCH_DIR)/extra_build.log; exit 1)
 
@@ -60,6 +64,14 @@ bench: $(BENCH_DIR)/obj/Vquire_sb_tb $(BENCH_DIR)/extra/V$(EXTRA_TOP)
 	  > $(BENCH_DIR)/extra_plusargs.txt
 	@status=0; total=0; passed=0; failed=0; \
 	$(call run_bench,$(BENCH_DIR)/obj/Vquire_sb_tb,$(BENCH_DIR)/plusargs.txt,) \
+	$(call run_bench,$(BENCH_DIR)/extra/V$(EXTRA_TOP),$(BENCH_DIR)/extra_plusargs.txt,$(EXTRA_TOP).) \
+	echo "all runs: $$total ms"; echo "$$passed passed, $$failed failed"; exit $$status
+
+# The second bench alone, for CI, where the sign-off command runs the first
+bench-extra: $(BENCH_DIR)/extra/V$(EXTRA_TOP)
+	@python3 -c "import tomllib; [print(p) for p in tomllib.load(open('$(EXTRA_CONFIG)', 'rb'))['extra_bench'][0]['plusargs']]" \
+	  > $(BENCH_DIR)/extra_plusargs.txt
+	@status=0; total=0; passed=0; failed=0; \
 	$(call run_bench,$(BENCH_DIR)/extra/V$(EXTRA_TOP),$(BENCH_DIR)/extra_plusargs.txt,$(EXTRA_TOP).) \
 	echo "all runs: $$total ms"; echo "$$passed passed, $$failed failed"; exit $$status
 
