@@ -112,8 +112,8 @@ check-floorplan: place
 
 ci: place equivalence early check-floorplan
 
-# What CI runs: the sign-off command's checks on the sources, the four-state reset
-# check, then the layout through placement with its checks
+# What CI runs: the sign-off command's checks on the sources, the second bench,
+# the four-state reset check, then the layout through placement with its checks
 function:
 	signoff run signoff/$(REVISION).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function
 
@@ -136,7 +136,7 @@ test:
 	$(MAKE) --no-print-directory check-pins
 
 test-%:
-	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function xcheck xcheck-bad ci
+	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function bench-extra xcheck xcheck-bad ci
 
 # Pins, outline, rows and banks of the final drop against the base, on the placed
 # layouts (CI) or the final ones. The bad case has one pin moved and must fail by it.
