@@ -23,45 +23,47 @@ beside the banks, and the thin red lines are the tree down to the clock gates.
 Hold and repair buffers are light grey. Power wires, fill and taps are not
 drawn.
 
-**Status: both revisions are signed off.** Release 1.0 (below) rebuilt both
+**Status: both revisions are signed off.** Release 1.1 (below) rebuilt both
 from a clean checkout and gave SIGNOFF PASS under the release bars for each,
-with an empty pending list, and the project's own checks and the pin check of
-the two final layouts passed. The layouts it built are byte for byte those of
-run 20 (`quire_sb`) and run 22 (`quire_sb_wc`), whose records are in `runs/`.
-The final drop lands at 52.4% utilization in the base's outline, not near the
-48% that the requirements expected, because its logic came out 26% larger
-than the expected 8% (doc/drop_cost.rst). The thinnest margin is hold at FF at
-a bank's write data, +2.9 ps in the base.
+and the project's own checks and the pin check of the two final layouts
+passed. In release 1.1 the final drop writes the banks in the base's cycle and
+compares one candidate entry for a merge, which brought it from 52.4% to
+47.6% utilization in the base's outline, near the 48% that the requirements
+expect (doc/drop_cost.rst). The base revision is unchanged: its netlist and
+layout are byte for byte those of release 1.0. The thinnest margin is hold at
+FF at a bank's write data, +2.9 ps in the base.
 
 ## Targets and results
 
-Figures come from the sign-off runs of release 1.0 on runs 20 and 22 (and the
-same figures from runs/17_signoff_both.rst), or from the project's own checks
-on the same layouts, unless the row names another source.
+Figures come from the sign-off runs on run 20 (`quire_sb`, recorded in
+runs/17_signoff_both.rst) and run 23 (`quire_sb_wc`, recorded in
+runs/18_merge_in_write_cycle.rst), which release 1.1 rebuilt and judged
+again, or from the project's own checks on the same layouts, unless the row
+names another source.
 
 | target (the specification's) | `quire_sb` | `quire_sb_wc` | source |
 |---|---|---|---|
-| core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | +111.2 ps worst setup | +29.9 ps | sign-off |
-| hold with 8 ps uncertainty, at SS and FF | +2.9 ps worst, at FF | +7.1 ps | sign-off |
-| port budgets 430 / 530 / 480 / 1,070 ps | met; port register skew 11.9 ps | met; port register skew 19.1 ps | sign-off |
-| insertion delay at most 350 ps | 282.1 ps SS, 170.9 ps FF | 287.7 ps SS, 173.6 ps FF | own check |
-| skew at most 80 ps | 23.1 ps SS, 15.3 ps FF | 35.7 ps SS, 22.9 ps FF | own check |
-| SLVT at most 28% of cells | 3.2% | 2.3% | own check |
-| outline twice as tall as wide, 44% utilization of the base netlist | 95.31 x 190.62 um, 44.3% | same outline, 52.4% (about 48% expected) | own check |
+| core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | +111.2 ps worst setup | +62.4 ps | sign-off |
+| hold with 8 ps uncertainty, at SS and FF | +2.9 ps worst, at FF | +11.4 ps, at FF | sign-off |
+| port budgets 430 / 530 / 480 / 1,070 ps | met; port register skew 11.9 ps | met; port register skew 12.5 ps | sign-off |
+| insertion delay at most 350 ps | 282.1 ps SS, 170.9 ps FF | 283.2 ps SS, 171.3 ps FF | own check |
+| skew at most 80 ps | 23.1 ps SS, 15.3 ps FF | 20.5 ps SS, 14.5 ps FF | own check |
+| SLVT at most 28% of cells | 3.2% | 1.7% | own check |
+| outline twice as tall as wide, 44% utilization of the base netlist | 95.31 x 190.62 um, 44.3% | same outline, 47.6% (about 48% expected) | own check |
 | die area 18,780 to 18,800 um2 | 18,790 um2 | 18,790 um2 | sign-off |
 | same pins, pin positions, rows and banks in both revisions | reference | 0 of 3,926 pins differ | own check |
 | signals on M1 to M7, power on M8 and M9, pins on M4 and M6 | met | met | own check |
-| static IR drop at most 3% per rail | 1.78% VDD, 1.63% VSS | 1.85% VDD, 1.70% VSS | sign-off |
-| about 47,000 instances (51,000 after the drop) and 18 macros | 34,326 synthesized, 56,057 routed | 43,405 synthesized, 65,989 routed | sign-off, runs 20 and 22 |
-| one line in, one lookup and one line out per cycle | 1,000, 1,000 and 1,000 per 1,000 cycles | the same, 257 stores merged | bench `workload` |
+| static IR drop at most 3% per rail | 1.78% VDD, 1.63% VSS | 1.85% VDD, 1.69% VSS | sign-off |
+| about 47,000 instances (51,000 after the drop) and 18 macros | 34,326 synthesized, 56,057 routed | 37,893 synthesized, 59,564 routed | sign-off, runs 20 and 23 |
+| one line in, one lookup and one line out per cycle | 1,000, 1,000 and 1,000 per 1,000 cycles | the same, 261 stores merged | bench `workload` |
 | forward return within 5 cycles | 4 cycles | 4 cycles | bench `workload` |
 | DRC, LVS, routing | no marker beyond a stock block's; 0 opens, shorts or router markers | the same | sign-off |
 
 Figures on paths through the banks, and the banks' power and drop, rest on
 their typical-only view and are estimates. Sign-off adds the specification's
 1.2 mW per bank to the view's own power, so the drop is pessimistic. Power at
-the workload is 131.1 mW for the base and 141.3 mW for the final drop, of
-which the banks take about 106 mW.
+the workload is 131.1 mW for the base and 137.8 mW for the final drop, of
+which the banks take about 106 to 110 mW.
 
 ## Release 1.0
 
@@ -98,20 +100,29 @@ modes); they are built, not committed.
 
 ## What is open
 
-- The final drop's utilization is 52.4%, above the 48% that the requirements
-  expected, for the reasons in doc/drop_cost.rst. It routes and closes in the
-  outline, with 88 overflowing gcell edges at global route (6 in the base),
-  all with free tracks.
 - Hold at FF is +2.9 ps in the base at a mask bank's write data, where global
   routing priced a 141 um wire at 58 ps and extraction at 27 ps
   (runs/15_scan_by_leaf.rst). It passes, but leaves little for a parent's
   flat timing.
-- About 7,000 hold buffers remain in each revision. Stitching the chains by
-  clock leaf removed a quarter; the rest serve input ports, whose minimum
-  delay is zero from the mean clock arrival, and the banks' 50 ps hold.
+- About 7,000 hold buffers remain in each revision (7,046 in the base, 6,922
+  in the final drop). Stitching the chains by clock leaf removed a quarter;
+  the rest serve input ports, whose minimum delay is zero from the mean clock
+  arrival, and the banks' 50 ps hold.
+- In the final drop a lookup at the port stops a merge that is written to the
+  banks in the same cycle, so `lk_addr`, `lk_wave` and `lk_valid` reach the
+  banks' write pins with no register between them. It is the final drop's
+  worst setup path (+62.4 ps at SS), and the only place where a port is not
+  registered at the edge (doc/integration.rst gives the arcs).
+- The cycle in which the selector picks a line is not visible at the ports,
+  so neither bench can tell the final drop's rule for a pick in the deciding
+  cycle (the merge goes ahead) from release 1.0's (the merge was cancelled).
+  The pipeline model checks it, with a coverage point on that case.
 - The reached-scope flip-flops never decide a free under the drain port's
-  rules (tb/mutants.rst lists the four surviving mutants and why no input
-  reaches them).
+  rules, and the open-entry flags' release test is repeated in the deciding
+  cycle (tb/mutants.rst lists the surviving mutants and why no input reaches
+  them; tb/pending lists the final drop's new one).
+- The pipeline model's write-combining configuration takes about 225 s, near
+  the five minutes that a model may run.
 
 ## Tools
 
@@ -132,10 +143,10 @@ Every command takes `REVISION=quire_sb` (the default) or
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs, for both revisions side by side: lock, design, bench, coverage and mutants in sign-off, the four-state reset check, `make ci`, then the pin check of the two placed layouts |
+| `make test` | what CI runs, for both revisions side by side: lock, design, bench, coverage and mutants in sign-off, the second bench, the four-state reset check, `make ci`, then the pin check of the two placed layouts |
 | `make ci` | synthesis, floorplan, placement with scan, equivalence to the RTL, the early sign-off run on the placed DEF, and the floorplan check with its bad case |
 | `make frozen-equivalence` | the base revision's synthesized netlist against the RTL frozen at d324de6 |
-| `make bench` | every testbench run in Verilator |
+| `make bench` | every run of both testbenches in Verilator (`make bench-extra`: the second bench alone) |
 | `make model` | the Murphi models and their bad inputs (outside CI, about ten minutes) |
 | `make final` | the layout from the RTL to the routed GDS, DEF and netlist |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) and their check |
@@ -151,7 +162,7 @@ minutes in a clean clone of commit b723426 with an empty HOME.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; the define `QSB_WRITE_COMBINING` selects the final drop |
-| `tb/` | the testbench, its reference model, the four-state and scan shift benches, the simulation models of the bank and clock gate, and the mutants that no input reaches |
+| `tb/` | the testbench, its reference model, the write-combining bench, the four-state and scan shift benches, the simulation models of the bank and clock gate, the mutants that no input reaches and the pending list |
 | `model/` | Murphi models of the drain messages and of the drain and forward pipeline |
 | `constraints/` | the SDC for the functional and shift modes |
 | `flow/` | floorplan, pin, power-grid, scan, clock-trunk, repair and view scripts and the layout settings |
@@ -160,5 +171,5 @@ minutes in a clean clone of commit b723426 with an empty HOME.
 | `designs/` | the design descriptions that sign-off reads, one per revision |
 | `doc/` | the plan, the interface specification, integration notes, the review table and the note on what write combining cost |
 | `runs/` | the table of runs, a record of each run that decided something, the recorded sign-off figures and the pictures |
-| `tests/cases/` | bad inputs of the floorplan and pin checks |
+| `tests/cases/` | bad inputs of the floorplan and pin checks, and the write-combining faults that sign-off plants |
 | `tools/` | everything that names the team's own tools |
