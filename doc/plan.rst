@@ -947,3 +947,9 @@ failing test, and the final drop's changes come as their own revision. The
 base netlist's standard-cell area, 6,183 um2 with the scan flip-flops, and the
 outline of 95.31 x 190.62 um that 44% gives are the figures for the limits.
 
+Release 1.1 changed the final drop's merge logic after the freeze, for its
+area (Final drop, and the review rows M1 to M8 in the Quire-SB design
+review). The base revision's synthesized netlist is still proved equal to
+the frozen RTL (``make frozen-equivalence``), and it is byte for byte the
+netlist of release 1.0.
+
