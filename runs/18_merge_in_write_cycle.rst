@@ -89,6 +89,10 @@ typical view only, and sign-off adds the specification's 1.2 mW per bank to
 it. The worst hold at FF is now at the store mask's input register
 (``st_mask[20]``), with 11.4 ps.
 
-What was not run on this layout: the ``[[fault]]`` entries and the second
-bench, which came after it, and ``make model`` with the RTL (the models are
-separate from the RTL and ran on their own).
+Release 1.1 (README) rebuilt this layout from a clean checkout of commit
+862a506 and judged it under the release bars, with the ``[[fault]]`` entries
+and the second bench in the configuration: SIGNOFF PASS with 29 checks, the
+faults 7 of 7 and the record 20 of 20. Its database, DEF and netlist are
+byte for byte those of run 23, and its GDS differs only in the dates that a
+GDS file records. ``make model`` ran on the committed models (12 of 12 bad
+inputs give a counterexample); the models are separate from the RTL.

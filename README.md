@@ -65,19 +65,13 @@ their typical-only view and are estimates. Sign-off adds the specification's
 the workload is 131.1 mW for the base and 137.8 mW for the final drop, of
 which the banks take about 106 to 110 mW.
 
-## Release 1.0
+## Release 1.1
 
 `make signoff SIGNOFF_FLAGS=--release` ran once from a clean checkout of
-commit 8d55801 with an empty `build/`, at the flow's 8 threads, in 136 minutes.
-It rebuilt both
-revisions from the RTL to the GDS and the hand-off views, ran the whole
-sign-off with `--release` on each, one after the other, then the project's own
-checks, and compared the two final layouts' pins. During the base revision's
-sign-off run the checkout was moved forward to commit 6836a10, which adds the
-final drop's four recorded timing figures to `runs/signoff.csv` (the release
-compares its figures with that record) and changes only documents besides; no
-input of either layout or sign-off configuration differs between the two
-commits. The run ended with:
+commit 862a506 with an empty `build/`, at the flow's 8 threads, in 83 minutes.
+It rebuilt both revisions from the RTL to the GDS and the hand-off views, ran
+the whole sign-off with `--release` on each, one after the other, then the
+project's own checks, and compared the two final layouts' pins. It ended with:
 
     quire_sb: layout and views built, SIGNOFF PASS, own checks 6 passed, 0 failed
     quire_sb_wc: layout and views built, SIGNOFF PASS, own checks 6 passed, 0 failed
@@ -85,18 +79,28 @@ commits. The run ended with:
 
 | figure | `quire_sb` | `quire_sb_wc` |
 |---|---|---|
-| verdict (28 checks; lock, frozen, antenna, rebuilt, levels and faults not applicable) | SIGNOFF PASS | SIGNOFF PASS |
-| worst setup at SS / hold at FF | +111.2 / +2.9 ps | +29.9 / +7.1 ps |
+| verdict | SIGNOFF PASS, 28 checks (lock, frozen, antenna, rebuilt, levels and faults not applicable) | SIGNOFF PASS, 29 checks (lock, frozen, antenna, rebuilt and levels not applicable) |
+| worst setup at SS / hold at FF | +111.2 / +2.9 ps | +62.4 / +11.4 ps |
+| utilization of the core less banks | 44.3% | 47.6% |
 | record (figures within 2% of `runs/signoff.csv`) | 20 of 20 | 20 of 20 |
-| power at the workload, TT | 131.1 mW | 141.3 mW |
-| synthesized cells, cell area | 34,326, 7,557 um2 | 43,405, 8,747 um2 |
-| sign-off run time | 30 minutes | 64 minutes, most of it the port-budget audit, under doubled time-outs |
+| faults planted (`[[fault]]`) | none listed | 7 of 7 caught |
+| mutants, locked bench alone | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 |
+| coverage, lines and branches | 100%, 100% | 100%, 100% |
+| power at the workload, TT | 131.1 mW | 137.8 mW |
+| static drop VDD / VSS | 1.78% / 1.63% | 1.85% / 1.69% |
+| synthesized cells, cell area | 34,326, 7,557 um2 | 37,893, 8,026 um2 |
+| sign-off run time | 22 minutes | 29 minutes |
 
-The lock check found no locked folder beside the release checkout and was not
-applicable there; it passed in the sign-off runs of runs/17_signoff_both.rst.
-The views of both revisions were built and checked by `make views` inside the
-run (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, and the SDC of both
-modes); they are built, not committed.
+Both layouts are those of run 20 and run 23: their databases, DEFs and
+netlists are byte for byte equal to the working builds of those runs, and
+their GDS files differ only in the dates that a GDS file records. The lock
+check found no locked folder beside the release checkout and was not
+applicable there; it passed in run 23's sign-off in the working checkout. The views of both revisions were built and checked by `make views`
+inside the run; they are built, not committed.
+
+Release 1.0 was commit 384b304: both revisions at SIGNOFF PASS, the final
+drop at 52.4% utilization with +29.9 ps setup, +7.1 ps hold, 88 overflowing
+gcell edges and 141.3 mW, the base as above.
 
 ## What is open
 
@@ -154,8 +158,8 @@ Every command takes `REVISION=quire_sb` (the default) or
 | `make layout-picture` | the picture above, from both final layouts |
 
 Everything is built under `build/`, which a fresh checkout creates. CI
-(`.ci/run`, which installs its packages and calls `make test`) took 12.6
-minutes in a clean clone of commit b723426 with an empty HOME.
+(`.ci/run`, which installs its packages and calls `make test`) took 11.5
+minutes in a clean clone of commit dcdcd76 with an empty HOME.
 
 ## Contents
 
