@@ -261,7 +261,7 @@ comes a cycle after the write.
        which the specification keeps. The path is left to faster cells and
        timed at sign-off: +6.9 ps at placement and +62.4 ps at sign-off,
        where it is the worst setup path (run 23).
-     - ``slack`` at sign-off, runs/18_merge_in_write_cycle.rst
+     - ``slack`` at sign-off (run 23)
    * - M6
      - medium
      - From the candidate register to the bank write pins the plan left
