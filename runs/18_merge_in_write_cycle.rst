@@ -1,5 +1,5 @@
 Run 23: the final drop with the merge decided in the cycle of the bank write
-===========================================================================
+============================================================================
 
 Release 1.0 of ``quire_sb_wc`` landed at 52.4% of the core less banks, against
 the near 48% that the requirements expect in the base's outline. Two parts of
