@@ -9,9 +9,10 @@ Releases order each wave's stores by memory scope. This document gives what is
 seen at the ports and registers, in enough detail to verify the block from.
 The reasoning behind the numbers is in the plan.
 
-Both revisions, ``quire_sb`` and ``quire_sb_wc``, have the same ports and
-registers. The write-combining rules of ``quire_sb_wc`` are in their own
-section at the end.
+The revisions ``quire_sb``, ``quire_sb_wc`` and ``quire_sb_wc_eco1`` have
+the same ports and registers. The write-combining rules of ``quire_sb_wc`` are
+in their own section at the end, followed by the control bit that
+``quire_sb_wc_eco1`` adds to turn them off.
 
 Terms
 -----
@@ -379,7 +380,9 @@ offset   name               access  fields                                 reset
 =======  =================  ======  =====================================  =============
 0x000    ``ID``             RO      [31:16] 0x5153, [15:8] ``ENTRIES``,    see fields
                                     [0] 1 in ``quire_sb_wc``
-0x004    ``CTRL``           RW      [0] ``ENABLE``: accept stores          0x0000_0001
+0x004    ``CTRL``           RW      [0] ``ENABLE``: accept stores,         0x0000_0001
+                                    [1] ``COMBINE_OFF``: no store merges
+                                    (``quire_sb_wc_eco1`` only)
 0x008    ``WATERMARK``      RW      [5:0] ``HIGH``, [21:16] ``LOW``        0x0000_0001
 0x00C    ``TIMEOUT``        RW      [15:0] ``CYCLES``                      0x0000_0040
 0x010    ``ERR_STATUS``     W1C     [0] ``ACK_ID``, [1] ``ACK_STATE``,     0
@@ -440,3 +443,47 @@ A merged store is counted in ``STORE_COUNT`` but never as a line in
 base revision, once its merge is decided. Lines sent, lookups and
 acknowledgments behave as in the base revision, so a merge is seen at the
 ports only as one line carrying the bytes of two stores.
+
+Turning write combining off (``quire_sb_wc_eco1``)
+--------------------------------------------------
+
+``quire_sb_wc_eco1`` is the final drop with one more control bit,
+``CTRL.COMBINE_OFF`` (bit 1). While it is 1 no store merges: every store takes
+an entry of its own and is written whole, as in the base revision. The bit is
+read-write and resets to 0. Like ``ENABLE`` it belongs to the AXI4-Lite
+domain, so it keeps its value over a core reset and is cleared by the AXI4-Lite
+reset. A write with ``WSTRB[0]`` low leaves it unchanged. In ``quire_sb`` and
+``quire_sb_wc`` bit 1 of ``CTRL`` is a bit that no field names: it reads 0 and
+a write to it changes nothing. ``ID`` is the same in ``quire_sb_wc`` and
+``quire_sb_wc_eco1``, so software finds the bit by writing 1 and reading it
+back.
+
+A store takes the value that the bit has in its cycle of acceptance, and keeps
+it through its deciding cycle. Let the write handshake of ``CTRL`` be at the AXI
+edge that ends core cycle e. Stores accepted in cycle e or earlier follow the
+old value, and stores accepted in e+1 or later follow the new one. A merge that
+is being decided at that edge (a store accepted in e-1) or just after it (a
+store accepted in e) therefore goes ahead or not under the old value, and the
+write never cancels a merge that has been decided. After the AXI4-Lite reset,
+stores accepted after the first AXI edge at which the domain is in reset merge
+again.
+
+The bit changes only which stores may merge, and not what an entry is. An
+entry opened while the bit was 1 is a target like any other once the bit is 0
+again: a later store of its wave to its line merges into it if it is still the
+wave's youngest open entry on that line under the rules of the section above.
+The rules that stop a merge (a release, a drained or picked target, a lookup in
+flight) apply unchanged while the bit is 0.
+
+With the bit at 1 the ports behave as in the base revision, except for the
+following, which are the final drop's pipeline and stay as in
+``quire_sb_wc``:
+
+- ``ID`` bit 0 reads 1;
+- ``OCCUPANCY`` counts a stored line one cycle later than in the base
+  revision, once its merge is decided;
+- the stores before the write and their merges, as above.
+
+Since no spare entry is given back, ``st_ready`` in a full pool behaves as in
+the base revision.
+

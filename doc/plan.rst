@@ -716,6 +716,138 @@ written at allocation), the port and pipeline stages, the write and read
 clocks of each bank and the AXI domain. Each gate's test enable is tied to
 ``scan_en`` and opens every gate in shift mode.
 
+Spare cells
+-----------
+
+The final drop goes to tapeout with spare cells, so that a late change can
+be made in the metal layers alone. They are placed in ``quire_sb_wc`` only;
+the base revision stays as released.
+
+The mix is drawn from the cell types that the final drop's netlist uses. At
+first synthesis the most common gates are INVx1 (8,380), AO32x1 (2,816),
+OA332x1 (2,275), AO21x1 (1,373), ICGx1 (1,141), XOR2x2 (958), AND2x2
+(1,033), OR2x2 (610), NOR2x1 (485), OAI21x1 (388) and NAND2x1 (299), and
+every register, the AXI register block's included, is a DFFHQNx1 that becomes
+an LVT SDFHx1 after the scan swap. The wide gates (OA332, AND5) are of little
+use in a patch of a few gates, so an island holds simple gates, one of each
+complex gate that can build a multiplexer or a gated term, and the register
+and clock gate types:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 32
+
+   * - Cell
+     - In an island
+     - Area, um2
+     - Use in a patch
+   * - SDFHx1_ASAP7_75t_L
+     - 2
+     - 0.729
+     - a new register
+   * - ICGx1_ASAP7_75t_L
+     - 1
+     - 0.262
+     - a new clock enable
+   * - INVx1_ASAP7_75t_R
+     - 4
+     - 0.175
+     - polarity
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2 (RVT)
+     - 2 each
+     - 0.700
+     - terms
+   * - AO21x1, OAI21x1, AO32x1 (RVT)
+     - 1 each
+     - 0.321
+     - a multiplexer, an enable with a reset
+   * - XOR2x2_ASAP7_75t_R
+     - 1
+     - 0.160
+     - a compare bit
+   * - BUFx2_ASAP7_75t_L
+     - 2
+     - 0.146
+     - a long new wire
+   * - TIEHIx1, TIELOx1 (LVT)
+     - 1 each
+     - 0.087
+     - the island's ties
+
+An island therefore holds 22 spare cells and two ties, 2.58 um2. Islands stand
+on a grid of five columns and eight rows, 40 in all: one column in the middle
+of the west strip, one in each of the two channels between the bank columns,
+and two in the east part of the core, each at the middle of its share of the
+width, with rows at the middle of each eighth of the core's height. No
+standard-cell area is then farther than about 16 um from an island's centre,
+and we hold every logic cell to 20 um from the nearest island that has every
+type. The 880 spare cells and 80 ties take 103 um2, 1.5% of the final drop's
+standard-cell area at first synthesis (6,644 um2), and raise utilization by
+the definition above from 47.6% to about 48.3%.
+
+The spares are inserted after global placement, so that they do not take part
+in it, at their island's centre, and detailed placement legalizes them. Every
+input is tied to the island's TIEHI or TIELO cell, data and enables low, so that a
+spare draws no switching power, and every output is left open. The spare
+registers' clock pins and the clock gates' clock pins are tied low, so the
+tree builder leaves them out, and their scan enable and scan input are tied
+low, so no chain goes through them. The spares and their tie nets are marked
+dont_touch once the tree is built, so that repair and later steps neither size,
+buffer nor remove them (the tree builder refuses a register marked
+dont_touch). Spares are named ``spare_cC_rR_TYPE_K`` for column C, row R, the
+type's short name and its index in the island, and the ties
+``spare_cC_rR_tiehi`` and ``spare_cC_rR_tielo`` with nets ``spare_cC_rR_one``
+and ``spare_cC_rR_zero``. An own check reads the final layout and holds it to
+this plan: the islands and their count by type, the ties and open outputs of
+unused spares, and the distance from every logic cell to a complete island.
+
+Metal-only change
+-----------------
+
+A change made after the base layers are released keeps every cell where it
+is and changes only wires and vias. Its RTL is written into the tree under a
+define of its own, so that all revisions build from one tree and the released
+revisions' netlists do not change. The first such change is
+``quire_sb_wc_eco1`` (``CTRL.COMBINE_OFF``, in the interface specification
+under Turning write combining off), with the define ``QSB_COMBINE_OFF``.
+
+The ECO stage starts from ``quire_sb_wc``'s final database, which make
+rebuilds from the committed files. The patch is derived by synthesizing the
+new RTL and comparing it with the final drop's netlist, register by register:
+the registers that are new or whose next-state function changed, and their
+fan-in cones, are what must be built. The patch is then written against the
+final drop's nets and committed. The stage maps each of its gates onto a
+spare of the same type in the nearest island that has one free, takes the
+spare's inputs off their ties, connects them, and destroys the wiring of every
+net whose pins changed. Incremental global routing and a detailed route then
+route those nets, the filler cells stay where they were, and the stage writes
+the database, DEF, netlist and GDS of the new revision. No cell is sized,
+moved, added or removed. A timing miss on the new nets is mended with spare
+buffers and wiring.
+
+For ``COMBINE_OFF`` the patch needs a register and four gates:
+
+- the bit itself, a spare SDFH on the AXI clock leaf that clocks
+  ``CTRL.ENABLE``, loaded like ``ENABLE`` (its D is an AO32 of the same load
+  and reset terms, with ``s_axi_wdata[1]`` for the data) and held with its
+  inverse through a spare inverter;
+- the store-in register that records a lookup in flight at acceptance
+  (``stage_lookup_q``), whose next state is ORed with the bit, so that a
+  store accepted while the bit is 1 is held out of merging as if a lookup
+  were in flight. This cone starts at the acceptance compare and ends at a
+  register, with slack to spare, and not at the banks' write pins, which are
+  the drop's worst setup path;
+- read data bit 1, whose value for ``CTRL`` is ORed in through an AO32 with
+  the two terms that already select ``CTRL`` for read data bit 0.
+
+The new register is a functional flip-flop without scan. Its scan enable and
+scan input stay tied low, so the chains keep their length; it is reset
+synchronously through its D, as ``ENABLE`` is, by the AXI domain's internal
+reset. Sign-off proves the patch by equivalence of the final netlist with the
+synthesized ``quire_sb_wc_eco1`` netlist, and holds the base layers, ports,
+pins, pin order, outline and the M8 and M9 wiring to ``quire_sb_wc``'s final
+database.
+
 Threshold voltages
 ------------------
 
