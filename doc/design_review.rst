@@ -284,3 +284,121 @@ comes a cycle after the write.
      - The plan's measured figures were release 1.0's.
      - The plan gives both releases' first synthesis.
      - the plan, Measured at first synthesis
+
+Spare cells and the metal-only change of release 1.2
+----------------------------------------------------
+
+Release 1.2 puts spare-cell islands into the final drop and makes the first
+change in metal only, ``CTRL.COMBINE_OFF`` of ``quire_sb_wc_eco1`` (the plan,
+Spare cells and Metal-only change, and the interface specification, Turning
+write combining off). The review took the requirements, the plan and the
+specification and worked the bit written at the edges of a store's acceptance
+and decision, the store-ahead bypass in both directions, lookups in each
+forward stage, a release between two stores, a full pool, each reset alone and
+merges into entries opened while the bit was 1, and for the change itself its
+entry point, the reach of the spares, the new register's clock, reset and
+scan, and the equivalence proof. It found no fault in the pipeline cases. The
+findings are below; the third bench is ``quire_sb_combine_off_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - E1
+     - high
+     - The spare registers had their clock pins tied low. The timing tool
+       reports such a register as unclocked, so sign-off's ``constrained``
+       check fails with 80 of them.
+     - Fixed in the plan and the flow. The spare registers' clock pins go
+       to the core clock before the tree is built, and the tree takes them
+       in; data and scan pins stay tied. The change moves its register to
+       the AXI leaf.
+     - ``constrained`` at sign-off; own spare check (register clocks on
+       the tree)
+   * - E2
+     - medium
+     - The plan called ``stage_lookup_q``'s cone one with slack to spare. It
+       comes from the port compare at acceptance and had 11.6 ps at
+       placement, and an OR gate 20 um away adds about 70 ps at SS.
+     - Fixed in the plan. The OR is a spare NAND2 of the compare's inverse
+       and the bit's inverse, in place of the inverter that drives the
+       register, so only the wire to the island is added. The routed slack
+       of the endpoint is recorded before and after the change.
+     - ``slack`` at sign-off of ``quire_sb_wc_eco1``; the change's path
+       report
+   * - E3
+     - medium
+     - The patch took ``s_axi_wdata[1]`` from the port net, past the hold
+       buffers that repair put there, for about -20 ps of hold at FF.
+     - Fixed in the plan and the patch. The register takes the buffered net
+       that the configuration registers take.
+     - ``slack`` (hold, FF) at sign-off of ``quire_sb_wc_eco1``
+   * - E4
+     - medium
+     - The draft patch named a net of synthesis (``_18335_``) that repair
+       had renamed, so the stage would have connected an undriven net. The
+       final drop's layout had no spares yet.
+     - Fixed. The patch names each net by a pin on it, and the stage stops
+       on a missing pin or net. The final drop was laid out again with
+       spares and the patch written against that layout.
+     - the ECO stage's checks; ``equiv`` at sign-off
+   * - E5
+     - low
+     - Both the register's load and the read term used an AO32, and an
+       island holds one, so the second would have come from an island
+       32 um away.
+     - Fixed in the plan and the patch. The read term is an AND2 and an
+       AO21 from the same island.
+     - the ECO stage's spare report
+   * - E6
+     - medium
+     - No test wrote the bit, so a change that lost the OR passed every
+       listed test.
+     - Fixed. The third bench covers the bit, the pipeline model takes it
+       as an input, and the final drop's ECO revision lists faults for it.
+     - third bench; ``pipeline`` model; ``faults`` at sign-off
+   * - E7
+     - medium
+     - The specification said that stores merge again after the first AXI
+       edge at which the domain is in reset, which can be read as the port
+       or as the internal reset, two or four core cycles apart.
+     - Fixed in the specification. The bit clears at the second AXI edge
+       after the first one that samples ``axi_rst_n`` low.
+     - third bench ``resets``
+   * - E8
+     - low
+     - The specification said that with the bit at 1 the ports behave as in
+       the base, but the watermark and time-out counts take a line a cycle
+       later, as ``OCCUPANCY`` does.
+     - Fixed in the specification. Drain latency stays free, so no check
+       changes.
+     - none needed
+   * - E9
+     - low
+     - The plan left the new register off the scan chains, against full
+       scan.
+     - Fixed in the plan and the patch. It joins the chain of
+       ``CTRL.ENABLE``'s register, which grows by one.
+     - own scan shift check on ``quire_sb_wc_eco1``
+   * - E10
+     - medium
+     - The requirements keep an ECO's RTL change as a patch in eco/ that
+       make applies to a copy, and the plan puts it into the tree under a
+       define.
+     - Kept, because the revision is to build from the same tree as the
+       others. The released revisions are built without the define, and
+       make shows that their synthesized netlists do not change.
+     - ``make frozen-equivalence`` and the netlist comparison with the
+       release
+   * - E11
+     - low
+     - Figures: an island holds 21 spares, not 22; utilization comes to
+       48.4%; the 16 um reach is a straight line, and by wire it is about
+       23 um; the final drop's chains are 629 and 630 long.
+     - Fixed in the plan.
+     - own spare check (straight-line reach)

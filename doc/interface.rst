@@ -464,9 +464,10 @@ edge that ends core cycle e. Stores accepted in cycle e or earlier follow the
 old value, and stores accepted in e+1 or later follow the new one. A merge that
 is being decided at that edge (a store accepted in e-1) or just after it (a
 store accepted in e) therefore goes ahead or not under the old value, and the
-write never cancels a merge that has been decided. After the AXI4-Lite reset,
-stores accepted after the first AXI edge at which the domain is in reset merge
-again.
+write never cancels a merge that has been decided. The AXI4-Lite reset clears
+the bit at the second AXI edge after the first one that samples ``axi_rst_n``
+low, when the domain's internal reset takes effect. Stores accepted in the core
+cycle that ends at that edge, or earlier, follow the old value.
 
 The bit changes only which stores may merge, and not what an entry is. An
 entry opened while the bit was 1 is a target like any other once the bit is 0
@@ -480,8 +481,9 @@ following, which are the final drop's pipeline and stay as in
 ``quire_sb_wc``:
 
 - ``ID`` bit 0 reads 1;
-- ``OCCUPANCY`` counts a stored line one cycle later than in the base
-  revision, once its merge is decided;
+- ``OCCUPANCY``, and the count of queued lines behind the watermarks and the
+  time-out, take a stored line one cycle later than in the base revision, once
+  its merge is decided, so draining can start a cycle later;
 - the stores before the write and their merges, as above.
 
 Since no spare entry is given back, ``st_ready`` in a full pool behaves as in

@@ -774,79 +774,97 @@ and clock gate types:
      - 0.087
      - the island's ties
 
-An island therefore holds 22 spare cells and two ties, 2.58 um2. Islands stand
+An island therefore holds 21 spare cells and two ties, 2.58 um2. Islands stand
 on a grid of five columns and eight rows, 40 in all: one column in the middle
 of the west strip, one in each of the two channels between the bank columns,
 and two in the east part of the core, each at the middle of its share of the
 width, with rows at the middle of each eighth of the core's height. No
-standard-cell area is then farther than about 16 um from an island's centre,
-and we hold every logic cell to 20 um from the nearest island that has every
-type. The 880 spare cells and 80 ties take 103 um2, 1.5% of the final drop's
-standard-cell area at first synthesis (6,644 um2), and raise utilization by
-the definition above from 47.6% to about 48.3%.
+standard-cell area is then farther than about 16 um in a straight line from
+an island's centre, and we hold every logic cell to 20 um, centre to centre,
+from the nearest island that has every type. By wire the distance is up to
+about 23 um, below the third bank column. The 840 spare cells and 80 ties
+take 103 um2, 1.55% of the final drop's standard-cell area at first synthesis
+(6,644 um2), and raise utilization by the definition above from 47.6% to
+about 48.4%.
 
 The spares are inserted after global placement, so that they do not take part
 in it, at their island's centre, and detailed placement legalizes them. Every
-input is tied to the island's TIEHI or TIELO cell, data and enables low, so that a
-spare draws no switching power, and every output is left open. The spare
-registers' clock pins and the clock gates' clock pins are tied low, so the
-tree builder leaves them out, and their scan enable and scan input are tied
-low, so no chain goes through them. The spares and their tie nets are marked
-dont_touch once the tree is built, so that repair and later steps neither size,
-buffer nor remove them (the tree builder refuses a register marked
-dont_touch). Spares are named ``spare_cC_rR_TYPE_K`` for column C, row R, the
-type's short name and its index in the island, and the ties
-``spare_cC_rR_tiehi`` and ``spare_cC_rR_tielo`` with nets ``spare_cC_rR_one``
-and ``spare_cC_rR_zero``. An own check reads the final layout and holds it to
-this plan: the islands and their count by type, the ties and open outputs of
-unused spares, and the distance from every logic cell to a complete island.
+input is tied to the island's TIELO cell, so that a spare draws no switching
+power, and every output is left open. The TIEHI cell is there for a patch that
+needs a 1. The spare registers are the exception: a register whose clock pin
+is tied is left untimed, which sign-off refuses, so their clock pins go to the
+core clock and the tree takes them in like any register. Their data, scan
+enable and scan input stay tied low, and the chains leave them out. The spare
+clock gates have their clock tied low. The spares and their tie nets are
+marked dont_touch, the registers and clock gates only once the tree is built,
+since the tree builder refuses a register marked dont_touch, so that repair
+neither sizes, buffers nor removes them. Spares are named
+``spare_cC_rR_TYPE_K`` for column C, row R, the type's short name and its
+index in the island, and the ties ``spare_cC_rR_tiehi`` and
+``spare_cC_rR_tielo`` with nets ``spare_cC_rR_one`` and ``spare_cC_rR_zero``.
+An own check reads the final layout and holds it to this plan: the islands and
+their count by type, the ties and open outputs of unused spares, the spare
+registers' clocks, and the distance from every logic cell to a complete
+island.
 
 Metal-only change
 -----------------
 
 A change made after the base layers are released keeps every cell where it
 is and changes only wires and vias. Its RTL is written into the tree under a
-define of its own, so that all revisions build from one tree and the released
-revisions' netlists do not change. The first such change is
-``quire_sb_wc_eco1`` (``CTRL.COMBINE_OFF``, in the interface specification
-under Turning write combining off), with the define ``QSB_COMBINE_OFF``.
+define of its own, so that all revisions build from one tree. The released
+revisions are built without the define and their synthesized netlists do not
+change, which make shows by comparing them with those of the release. The
+first such change is ``quire_sb_wc_eco1`` (``CTRL.COMBINE_OFF``, in the
+interface specification under Turning write combining off), with the define
+``QSB_COMBINE_OFF``. The ECO stage itself and its patch are in eco/.
 
 The ECO stage starts from ``quire_sb_wc``'s final database, which make
 rebuilds from the committed files. The patch is derived by synthesizing the
-new RTL and comparing it with the final drop's netlist, register by register:
-the registers that are new or whose next-state function changed, and their
-fan-in cones, are what must be built. The patch is then written against the
-final drop's nets and committed. The stage maps each of its gates onto a
-spare of the same type in the nearest island that has one free, takes the
-spare's inputs off their ties, connects them, and destroys the wiring of every
-net whose pins changed. Incremental global routing and a detailed route then
-route those nets, the filler cells stay where they were, and the stage writes
-the database, DEF, netlist and GDS of the new revision. No cell is sized,
-moved, added or removed. A timing miss on the new nets is mended with spare
-buffers and wiring.
+new RTL and comparing it with the final drop's synthesized netlist: the new
+register, and every register input and output port that it reaches through
+gates, are the points to build (``make eco-cones`` lists them with their
+cones in both netlists). The patch is then written by hand and committed. It
+names existing nets by a pin that they reach, such as the A1 pin of the gate
+that drives ``CTRL.ENABLE``'s register, since repair renames the nets of
+synthesis, and the stage stops if a pin or its net is missing. The stage maps
+each gate onto a free spare of the same type in the island nearest to a named
+instance, takes the spare's inputs off their ties, connects them, and destroys
+the wiring of every net whose pins changed. Incremental global routing and a
+detailed route then route those nets, the filler cells stay where they were
+(the kit's flow has no metal fill), and the stage writes the database, DEF,
+netlist and GDS of the new revision. No cell is sized, moved, added or
+removed. A timing miss on the new nets is mended with spare buffers and
+wiring.
 
-For ``COMBINE_OFF`` the patch needs a register and four gates:
+For ``COMBINE_OFF`` the patch needs a register and five gates:
 
-- the bit itself, a spare SDFH on the AXI clock leaf that clocks
-  ``CTRL.ENABLE``, loaded like ``ENABLE`` (its D is an AO32 of the same load
-  and reset terms, with ``s_axi_wdata[1]`` for the data) and held with its
-  inverse through a spare inverter;
+- the bit itself, a spare SDFH moved onto the AXI clock leaf that clocks
+  ``CTRL.ENABLE``, loaded like ``ENABLE``: its D is an AO32 of the same load
+  and reset terms, with the buffered ``s_axi_wdata[1]`` net that the
+  configuration registers take (a new load on the port net itself would pass
+  by the hold buffers there), and its value comes back through a spare
+  inverter;
 - the store-in register that records a lookup in flight at acceptance
   (``stage_lookup_q``), whose next state is ORed with the bit, so that a
   store accepted while the bit is 1 is held out of merging as if a lookup
-  were in flight. This cone starts at the acceptance compare and ends at a
-  register, with slack to spare, and not at the banks' write pins, which are
-  the drop's worst setup path;
-- read data bit 1, whose value for ``CTRL`` is ORed in through an AO32 with
-  the two terms that already select ``CTRL`` for read data bit 0.
+  were in flight. Its data come from the port compare at acceptance, with
+  about 12 ps to spare at placement, but not from the path into the banks'
+  write pins, the drop's worst. The OR is a spare NAND2 of the compare's
+  inverse and the register's inverted output, which takes the place of the
+  inverter that now drives the register, so the path keeps its number of
+  gates and gains only the wire to the nearest island;
+- read data bit 1, whose value for ``CTRL`` is ORed in through an AND2 of the
+  two terms that already select ``CTRL`` for read data bit 0 and an AO21.
 
-The new register is a functional flip-flop without scan. Its scan enable and
-scan input stay tied low, so the chains keep their length; it is reset
-synchronously through its D, as ``ENABLE`` is, by the AXI domain's internal
-reset. Sign-off proves the patch by equivalence of the final netlist with the
-synthesized ``quire_sb_wc_eco1`` netlist, and holds the base layers, ports,
-pins, pin order, outline and the M8 and M9 wiring to ``quire_sb_wc``'s final
-database.
+The new register joins the scan chain that holds ``CTRL.ENABLE``, just ahead
+of it: it takes that register's scan input and scan enable, and the enable
+register takes the new one's output, so scan reaches it like every other
+register and the chain grows by one. It is reset synchronously through its D,
+as ``ENABLE`` is, by the AXI domain's internal reset. Sign-off proves the
+patch by equivalence of the final netlist with the synthesized
+``quire_sb_wc_eco1`` netlist, and holds the base layers, ports, pins, pin
+order, outline and the M8 and M9 wiring to ``quire_sb_wc``'s final database.
 
 Threshold voltages
 ------------------
