@@ -136,3 +136,11 @@ reason = "the AXI4-Lite reset is asynchronous at the port and goes through a two
 top = "quire_sb_combine_tb"
 files = ["tb/qsb_reference.sv", "tb/quire_sb_combine_tb.sv"]
 plusargs = ["+test=bypass", "+test=pick", "+test=lookup", "+test=reuse", "+test=reset", "+test=full"]
+
+# The bench of CTRL.COMBINE_OFF. quire_sb_wc_eco1 runs its cases; the other revisions
+# read bit 1 as 0 and keep their own merging.
+[[extra_bench]]
+top = "quire_sb_combine_off_tb"
+files = ["tb/qsb_reference.sv", "tb/quire_sb_combine_off_tb.sv"]
+plusargs = ["+test=reset_value", "+test=readback", "+test=strobe", "+test=stop_start", "+test=edges",
+  "+test=resets", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
