@@ -77,7 +77,7 @@ flow-floorplan: flow-synth
 flow-place: flow-floorplan
 	$(call stage,3_1_place_gp_skip_io,$(RESULTS)/2_floorplan.odb,$(RESULTS)/3_2_place_iop.odb, \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop)
-	$(call stage,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb flow/post_global_place.tcl flow/scan.tcl flow/config.mk,$(RESULTS)/3_3_place_gp.odb, \
+	$(call stage,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb flow/post_global_place.tcl flow/scan.tcl flow/spares.tcl flow/geometry.tcl flow/config.mk,$(RESULTS)/3_3_place_gp.odb, \
 	  $(ORFS) do-3_3_place_gp)
 	$(call stage,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/3_4_place_resized.odb, \
 	  $(ORFS) do-3_4_place_resized)
@@ -126,11 +126,36 @@ flow-route: flow-grt
 	$(call stage,5_3_fillcell,$(RESULTS)/5_2_route.odb,$(RESULTS)/5_route.odb, \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# Metal-only change: the patch on the start revision's final database, in the
+# router's session, written as this revision's filled database. Its log and the
+# spares used, nets routed again and the router's markers go to build/REVISION/eco.
+ECO_DIR := $(BUILD)/eco
+ECO_RESULTS = $(abspath build/$(ECO_START)/flow/results/asap7/quire_sb/base)
+.PHONY: flow-eco
+ECO_REBUILD_START ?= 1
+flow-eco: flow-synth
+	$(if $(filter 1,$(ECO_REBUILD_START)),$(MAKE) --no-print-directory REVISION=$(ECO_START) THREADS=$(THREADS) flow-final)
+	$(call stage,eco,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc build/$(ECO_START)/flow/reports/asap7/quire_sb/base/scan_chains.txt eco/eco.tcl $(ECO_PATCH),$(REPORTS)/scan_chains.txt, \
+	  rm -rf $(ECO_DIR) && mkdir -p $(RESULTS) $(ECO_DIR) && \
+	  cp $(ECO_RESULTS)/6_final.odb $(RESULTS)/eco_start.odb && cp $(ECO_RESULTS)/6_final.sdc $(RESULTS)/eco_start.sdc && \
+	  cp $(ECO_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc && \
+	  mkdir -p $(REPORTS) && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_OUT=$(abspath $(ECO_DIR)) \
+	    ECO_STITCH_START=$(abspath build/$(ECO_START)/flow/reports/asap7/quire_sb/base/scan_chains.txt) \
+	    > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; })
+	@grep -h "^eco:" $(ECO_DIR)/eco.log || true
+
 # Final views: database, DEF and netlist written before extraction, then the
-# extracted report, the supply drop and the GDS
-flow-final: flow-route
-	$(call stage,6_report,$(RESULTS)/5_route.odb flow/final.tcl,$(RESULTS)/6_final.def, \
-	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+# extracted report, the supply drop and the GDS. A revision made by a metal-only
+# change starts from its patched database instead of a route of its own.
+FINAL_FROM := $(if $(ECO_START),flow-eco,flow-route)
+FINAL_INPUT := $(if $(ECO_START),$(RESULTS)/6_1_fill.odb,$(RESULTS)/5_route.odb)
+FINAL_STEPS := $(if $(ECO_START),do-6_final.sdc do-6_report,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+flow-final: $(FINAL_FROM)
+	$(call stage,6_report,$(FINAL_INPUT) flow/final.tcl,$(RESULTS)/6_final.def, \
+	  $(ORFS) $(FINAL_STEPS))
 	$(call stage,6_gds,$(RESULTS)/6_final.def,$(RESULTS)/6_final.gds, \
 	  $(ORFS) do-gds)
 	$(call stage,final_report,$(RESULTS)/6_final.def $(RESULTS)/6_final.gds flow/report_stage.tcl,$(FINAL_DIR)/summary.txt, \
@@ -172,24 +197,30 @@ flow-equivalence: flow-place
 	  || { tail -12 $(EQ_DIR)/place/eqcheck.log; exit 1; })
 	@grep -h "Verdict" $(EQ_DIR)/rtl/eqcheck.log $(EQ_DIR)/place/eqcheck.log || true
 
-# The RTL frozen at FROZEN_COMMIT against the base revision's synthesized netlist, as
-# in the first proof above, so that with that proof the base RTL of today, read
-# without the final drop's define, is shown to be the signed-off base. The frozen
+# The RTL of a released revision against that revision's synthesized netlist of
+# today, as in the first proof above, so that with that proof the RTL of today,
+# read with the revision's defines, is shown to be what was released. The base is
+# held to the RTL frozen at d324de6 and the final drop to release 1.1. The frozen
 # files come from the repository's history.
-FROZEN_COMMIT := d324de6
+FROZEN_COMMIT_quire_sb := d324de6
+FROZEN_COMMIT_quire_sb_wc := 862a506
+FROZEN_REVISIONS := quire_sb quire_sb_wc
 FROZEN_DIR := build/frozen_equivalence
-.PHONY: flow-frozen-equivalence
-flow-frozen-equivalence:
-	$(MAKE) --no-print-directory REVISION=quire_sb flow-synth
-	$(call stage,eqcheck_frozen,build/quire_sb/synth/quire_sb.v tools/eqcheck_rtl.yaml,$(FROZEN_DIR)/pass, \
-	  rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)/in $(FROZEN_DIR)/frozen && \
-	  git archive $(FROZEN_COMMIT) rtl designs/quire_sb.json | tar -x -C $(FROZEN_DIR)/frozen && \
-	  cp -r build/quire_sb/synth/stages build/quire_sb/synth/hints build/quire_sb/synth/quire_sb.v $(FROZEN_DIR)/in/ && \
-	  cd $(FROZEN_DIR)/frozen && gatesyn ref --top quire_sb $(addprefix --lib ,$(EQ_LIBS)) \
+.PHONY: flow-frozen-equivalence $(addprefix flow-frozen-,$(FROZEN_REVISIONS))
+flow-frozen-equivalence: $(addprefix flow-frozen-,$(FROZEN_REVISIONS))
+
+$(addprefix flow-frozen-,$(FROZEN_REVISIONS)): flow-frozen-%:
+	$(MAKE) --no-print-directory REVISION=$* THREADS=$(THREADS) flow-synth
+	$(call stage,eqcheck_frozen_$*,build/$*/synth/quire_sb.v tools/eqcheck_rtl.yaml,$(FROZEN_DIR)/$*/pass, \
+	  rm -rf $(FROZEN_DIR)/$* && mkdir -p $(FROZEN_DIR)/$*/in $(FROZEN_DIR)/$*/frozen && \
+	  git archive $(FROZEN_COMMIT_$*) rtl designs/$*.json | tar -x -C $(FROZEN_DIR)/$*/frozen && \
+	  cp -r build/$*/synth/stages build/$*/synth/hints build/$*/synth/quire_sb.v $(FROZEN_DIR)/$*/in/ && \
+	  cd $(FROZEN_DIR)/$*/frozen && gatesyn ref --top quire_sb $(addprefix --lib ,$(EQ_LIBS)) \
+	    $$(python3 -c "import json; print(' '.join('-D ' + d for d in json.load(open('designs/$*.json')).get('defines', [])))") \
 	    --findings ../in/ref.found -o ../in/ref.v \
-	    $$(python3 -c "import json; print(' '.join(json.load(open('designs/quire_sb.json'))['files']))") \
+	    $$(python3 -c "import json; print(' '.join(json.load(open('designs/$*.json'))['files']))") \
 	    > ../ref.log 2>&1 && cd - > /dev/null && \
-	  sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" tools/eqcheck_rtl.yaml > $(FROZEN_DIR)/job.yaml && \
-	  cd $$(realpath $(FROZEN_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1 && touch pass \
-	  || { tail -12 $(abspath $(FROZEN_DIR))/eqcheck.log; exit 1; })
-	@grep -h "Verdict" $(FROZEN_DIR)/eqcheck.log || true
+	  sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" tools/eqcheck_rtl.yaml > $(FROZEN_DIR)/$*/job.yaml && \
+	  cd $$(realpath $(FROZEN_DIR)/$*) && eqcheck --config job.yaml > eqcheck.log 2>&1 && touch pass \
+	  || { tail -12 $(abspath $(FROZEN_DIR))/$*/eqcheck.log; exit 1; })
+	@grep -h "Verdict" $(FROZEN_DIR)/$*/eqcheck.log || true

@@ -16,12 +16,15 @@ PERIOD_NS := $(call json,d['clocks'][0]['period_ns'])
 # report every check and end on its BENCH FAIL line.
 BENCH_LIMIT := +verilator+error+limit+20
 
-# The second bench, for write combining, is listed in the sign-off settings as an
-# extra bench of the same top
+# The other benches (write combining, and CTRL.COMBINE_OFF) are listed in the
+# sign-off settings as extra benches of the same top
 EXTRA_CONFIG := signoff/block.toml
 toml = $(shell python3 -c "import tomllib; d = tomllib.load(open('$(EXTRA_CONFIG)', 'rb')); print($(1))")
-EXTRA_TOP := $(call toml,d['extra_bench'][0]['top'])
-EXTRA_FILES := $(call toml,' '.join(d['extra_bench'][0]['files']))
+EXTRA_COUNT := $(call toml,len(d['extra_bench']))
+EXTRA_INDEXES := $(shell seq 0 $$(($(EXTRA_COUNT) - 1)))
+extra_top = $(call toml,d['extra_bench'][$(1)]['top'])
+extra_files = $(call toml,' '.join(d['extra_bench'][$(1)]['files']))
+EXTRA_BINARIES := $(foreach index,$(EXTRA_INDEXES),$(BENCH_DIR)/extra$(index)/V$(call extra_top,$(index)))
 
 .PHONY: bench bench-extra xcheck
 
@@ -31,15 +34,19 @@ $(BENCH_DIR)/obj/Vquire_sb_tb: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
 	  $(addprefix +define+,$(RTL_DEFINES)) --top-module quire_sb_tb -Mdir $(BENCH_DIR)/obj $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; exit 1)
 
-# The second bench's stimulus becomes one large coroutine, which takes the C++
-# compiler over ten minutes to optimise; unoptimised it builds in under two and
-# its six runs still take about three seconds.
-$(BENCH_DIR)/extra/V$(EXTRA_TOP): $(SIM_MODELS) $(RTL_FILES) $(EXTRA_FILES)
-	mkdir -p $(BENCH_DIR)/extra
+# The extra benches' stimulus becomes large coroutines, which take the C++
+# compiler over ten minutes to optimise; unoptimised they build in under two and
+# their runs still take seconds.
+define extra_build
+$(BENCH_DIR)/extra$(1)/V$(call extra_top,$(1)): $(SIM_MODELS) $(RTL_FILES) $(call extra_files,$(1))
+	mkdir -p $(BENCH_DIR)/extra$(1)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	  $(addprefix +define+,$(RTL_DEFINES)) --top-module $(EXTRA_TOP) -Mdir $(BENCH_DIR)/extra $(SIM_MODELS) $(RTL_FILES) $(EXTRA_FILES) \
-	  > $(BENCH_DIR)/extra_build.log 2>&1 || (tail -20 $(BENCH_DIR)/extra_build.log; exit 1)
+	  $(addprefix +define+,$(RTL_DEFINES)) --top-module $(call extra_top,$(1)) -Mdir $(BENCH_DIR)/extra$(1) \
+	  $(SIM_MODELS) $(RTL_FILES) $(call extra_files,$(1)) \
+	  > $(BENCH_DIR)/extra$(1)_build.log 2>&1 || (tail -20 $(BENCH_DIR)/extra$(1)_build.log; exit 1)
+endef
+$(foreach index,$(EXTRA_INDEXES),$(eval $(call extra_build,$(index))))
 
 # Runs each line of a plusargs file on a bench binary: $(1) binary, $(2) plusargs file, $(3) log prefix
 define run_bench
@@ -57,22 +64,25 @@ define run_bench
 	done < $(2);
 endef
 
-bench: $(BENCH_DIR)/obj/Vquire_sb_tb $(BENCH_DIR)/extra/V$(EXTRA_TOP)
+# The plusargs of each extra bench, one run a line
+EXTRA_PLUSARGS = @python3 -c "import tomllib; d = tomllib.load(open('$(EXTRA_CONFIG)', 'rb')); \
+  [open(f'$(BENCH_DIR)/extra{i}_plusargs.txt', 'w').write(''.join(p + '\\n' for p in b['plusargs'])) \
+  for i, b in enumerate(d['extra_bench'])]"
+
+bench: $(BENCH_DIR)/obj/Vquire_sb_tb $(EXTRA_BINARIES)
 	@python3 -c "import json; [print(p) for p in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']]" \
 	  > $(BENCH_DIR)/plusargs.txt
-	@python3 -c "import tomllib; [print(p) for p in tomllib.load(open('$(EXTRA_CONFIG)', 'rb'))['extra_bench'][0]['plusargs']]" \
-	  > $(BENCH_DIR)/extra_plusargs.txt
+	$(EXTRA_PLUSARGS)
 	@status=0; total=0; passed=0; failed=0; \
 	$(call run_bench,$(BENCH_DIR)/obj/Vquire_sb_tb,$(BENCH_DIR)/plusargs.txt,) \
-	$(call run_bench,$(BENCH_DIR)/extra/V$(EXTRA_TOP),$(BENCH_DIR)/extra_plusargs.txt,$(EXTRA_TOP).) \
+	$(foreach index,$(EXTRA_INDEXES),$(call run_bench,$(BENCH_DIR)/extra$(index)/V$(call extra_top,$(index)),$(BENCH_DIR)/extra$(index)_plusargs.txt,$(call extra_top,$(index)).)) \
 	echo "all runs: $$total ms"; echo "$$passed passed, $$failed failed"; exit $$status
 
-# The second bench alone, for CI, where the sign-off command runs the first
-bench-extra: $(BENCH_DIR)/extra/V$(EXTRA_TOP)
-	@python3 -c "import tomllib; [print(p) for p in tomllib.load(open('$(EXTRA_CONFIG)', 'rb'))['extra_bench'][0]['plusargs']]" \
-	  > $(BENCH_DIR)/extra_plusargs.txt
+# The extra benches alone, for CI, where the sign-off command runs the first
+bench-extra: $(EXTRA_BINARIES)
+	$(EXTRA_PLUSARGS)
 	@status=0; total=0; passed=0; failed=0; \
-	$(call run_bench,$(BENCH_DIR)/extra/V$(EXTRA_TOP),$(BENCH_DIR)/extra_plusargs.txt,$(EXTRA_TOP).) \
+	$(foreach index,$(EXTRA_INDEXES),$(call run_bench,$(BENCH_DIR)/extra$(index)/V$(call extra_top,$(index)),$(BENCH_DIR)/extra$(index)_plusargs.txt,$(call extra_top,$(index)).)) \
 	echo "all runs: $$total ms"; echo "$$passed passed, $$failed failed"; exit $$status
 
 # XCHECK_ARGS=+skip_reset holds both resets inactive from the start, which must fail
