@@ -3,6 +3,12 @@
 .DEFAULT_GOAL := test
 SHELL := /bin/bash
 
+# A revision made by a metal-only change: its start revision and its patch
+ECO_START_quire_sb_wc_eco1 := quire_sb_wc
+ECO_PATCH_quire_sb_wc_eco1 := eco/combine_off.tcl
+ECO_START = $(ECO_START_$(REVISION))
+ECO_PATCH = $(ECO_PATCH_$(REVISION))
+
 include tools/flow.mk
 -include tools/sim.mk
 include scripts/checks.mk
@@ -17,7 +23,7 @@ place: flow-place
 
 equivalence: flow-equivalence
 
-# The base revision's RTL against the frozen base RTL, outside CI
+# The released revisions' RTL against what was released, outside CI
 frozen-equivalence: flow-frozen-equivalence
 
 cts: flow-cts
@@ -25,6 +31,16 @@ cts: flow-cts
 grt: flow-grt
 
 route: flow-route
+
+# Points that a metal-only change must build: the new registers of this revision's
+# synthesized netlist and what they reach, with their cones beside the start
+# revision's (make eco-cones REVISION=quire_sb_wc_eco1)
+.PHONY: eco-cones
+eco-cones: synth
+	$(MAKE) --no-print-directory REVISION=$(ECO_START) synth
+	python3 scripts/eco_cones.py build/$(ECO_START)/synth/quire_sb.v $(SYNTH_DIR)/quire_sb.v --depth 3 \
+	  > $(BUILD)/eco_cones.txt
+	@head -n 4 $(BUILD)/eco_cones.txt; grep "reaches" $(BUILD)/eco_cones.txt
 
 # Routed database, DEF, GDS and netlist in build/quire_sb/final
 final: flow-final
@@ -95,8 +111,12 @@ early: place
 # Floorplan and scan targets on the placed design. The bad case (a turned bank, a pin
 # on M5, a chain that ends on a synchronizer's first stage and more) must fail, and
 # by those checks, not by a crash.
+# A revision made by a metal-only change keeps its start revision's cells, so its
+# utilization is counted from that revision's netlist.
+LAYOUT_FROM = $(if $(ECO_START),build/$(ECO_START),$(BUILD))
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk \
-  --netlist $(SYNTH_DIR)/quire_sb.v --scan-swap $(REPORTS)/scan_swap.txt \
+  --netlist $(LAYOUT_FROM)/synth/quire_sb.v \
+  --scan-swap $(LAYOUT_FROM)/flow/reports/asap7/quire_sb/base/scan_swap.txt \
   $(if $(filter-out quire_sb,$(REVISION)),--expected-utilization 48)
 check-floorplan: place
 	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/quire_sb.def
@@ -190,7 +210,8 @@ signoff-revision:
 	test "$$layout" = built && test "$$verdict" = "SIGNOFF PASS" && echo "$$scripts" | grep -q " 0 failed$$"
 
 # Every own check and its bad case, each run to its end
-SIGNOFF_SCRIPTS := clock-tree check-vt scan-shift check-final-floorplan xcheck xcheck-bad
+SIGNOFF_SCRIPTS := clock-tree check-vt scan-shift check-final-floorplan xcheck xcheck-bad \
+  $(if $(filter-out quire_sb,$(REVISION)),check-spares)
 .PHONY: signoff-scripts
 signoff-scripts:
 	@passed=0; failed=0; \

@@ -67,6 +67,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
 
+# Spare cells, in the final drop only: 40 islands of 22 cells, after global placement
+ifeq ($(REVISION),quire_sb_wc)
+export SPARE_MIX = SDFHx1_ASAP7_75t_L:2 ICGx1_ASAP7_75t_L:1 INVx1_ASAP7_75t_R:4 NAND2x1_ASAP7_75t_R:2 \
+  NOR2x1_ASAP7_75t_R:2 AND2x2_ASAP7_75t_R:2 OR2x2_ASAP7_75t_R:2 AO21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 \
+  AO32x1_ASAP7_75t_R:1 XOR2x2_ASAP7_75t_R:1 BUFx2_ASAP7_75t_L:2
+export SPARE_ROWS = 8
+endif
+
 # Clock tree
 # A trunk of buffers from the clock pin to the branch point comes first (flow/clock_trunk.tcl);
 # the tree builder then takes the registers, clock gates and banks from its last net. The
@@ -78,6 +86,12 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
   -max_skew 50 -apply_ndr half
 
 # Repair after the tree
+# In the final drop, repair aims at 75 ps of setup slack, not 0. The spare islands
+# push aside the cells where they land, and with repair stopping at 0 the port path
+# into the banks' write pins came out 6 ps under release 1.1's +62.4 ps at sign-off.
+ifeq ($(REVISION),quire_sb_wc)
+export SETUP_SLACK_MARGIN = 75
+endif
 # The port budgets follow the tree, so the stage's own repair is skipped and
 # flow/post_cts.tcl reads the constraints again before repairing setup and hold.
 # The flow has dropped SDC_FILE by then, hence a name of our own.

@@ -7,6 +7,11 @@
 # scan flip-flop's clock to output.
 source [file join [file dirname [info script]] scan.tcl]
 scan_restitch_by_leaf
+
+# Spare registers and clock gates are held from here on, as the other spares are.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 estimate_parasitics -placement
 
 # The port delays count from the mean clock arrival at the registers, which only

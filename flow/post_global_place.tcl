@@ -2,3 +2,8 @@
 
 source [file join [file dirname [info script]] scan.tcl]
 scan_stitch_chains
+
+# Spare-cell islands, in the final drop only
+if {[info exists ::env(SPARE_MIX)]} {
+  source [file join [file dirname [info script]] spares.tcl]
+}

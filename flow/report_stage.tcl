@@ -145,3 +145,17 @@ dict for {flavour count} $counts {
   puts $summary [format "cells %s %d (%.1f%%)" $flavour $count [expr {100.0 * $count / $cells}]]
 }
 close $summary
+
+# Paths through the nets of a metal-only change
+set eco_nets [get_nets -quiet eco_*]
+if {[llength $eco_nets] > 0} {
+  set eco_file [open $out/eco_paths.txt w]
+  foreach net [lsort [lmap object $eco_nets { get_full_name $object }]] {
+    with_output_to_variable setup { report_checks -through [get_nets $net] -path_delay max -corner slow -format end }
+    with_output_to_variable hold { report_checks -through [get_nets $net] -path_delay min -corner fast -format end }
+    puts $eco_file "== $net"
+    puts $eco_file $setup
+    puts $eco_file $hold
+  }
+  close $eco_file
+}

@@ -25,6 +25,11 @@ proc scan_driver {net} {
   return {none {}}
 }
 
+# Spare registers stay off the chains.
+proc scan_is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc scan_is_tie {inst} {
   return [string match TIE* [[$inst getMaster] getName]]
 }
@@ -108,7 +113,7 @@ proc scan_first_stages {ports} {
   set block [ord::get_db_block]
   set found {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [scan_is_spare $inst]} continue
     set net [scan_net_of $inst D]
     for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
       lassign [scan_driver $net] kind driver
@@ -245,6 +250,7 @@ proc scan_walk_clock {net} {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     if {[string match SDFH* [$master getName]]} {
+      if {[scan_is_spare $inst]} continue
       if {[[$iterm getMTerm] getName] eq "CLK"} { lappend flops [list flop $inst] }
     } else {
       lappend cells [list cell $inst]
@@ -306,7 +312,7 @@ proc scan_restitch_by_leaf {} {
 
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![scan_is_spare $inst]} { lappend flops $inst }
   }
   set total [llength $flops]
   if {[llength $::scan_walk_order] != $total} {

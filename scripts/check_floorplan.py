@@ -9,6 +9,7 @@ import sys
 
 UTILIZATION = 0.44
 UTILIZATION_TOLERANCE = 0.01
+SPARE_UTILIZATION_LIMIT = 0.49
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.01
 BANK_MASTER = "fakeregfile_64x64"
@@ -297,8 +298,16 @@ def run(args, report):
         report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, f"{figure} (44 +- 1)")
     else:
         # The outline is sized by the base revision alone, so the final drop's figure is
-        # reported against what the plan expected of it, and not held to a bound.
+        # reported against what the plan expected of it. Its spare cells and their ties
+        # come on top, and the two together are held to the final drop's bound.
         report.note(f"{figure}, against about {args.expected_utilization:g}% expected")
+        spares = [master for name, (master, *_rest) in design.components.items() if name.startswith("spare_")]
+        spare_area = sum(sizes[master][0] * sizes[master][1] for master in spares)
+        total = (area + spare_area) / free
+        report.check(total <= SPARE_UTILIZATION_LIMIT,
+                     f"utilization with spares: {len(spares)} spare and tie cells, {spare_area:.1f} um2 "
+                     f"({100 * spare_area / free:.2f}%), in all {100 * total:.1f}% "
+                     f"(at most {100 * SPARE_UTILIZATION_LIMIT:.1f}%)")
 
     # Placed density by region (figures, for the record)
     west_strip, channel = geometry.get("west_strip", 12.0), geometry.get("channel", 5.0)
@@ -460,9 +469,13 @@ def run(args, report):
                      + ("" if ends else " (does not reach the port)")
                      + (f", ends on synchronizer first stage {last}" if last and first_stage(last) else ""))
         lengths.append(length)
-    missing = flops - set(on_chain)
+    # Unused spare registers drive nothing and stay off the chains by plan.
+    driving = {inst for pins in design.nets.values() for inst, pin in pins if pin == "QN"}
+    spares = {name for name in flops if name.startswith("spare_") and name not in driving}
+    missing = flops - set(on_chain) - spares
     report.check(not missing and len(flops) > 0,
-                 f"every one of {len(flops)} flip-flops on one chain ({len(missing)} on none, such as {sorted(missing)[:3]})")
+                 f"every one of {len(flops) - len(spares)} flip-flops on one chain ({len(missing)} on none, "
+                 f"such as {sorted(missing)[:3]}; {len(spares)} unused spare registers left out)")
     if lengths:
         report.note(f"chain lengths {min(lengths)} to {max(lengths)}")
 

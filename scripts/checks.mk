@@ -8,7 +8,7 @@ LAYOUT_NETLIST := $(dir $(LAYOUT_DEF))quire_sb.v
 STITCH_REPORT := $(REPORTS)/scan_chains.txt
 CHECK_THREADS := 4
 
-.PHONY: clock-tree check-vt scan-shift check-final-floorplan
+.PHONY: clock-tree check-vt scan-shift check-final-floorplan check-spares check-placed-spares
 
 # The bad case runs COMMAND into LOG and must exit non-zero with PATTERN in its log.
 # $(call bad_case,NAME,LOG,PATTERN,COMMAND)
@@ -98,3 +98,18 @@ check-final-floorplan:
 	$(call bad_case,floorplan,$(CHECKS_DIR)/floorplan/bad.log,^FAIL  pins on M4 and M6 only, \
 	  $(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def)
 
+
+# Spare cells of the final drop against the plan, on the final layout or, in CI, on
+# the placed one. A metal-only change names the spares that it used. The bad case
+# has the northeast island renamed away, which must fail by the islands and the reach.
+CHECK_SPARES = python3 scripts/check_spares.py --config flow/config.mk
+SPARES_USED = $(if $(ECO_START),--used $$(awk '{print $$3}' $(BUILD)/eco/spares_used.txt | paste -sd, -))
+check-spares check-placed-spares:
+	@mkdir -p $(CHECKS_DIR)/spares
+	$(call good_case,spares,$(CHECKS_DIR)/spares/$@.log,^all checks passed, \
+	  $(CHECK_SPARES) --def $(if $(filter check-spares,$@),$(LAYOUT_DEF),$(PLACE_DIR)/quire_sb.def) $(SPARES_USED))
+	@sed -e 's/spare_c4_r7_/moved_c4_r7_/g' $(if $(filter check-spares,$@),$(LAYOUT_DEF),$(PLACE_DIR)/quire_sb.def) \
+	  > $(CHECKS_DIR)/spares/bad.def
+	$(call bad_case,spares,$(CHECKS_DIR)/spares/bad.log,^FAIL  islands, \
+	  $(CHECK_SPARES) --def $(CHECKS_DIR)/spares/bad.def)
+	@grep -q "^FAIL  reach" $(CHECKS_DIR)/spares/bad.log || { echo "spares: the bad case passed the reach"; exit 1; }
