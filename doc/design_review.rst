@@ -398,7 +398,9 @@ findings are below; the third bench is ``quire_sb_combine_off_tb``.
    * - E11
      - low
      - Figures: an island holds 21 spares, not 22; utilization comes to
-       48.4%; the 16 um reach is a straight line, and by wire it is about
-       23 um; the final drop's chains are 629 and 630 long.
-     - Fixed in the plan.
+       48.35%, not 48.3%; the 16 um reach is a straight line, and by wire it
+       is about 23 um; the final drop's chains are 629 and 630 long.
+     - Fixed in the plan, which now names the straight-line metric. The
+       floorplan check counts 6,643.6 + 103.2 um2 over 13,954.6 um2, 48.35%,
+       and prints 48.3%.
      - own spare check (straight-line reach)

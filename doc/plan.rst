@@ -785,7 +785,7 @@ from the nearest island that has every type. By wire the distance is up to
 about 23 um, below the third bank column. The 840 spare cells and 80 ties
 take 103 um2, 1.55% of the final drop's standard-cell area at first synthesis
 (6,644 um2), and raise utilization by the definition above from 47.6% to
-about 48.4%.
+48.3%.
 
 The spares are inserted after global placement, so that they do not take part
 in it, at their island's centre, and detailed placement legalizes them. Every
