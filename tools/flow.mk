@@ -179,7 +179,9 @@ space := $(subst ,, )
 EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))
 DROP_SCAN_OUT = -e '/^module /,/;$$/s/ *scan_out,//' -e 's/^ *output \[15:0\] scan_out;/  wire [15:0] scan_out;/'
 
-flow-equivalence: flow-place
+# The first proof alone, for a revision with no placement of its own
+.PHONY: flow-rtl-equivalence
+flow-rtl-equivalence: flow-synth
 	$(call stage,eqcheck_rtl,$(RTL_FILES) $(SYNTH_DIR)/quire_sb.v tools/eqcheck_rtl.yaml,$(EQ_DIR)/rtl/pass, \
 	  rm -rf $(EQ_DIR)/rtl && mkdir -p $(EQ_DIR)/rtl/in && \
 	  cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/quire_sb.v $(EQ_DIR)/rtl/in/ && \
@@ -188,6 +190,9 @@ flow-equivalence: flow-place
 	  sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" tools/eqcheck_rtl.yaml > $(EQ_DIR)/rtl/job.yaml && \
 	  cd $$(realpath $(EQ_DIR)/rtl) && eqcheck --config job.yaml > eqcheck.log 2>&1 && touch pass \
 	  || { tail -12 $(EQ_DIR)/rtl/eqcheck.log; exit 1; })
+	@grep -h "Verdict" $(EQ_DIR)/rtl/eqcheck.log || true
+
+flow-equivalence: flow-place flow-rtl-equivalence
 	$(call stage,eqcheck_place,$(SYNTH_DIR)/quire_sb.v $(PLACE_DIR)/quire_sb.v tools/eqcheck_place.yaml,$(EQ_DIR)/place/pass, \
 	  rm -rf $(EQ_DIR)/place && mkdir -p $(EQ_DIR)/place/in && \
 	  sed $(DROP_SCAN_OUT) $(SYNTH_DIR)/quire_sb.v > $(EQ_DIR)/place/in/synth.v && \
