@@ -132,6 +132,8 @@ check-floorplan: place
 
 ci: place equivalence early check-floorplan
 
+rtl-equivalence: flow-rtl-equivalence
+
 # What CI runs: the sign-off command's checks on the sources, the second bench,
 # the four-state reset check, then the layout through placement with its checks
 function:
@@ -147,26 +149,36 @@ xcheck-bad:
 	  echo "xcheck: the bad case fails as it must"; \
 	fi
 
-# Both revisions run side by side, each in its own build folder, and their placed
-# layouts are then held to one outline and one set of pins.
-REVISIONS := quire_sb quire_sb_wc
+# The revisions run side by side, each in its own build folder, and the placed
+# layouts of the base and the final drop are then held to one outline and one set
+# of pins. The metal-only change has no placement of its own: CI runs its benches
+# and proves its synthesized netlist equal to its RTL.
+REVISIONS := quire_sb quire_sb_wc quire_sb_wc_eco1
 CI_THREADS := 7
 test:
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse $(addprefix test-,$(REVISIONS))
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse $(addprefix test-,$(REVISIONS))
 	$(MAKE) --no-print-directory check-pins
 
-test-%:
-	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function bench-extra xcheck xcheck-bad ci
+test-quire_sb_wc_eco1:
+	$(MAKE) --no-print-directory REVISION=quire_sb_wc_eco1 THREADS=$(CI_THREADS) function bench-extra xcheck xcheck-bad \
+	  rtl-equivalence
 
-# Pins, outline, rows and banks of the final drop against the base, on the placed
-# layouts (CI) or the final ones. The bad case has one pin moved and must fail by it.
+test-%:
+	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function bench-extra xcheck xcheck-bad ci \
+	  $(if $(filter quire_sb_wc,$*),check-placed-spares)
+
+# Pins, outline, rows and banks of the final drop, and of its metal-only change,
+# against the base, on the placed layouts (CI) or the final ones. The bad case has
+# one pin moved and must fail by it.
 PIN_CHECK_DIR := build/pin_check
 check-pins: PIN_STAGE := place
 check-final-pins: PIN_STAGE := final
 check-pins check-final-pins:
 	@mkdir -p $(PIN_CHECK_DIR)
-	$(call good_case,pins $(PIN_STAGE),$(PIN_CHECK_DIR)/$(PIN_STAGE).log,^all checks passed, \
+	$(call good_case,pins $(PIN_STAGE) quire_sb_wc,$(PIN_CHECK_DIR)/$(PIN_STAGE)_quire_sb_wc.log,^all checks passed, \
 	  python3 scripts/check_pins.py build/quire_sb/$(PIN_STAGE)/quire_sb.def build/quire_sb_wc/$(PIN_STAGE)/quire_sb.def)
+	$(if $(filter final,$(PIN_STAGE)),$(call good_case,pins final quire_sb_wc_eco1,$(PIN_CHECK_DIR)/final_quire_sb_wc_eco1.log,^all checks passed, \
+	  python3 scripts/check_pins.py build/quire_sb/final/quire_sb.def build/quire_sb_wc_eco1/final/quire_sb.def))
 	$(call bad_case,pins,$(PIN_CHECK_DIR)/bad.log,^FAIL  pin layers and positions, \
 	  python3 scripts/check_pins.py tests/cases/floorplan_bad.def tests/cases/pins_moved.def)
 	@test $$(grep -c "^FAIL" $(PIN_CHECK_DIR)/bad.log) -eq 1 || { echo "pins: the bad case failed by more than the moved pin"; exit 1; }
@@ -175,7 +187,7 @@ check-pins check-final-pins:
 model:
 	$(MAKE) -C model
 
-# Sign-off of both revisions, one after the other: each is rebuilt to GDS and its
+# Sign-off of every revision, one after the other: each is rebuilt to GDS and its
 # views where its inputs changed, judged by a whole run of the sign-off command, and
 # held to the project's own checks. The final layouts' pins are then compared, and
 # a summary line is printed for each revision. SIGNOFF_FLAGS passes --release or
@@ -192,7 +204,7 @@ signoff:
 	  && pins="passed" || { pins="failed"; status=1; }; \
 	cat build/pin_check.log; \
 	cat build/signoff_summary.txt; \
-	echo "pins and outline of both final layouts: $$pins"; \
+	echo "pins and outline of the final layouts against the base: $$pins"; \
 	exit $$status
 
 signoff-revision:
