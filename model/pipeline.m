@@ -6,8 +6,8 @@
 -- releases at the narrow scope, watermarks and timeout (draining is always on), CTRL.ENABLE,
 -- resets, counters and the AXI4-Lite side. The L1 acknowledges drained lines in any order.
 -- The east output register is folded into the bank read, so dr_valid is one cycle early.
--- make runs it with one wave on two lines, with and without write combining, and with two
--- waves on one line without write combining.
+-- make runs it with one wave on two lines, with and without write combining, with two waves
+-- on one line without write combining, and with CTRL.COMBINE_OFF free on one wave and one line.
 
 -- Sizes
 const
@@ -20,6 +20,9 @@ const
   -- quire_sb_wc when 1
   WRITE_COMBINING: 1;
 
+  -- CTRL.COMBINE_OFF of quire_sb_wc_eco1 as a free input when 1, else held at 0
+  COMBINE_OFF_INPUT: 0;
+
   -- Rules that a 0 removes, to see the checks fail
   MERGE_BLOCKED_BY_LOOKUP: 1;
   CANDIDATE_RECHECKED: 1;
@@ -30,11 +33,13 @@ const
   MERGE_NOT_COUNTED: 1;
   HOLD_MATCHED_ENTRY: 1;
   CREDIT_COUNTS_PICK: 1;
+  COMBINE_OFF_STOPS_MERGE: 1;
 
   -- Store kinds: plain narrow, plain wide, release wide
   KINDS: 3;
   MASKS: 2;
   STORES: WAVES * LINES * KINDS * MASKS;
+  OFFERS: STORES * (COMBINE_OFF_INPUT + 1);
   LOOKUPS: WAVES * LINES;
   ACKS: ENTRIES * 2;
 
@@ -80,6 +85,7 @@ type
     candidate: pick_r;
     follows: boolean;
     seen: boolean;
+    combine_off: boolean;
   end;
 
   decision_r: record
@@ -262,8 +268,11 @@ begin
 end;
 
 -- One clock cycle
--- store: 0 idle, else wave, line, kind and mask; lookup: 0 idle, else wave and line; ack: 0 none, else entry and scope
-ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
+-- store: 0 idle, else CTRL.COMBINE_OFF, wave, line, kind and mask; lookup: 0 idle, else wave and line;
+-- ack: 0 none, else entry and scope
+-- Only an accepted store reads CTRL.COMBINE_OFF, so the bit rides on the store index, which keeps
+-- it free in every cycle without an extra ruleset level.
+ruleset store: 0..OFFERS; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
   rule "cycle"
     (store > 0 -> (reserve.valid & !quiesce))
     & (lookup > 0 -> (!quiesce & !lookup_compare.valid & !lookup_read.valid))
@@ -295,7 +304,7 @@ ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
     e: entry_t;
     s: scope_t;
     kind: 0..KINDS - 1;
-    index: 0..STORES;
+    index: 0..OFFERS;
   begin
     for f: entry_t do
       was_free[f] := entries[f].state = Free;
@@ -343,7 +352,7 @@ ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
           youngest.entry := f;
         endif;
       endfor;
-      must_merge := WRITE_COMBINING = 1 & !incoming.release & youngest.valid;
+      must_merge := WRITE_COMBINING = 1 & !incoming.release & !incoming.combine_off & youngest.valid;
       if must_merge then
         e := youngest.entry;
         must_merge := entries[e].line = incoming.line & !entries[e].release
@@ -361,6 +370,7 @@ ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
       assert !merge | (youngest.valid & candidate.entry = youngest.entry) "store merged into an entry that is not the youngest of its wave";
       assert !merge | (entries[candidate.entry].line = incoming.line & !entries[candidate.entry].release) "store merged into a release or another line";
       assert merge | !must_merge "store allocated where it must merge";
+      assert !merge | !incoming.combine_off "store accepted with COMBINE_OFF set merged";
 
       written.valid := true;
       written.entry := incoming.own;
@@ -409,6 +419,8 @@ ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
     if store > 0 then
       index := store - 1;
       next_incoming.valid := true;
+      next_incoming.combine_off := index >= STORES;
+      index := index % STORES;
       next_incoming.own := reserve.entry;
       next_incoming.mask := mask_of(index % MASKS);
       index := index / MASKS;
@@ -443,7 +455,22 @@ ruleset store: 0..STORES; lookup: 0..LOOKUPS; credit: 0..1; ack: 0..ACKS do
           next_incoming.seen := next_incoming.seen
                                 | (lookup_compare.wave = next_incoming.wave & lookup_compare.line = next_incoming.line);
         endif;
+
+        -- COMBINE_OFF is ORed into the lookup flag, which then holds the store out of merging.
+        if COMBINE_OFF_STOPS_MERGE = 1 then
+          next_incoming.seen := next_incoming.seen | next_incoming.combine_off;
+        endif;
       endif;
+    endif;
+
+    -- Bit changes between two stores of a wave
+    if incoming.valid & next_incoming.valid then
+      cover COMBINE_OFF_INPUT = 0
+            | (merge & next_incoming.wave = incoming.wave & next_incoming.combine_off)
+            "COMBINE_OFF set in the deciding cycle of a merge of the same wave";
+      cover COMBINE_OFF_INPUT = 0
+            | (incoming.combine_off & next_incoming.follows & !next_incoming.combine_off & next_incoming.line = incoming.line)
+            "store with COMBINE_OFF clear follows one of its line taken with it set";
     endif;
 
     -- Selection loop on the registered eligible vector
