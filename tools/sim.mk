@@ -21,9 +21,13 @@ BENCH_LIMIT := +verilator+error+limit+20
 EXTRA_CONFIG := signoff/block.toml
 toml = $(shell python3 -c "import tomllib; d = tomllib.load(open('$(EXTRA_CONFIG)', 'rb')); print($(1))")
 EXTRA_COUNT := $(call toml,len(d['extra_bench']))
-EXTRA_INDEXES := $(shell seq 0 $$(($(EXTRA_COUNT) - 1)))
 extra_top = $(call toml,d['extra_bench'][$(1)]['top'])
 extra_files = $(call toml,' '.join(d['extra_bench'][$(1)]['files']))
+
+# EXTRA_TOPS names the extra benches to run, all of them if empty.
+EXTRA_TOPS ?=
+EXTRA_ALL := $(shell seq 0 $$(($(EXTRA_COUNT) - 1)))
+EXTRA_INDEXES := $(if $(EXTRA_TOPS),$(foreach index,$(EXTRA_ALL),$(if $(filter $(call extra_top,$(index)),$(EXTRA_TOPS)),$(index))),$(EXTRA_ALL))
 EXTRA_BINARIES := $(foreach index,$(EXTRA_INDEXES),$(BENCH_DIR)/extra$(index)/V$(call extra_top,$(index)))
 
 .PHONY: bench bench-extra xcheck
