@@ -30,6 +30,7 @@ UNITS = [
 ]
 OTHER = ("other cells", (200, 200, 200))
 CLOCK_CELLS = ("clock buffers, gates", (235, 60, 150))
+SPARES = ("spare cells", (0, 0, 0))
 BANK = ("banks", (70, 80, 95))
 CHANNEL = ("channels", (120, 120, 120))
 CLOCK_WIRE = ("clock wires", (220, 0, 30))
@@ -79,6 +80,8 @@ def section(text, name, path):
 
 def unit_of(name, master):
     """Group of a cell from its master and the first level of its name."""
+    if name.startswith("spare_"):
+        return SPARES[0]
     if master.startswith(CLOCK_MASTERS) or name.startswith(CLOCK_NAMES):
         return CLOCK_CELLS[0]
     top = re.split(r"[./]", name.replace("\\", ""), maxsplit=1)[0]
@@ -207,7 +210,7 @@ def label_logic(cells, nets):
                 continue
             votes = {}
             for other in neighbours[cell]:
-                if units[other] not in (OTHER[0], CLOCK_CELLS[0]):
+                if units[other] not in (OTHER[0], CLOCK_CELLS[0], SPARES[0]):
                     votes[units[other]] = votes.get(units[other], 0) + 1
             if votes:
                 found[cell] = max(sorted(votes), key=votes.get)
@@ -267,7 +270,7 @@ def tree_nets(clock_nets, trunk, masters):
 def legend_items():
     items = [(BANK[0], BANK[1], "box")]
     items += [(label, colour, "box") for label, colour, prefixes in UNITS]
-    items += [(CLOCK_CELLS[0], CLOCK_CELLS[1], "box"), (OTHER[0], OTHER[1], "box"),
+    items += [(CLOCK_CELLS[0], CLOCK_CELLS[1], "box"), (SPARES[0], SPARES[1], "box"), (OTHER[0], OTHER[1], "box"),
               (CHANNEL[0], CHANNEL[1], "outline"), (CLOCK_WIRE[0], CLOCK_WIRE[1], "line"),
               (TRUNK[0], TRUNK[1], "trunk")]
     return items
@@ -311,7 +314,8 @@ def draw_panel(draw, layout, title, left, top, pixels, font):
     colours = {label: colour for label, colour, prefixes in UNITS}
     colours[OTHER[0]] = OTHER[1]
     colours[CLOCK_CELLS[0]] = CLOCK_CELLS[1]
-    for label in [OTHER[0]] + [unit[0] for unit in UNITS] + [CLOCK_CELLS[0]]:
+    colours[SPARES[0]] = SPARES[1]
+    for label in [OTHER[0]] + [unit[0] for unit in UNITS] + [CLOCK_CELLS[0], SPARES[0]]:
         for group, rectangle in layout.cells:
             if group == label:
                 draw.rectangle(box(rectangle), fill=colours[label])
@@ -383,7 +387,7 @@ def main():
 
     # Every pixel is mapped to the colours drawn (and two greys for the edges of the
     # letters), because median-cut quantizing merged the unit colours.
-    colours = [BACKGROUND, OUTLINE, CORE, TEXT, OTHER[1], CLOCK_CELLS[1], BANK[1], CHANNEL[1], CLOCK_WIRE[1],
+    colours = [BACKGROUND, OUTLINE, CORE, TEXT, OTHER[1], CLOCK_CELLS[1], SPARES[1], BANK[1], CHANNEL[1], CLOCK_WIRE[1],
                TRUNK[1], (100, 100, 100), (225, 225, 225)] + [unit[1] for unit in UNITS]
     palette = Image.new("P", (1, 1))
     palette.putpalette([value for colour in colours for value in colour] + [255, 255, 255] * (256 - len(colours)))
