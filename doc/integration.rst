@@ -6,9 +6,12 @@ one core clock at 937.5 MHz and 18 SRAM macros. It sits between the load-store
 unit on its west side and the L1 and fabric on its east side, and is
 configured over AXI4-Lite from the south. These notes give what the parent
 must do for the block to behave as the Quire-SB interface specification
-states. Both revisions, ``quire_sb`` and ``quire_sb_wc``, share the outline,
-the pins and their positions, and one integration serves both. Bit 0 of the
-``ID`` register tells them apart.
+states. The revisions ``quire_sb``, ``quire_sb_wc`` and ``quire_sb_wc_eco1``
+share the outline, the pins and their positions, and one integration serves
+all three. Bit 0 of the ``ID`` register tells the base from the final drop.
+``quire_sb_wc_eco1`` is the final drop after a metal-only change and has the
+same ``ID``: software finds its ``CTRL.COMBINE_OFF`` bit by writing it and
+reading it back.
 
 Drain receiver in the L1
 ------------------------
@@ -85,6 +88,20 @@ For a lookup the merged entry answers with the merged bytes and mask. A
 lookup of the same wave and line that is in the forward pipeline when the
 second store arrives stops the merge, so the answer to any lookup is the
 content of one entry at one time.
+
+Turning write combining off in ``quire_sb_wc_eco1``
+----------------------------------------------------
+
+``CTRL.COMBINE_OFF`` (bit 1) stops every merge from the first store accepted
+after the AXI edge of the write, and the block then sends one line for each
+store, as the base does. This is the fallback if the L1 owner's review of
+merged lines finds a case that the L1's partial writes cannot take: the
+parent's boot code sets the bit before the first store. The bit keeps its
+value over a core reset and is cleared by the AXI4-Lite reset, so software
+that resets the AXI domain must write it again. With the bit at 1 the drain
+can start a cycle later than in the base after a quiet period, since the
+final drop counts a line once its merge is decided (interface specification,
+Turning write combining off). Drain latency is not part of the port rules.
 
 Load-store unit
 ---------------
@@ -232,7 +249,9 @@ Scan and modes
 There are 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 clock leaf after the clock tree, and their order is found in the hand-off
 netlist. The base revision's chains hold 617 or 618 flip-flops and the final
-drop's 629 or 630, so a full shift at 100 MHz takes 6.2 us and 6.3 us. Every
+drop's 629 or 630, so a full shift at 100 MHz takes 6.2 us and 6.3 us. In
+``quire_sb_wc_eco1`` the register of ``CTRL.COMBINE_OFF`` joins chain 8,
+which then holds 630. The final drop's 80 spare registers are on no chain. Every
 flip-flop is an inverting scan cell (its scan output is QN), so the parent's
 test program takes each chain's inversions from the netlist.
 ``test_mode`` high holds both internal resets inactive, so that a reset input
@@ -308,17 +327,22 @@ net of the layout, and the clocks of each mode. For the final drop it also
 holds the abstract to the base revision's, which must have the same outline
 and the same pins, layer for layer and rectangle for rectangle.
 
-The two revisions' abstracts are therefore interchangeable, and so are their
+The revisions' abstracts are therefore interchangeable, and so are their
 pin positions and port budgets. Their timing views differ where the final
-drop's logic meets the ports. In release 1.1 a lookup at the port stops a
-merge that is written to the banks in the same cycle, and a store's line and
-wave are compared with the open entries and the lookups in its acceptance
-cycle. The setup arcs at SS of the worst bit are therefore longer in
-``quire_sb_wc`` than in the base: ``lk_addr`` 207 ps (base -111 ps),
-``lk_wave`` 198 ps (-99 ps), ``st_addr`` 182 ps (-92 ps) and ``st_wave``
-168 ps (-111 ps). The ``lk_`` arcs end at the banks' write-mask and address
-pins. All stay well within the 430 ps budget, which leaves 637 ps before the
-edge. Every other arc differs by less than about 100 ps, from the different
-placement and tree, and the clock insertion on ``clk`` differs by a few
-picoseconds. The parent must time the final drop
-with its own views.
+drop's logic meets the ports. A lookup at the port stops a merge that is
+written to the banks in the same cycle, and a store's line and wave are
+compared with the open entries and the lookups in its acceptance cycle. The
+setup arcs at SS of the worst bit are therefore longer in the final drop than
+in the base. In release 1.2 they are, for ``quire_sb_wc`` and
+``quire_sb_wc_eco1``: ``lk_addr`` 151 and 181 ps (base -111 ps), ``lk_wave``
+150 and 150 ps (-99 ps), ``st_addr`` 144 and 185 ps (-92 ps) and ``st_wave``
+112 and 148 ps (-111 ps). The ``lk_`` arcs end at the banks' write-mask and
+address pins. The metal-only change lengthens the arcs into the store-in
+register that records a lookup in flight (``st_addr``, ``st_wave`` and
+``lk_addr``, by 30 to 41 ps), and those of ``s_axi_araddr`` from 308 to
+381 ps and of ``s_axi_wstrb`` to 14 ps, through the new read and write
+terms. All stay well within the 430 ps budget of the west ports, which leaves
+637 ps before the edge, and the 1,070 ps of the AXI4-Lite ports. Every other
+arc differs by less than about 100 ps between the base and the final drop,
+from the different placement and tree, and not at all between the final drop
+and its change. The parent must time each revision with its own views.

@@ -884,8 +884,14 @@ model covers stores, drains, acknowledgments, releases and lookups against an
 L1 that keeps the drain port's ordering rule, with three entries, two waves,
 two lines, two credits and two scope levels (wavefront and one wider). The
 pipeline model follows the selector, the read port, the forward stages and the
-reuse count cycle by cycle, and covers merging for the final drop. Each
-counterexample they find becomes a bench test.
+reuse count cycle by cycle, and covers merging for the final drop. A
+configuration of its own, on one wave and one line, takes ``CTRL.COMBINE_OFF``
+as an input that may change in any cycle and is sampled with each accepted
+store. It asserts that no store taken with the bit set merges, and requires
+every merge that the rules allow of the others, entries opened while the bit
+was set included; the same input on two lines took 492 s, past the five
+minutes that a model may run, and was checked once. Each counterexample they
+find becomes a bench test.
 
 The self-checking testbench is written from the interface specification by
 someone other than the RTL's author. It compares every port with the reference
@@ -931,9 +937,8 @@ A second bench, ``quire_sb_combine_tb``, covers the cases of the merge
 pipeline of release 1.1 that the first bench leaves out. It uses the same
 reference model and also predicts every grouping of a wave's stores that the
 rules allow, so that where they allow one, the drained lines and answers must
-match it exactly. Both revisions run it, and the base keeps every store in a
-line of its own. ``make bench`` runs both benches, and CI runs the second
-beside the sign-off command's run of the first.
+match it exactly. Every revision runs it, and the base keeps every store in a
+line of its own.
 
 .. list-table::
    :header-rows: 1
@@ -968,9 +973,47 @@ beside the sign-off command's run of the first.
        ``OCCUPANCY`` during them, and back-to-back merges that fill the
        pool.
 
+A third bench, ``quire_sb_combine_off_tb``, covers ``CTRL.COMBINE_OFF`` of
+``quire_sb_wc_eco1``. Each directed round spends every drain credit first, so
+that nothing is picked and every merge that the rules allow must happen,
+then checks ``OCCUPANCY`` and compares each wave's drained lines with a
+prediction built from the real acceptance cycles and the AXI edge of the
+write. The reference model runs throughout, with merging set from the bit's
+value at each store's acceptance. On ``quire_sb`` and ``quire_sb_wc`` bit 1
+must read 0 and change nothing, and every run checks ``ID`` bit 0 against
+the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives and checks
+   * - ``reset_value``
+     - ``CTRL`` reads 0x1 after both resets.
+   * - ``readback``
+     - The bit written to 1 and 0 and read back, with ``ENABLE`` kept.
+   * - ``strobe``
+     - A write with ``WSTRB[0]`` low leaves the bit and ``ENABLE``.
+   * - ``stop_start``
+     - Stores that would merge allocate while the bit is 1, from the first
+       store accepted after the write's edge, and merge again once it is
+       cleared, into entries opened while it was 1 as well.
+   * - ``edges``
+     - The bit written up and down at the edge e with pairs whose second
+       store is accepted from e-2 to e+2, with 0 to 2 idle cycles between
+       them, and runs of three and four stores across e.
+   * - ``resets``
+     - The bit kept over ``rst_n``, and cleared by ``axi_rst_n`` in
+       mid-traffic, twice, one cycle apart.
+   * - ``random`` (three seeds)
+     - Random stores, lookups, releases, credits and acknowledgments with
+       the bit at 1, checked against the reference with merging off.
+
 The sign-off command runs the first bench on the RTL and the netlists, with
-coverage and mutants, which also count the second bench except at a
-release. A surviving mutant gets a better test. The project's own scripts
+coverage and mutants, which also count the other benches except at a
+release. ``make bench`` runs all three, and CI runs the second and third
+beside the sign-off command's run of the first. A surviving mutant gets a better test. The project's own scripts
 cover a scan shift simulation through every chain, a short four-state
 simulation in which no control output is unknown after reset, the floorplan
 and scan targets (utilization, keep-outs, pin sides, macro orientation,
