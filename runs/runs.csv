@@ -40,3 +40,15 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 23,18_merge_in_write_cycle,global route,26.8,0.0,15.0,39,not routed,8198.8,59564
 23,18_merge_in_write_cycle,detailed route (extracted),49.3,0.0,13.1,39,0,8198.8,59564
 23,18_merge_in_write_cycle,sign-off,62.4,0.0,11.4,39,0,8026.0,59564
+24,19_spare_cells,detailed route (extracted),35.8,0.0,12.2,42,0,8302.2,60637
+25,19_spare_cells,detailed route (extracted),52.3,0.0,12.4,27,0,8369.4,61744
+25,19_spare_cells,sign-off (slack only),56.7,0.0,11.0,27,not run,not run,61744
+26,19_spare_cells,detailed route (extracted),48.5,0.0,12.0,26,0,8350.2,60969
+27,19_spare_cells,detailed route (extracted),89.6,0.0,10.7,47,0,8382.2,61749
+28,19_spare_cells,global route,89.7,0.0,14.1,38,not routed,8377.0,61165
+28,19_spare_cells,detailed route (extracted),101.7,0.0,11.6,38,0,8377.0,61165
+28,19_spare_cells,sign-off,113.0,0.0,9.1,38,0,8204.2,61165
+29,19_spare_cells,detailed route (extracted),103.7,0.0,15.0,34,0,8651.0,65059
+29,19_spare_cells,sign-off (slack only),113.0,0.0,10.7,34,not run,not run,65059
+30,20_combine_off_eco,detailed route (extracted),68.1,0.0,11.6,not run,0,8377.0,61165
+31,20_combine_off_eco,equivalence (sign-off),not run,not run,not run,not run,not run,8377.0,61165
