@@ -104,6 +104,7 @@ check-final-floorplan:
 # has the northeast island renamed away, which must fail by the islands and the reach.
 CHECK_SPARES = python3 scripts/check_spares.py --config flow/config.mk
 SPARES_USED = $(if $(ECO_START),--used $$(awk '{print $$3}' $(BUILD)/eco/spares_used.txt | paste -sd, -))
+check-placed-spares: place
 check-spares check-placed-spares:
 	@mkdir -p $(CHECKS_DIR)/spares
 	$(call good_case,spares,$(CHECKS_DIR)/spares/$@.log,^all checks passed, \
