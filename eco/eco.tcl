@@ -215,8 +215,8 @@ if {[info exists eco_scan_register]} {
   set input [open $::env(ECO_STITCH_START) r]
   set output [open $::env(REPORTS_DIR)/scan_chains.txt w]
   while {[gets $input line] >= 0} {
-    if {[lindex $line 0] eq $chain} {
-      set line [lreplace $line 1 1 [expr {[lindex $line 1] + 1}]]
+    if {[regexp {^(\d+) (\d+)( .*)$} $line -> index length rest] && $index == $chain} {
+      set line "$index [expr {$length + 1}]$rest"
     }
     puts $output $line
   }

@@ -33,5 +33,6 @@ says = "FAIL quire_sb_combine_off_tb.test=resets"
 [[fault]]
 name = "eco_wrong_input"
 build = "make --no-print-directory final REVISION=quire_sb_wc_eco1 ECO_PATCH=tests/cases/eco_wrong_input.tcl ECO_REBUILD_START=0 THREADS=8"
-needs = ["build/quire_sb_wc/flow/results/asap7/quire_sb/base/6_final.odb"]
+needs = ["build/quire_sb_wc/flow/results/asap7/quire_sb/base/6_final.odb",
+  "build/quire_sb_wc/flow/results/asap7/quire_sb/base/6_final.sdc"]
 fails = "equiv"
