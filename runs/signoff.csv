@@ -22,16 +22,34 @@ quire_sb_wc,bench_forward_latency_cycles,4
 quire_sb_wc,bench_lookups_per_kcycle,1000
 quire_sb_wc,bench_merged_stores,261
 quire_sb_wc,bench_store_lines_per_kcycle,1000
-quire_sb_wc,cell_area_um2,8025.97
+quire_sb_wc,cell_area_um2,8204.15
 quire_sb_wc,core_area_um2,18168
 quire_sb_wc,die_area_um2,18790.3
 quire_sb_wc,excepted_endpoints,8
 quire_sb_wc,exceptions,6
-quire_sb_wc,hold_slack_ns,0.011377
+quire_sb_wc,hold_slack_ns,0.009106
 quire_sb_wc,max_delays_ns,1.06667
 quire_sb_wc,period_ns,1.06667
-quire_sb_wc,power_mw,137.796
-quire_sb_wc,setup_slack_ns,0.062398
+quire_sb_wc,power_mw,138.468
+quire_sb_wc,setup_slack_ns,0.112961
 quire_sb_wc,synth_cells,37893
 quire_sb_wc,timed_endpoints,52507
-quire_sb_wc,wire_length_um,517069
+quire_sb_wc,wire_length_um,528378
+quire_sb_wc_eco1,bench_drain_lines_per_kcycle,1000
+quire_sb_wc_eco1,bench_forward_latency_cycles,4
+quire_sb_wc_eco1,bench_lookups_per_kcycle,1000
+quire_sb_wc_eco1,bench_merged_stores,261
+quire_sb_wc_eco1,bench_store_lines_per_kcycle,1000
+quire_sb_wc_eco1,cell_area_um2,8204.15
+quire_sb_wc_eco1,core_area_um2,18168
+quire_sb_wc_eco1,die_area_um2,18790.3
+quire_sb_wc_eco1,excepted_endpoints,8
+quire_sb_wc_eco1,exceptions,6
+quire_sb_wc_eco1,hold_slack_ns,0.009008
+quire_sb_wc_eco1,max_delays_ns,1.06667
+quire_sb_wc_eco1,period_ns,1.06667
+quire_sb_wc_eco1,power_mw,138.467
+quire_sb_wc_eco1,setup_slack_ns,0.074699
+quire_sb_wc_eco1,synth_cells,37960
+quire_sb_wc_eco1,timed_endpoints,52511
+quire_sb_wc_eco1,wire_length_um,528565
