@@ -108,6 +108,60 @@ The flow's extracted report gives, at SS for setup and FF for hold:
 The store-in register's cone loses 60 ps to the round trip to the island
 17.8 um away, and keeps 68 ps. No path needed mending.
 
+Sign-off against the final drop
+-------------------------------
+
+The whole ``signoff run signoff/quire_sb_wc_eco1.toml --record`` on run 30
+passed 29 checks and failed only ``faults``: the copy in which the wrong
+patch was rebuilt lacked the final drop's constraints file (1.7 MB), which a
+large build leaves out unless the fault names it. With it named, ``--only
+faults`` passed 3 of 3. The figures of the two whole runs, on run 28 and
+run 30:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``quire_sb_wc`` (run 28)
+     - ``quire_sb_wc_eco1`` (run 30)
+   * - setup at SS
+     - +113.0 ps
+     - +74.7 ps
+   * - hold at FF
+     - +9.1 ps
+     - +9.0 ps
+   * - port register skew at SS
+     - 16.2 ps
+     - 16.2 ps
+   * - static drop VDD / VSS
+     - 1.85% / 1.69%
+     - 1.85% / 1.69%
+   * - power at the workload
+     - 138.5 mW
+     - 138.5 mW
+   * - synthesized cells, cell area at sign-off
+     - 37,893, 8,204.2 um2
+     - 37,960, 8,204.2 um2
+   * - wire length
+     - 528,378 um
+     - 528,565 um
+   * - timed endpoints
+     - 52,507
+     - 52,511
+   * - bench, coverage, mutants
+     - 12 of 12 runs; 100% / 100%; 27 of 30, 18 of 20
+     - the same
+   * - gate-level runs of the locked bench
+     - 18 of 18
+     - 18 of 18
+   * - ``frozen``
+     - not applicable
+     - 8 of 8 items, 0 changes, 24 nets rerouted
+
+Setup at SS falls to the change's own path into ``stage_lookup_q``; every
+other figure stays within a few tenths of a percent.
+
 A wrong patch
 -------------
 
