@@ -150,7 +150,7 @@ run 30:
      - 52,507
      - 52,511
    * - bench, coverage, mutants
-     - 12 of 12 runs; 100% / 100%; 27 of 30, 18 of 20
+     - 12 of 12 items; 100% / 100%; 27 of 30, 18 of 20
      - the same
    * - gate-level runs of the locked bench
      - 18 of 18

@@ -7,9 +7,12 @@ loads of the same wave within four cycles, and drains the oldest eligible line
 each cycle to the L1 and fabric under a credit count. Releases hold each wave's
 younger stores until its older stores are visible at the release's scope. The
 block is built flat in ASAP7 at 937.5 MHz, with its line data in 18 two-port
-64 x 64 register-file macros, and ships in two revisions from one RTL: the base
-`quire_sb` and the final drop `quire_sb_wc`, which merges a store into its
-wave's youngest open entry on the same line (write combining).
+64 x 64 register-file macros, and ships in three revisions from one RTL: the
+base `quire_sb`, the final drop `quire_sb_wc`, which merges a store into its
+wave's youngest open entry on the same line (write combining) and carries 40
+islands of spare cells, and `quire_sb_wc_eco1`, the final drop after its
+first metal-only change, a control bit `CTRL.COMBINE_OFF` that turns write
+combining off, built from those spare cells.
 
 ![Final layouts of both revisions](runs/layout.png)
 
@@ -17,7 +20,9 @@ The final layouts of `quire_sb` (left) and `quire_sb_wc` (right), drawn from
 their DEFs by `make layout-picture`: the 18 banks in three columns west of
 centre, the port units (blue) in the west strip, the control core (gold) east
 of the banks, the drain registers (green) along the east edge and the register
-block (teal) in the southeast corner. The clock trunk (thick dark red) runs
+block (teal) in the southeast corner. The final drop's spare-cell islands are
+the small black groups on a grid of five columns and eight rows. The clock
+trunk (thick dark red) runs
 from the `clk` pin at the southwest corner east along the bottom rows and north
 beside the banks, and the thin red lines are the tree down to the clock gates.
 Hold and repair buffers are light grey. Power wires, fill and taps are not
@@ -142,38 +147,37 @@ The project needs:
 
 ## Commands
 
-Every command takes `REVISION=quire_sb` (the default) or
-`REVISION=quire_sb_wc`, and builds under `build/REVISION/`.
+Every command takes `REVISION=quire_sb` (the default), `REVISION=quire_sb_wc`
+or `REVISION=quire_sb_wc_eco1`, and builds under `build/REVISION/`.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs, for both revisions side by side: lock, design, bench, coverage and mutants in sign-off, the second bench, the four-state reset check, `make ci`, then the pin check of the two placed layouts |
+| `make test` | what CI runs, for the three revisions side by side: lock, design, bench, coverage and mutants in sign-off, the extra benches, the four-state reset check, then `make ci` for the base and the final drop (with the check of the placed spare cells) and the RTL-to-synthesis proof for `quire_sb_wc_eco1`, and the pin check of the two placed layouts |
 | `make ci` | synthesis, floorplan, placement with scan, equivalence to the RTL, the early sign-off run on the placed DEF, and the floorplan check with its bad case |
-| `make frozen-equivalence` | the base revision's synthesized netlist against the RTL frozen at d324de6 |
-| `make bench` | every run of both testbenches in Verilator (`make bench-extra`: the second bench alone) |
-| `make model` | the Murphi models and their bad inputs (outside CI, about ten minutes) |
-| `make final` | the layout from the RTL to the routed GDS, DEF and netlist |
+| `make frozen-equivalence` | the base's synthesized netlist against the RTL frozen at d324de6, and the final drop's against release 1.1's RTL (862a506) |
+| `make bench` | every run of the three testbenches in Verilator (`make bench-extra`: the extra benches alone) |
+| `make model` | the Murphi models and their bad inputs (outside CI, about twelve minutes) |
+| `make final` | the layout from the RTL to the routed GDS, DEF and netlist; for `quire_sb_wc_eco1`, the final drop's layout and then the ECO stage |
+| `make eco-cones REVISION=quire_sb_wc_eco1` | the points that the metal-only change must build, with their cones in both synthesized netlists |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) and their check |
-| `make signoff` | for both revisions: layout and views, the whole sign-off, the project's own checks, then the pin check of the final layouts and one summary line per revision |
-| `make layout-picture` | the picture above, from both final layouts |
-
-Everything is built under `build/`, which a fresh checkout creates. CI
-(`.ci/run`, which installs its packages and calls `make test`) took 11.5
-minutes in a clean clone of commit dcdcd76 with an empty HOME.
+| `make check-spares` | the spare-cell plan on the final layout, with its bad case |
+| `make signoff` | for every revision: layout and views, the whole sign-off, the project's own checks, then the pin check of the final layouts against the base and one summary line per revision |
+| `make layout-picture` | the picture above, from the base's and the final drop's final layouts |
 
 ## Contents
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file; the define `QSB_WRITE_COMBINING` selects the final drop |
-| `tb/` | the testbench, its reference model, the write-combining bench, the four-state and scan shift benches, the simulation models of the bank and clock gate, the mutants that no input reaches and the pending list |
+| `rtl/` | the RTL, one module per file; the define `QSB_WRITE_COMBINING` selects the final drop, and `QSB_COMBINE_OFF` adds its metal-only change |
+| `eco/` | the ECO stage and the patch of `quire_sb_wc_eco1` |
+| `tb/` | the testbench, its reference model, the write-combining bench, the bench of `CTRL.COMBINE_OFF`, the four-state and scan shift benches, the simulation models of the bank and clock gate, the mutants that no input reaches and the pending list |
 | `model/` | Murphi models of the drain messages and of the drain and forward pipeline |
 | `constraints/` | the SDC for the functional and shift modes |
-| `flow/` | floorplan, pin, power-grid, scan, clock-trunk, repair and view scripts and the layout settings |
-| `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configurations of both revisions, their shared settings and the locked limits |
+| `flow/` | floorplan, pin, power-grid, scan, spare-cell, clock-trunk, repair and view scripts and the layout settings |
+| `scripts/` | the project's own checks, the cone report of a metal-only change and the layout picture |
+| `signoff/` | sign-off configurations of the three revisions, their shared settings and the locked limits |
 | `designs/` | the design descriptions that sign-off reads, one per revision |
 | `doc/` | the plan, the interface specification, integration notes, the review table and the note on what write combining cost |
 | `runs/` | the table of runs, a record of each run that decided something, the recorded sign-off figures and the pictures |
-| `tests/cases/` | bad inputs of the floorplan and pin checks, and the write-combining faults that sign-off plants |
+| `tests/cases/` | bad inputs of the floorplan and pin checks, the write-combining and `COMBINE_OFF` faults that sign-off plants, and the wrong ECO patch |
 | `tools/` | everything that names the team's own tools |
