@@ -135,3 +135,21 @@ the bank power in both is an estimate from the bank's typical view. Global
 routing overflows at 39 gcell edges after repair, all with free tracks,
 against 6 for the base and 88 for release 1.0, and detailed routing closed
 every revision with no violation.
+
+Spare cells and the first metal-only change
+-------------------------------------------
+
+Release 1.2 gives the final drop 40 islands of spare cells, 840 spares and 80
+ties in 103.2 um2, which take utilization from 47.6% to 48.3%, still under
+the 49.0% that the drop may use (run 28). The islands push aside the cells
+where global placement put them, and with repair stopping at zero slack the
+port path into the banks lost 6 ps against release 1.1. Repair now aims at
+75 ps of setup slack in the final drop, and setup at sign-off is +113.0 ps.
+Hold at FF is +9.1 ps, 2.3 ps below release 1.1, on an input-port path, and
+power at the workload is 138.5 mW, 0.7 mW above release 1.1.
+
+The first change made from the spares, ``CTRL.COMBINE_OFF`` of
+``quire_sb_wc_eco1``, uses six of them and leaves every cell in place. It
+costs the store-in stage's acceptance compare 60 ps, which leaves +74.7 ps of
+setup at sign-off, and nothing else that sign-off measures moves by more than
+a few tenths of a percent (run 30).
