@@ -35,7 +35,8 @@ endef
 
 # Clock tree
 # Insertion delay and skew at both corners. The placed design, which has no tree,
-# is the bad case.
+# is the bad case; a revision made by a metal-only change takes its start
+# revision's.
 CLOCK_TREE = openroad -no_init -no_splash -exit scripts/clock_tree.tcl
 clock-tree:
 	@mkdir -p $(CHECKS_DIR)/clock
@@ -44,7 +45,7 @@ clock-tree:
 	$(call good_case,clock tree fast,$(CHECKS_DIR)/clock/fast.log,^all checks passed, \
 	  CLOCK_DEF=$(LAYOUT_DEF) CLOCK_CORNER=fast $(CLOCK_TREE))
 	$(call bad_case,clock tree,$(CHECKS_DIR)/clock/bad.log,^FAIL  clock tree built, \
-	  CLOCK_DEF=$(PLACE_DIR)/quire_sb.def CLOCK_CORNER=slow $(CLOCK_TREE))
+	  CLOCK_DEF=$(LAYOUT_FROM)/place/quire_sb.def CLOCK_CORNER=slow $(CLOCK_TREE))
 
 # Threshold voltages
 # The bad case turns every RVT cell into SLVT and every flip-flop into RVT.
