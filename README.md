@@ -30,8 +30,10 @@ drawn.
 
 **Status: the three revisions are signed off.** Release 1.2 (below) rebuilt
 all three from a clean checkout and gave SIGNOFF PASS under the release bars
-for each; the project's own checks and the pin check of the final layouts
-passed. In release 1.2 the final drop carries 40 islands of spare cells
+for each, and the pin check of the final layouts passed. The project's own
+checks passed for the base and the final drop in that run; for
+`quire_sb_wc_eco1` the clock-tree check's bad case could not run there, was
+mended, and all its own checks then passed on the same layout. In release 1.2 the final drop carries 40 islands of spare cells
 (103.2 um2 with their ties, 1.55% of its standard-cell area at synthesis,
 every logic cell within 16.1 um of a complete island), and `quire_sb_wc_eco1` adds `CTRL.COMBINE_OFF` to it in
 metal only: 6 spare cells used, 24 nets routed again, nothing placed, sized
@@ -54,9 +56,9 @@ layouts in the release run, unless the row names another source.
 | core clock 937.5 MHz at SS with 5% OCV, 32 ps setup uncertainty | +111.2 ps worst setup | +113.0 ps | +74.7 ps | sign-off |
 | hold with 8 ps uncertainty, at SS and FF | +2.9 ps worst, at FF | +9.1 ps, at FF | +9.0 ps, at FF | sign-off |
 | port budgets 430 / 530 / 480 / 1,070 ps | met; port register skew 11.9 ps | met; port register skew 16.2 ps | met; 16.2 ps | sign-off |
-| insertion delay at most 350 ps | 282.1 ps SS, 170.9 ps FF | 286.7 ps SS, 173.5 ps FF | INS_ECO | own check |
-| skew at most 80 ps | 23.1 ps SS, 15.3 ps FF | 26.6 ps SS, 17.2 ps FF | SKEW_ECO | own check |
-| SLVT at most 28% of cells | 3.2% | 3.4% | VT_ECO | own check |
+| insertion delay at most 350 ps | 282.1 ps SS, 170.9 ps FF | 286.7 ps SS, 173.5 ps FF | 286.7 ps SS, 173.5 ps FF | own check |
+| skew at most 80 ps | 23.1 ps SS, 15.3 ps FF | 26.6 ps SS, 17.2 ps FF | 26.6 ps SS, 17.2 ps FF | own check |
+| SLVT at most 28% of cells | 3.2% | 3.4% | 3.4% | own check |
 | outline twice as tall as wide, 44% utilization of the base netlist | 95.31 x 190.62 um, 44.3% | same outline, 47.6% of logic, 48.3% with spares (about 48% expected, at most 49.0%) | the same cells | own check |
 | die area 18,780 to 18,800 um2 | 18,790 um2 | 18,790 um2 | 18,790 um2 | sign-off |
 | same pins, pin positions, rows and banks in every revision | reference | 0 of 3,926 pins differ | 0 of 3,926 pins differ | own check |
@@ -79,13 +81,27 @@ change, of which the banks take about 106 to 110 mW.
 
 `make signoff SIGNOFF_FLAGS=--release` ran once from a clean checkout of
 commit 5edbc50 beside the locked limits, with an empty `build/`, at the
-flow's 8 threads, in RELTIME. It rebuilt the three revisions from the RTL to
+flow's 8 threads, in 218 minutes. It rebuilt the three revisions from the RTL to
 the GDS and the hand-off views, the metal-only change by its ECO stage on the
 rebuilt final drop, ran the whole sign-off with `--release` on each, one
 after the other, then the project's own checks, and compared the final
 layouts' pins with the base's. It ended with:
 
-SUMMARY
+    quire_sb: layout and views built, SIGNOFF PASS, own checks 6 passed, 0 failed
+    quire_sb_wc: layout and views built, SIGNOFF PASS, own checks 7 passed, 0 failed
+    quire_sb_wc_eco1: layout and views built, SIGNOFF PASS, own checks 6 passed, 1 failed
+    pins and outline of the final layouts against the base: passed
+
+The one own check that failed was the clock-tree check of
+`quire_sb_wc_eco1`, and only its bad case: the layout passed it (insertion
+286.7 / 173.5 ps and skew 26.6 / 17.2 ps at SS / FF), but the bad case, a
+placed layout with no tree, was looked for in the revision's own placement
+folder, which a metal-only change does not have, so it could not run, which
+counts as a failure. The check now takes the start revision's placed layout
+(commit 93403f5), and `make signoff-scripts REVISION=quire_sb_wc_eco1` run
+again in the release checkout on the same layout passed 7 of 7, the bad case
+failing as it must. The release run's own exit status was therefore 2, and
+every sign-off verdict in it was SIGNOFF PASS.
 
 | figure | `quire_sb` | `quire_sb_wc` | `quire_sb_wc_eco1` |
 |---|---|---|---|
@@ -204,6 +220,15 @@ or `REVISION=quire_sb_wc_eco1`, and builds under `build/REVISION/`.
 | `make check-spares` | the spare-cell plan on the final layout, with its bad case |
 | `make signoff` | for every revision: layout and views, the whole sign-off, the project's own checks, then the pin check of the final layouts against the base and one summary line per revision |
 | `make layout-picture` | the picture above, from the base's and the final drop's final layouts |
+
+Everything is built under `build/`, which a fresh checkout creates. CI
+(`.ci/run`, which installs its packages and calls `make test`) now runs three
+revisions. In a clean clone with an empty HOME, beside a sign-off run, it
+took 25 minutes, and every step passed but the placed spare check, which
+started before placement; with that ordered, the final drop's part passed
+alone in a clean clone (33 minutes at the lowest priority beside the release
+run). Release 1.1's CI took 11.5 minutes for two revisions on an idle
+machine; the time of the three on an idle machine was not measured.
 
 ## Contents
 
