@@ -148,7 +148,8 @@ the reach. The first whole ``signoff run signoff/quire_sb_wc.toml --record``
 on run 28 passed 28 checks and failed only ``faults``: the fault patch
 ``fault_merge_past_lookup`` no longer applied to the store-in stage, whose
 lines had moved for the new define. The patch was rebased onto the same
-statement and the whole run repeated (README, Release 1.2).
+statement, ``--only faults`` then passed 7 of 7, and the release run judged
+the layout whole with every check passing (README, Release 1.2).
 
 Figures of run 28 against release 1.1 at sign-off:
 
