@@ -339,7 +339,8 @@ flip-flop's clock to output is about 38 ps, and a bank input fed straight from
 a register misses hold. A bank clock made early enough to cover this at FF
 would have to be about 50 ps early at SS, which with the rest of the tree
 exceeds the 80 ps skew limit. We therefore clock the banks with the registers
-that feed them (Quire-SB design review, R13) and add one to three hold cells
+that feed them (Quire-SB design review, R13), save for the advance of the base
+revision's banks in the clock schedule, and add one to three hold cells
 on each bank input net, placed in the channel beside the bank pins. The base
 revision drives about 1,170 distinct input nets (1,024 write data, 128 mask
 data, 6 write and 6 read address bits, 2 enables), since the data banks' write
@@ -664,8 +665,183 @@ insertion at SS and 26 ps of skew by sign-off.
 The near registers in the west and south strips get delay from the tree
 builder to stay within the skew limit. The AXI gate sits by the corner, and
 its branch is balanced with the core tree like any other gated branch. The
-bank clock gates sit in the channels beside their banks, and the banks are
-balanced with the registers that feed them, without a deliberate offset.
+bank clock gates sit in the channels beside their banks. In the final drop the
+banks are balanced with the registers that feed them, and in the base they are
+clocked ahead of them (Clock schedule, below).
+
+Clock schedule
+--------------
+
+Release 1.2 spent about 7,000 hold buffers on each revision, an eighth of the
+routed cells. ``make hold-census`` sorts a final layout's hold buffers by the
+endpoint that each one serves, from four timing sessions (functional and shift
+mode, at FF and SS). On the base revision of release 1.2 it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 16 14 14
+
+   * - Endpoints
+     - Buffers
+     - Pins
+     - Delay in buffers at FF, median (ps)
+     - Needed in
+     - Worst setup at SS (ps)
+   * - Port registers behind ``st_``
+     - 3,572
+     - 1,168
+     - 49.9
+     - func FF
+     - 321
+   * - Bank write data
+     - 2,671
+     - 1,161
+     - 37.7
+     - func FF
+     - 645
+   * - Scan inputs
+     - 482
+     - 473
+     - 15.7
+     - func FF
+     - 341
+   * - Port registers behind ``lk_``
+     - 162
+     - 85
+     - 35.2
+     - func FF
+     - 335
+   * - Other (AXI4-Lite, ``ack_``, ``dr_`` ports, other registers, write address)
+     - 159
+     - 120
+     - 15 to 28
+     - func FF
+     - 225
+
+Every buffer is set by functional mode at FF. A port register needs about
+50 ps because the inputs' minimum delay counts from the mean arrival, and the
+reference pin's early arrival and the register's late arrival are 10% apart,
+about 18 ps at 180 ps of insertion. The hold uncertainty (8 ps), the
+flip-flop's hold time and repair's 15 ps margin come on top. A bank input needs
+the macro's 50 ps of hold less a flip-flop's clock to output.
+
+There are two ways to spend less. One is to clock a capture group earlier where
+the paths into it have setup slack to spare, and the other is a hold cell that
+gives more delay for its area.
+
+Offsets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Sink group
+     - Offset at SS (ps)
+     - Offset at FF (ps)
+     - Paths that it costs and pays
+   * - Banks, base revision
+     - −35
+     - about −22
+     - Write paths lose 35 ps (at least 268 ps of slack in release 1.2).
+       Read paths gain 35 ps (at least 377 ps). Write-data hold gains the
+       same 22 ps at FF.
+   * - Banks, final drop and its change
+     - 0
+     - 0
+     - The final drop's bank inputs carry the lookup's unregistered ``lk_``
+       path into the mask banks and the byte enables. At the tree, before
+       repair, they had −47 to +32 ps of setup slack, less than the advance
+       and the 20 ps guard.
+   * - Input-port registers
+     - 0
+     - 0
+     - See below.
+   * - AXI4-Lite domain, spare registers, all other registers
+     - 0
+     - 0
+     - None.
+
+An offset is a real arrival in the layout, not a latency in the constraints.
+``flow/clock_schedule.tcl`` runs after the tree and before the chains are
+stitched again and repair. It takes the 36 bank clock gates (a write gate and a
+read gate for each bank) off their leaf nets and gives them a branch of their
+own, with a buffer for each 30 um tile that holds gates (13 in the base) under
+one root buffer at their centroid. The root hangs on the tree or trunk net that
+brings the banks' clock pins nearest their target. The script times each net
+above the gate nearest the root, from its leaf up to the clock pin, and keeps
+the nearest one that makes the net's other loads at most 5 ps later (10 ps on
+the trunk, where the whole tree moves with them). In the first base run the
+root hung on the third trunk buffer's output. A group whose gates have less
+setup slack at the tree than the advance and a 20 ps guard stays where the tree
+put it, which is what happens in the final drop.
+
+An offset is made of buffer and wire delays, so it scales with the tree. FF
+insertion is about 0.62 of SS insertion, and an advance of 35 ps at SS gives
+about 22 ps at FF, where hold is judged.
+
+The input-port registers stay on the tree. The ``st_`` registers are about
+1,200 flip-flops behind 170 clock gates along 190 um of the west strip. Three
+ways of clocking them about 25 ps early were tried at the tree stage of the
+base. Moving the gates up the tree one by one loaded the nets that took them
+(140 gates made those nets up to 50 ps slower, and insertion rose to 348 ps).
+Held to 5 ps of slowing, 51 gates moved by 15 to 25 ps, and with 12 ps, 109
+gates moved but skew rose to 88 ps. The hold cells fell by 3% at best. One
+branch for the whole group spread its registers' arrivals over 154 ps. None of
+the three pays for the skew that it costs.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The specification's skew is the spread of arrival over all of the core clock's
+sinks, banks included, so the banks' offset counts. With the banks 35 ps early
+at SS the earliest bank pin sits about 50 ps before the latest register, and
+skew is about 60 ps at SS and 40 ps at FF, within the 80 ps limit. Insertion is
+set by the latest register and stays about 305 ps at SS, within 350 ps. The
+clock-tree check reports each group's mean arrival against the registers' mean
+at SS and FF, and fails when a group lies more than 15 ps from its planned
+offset at SS (9 ps at FF), or when insertion or skew, offsets counted, exceeds
+its limit.
+
+The port registers stay within a few ps of the registers' mean, so the
+neighbours see the port timing of release 1.2. Their arrivals are listed in the
+integration notes.
+
+Repair
+~~~~~~
+
+Hold repair after the tree and at global route may use the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``, RVT), which the cell list otherwise bars with the
+other weak cells. ``HB4xp67`` gives about 38 ps at FF in the area of a
+``BUFx4``, which gives about 20 ps. A port register's 50 ps then takes one or
+two cells instead of three.
+
+Hold repair sees three sets of parasitics, and the margins follow how far each
+one lies from sign-off's extraction. After the tree and at global route it works
+on estimates and keeps a margin of 10 ps. On the routed layout
+(``flow/hold_eco.tcl``) the layout is extracted, each corner reads the result,
+and every endpoint under 14 ps at FF gets one delay cell in front of it, sized
+to its shortfall, after which the changed nets are routed again and the round
+repeats. In the first routed base run, with 15 ps margins before routing,
+extraction found 22 endpoints under 14 ps and a worst hold of +6.7 ps, mostly
+``lk_`` port registers whose input wires global route had priced about 4 ps
+slow. Twenty-two cells in one round raised it to +14.0 ps. Raising the margin
+at global route from 15 to 17 ps instead had added 1,900 buffers without
+raising the extracted minimum, which is why the earlier margins come down to
+10 ps. Repair's own hold command is not used on the routed layout, because
+against a parasitics file it misjudged the new nets and inserted 1,214 buffers
+for those 22 endpoints.
+
+Setup repair aims at 40 ps in every revision, the least that sign-off must
+show at SS. Stopping at 0, the base's CSR counter paths came out at +38 ps
+after extraction. The final drop's earlier target of 75 ps is dropped, since
+with its banks on the tree no path needs more than the 40 ps.
+
+The flow times the functional clocks with ``scan_en`` and ``test_mode`` free,
+so shift paths between flip-flops are repaired with the rest, but the test
+clock's port timing in shift mode is not. In release 1.2 the final drop's
+worst hold at FF was such a path (``ack_id[4]`` to its port register, +9.1 ps
+in shift mode), and sign-off's figure in each mode is recorded with each run.
 
 Power grid
 ----------
