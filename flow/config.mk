@@ -86,12 +86,9 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
   -max_skew 50 -apply_ndr half
 
 # Repair after the tree
-# In the final drop, repair aims at 75 ps of setup slack, not 0. The spare islands
-# push aside the cells where they land, and with repair stopping at 0 the port path
-# into the banks' write pins came out 6 ps under release 1.1's +62.4 ps at sign-off.
-ifeq ($(REVISION),quire_sb_wc)
-export SETUP_SLACK_MARGIN = 75
-endif
+# Repair aims at 40 ps of setup slack, the least that sign-off must show at SS.
+# Stopping at 0, the base's CSR counter paths came out at +38 ps after extraction.
+export SETUP_SLACK_MARGIN = 40
 # The port budgets follow the tree, so the stage's own repair is skipped and
 # flow/post_cts.tcl reads the constraints again before repairing setup and hold.
 # The flow has dropped SDC_FILE by then, hence a name of our own.
@@ -99,9 +96,17 @@ export TIMING_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 
-# Hold is repaired 15 ps past the need, at the tree and again at global route, because
-# detailed routing and extraction took 6 to 12 ps of it back at the bank inputs.
-export HOLD_SLACK_MARGIN = 15
+# Global route
+# Hold repair there may use the delay cells, as after the tree.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
+
+# Hold is repaired 10 ps past the need at the tree and at global route, and 14 ps past
+# it on the routed layout against extracted parasitics (flow/hold_eco.tcl), since
+# extraction took 4 to 12 ps back at input-port registers and bank inputs. A margin of
+# 15 ps at the first two stages cost about 1,000 delay cells for each 2 ps.
+export CTS_HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export ROUTED_HOLD_SLACK_MARGIN = 14
 export SKIP_REPORT_METRICS = 1
 
 # Final report

@@ -1,0 +1,20 @@
+# Before global route: the delay cells for hold repair
+
+# The stage reads the don't-use list again after this hook, and the list bars the
+# delay cells with the other weak cells (*xp*). It is rewritten with the weak cells
+# named one by one and the delay cells left out, so that hold repair here may use
+# them as it does after the tree.
+set weak_cells {}
+foreach cell [get_lib_cells *xp*_ASAP7*] {
+  set name [get_name $cell]
+  if {![string match HB* $name]} { lappend weak_cells $name }
+}
+set dont_use {}
+foreach pattern $::env(DONT_USE_CELLS) {
+  if {$pattern eq "*xp*_ASAP7*"} {
+    lappend dont_use {*}[lsort -unique $weak_cells]
+  } else {
+    lappend dont_use $pattern
+  }
+}
+set ::env(DONT_USE_CELLS) $dont_use
