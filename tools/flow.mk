@@ -96,7 +96,7 @@ flow-congestion: flow-place
 	@grep -h "Total\|overflow" $(PLACE_DIR)/congestion.log | tail -12 || true
 
 # Clock tree: trunk, tree, port budgets from the tree, setup and hold repair
-CTS_SCRIPTS := flow/config.mk flow/geometry.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/scan.tcl $(SDC)
+CTS_SCRIPTS := flow/config.mk flow/geometry.tcl flow/clock_trunk.tcl flow/clock_schedule.tcl flow/post_cts.tcl flow/scan.tcl $(SDC)
 REPORT_STAGE = $(ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl)
 flow-cts: flow-place
 	$(call stage,4_1_cts,$(RESULTS)/3_place.odb $(CTS_SCRIPTS),$(RESULTS)/4_cts.odb, \
@@ -108,7 +108,7 @@ flow-cts: flow-place
 
 # Global route with repair, and its congestion map
 flow-grt: flow-cts
-	$(call stage,5_1_grt,$(RESULTS)/4_cts.odb flow/config.mk,$(RESULTS)/5_1_grt.odb, \
+	$(call stage,5_1_grt,$(RESULTS)/4_cts.odb flow/config.mk flow/pre_global_route.tcl,$(RESULTS)/5_1_grt.odb, \
 	  $(ORFS) do-5_1_grt)
 	$(call stage,grt_report,$(RESULTS)/5_1_grt.odb flow/report_stage.tcl,$(ROUTE_DIR)/global/summary.txt, \
 	  mkdir -p $(ROUTE_DIR)/global && \
@@ -121,8 +121,12 @@ flow-grt: flow-cts
 
 # Detailed route and filler cells
 flow-route: flow-grt
-	$(call stage,5_2_route,$(RESULTS)/5_1_grt.odb flow/config.mk,$(RESULTS)/5_2_route.odb, \
-	  $(ORFS) do-5_2_route)
+	$(call stage,5_2_route,$(RESULTS)/5_1_grt.odb flow/config.mk,$(RESULTS)/5_2_route_unrepaired.odb, \
+	  $(ORFS) do-5_2_route && mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb)
+	$(call stage,5_2_hold_eco,$(RESULTS)/5_2_route_unrepaired.odb flow/hold_eco.tcl flow/config.mk $(SDC),$(RESULTS)/5_2_route.odb, \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_hold_eco > $(LOGS)/5_2_hold_eco.out 2>&1 \
+	  || { tail -20 $(LOGS)/5_2_hold_eco.out; exit 1; })
+	@grep -h "^hold_eco:" $(LOGS)/5_2_hold_eco.out || true
 	$(call stage,5_3_fillcell,$(RESULTS)/5_2_route.odb,$(RESULTS)/5_route.odb, \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
