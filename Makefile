@@ -222,7 +222,7 @@ signoff-revision:
 	test "$$layout" = built && test "$$verdict" = "SIGNOFF PASS" && echo "$$scripts" | grep -q " 0 failed$$"
 
 # Every own check and its bad case, each run to its end
-SIGNOFF_SCRIPTS := clock-tree check-vt scan-shift check-final-floorplan xcheck xcheck-bad \
+SIGNOFF_SCRIPTS := clock-tree check-vt scan-shift check-final-floorplan hold-census xcheck xcheck-bad \
   $(if $(filter-out quire_sb,$(REVISION)),check-spares)
 .PHONY: signoff-scripts
 signoff-scripts:

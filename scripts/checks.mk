@@ -25,7 +25,7 @@ endef
 # $(call good_case,NAME,LOG,PATTERN,COMMAND)
 define good_case
 	@$(4) > $(2) 2>&1; status=$$?; \
-	grep -h "^PASS\|^FAIL\|^earliest\|^latest\|^AXI\|^corner\|^sinks\|^      \|^SCAN\|^chain" $(2) || true; \
+	grep -h "^PASS\|^FAIL\|^earliest\|^latest\|^AXI\|^corner\|^sinks\|^registers:\|^banks:\|^ports:\|^      \|^SCAN\|^chain" $(2) || true; \
 	if [ $$status -eq 0 ] && grep -q "$(3)" $(2); then \
 	  echo "$(1): passed"; \
 	else \
@@ -34,18 +34,26 @@ define good_case
 endef
 
 # Clock tree
-# Insertion delay and skew at both corners. The placed design, which has no tree,
-# is the bad case; a revision made by a metal-only change takes its start
-# revision's.
+# Insertion delay, skew and the schedule's offsets at both corners. The placed
+# design, which has no tree, is one bad case, and the layout held to the other
+# revisions' schedule is the other; a revision made by a metal-only change takes
+# its start revision's placed design.
+# Offsets at SS from the registers' mean (Quire-SB implementation plan, Clock schedule)
+CLOCK_OFFSETS_quire_sb := banks:-35,ports:0
+CLOCK_OFFSETS_quire_sb_wc := banks:0,ports:0
+CLOCK_OFFSETS_quire_sb_wc_eco1 := banks:0,ports:0
+CLOCK_OFFSETS_BAD := $(if $(filter quire_sb,$(REVISION)),$(CLOCK_OFFSETS_quire_sb_wc),$(CLOCK_OFFSETS_quire_sb))
 CLOCK_TREE = openroad -no_init -no_splash -exit scripts/clock_tree.tcl
 clock-tree:
 	@mkdir -p $(CHECKS_DIR)/clock
 	$(call good_case,clock tree slow,$(CHECKS_DIR)/clock/slow.log,^all checks passed, \
-	  CLOCK_DEF=$(LAYOUT_DEF) CLOCK_CORNER=slow $(CLOCK_TREE))
+	  CLOCK_DEF=$(LAYOUT_DEF) CLOCK_CORNER=slow CLOCK_OFFSETS=$(CLOCK_OFFSETS_$(REVISION)) $(CLOCK_TREE))
 	$(call good_case,clock tree fast,$(CHECKS_DIR)/clock/fast.log,^all checks passed, \
-	  CLOCK_DEF=$(LAYOUT_DEF) CLOCK_CORNER=fast $(CLOCK_TREE))
+	  CLOCK_DEF=$(LAYOUT_DEF) CLOCK_CORNER=fast CLOCK_OFFSETS=$(CLOCK_OFFSETS_$(REVISION)) $(CLOCK_TREE))
 	$(call bad_case,clock tree,$(CHECKS_DIR)/clock/bad.log,^FAIL  clock tree built, \
-	  CLOCK_DEF=$(LAYOUT_FROM)/place/quire_sb.def CLOCK_CORNER=slow $(CLOCK_TREE))
+	  CLOCK_DEF=$(LAYOUT_FROM)/place/quire_sb.def CLOCK_CORNER=slow CLOCK_OFFSETS=$(CLOCK_OFFSETS_$(REVISION)) $(CLOCK_TREE))
+	$(call bad_case,clock schedule,$(CHECKS_DIR)/clock/bad_schedule.log,^FAIL  banks offset, \
+	  CLOCK_DEF=$(LAYOUT_DEF) CLOCK_CORNER=slow CLOCK_OFFSETS=$(CLOCK_OFFSETS_BAD) $(CLOCK_TREE))
 
 # Threshold voltages
 # The bad case turns every RVT cell into SLVT and every flip-flop into RVT.
@@ -115,3 +123,29 @@ check-spares check-placed-spares:
 	$(call bad_case,spares,$(CHECKS_DIR)/spares/bad.log,^FAIL  islands, \
 	  $(CHECK_SPARES) --def $(CHECKS_DIR)/spares/bad.def)
 	@grep -q "^FAIL  reach" $(CHECKS_DIR)/spares/bad.log || { echo "spares: the bad case passed the reach"; exit 1; }
+
+# Hold-buffer census of the final layout: each hold buffer by the endpoints that it
+# serves, from four sessions (functional and shift mode, at FF and SS) run side by
+# side. The bad case is the census with one hold buffer's endpoints struck from every
+# session's table, which must fail as a buffer that serves no endpoint.
+CENSUS_DIR := $(CHECKS_DIR)/census
+CENSUS_DEF ?= $(LAYOUT_DEF)
+CENSUS_SPEF ?= $(RESULTS)/6_final.spef
+CENSUS_SESSION = CENSUS_DEF=$(CENSUS_DEF) CENSUS_SPEF=$(CENSUS_SPEF) CENSUS_SDC=$(SDC) CENSUS_OUT=$(CENSUS_DIR)/tables \
+  openroad -no_init -no_splash -exit -threads 2 scripts/hold_census.tcl
+.PHONY: hold-census
+hold-census:
+	@rm -rf $(CENSUS_DIR) && mkdir -p $(CENSUS_DIR)/tables $(CENSUS_DIR)/bad
+	@for mode in func shift; do for corner in fast slow; do \
+	  CENSUS_MODE=$$mode CENSUS_CORNER=$$corner $(CENSUS_SESSION) > $(CENSUS_DIR)/$$mode.$$corner.log 2>&1 & \
+	done; done; wait
+	$(call good_case,hold census,$(CENSUS_DIR)/census.txt,^census complete, \
+	  python3 scripts/hold_census.py $(CENSUS_DIR)/tables --name $(REVISION) --json $(CENSUS_DIR)/census.json)
+	@sed -n '/^hold buffers/,/^arrival/p' $(CENSUS_DIR)/census.txt
+	@cp $(CENSUS_DIR)/tables/* $(CENSUS_DIR)/bad/
+	@first=$$(sed -n 2p $(CENSUS_DIR)/tables/func.fast.buffers.tsv | cut -f1); \
+	for table in $(CENSUS_DIR)/bad/*.buffers.tsv; do \
+	  awk -F'\t' -v OFS='\t' -v name=$$first '$$1 == name { $$3 = "" } { print }' $(CENSUS_DIR)/tables/$$(basename $$table) > $$table; \
+	done
+	$(call bad_case,hold census,$(CENSUS_DIR)/bad.log,^FAIL  1 hold buffers reach no endpoint, \
+	  python3 scripts/hold_census.py $(CENSUS_DIR)/bad --name $(REVISION))

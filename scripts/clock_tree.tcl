@@ -16,7 +16,12 @@ proc finish {} {
 }
 
 # Inputs
-foreach name {CLOCK_DEF CLOCK_CORNER} {
+# CLOCK_OFFSETS gives the plan's offsets at SS from the registers' mean, as
+# group:ps pairs (banks, ports). At FF the offset is scaled by the ratio of the
+# two corners' insertion delays.
+set offset_tolerance {slow 15.0 fast 9.0}
+set fast_scale 0.62
+foreach name {CLOCK_DEF CLOCK_CORNER CLOCK_OFFSETS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     check 0 "unreadable: $name not given"
     finish
@@ -172,6 +177,73 @@ check [expr {![llength $missing] && [llength $arrivals]}] \
 check [expr {![llength $wrong_edge]}] "every sink sees the rising edge ([llength $wrong_edge] under an odd count of inverters)"
 if {![llength $arrivals]} { finish }
 
+# Sink groups
+# The port registers are those that the st_, lk_, ack_ and dr_ inputs reach through
+# logic alone.
+set port_registers {}
+set nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  if {[regexp {^(st|lk|ack|dr)_} [$bterm getName]]} { lappend nets [$bterm getNet] }
+}
+set seen {}
+while {[llength $nets]} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      dict set port_registers "[$inst getName]/CLK" 1
+      continue
+    }
+    if {[regexp {^(ICG|fakeregfile)} $master]} continue
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+    }
+  }
+}
+set groups {registers {} banks {} ports {}}
+foreach item $arrivals {
+  lassign $item arrival name
+  if {[string match */wclk $name] || [string match */rclk $name]} {
+    dict lappend groups banks $arrival
+  } else {
+    dict lappend groups registers $arrival
+    if {[dict exists $port_registers $name]} { dict lappend groups ports $arrival }
+  }
+}
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+set register_mean [mean [dict get $groups registers]]
+set planned {banks 0.0 ports 0.0}
+foreach pair [split $::env(CLOCK_OFFSETS) " ,"] {
+  if {$pair eq ""} continue
+  if {![regexp {^(banks|ports):(-?[0-9.]+)$} $pair -> group value]} {
+    check 0 "unreadable: offset '$pair' in CLOCK_OFFSETS"
+    finish
+  }
+  dict set planned $group $value
+}
+set scale [expr {$corner eq "fast" ? $fast_scale : 1.0}]
+set tolerance [dict get $offset_tolerance $corner]
+puts [format "registers: %d pins, mean %.1f ps" [llength [dict get $groups registers]] $register_mean]
+foreach group {banks ports} {
+  set values [dict get $groups $group]
+  if {![llength $values]} {
+    check 0 "$group: no clock pins found"
+    continue
+  }
+  set offset [expr {[mean $values] - $register_mean}]
+  set target [expr {[dict get $planned $group] * $scale}]
+  set sorted_group [lsort -real $values]
+  puts [format "%s: %d pins, %.1f to %.1f ps" $group [llength $values] [lindex $sorted_group 0] [lindex $sorted_group end]]
+  check [expr {abs($offset - $target) <= $tolerance}] \
+    [format "%s offset %+.1f ps from the registers' mean (plan %+.1f, within %.0f)" $group $offset $target $tolerance]
+}
+
 # Figures
 set sorted [lsort -real -index 0 $arrivals]
 lassign [lindex $sorted 0] earliest earliest_pin
@@ -185,5 +257,5 @@ if {[llength $axi_arrivals]} {
   puts [format "AXI branch arrivals %.1f to %.1f ps" [lindex $axi_sorted 0] [lindex $axi_sorted end]]
 }
 check [expr {$latest <= $max_insertion}] [format "insertion delay %.1f ps (at most %.0f)" $latest $max_insertion]
-check [expr {$skew <= $max_skew}] [format "skew %.1f ps (at most %.0f)" $skew $max_skew]
+check [expr {$skew <= $max_skew}] [format "skew %.1f ps over all sinks, banks and offsets counted (at most %.0f)" $skew $max_skew]
 finish
