@@ -200,7 +200,7 @@ proc eco_chain_of {inst} {
       set master [[$load getMaster] getName]
       if {$pin eq "SI" && [string match SDFH* $master]} {
         lappend frontier [[$load findITerm QN] getNet]
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV)} $master]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
         set next [[$load findITerm Y] getNet]
         if {$next ne "NULL"} { lappend frontier $next }
       }

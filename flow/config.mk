@@ -88,7 +88,13 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 # Repair after the tree
 # Repair aims at 40 ps of setup slack, the least that sign-off must show at SS.
 # Stopping at 0, the base's CSR counter paths came out at +38 ps after extraction.
+# The final drop keeps 75 ps, because the metal-only change adds a spare gate and its
+# wires to the store-in compare path (st_addr to stage_lookup_q): at 40 ps that path
+# came out at +36 ps after the change.
 export SETUP_SLACK_MARGIN = 40
+ifeq ($(REVISION),quire_sb_wc)
+export SETUP_SLACK_MARGIN = 75
+endif
 # The port budgets follow the tree, so the stage's own repair is skipped and
 # flow/post_cts.tcl reads the constraints again before repairing setup and hold.
 # The flow has dropped SDC_FILE by then, hence a name of our own.

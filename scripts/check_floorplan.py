@@ -420,14 +420,14 @@ def run(args, report):
             net = pin_net.get((source[0], "A"))
         return False
 
-    # Repair may put buffers and pairs of inverters into a chain; a chain's net is
-    # followed through them.
+    # Repair may put buffers, delay cells and pairs of inverters into a chain; a
+    # chain's net is followed through them.
     def reach(net):
         nets, todo = {net}, [net]
         while todo:
             for inst, pin in design.nets.get(todo.pop(), []):
                 master = design.components.get(inst, ("",))[0]
-                if pin == "A" and master.startswith(("BUF", "INV")):
+                if pin == "A" and master.startswith(("BUF", "HB", "INV")):
                     out = pin_net.get((inst, "Y"))
                     if out and out not in nets:
                         nets.add(out)

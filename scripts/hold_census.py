@@ -146,15 +146,11 @@ def main():
         if missing:
             failures.append(f"endpoint {pin} missing from the {missing[0][0]}/{missing[0][1]} table")
             continue
-        kind = None
-        for session in SESSIONS:
-            kind = endpoint_class(rows[session])
-            if kind:
-                break
+        kind = endpoint_class(rows[("func", "fast")])
         if pin.startswith("port:"):
             kind = "output port"
         if kind is None:
-            failures.append(f"endpoint {pin} lies on no hold path in any mode or corner")
+            failures.append(f"endpoint {pin} lies on no hold path in functional mode at FF")
             continue
         slacks = {session: number(rows[session]["hold_ps"], pin) for session in SESSIONS}
         timed = {session: slack for session, slack in slacks.items() if slack is not None}
@@ -163,7 +159,7 @@ def main():
             "class": kind,
             "slacks": slacks,
             "binding": binding,
-            "buffer_ps": number(rows[binding]["buffer_ps"], pin) if binding else None,
+            "buffer_ps": number(rows[("func", "fast")]["buffer_ps"], pin),
             "setup_ss": number(rows[("func", "slow")]["setup_ps"], pin),
         }
 
@@ -214,7 +210,7 @@ def main():
         }
     lines.append("")
     lines.append("needed in: endpoints whose least hold slack is in func FF / shift FF / func SS / shift SS")
-    lines.append("in buffers: median delay of the hold buffers on the worst hold path, at that mode and corner")
+    lines.append("in buffers: median delay of the hold buffers on the worst hold path in functional mode at FF")
 
     # Sink groups: arrival against the registers' mean, and slack into and out of each
     lines.append("")

@@ -108,7 +108,10 @@ foreach inst $hold_buffers {
 close $buffer_file
 
 # Endpoints: slacks, and the ends of the worst hold path through each. Repair puts
-# some hold buffers ahead of logic, so a pin may be no timing endpoint itself.
+# some hold buffers ahead of logic, so a pin may be no timing endpoint itself. The
+# paths are traced in the functional session at FF alone, where every buffer of
+# release 1.2 was needed; the others give slacks.
+set trace [expr {$mode eq "func" && $corner eq "fast"}]
 set endpoint_file [open $out_dir/$stem.endpoints.tsv w]
 puts $endpoint_file "pin\thold_ps\tsetup_ps\thold_start\thold_end\tbuffer_ps"
 foreach name [dict keys $endpoints] {
@@ -119,9 +122,10 @@ foreach name [dict keys $endpoints] {
   set pin [get_pins $name]
   set start NA
   set end NA
-  set paths [find_timing_paths -through $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
-  set in_buffers 0.0
+  set paths [expr {$trace ? [find_timing_paths -through $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] : {}}]
+  set in_buffers NA
   if {[llength $paths]} {
+    set in_buffers 0.0
     set path [lindex $paths 0]
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
@@ -136,7 +140,8 @@ foreach name [dict keys $endpoints] {
       if {[regexp {^hold[0-9]+/} [get_full_name $point_pin]]} { set previous $arrival }
     }
   }
-  puts $endpoint_file "$name\t[pin_slack $pin slack_min]\t[pin_slack $pin slack_max]\t$start\t$end\t[format %.1f [expr {$in_buffers / $::ps}]]"
+  if {$in_buffers ne "NA"} { set in_buffers [format %.1f [expr {$in_buffers / $::ps}]] }
+  puts $endpoint_file "$name\t[pin_slack $pin slack_min]\t[pin_slack $pin slack_max]\t$start\t$end\t$in_buffers"
 }
 close $endpoint_file
 
