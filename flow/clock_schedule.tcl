@@ -158,7 +158,7 @@ proc schedule_new_buffer {cell name x y} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block clknet_$name]
   $out setSigType CLOCK
   [$buffer findITerm Y] connect $out
   return $buffer
