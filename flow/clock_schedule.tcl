@@ -137,10 +137,12 @@ proc schedule_setup_room {inst} {
 
 # Branches
 # Each group gets a branch of its own: a buffer for each 30 um tile that holds its
-# entries, and one root buffer at their centroid, hung on the tree net that brings the
-# entries nearest their target without making that net's other loads more than 5 ps
-# later. Moved up the tree one by one instead, 140 clock gates made the nets that took
-# them up to 50 ps slower, and 28 bank gates ended later than they started.
+# entries, and one root buffer at their centroid, hung on the tree or trunk net that
+# brings the group's sinks within 10 ps of the planned offset from the registers' mean
+# arrival without making that net's other loads more than 5 ps later (10 ps on the
+# trunk). A group with an entry that lacks the setup slack stays whole on the tree.
+# Moved up the tree one by one instead, 140 clock gates made the nets that took them
+# up to 50 ps slower, and 28 bank gates ended later than they started.
 proc schedule_pins_arrival {pins} {
   set values [lmap pin $pins { expr {[get_property $pin arrival_max_rise] / $::ps} }]
   return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
@@ -158,6 +160,10 @@ proc schedule_new_buffer {cell name x y} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
+  # A net that shares its buffer's name leaves the parasitics file ambiguous.
+  if {[$block findNet clknet_$name] ne "NULL" || [$block findInst clknet_$name] ne "NULL"} {
+    error "clock_schedule: clknet_$name is taken"
+  }
   set out [odb::dbNet_create $block clknet_$name]
   $out setSigType CLOCK
   [$buffer findITerm Y] connect $out
@@ -192,6 +198,12 @@ dict for {net_name loads} $clock_loads {
   }
 }
 
+# Register clock pins, against whose mean arrival the offsets are judged
+set register_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { lappend register_pins [sta::find_pin [$inst getName]/CLK] }
+}
+
 set schedule_tile 30.0
 set kept {}
 set results {}
@@ -209,8 +221,9 @@ dict for {group settings} $schedule_groups {
       lappend list $inst
     }
   }
-  if {![llength $list]} {
-    dict set results $group "every entry kept for setup, left on the tree as built"
+  if {[dict exists $kept $group]} {
+    dict set results $group [format "%d of %d entries lack the setup slack, the group stays on the tree as built" \
+      [llength [dict get $kept $group]] [expr {[llength [dict get $kept $group]] + [llength $list]}]]
     continue
   }
 
@@ -231,7 +244,7 @@ dict for {group settings} $schedule_groups {
   foreach inst $list { lappend sinks {*}[schedule_sinks $inst] }
   set pins [schedule_sink_pins $sinks]
   set before [schedule_pins_arrival $pins]
-  set target [expr {[lindex $before 0] - $advance}]
+  set before_offset [expr {[lindex $before 0] - [lindex [schedule_pins_arrival $register_pins] 0]}]
   set homes [lmap inst $list { [[schedule_clock_input $inst] getNet] getName }]
 
   # Tile buffers and the root
@@ -276,7 +289,7 @@ dict for {group settings} $schedule_groups {
   foreach candidate [schedule_ancestors $nearest] {
     [$root findITerm A] connect [$block findNet $candidate]
     estimate_parasitics -placement
-    set arrival [lindex [schedule_pins_arrival $pins] 0]
+    set offset [expr {[lindex [schedule_pins_arrival $pins] 0] - [lindex [schedule_pins_arrival $register_pins] 0]}]
     set slower 0.0
     foreach inst [dict get $clock_loads $candidate] {
       if {[lsearch -exact $list $inst] >= 0} continue
@@ -284,18 +297,19 @@ dict for {group settings} $schedule_groups {
       set slower [expr {max($slower, [get_property $pin arrival_max_rise] / $::ps - [dict get $first_arrival [$inst getName]])}]
     }
     [$root findITerm A] disconnect
-    puts [format "clock_schedule: %s tap %s gives %.1f ps (target %.1f), its other loads %.1f ps later" \
-      $group $candidate $arrival $target $slower]
-    # On the trunk, a later next stage moves the whole tree, and the group with it.
+    puts [format "clock_schedule: %s tap %s gives %+.1f ps from the registers' mean (plan %+.1f), its other loads %.1f ps later" \
+      $group $candidate $offset [expr {-$advance}] $slower]
+    # On the trunk, a later next stage makes the rest of the tree later, which the
+    # offset from the registers' mean counts.
     set allowed [expr {$candidate in $trunk_nets ? 10.0 : 5.0}]
-    if {$slower <= $allowed && abs($arrival - $target) < $best_error} {
+    if {$slower <= $allowed && abs($offset + $advance) < $best_error} {
       set best $candidate
-      set best_error [expr {abs($arrival - $target)}]
+      set best_error [expr {abs($offset + $advance)}]
     }
   }
 
   # A group with no tap goes back where it was.
-  if {$best eq "" || $best_error > 0.5 * $advance} {
+  if {$best eq "" || $best_error > 10.0} {
     foreach inst $list home $homes {
       set input [schedule_clock_input $inst]
       $input disconnect
@@ -314,8 +328,9 @@ dict for {group settings} $schedule_groups {
   estimate_parasitics -placement
   incr added [llength $made]
   lassign [schedule_pins_arrival $pins] mean earliest latest
-  dict set results $group [format "%d entries in %d tiles on %s, sinks at %.1f ps (%.1f to %.1f), were at %.1f ps (%.1f to %.1f)" \
-    [llength $list] [dict size $tiles] $best $mean $earliest $latest {*}$before]
+  set offset [expr {$mean - [lindex [schedule_pins_arrival $register_pins] 0]}]
+  dict set results $group [format "%d entries in %d tiles on %s, sinks %+.1f ps from the registers' mean (%.1f to %.1f ps), were %+.1f ps" \
+    [llength $list] [dict size $tiles] $best $offset $earliest $latest $before_offset]
 }
 
 # Report

@@ -14,8 +14,16 @@ set ps [sta::time_sta_ui 1e-12]
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set margin $::env(ROUTED_HOLD_SLACK_MARGIN)
-set delay_cells {HB1xp67_ASAP7_75t_R 12.0 HB2xp67_ASAP7_75t_R 19.0 HB3xp67_ASAP7_75t_R 26.0 HB4xp67_ASAP7_75t_R 34.0}
-unset_dont_use [get_lib_cells [lmap {cell delay} $delay_cells { string cat */ $cell }]]
+# Each delay cell with about the least delay that it gives at FF and the most that it
+# costs at SS, with its load and the late derate, as measured in the first routed runs.
+# An endpoint keeps the 40 ps of setup slack that sign-off must show at SS.
+set delay_cells {
+  HB1xp67_ASAP7_75t_R {14.0 42.0}
+  HB2xp67_ASAP7_75t_R {21.0 64.0}
+  HB3xp67_ASAP7_75t_R {28.0 86.0}
+  HB4xp67_ASAP7_75t_R {38.0 115.0}
+}
+unset_dont_use [get_lib_cells [lmap cell [dict keys $delay_cells] { string cat */ $cell }]]
 
 proc hold_eco_extract {} {
   define_process_corner -ext_model_index 0 X
@@ -47,13 +55,14 @@ for {set round 1} {$round <= 3} {incr round} {
     set pin [get_property $path endpoint]
     set shortfall [expr {$margin - [get_property $path slack] / $ps}]
     set cell ""
-    foreach {candidate delay} $delay_cells {
+    dict for {candidate delays} $delay_cells {
+      lassign $delays gain cost
       set cell $candidate
-      if {$delay >= $shortfall + 1.0} break
+      if {$gain >= $shortfall + 1.0} break
     }
     set setup [expr {[get_property $pin slack_max] / $ps}]
-    if {[get_property $pin is_port] || $setup < 100.0} {
-      puts [format "hold_eco: %s left, %.1f ps of setup slack" [get_full_name $pin] $setup]
+    if {[get_property $pin is_port] || $setup < 40.0 + $cost} {
+      puts [format "hold_eco: %s left, %.1f ps of setup slack for a %s" [get_full_name $pin] $setup $cell]
       continue
     }
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]

@@ -2,12 +2,13 @@
 
 # The stage reads the don't-use list again after this hook, and the list bars the
 # delay cells with the other weak cells (*xp*). It is rewritten with the weak cells
-# named one by one and the delay cells left out, so that hold repair here may use
-# them as it does after the tree.
+# named one by one and the RVT delay cells left out, so that hold repair here may use
+# them as it does after the tree. The stage has one repair command for setup and hold,
+# so its setup repair may take them as well.
 set weak_cells {}
 foreach cell [get_lib_cells *xp*_ASAP7*] {
   set name [get_name $cell]
-  if {![string match HB* $name]} { lappend weak_cells $name }
+  if {![string match HB*_ASAP7_75t_R $name]} { lappend weak_cells $name }
 }
 set dont_use {}
 foreach pattern $::env(DONT_USE_CELLS) {

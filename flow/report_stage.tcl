@@ -93,7 +93,7 @@ foreach pin $bank_inputs {
   for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
     set driver "NULL"
     foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
     if {[string match hold* [$driver getName]]} {
       incr count
       set x [um [lindex [$driver getLocation] 0]]

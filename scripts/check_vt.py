@@ -88,6 +88,12 @@ def run(args, report):
     report.check(flops > 0 and not wrong_flops,
                  f"flip-flops LVT: {flops - len(wrong_flops)} of {flops} ({len(wrong_flops)} not, such as {wrong_flops[:3]})")
 
+    delay_cells = [f"{name} ({master})" for name, (master, pins) in design.instances.items() if master.startswith("HB")]
+    wrong_delay = [text for text in delay_cells if not text.endswith("_ASAP7_75t_R)")]
+    report.check(not wrong_delay,
+                 f"delay cells RVT: {len(delay_cells) - len(wrong_delay)} of {len(delay_cells)} "
+                 f"({len(wrong_delay)} not, such as {wrong_delay[:3]})")
+
     tree = clock_cells(design)
     kinds = {"buffers and inverters": [], "clock gates": []}
     wrong_clock = []

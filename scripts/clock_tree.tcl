@@ -17,8 +17,8 @@ proc finish {} {
 
 # Inputs
 # CLOCK_OFFSETS gives the plan's offsets at SS from the registers' mean, as
-# group:ps pairs (banks, ports). At FF the offset is scaled by the ratio of the
-# two corners' insertion delays.
+# group:ps pairs (banks, ports). At FF the offset is scaled by 0.62, about the ratio
+# of the two corners' insertion delays.
 set offset_tolerance {slow 15.0 fast 9.0}
 set fast_scale 0.62
 foreach name {CLOCK_DEF CLOCK_CORNER CLOCK_OFFSETS} {
@@ -137,6 +137,27 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set parasitics "estimated from placement"
 }
 puts "corner $corner ($tag), parasitics $parasitics"
+
+# A clock net that the parasitics leave out, in whole or in part, is timed as if it
+# had no wire. A net named like an instance did so in an early run of the schedule.
+if {$routed || [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set missing_wire {}
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    dict set missing_wire $name 1
+  }
+  set bare {}
+  foreach net $clock_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $missing_wire $pin] || [dict exists $missing_wire [string map {\\ {}} $pin]]} { lappend bare [$net getName] }
+    }
+  }
+  check [expr {![llength $bare]}] "parasitics on every clock net ([llength $bare] without, such as [lrange $bare 0 2])"
+}
 
 # Arrivals
 # Registers and banks take the rising edge, so a pin with an odd count of inverters
