@@ -404,3 +404,101 @@ findings are below; the third bench is ``quire_sb_combine_off_tb``.
        floorplan check counts 6,643.6 + 103.2 um2 over 13,954.6 um2, 48.35%,
        and prints 48.3%.
      - own spare check (straight-line reach)
+
+Clock schedule of release 1.3
+-----------------------------
+
+The plan's Clock schedule section, with the flow scripts that build it and the
+first routed base layouts, was reviewed before any layout was signed off. The
+review worked the bank paths, the skew, the repair settings and the own checks
+through those layouts. It found no fault in shift-mode hold (the schedule moves
+no flip-flop, and the worst chain link has +16.6 ps at FF), in the AXI4-Lite
+crossings (no AXI4-Lite path reaches a bank), in the spare registers or in the
+scaling from SS to FF (0.61 measured).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 38 28 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - Each branch buffer and its output net had one name. The parasitics
+       file then held the name twice, its reader dropped the net's wire
+       (42.6 fF on the root net), and the own clock check read the banks at
+       −71.9 ps with 90.7 ps of skew, failing where the layout passes.
+       Sign-off would have judged bank write hold 25 ps too well.
+     - Fixed. The branch's nets take a ``clknet_`` prefix and the script
+       stops on a name that is taken. The clock-tree check fails on a clock
+       net without parasitics. The layouts were made again.
+     - own clock-tree check; ``parasitics`` at sign-off
+   * - S2
+     - medium
+     - The offsets table gave the bank inputs −35 ps, but the shared part of
+       the tree also shrinks (common-path credit 14 ps at SS against 18 to
+       24 ps). The inputs lose 40 to 46 ps, the read address binds (268.6 ps
+       in release 1.2), and read-data hold at FF loses 25 to 28 ps, which the
+       table left out.
+     - Fixed in the plan, with the base's bank budget at 820 ps. No path
+       fails.
+     - ``slack`` at sign-off of ``quire_sb``
+   * - S3
+     - medium
+     - Global route freed the delay cells of every threshold voltage, for
+       setup repair too: five SLVT delay cells became port buffers in the
+       base, one on the worst hold path, and 53 LVT or SLVT ones went into
+       the final drop.
+     - Fixed. Only the RVT delay cells are freed. Their use by the stage's
+       setup repair is stated in the plan, and the threshold-voltage check
+       fails on any other delay cell.
+     - own threshold-voltage check
+   * - S4
+     - medium
+     - The flow's stage report walked back from bank pins through buffers
+       only, and reported no hold cell on bank inputs where 838 pins had a
+       delay cell in front.
+     - Fixed. The walk passes delay cells. The census, which counts them
+       by endpoint, is the figure in the records.
+     - stage reports; own census
+   * - S5
+     - low
+     - The routed hold repair added a cell where the endpoint had 100 ps of
+       setup, but an HB4xp67 costs about 115 ps at SS, for about −10 ps.
+     - Fixed. An endpoint keeps 40 ps past the chosen cell's cost at SS.
+     - the stage's log; ``slack`` at sign-off
+   * - S6
+     - low
+     - The schedule took its target from the banks' own arrival and accepted
+       a tap within 17.5 ps, wider than the own check's 15 ps against the
+       registers' mean.
+     - Fixed. A tap is judged by the banks' offset from the registers' mean
+       and accepted within 10 ps.
+     - the schedule's log; own clock-tree check
+   * - S7
+     - low
+     - The setup guard worked gate by gate, so a group could be split,
+       while the plan said that a group stays or moves as a whole.
+     - Fixed in the script, which keeps a group whole, and in the plan,
+       which states that the final drop's decision rests on timing at the
+       tree, before repair.
+     - the schedule's log on ``quire_sb_wc``
+   * - S8
+     - low
+     - The plan dropped the final drop's 75 ps setup target, while the
+       settings kept it for the metal-only change's path.
+     - Fixed in the plan, with the reason.
+     - ``slack`` at sign-off of ``quire_sb_wc_eco1``
+   * - S9
+     - low
+     - Figures: raising the global-route margin added about 1,200 cells, not
+       1,900; one sentence gave the skew twice; the check's FF scale is a
+       fixed 0.62, not the measured ratio.
+     - Fixed in the plan and the check's comment.
+     - none needed
+
+The review did not run the routed hold repair, the layout flow or sign-off,
+and did not check shift mode at SS.

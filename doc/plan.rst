@@ -743,16 +743,20 @@ Offsets
    * - Banks, base revision
      - −35
      - about −22
-     - Write paths lose 35 ps (at least 268 ps of slack in release 1.2).
-       Read paths gain 35 ps (at least 377 ps). Write-data hold gains the
-       same 22 ps at FF.
+     - The bank inputs, write and read address alike, are captured on the
+       banks' clocks and lose 40 to 46 ps at SS, since the branch also
+       shares less of the tree with the registers (14 ps of common-path
+       credit at SS against 18 to 24 ps on the tree). The read address binds,
+       with 268.6 ps of slack in release 1.2. Read data gains 30 to 35 ps at
+       SS (377 ps in release 1.2). At FF, write-data hold gains 18 to 22 ps
+       and read-data hold loses 25 to 28 ps (162 ps in release 1.2).
    * - Banks, final drop and its change
      - 0
      - 0
      - The final drop's bank inputs carry the lookup's unregistered ``lk_``
        path into the mask banks and the byte enables. At the tree, before
-       repair, they had −47 to +32 ps of setup slack, less than the advance
-       and the 20 ps guard.
+       repair, every bank gate had −47 to +32 ps of setup slack on its bank's
+       inputs, less than the advance and the 20 ps guard.
    * - Input-port registers
      - 0
      - 0
@@ -760,7 +764,11 @@ Offsets
    * - AXI4-Lite domain, spare registers, all other registers
      - 0
      - 0
-     - None.
+     - None. No AXI4-Lite path reaches a bank.
+
+With the advance and the smaller common-path credit, the base's bank input
+paths have (1066.667 − 32 − 55 − 35.8 − 6) / 1.05 − 73 = 820 ps, in place of
+the 860 ps of Forward and bank paths.
 
 An offset is a real arrival in the layout, not a latency in the constraints.
 ``flow/clock_schedule.tcl`` runs after the tree and before the chains are
@@ -768,13 +776,17 @@ stitched again and repair. It takes the 36 bank clock gates (a write gate and a
 read gate for each bank) off their leaf nets and gives them a branch of their
 own, with a buffer for each 30 um tile that holds gates (13 in the base) under
 one root buffer at their centroid. The root hangs on the tree or trunk net that
-brings the banks' clock pins nearest their target. The script times each net
-above the gate nearest the root, from its leaf up to the clock pin, and keeps
-the nearest one that makes the net's other loads at most 5 ps later (10 ps on
-the trunk, where the whole tree moves with them). In the first base run the
-root hung on the third trunk buffer's output. A group whose gates have less
-setup slack at the tree than the advance and a 20 ps guard stays where the tree
-put it, which is what happens in the final drop.
+brings the banks' clock pins within 10 ps of their planned offset from the
+registers' mean arrival. The script times each net above the gate nearest the
+root, from its leaf up to the clock pin, and keeps the nearest one that makes
+the net's other loads at most 5 ps later (10 ps on the trunk, where the rest of
+the tree moves with them and the offset counts it). In the base the root hangs
+on the third trunk buffer's output. If any gate of the group has less setup
+slack on its bank's inputs at the tree than the advance and a 20 ps guard, the
+whole group stays where the tree put it. This is what happens in the final
+drop, where every gate falls short. The decision rests on timing at the tree,
+before repair, when the final drop's ``lk_`` paths into the mask banks still
+lack up to 47 ps.
 
 An offset is made of buffer and wire delays, so it scales with the tree. FF
 insertion is about 0.62 of SS insertion, and an advance of 35 ps at SS gives
@@ -795,8 +807,7 @@ Insertion and skew
 
 The specification's skew is the spread of arrival over all of the core clock's
 sinks, banks included, so the banks' offset counts. With the banks 35 ps early
-at SS the earliest bank pin sits about 50 ps before the latest register, and
-skew is about 60 ps at SS and 40 ps at FF, within the 80 ps limit. Insertion is
+at SS, skew is about 60 ps at SS and 40 ps at FF, within the 80 ps limit. Insertion is
 set by the latest register and stays about 305 ps at SS, within 350 ps. The
 clock-tree check reports each group's mean arrival against the registers' mean
 at SS and FF, and fails when a group lies more than 15 ps from its planned
@@ -812,7 +823,7 @@ Repair
 
 Hold repair after the tree and at global route may use the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``, RVT), which the cell list otherwise bars with the
-other weak cells. ``HB4xp67`` gives about 38 ps at FF in the area of a
+other weak cells. ``HB4xp67`` gives about 38 to 47 ps at FF in the area of a
 ``BUFx4``, which gives about 20 ps. A port register's 50 ps then takes one or
 two cells instead of three.
 
@@ -826,16 +837,25 @@ repeats. In the first routed base run, with 15 ps margins before routing,
 extraction found 22 endpoints under 14 ps and a worst hold of +6.7 ps, mostly
 ``lk_`` port registers whose input wires global route had priced about 4 ps
 slow. Twenty-two cells in one round raised it to +14.0 ps. Raising the margin
-at global route from 15 to 17 ps instead had added 1,900 buffers without
-raising the extracted minimum, which is why the earlier margins come down to
-10 ps. Repair's own hold command is not used on the routed layout, because
+at global route from 15 to 17 ps instead had added about 1,200 cells to each
+revision without raising the extracted minimum, which is why the earlier
+margins come down to 10 ps. Repair's own hold command is not used on the routed layout, because
 against a parasitics file it misjudged the new nets and inserted 1,214 buffers
 for those 22 endpoints.
 
-Setup repair aims at 40 ps in every revision, the least that sign-off must
-show at SS. Stopping at 0, the base's CSR counter paths came out at +38 ps
-after extraction. The final drop's earlier target of 75 ps is dropped, since
-with its banks on the tree no path needs more than the 40 ps.
+A delay cell is added on the routed layout only where the endpoint keeps
+40 ps of setup slack at SS past the cell's own cost there (about 42 ps for
+``HB1xp67`` and 115 ps for ``HB4xp67``). At global route the stage's one repair
+command handles setup and hold, so its setup repair may take the RVT delay
+cells as well. The LVT and SLVT delay cells stay barred, and the
+threshold-voltage check fails on any.
+
+Setup repair aims at 40 ps in the base, the least that sign-off must show at
+SS. Stopping at 0, the base's CSR counter paths came out at +38 ps after
+extraction. The final drop keeps its 75 ps, because the metal-only change adds
+a spare gate and its wires to the store-in compare path (``st_addr`` to
+``stage_lookup_q``). Repaired to 40 ps, that path came out at +36 ps after the
+change.
 
 The flow times the functional clocks with ``scan_en`` and ``test_mode`` free,
 so shift paths between flip-flops are repaired with the rest, but the test
