@@ -208,6 +208,7 @@ set schedule_tile 30.0
 set kept {}
 set results {}
 set added 0
+set removed 0
 dict for {group settings} $schedule_groups {
   set advance [dict get $settings advance]
   set guard [dict get $settings guard]
@@ -325,8 +326,27 @@ dict for {group settings} $schedule_groups {
     continue
   }
   [$root findITerm A] connect [$block findNet $best]
-  estimate_parasitics -placement
   incr added [llength $made]
+
+  # Tree buffers left with no load are taken out, and so on up the tree.
+  set emptied [lsort -unique $homes]
+  while {[llength $emptied]} {
+    set net [$block findNet [lindex $emptied 0]]
+    set emptied [lrange $emptied 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$above ne "NULL"} { lappend emptied [$above getName] }
+  }
+  estimate_parasitics -placement
   lassign [schedule_pins_arrival $pins] mean earliest latest
   set offset [expr {$mean - [lindex [schedule_pins_arrival $register_pins] 0]}]
   dict set results $group [format "%d entries in %d tiles on %s, sinks %+.1f ps from the registers' mean (%.1f to %.1f ps), were %+.1f ps" \
@@ -338,4 +358,4 @@ dict for {group text} $results {
   set held [expr {[dict exists $kept $group] ? [llength [dict get $kept $group]] : 0}]
   puts "clock_schedule: $group, $text, $held entries kept for setup"
 }
-puts "clock_schedule: $added buffers added"
+puts "clock_schedule: $added buffers added, $removed left with no load taken out"

@@ -147,6 +147,10 @@ def main():
             failures.append(f"endpoint {pin} missing from the {missing[0][0]}/{missing[0][1]} table")
             continue
         kind = endpoint_class(rows[("func", "fast")])
+        # The scan enable is held by case analysis in both of sign-off's modes, so
+        # its pins lie on no path there; the flow times it as a free input.
+        if kind is None and pin.endswith("/SE"):
+            kind = "scan enable"
         if pin.startswith("port:"):
             kind = "output port"
         if kind is None:
@@ -186,6 +190,10 @@ def main():
         lines.append(f"{mode}/{CORNER_TAG[corner]}: " + "; ".join(line for line in first if line.startswith("worst")))
     lines.append("")
     lines.append(f"hold buffers {len(buffers)}, endpoints {len(endpoint_info)}")
+    resized = [line for line in summaries[("func", "fast")].splitlines() if line.startswith("delay cells under other names")]
+    if not resized:
+        failures.append("the functional session at FF gives no count of delay cells under other names")
+    lines.extend(resized)
     lines.append("")
     header = (f"{'class':<36} {'buffers':>7} {'ends':>5} {'needed in (func/shift FF, SS)':>30} "
               f"{'hold FF func':>12} {'hold FF shift':>13} {'in buffers':>10} {'setup SS':>8}")

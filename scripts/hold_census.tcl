@@ -67,7 +67,7 @@ proc pin_slack {pin kind} {
 # Hold buffers and the endpoints that their chains end on
 set hold_buffers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} { lappend hold_buffers $inst }
+  if {[regexp {^hold(_routed_)?[0-9]+$} [$inst getName]]} { lappend hold_buffers $inst }
 }
 set out_dir $::env(CENSUS_OUT)
 file mkdir $out_dir
@@ -92,8 +92,9 @@ foreach inst $hold_buffers {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set load [$iterm getInst]
-      # Other buffers that repair put behind a hold buffer are walked through too.
-      if {[regexp {^hold[0-9]+$} [$load getName]] || [regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+      # Other buffers and inverters that repair put behind a hold buffer are walked
+      # through too.
+      if {[regexp {^hold(_routed_)?[0-9]+$} [$load getName]] || [regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
         lappend todo $load
       } else {
         lappend reached "[$load getName]/[[$iterm getMTerm] getName]"
@@ -137,7 +138,7 @@ foreach name [dict keys $endpoints] {
       set arrival [get_property $point arrival]
       if {$previous ne ""} { set in_buffers [expr {$in_buffers + $arrival - $previous}] }
       set previous ""
-      if {[regexp {^hold[0-9]+/} [get_full_name $point_pin]]} { set previous $arrival }
+      if {[regexp {^hold(_routed_)?[0-9]+/} [get_full_name $point_pin]]} { set previous $arrival }
     }
   }
   if {$in_buffers ne "NA"} { set in_buffers [format %.1f [expr {$in_buffers / $::ps}]] }
@@ -255,5 +256,14 @@ puts $summary "layout $::env(CENSUS_DEF)"
 puts $summary "parasitics $::env(CENSUS_SPEF)"
 puts $summary [format "worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
 puts $summary "hold buffers [llength $hold_buffers], endpoints [dict size $endpoints]"
+# Hold repair also resizes cells to delay cells, which then keep their own names.
+set resized {}
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]] && ![regexp {^hold(_routed_)?[0-9]+$} [$inst getName]]} {
+    regsub {[0-9]+$} [$inst getName] "" stem
+    dict incr resized $stem
+  }
+}
+puts $summary "delay cells under other names: [tcl::mathop::+ 0 {*}[dict values $resized]] ([lsort -stride 2 -index 0 $resized])"
 close $summary
 puts "census $stem: [llength $hold_buffers] hold buffers, [dict size $endpoints] endpoints"
