@@ -130,6 +130,34 @@ load-store unit and the L1, because the port budgets below are counted from
 the mean clock arrival at the block's registers. The insertion delay of the
 built block is in its clock-tree report and in the Liberty views.
 
+The port registers are clocked with the rest of the tree. The base revision's
+banks are clocked about 35 ps ahead of the registers at SS and 22 ps at FF
+(Quire-SB implementation plan, Clock schedule), which the parent does not see,
+since no port reaches a bank without a register. Measured from the clock pin
+without the parent's driver by the project's clock-tree check on the layouts
+of release 1.3, the registers that the ``st_``, ``lk_``, ``ack_`` and ``dr_``
+inputs reach arrive at:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Revision
+     - Pins
+     - SS (ps), registers' mean
+     - FF (ps), registers' mean
+   * - ``quire_sb``
+     - 1,402
+     - 268.6 to 291.5, 278.9
+     - 162.8 to 177.9, 170.1
+   * - ``quire_sb_wc``, ``quire_sb_wc_eco1``
+     - 1,518
+     - 260.2 to 286.8, 269.8
+     - 156.9 to 172.1, 163.7
+
+Their mean lies within 2 ps of the mean of all the block's registers, against
+which the port budgets count.
+
 The AXI4-Lite domain runs on ``clk`` through a clock gate whose enable is
 ``axi_clk_en``. The gate passes the edge that ends a cycle in which its enable
 is high. The parent must drive ``axi_clk_en`` from the divider of its own
@@ -346,3 +374,13 @@ terms. All stay well within the 430 ps budget of the west ports, which leaves
 arc differs by less than about 100 ps between the base and the final drop,
 from the different placement and tree, and not at all between the final drop
 and its change. The parent must time each revision with its own views.
+
+Release 1.3 clocks the base's banks early and repairs hold with delay cells
+and about half as many cells, so some arcs moved against release 1.2.
+``scripts/view_arcs.py`` gives the worst bit of each port group; in the base at
+SS the ``st_`` setup arc grew by 31 ps (``st_valid``, 149 ps) and the ``lk_``
+setup arc shrank by 33 ps (``lk_valid``, 44 ps), and the clock-to-output arcs of
+``st_ready``, ``dr_`` and ``s_axi_`` grew by 12 to 21 ps. The hold arcs grew by
+up to 16 ps at SS and 12 ps at FF (``ack_id``, ``scan_in``, ``dr_credit``),
+because repair now stops nearer the margin that the constraints' minimum
+delay of 0 sets. Each still meets its budget in the block's own sign-off.

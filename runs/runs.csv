@@ -52,3 +52,21 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 29,19_spare_cells,sign-off (slack only),113.0,0.0,10.7,34,not run,not run,65059
 30,20_combine_off_eco,detailed route (extracted),68.1,0.0,11.6,not run,0,8377.0,61165
 31,20_combine_off_eco,equivalence (sign-off),not run,not run,not run,not run,not run,8377.0,61165
+32,21_clock_schedule,clock tree,39.1,0.0,15.0,not run,not routed,7327.5,52224
+32,21_clock_schedule,global route,37.2,0.0,15.0,9,not routed,7427.4,52938
+33,21_clock_schedule,clock tree,12.4,0.0,14.6,not run,not routed,7340.9,52664
+34,21_clock_schedule,clock tree,5.4,0.0,14.9,not run,not routed,7333.7,52241
+35,21_clock_schedule,clock tree,28.5,0.0,15.0,not run,not routed,not recorded,not recorded
+36,21_clock_schedule,clock tree,26.6,0.0,15.0,not run,not routed,not recorded,not recorded
+37,21_clock_schedule,detailed route (extracted),37.8,0.0,10.8,14,0,7311.8,52592
+38,21_clock_schedule,detailed route (extracted),117.8,0.0,9.2,8,0,7440.0,54105
+39,21_clock_schedule,detailed route (extracted),116.6,0.0,9.2,18,0,7371.9,52962
+40,21_clock_schedule,hold repair on the routed layout,116.7,0.0,14.0,18,0,not recorded,not recorded
+41,21_clock_schedule,detailed route (extracted),66.0,0.0,14.0,18,0,7341.6,52604
+42,21_clock_schedule,detailed route (extracted),81.7,0.0,14.0,20,0,7374.3,52726
+38,21_clock_schedule,"detailed route (extracted), final drop",64.6,0.0,10.9,35,0,8060.2,58608
+39,21_clock_schedule,"detailed route (extracted), final drop",66.1,0.0,10.5,not recorded,0,7989.7,57398
+41,21_clock_schedule,"detailed route (extracted), final drop",51.9,0.0,12.0,55,0,7952.3,56806
+41,21_clock_schedule,"detailed route (extracted), final drop at 75 ps",94.5,0.0,13.3,79,0,7961.9,57165
+42,21_clock_schedule,"detailed route (extracted), final drop",90.6,0.0,13.3,57,0,7967.2,57225
+42,21_clock_schedule,"metal-only change (extracted), quire_sb_wc_eco1",58.3,0.0,13.3,not run,0,7967.2,57225

@@ -4,19 +4,19 @@ quire_sb,bench_forward_latency_cycles,4
 quire_sb,bench_lookups_per_kcycle,1000
 quire_sb,bench_merged_stores,0
 quire_sb,bench_store_lines_per_kcycle,1000
-quire_sb,cell_area_um2,7557.16
+quire_sb,cell_area_um2,7201.44
 quire_sb,core_area_um2,18168
 quire_sb,die_area_um2,18790.3
 quire_sb,excepted_endpoints,8
 quire_sb,exceptions,6
-quire_sb,hold_slack_ns,0.002855
+quire_sb,hold_slack_ns,0.012956
 quire_sb,max_delays_ns,1.06667
 quire_sb,period_ns,1.06667
-quire_sb,power_mw,131.121
-quire_sb,setup_slack_ns,0.111226
+quire_sb,power_mw,129.089
+quire_sb,setup_slack_ns,0.090533
 quire_sb,synth_cells,34326
 quire_sb,timed_endpoints,49421
-quire_sb,wire_length_um,474842
+quire_sb,wire_length_um,467302
 quire_sb_wc,bench_drain_lines_per_kcycle,1000
 quire_sb_wc,bench_forward_latency_cycles,4
 quire_sb_wc,bench_lookups_per_kcycle,1000
