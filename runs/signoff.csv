@@ -22,19 +22,19 @@ quire_sb_wc,bench_forward_latency_cycles,4
 quire_sb_wc,bench_lookups_per_kcycle,1000
 quire_sb_wc,bench_merged_stores,261
 quire_sb_wc,bench_store_lines_per_kcycle,1000
-quire_sb_wc,cell_area_um2,8204.15
+quire_sb_wc,cell_area_um2,7794.41
 quire_sb_wc,core_area_um2,18168
 quire_sb_wc,die_area_um2,18790.3
 quire_sb_wc,excepted_endpoints,8
 quire_sb_wc,exceptions,6
-quire_sb_wc,hold_slack_ns,0.009106
+quire_sb_wc,hold_slack_ns,0.013188
 quire_sb_wc,max_delays_ns,1.06667
 quire_sb_wc,period_ns,1.06667
-quire_sb_wc,power_mw,138.468
-quire_sb_wc,setup_slack_ns,0.112961
+quire_sb_wc,power_mw,135.947
+quire_sb_wc,setup_slack_ns,0.098882
 quire_sb_wc,synth_cells,37893
 quire_sb_wc,timed_endpoints,52507
-quire_sb_wc,wire_length_um,528378
+quire_sb_wc,wire_length_um,508662
 quire_sb_wc_eco1,bench_drain_lines_per_kcycle,1000
 quire_sb_wc_eco1,bench_forward_latency_cycles,4
 quire_sb_wc_eco1,bench_lookups_per_kcycle,1000
