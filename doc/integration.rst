@@ -377,10 +377,15 @@ and its change. The parent must time each revision with its own views.
 
 Release 1.3 clocks the base's banks early and repairs hold with delay cells
 and about half as many cells, so some arcs moved against release 1.2.
-``scripts/view_arcs.py`` gives the worst bit of each port group; in the base at
-SS the ``st_`` setup arc grew by 31 ps (``st_valid``, 149 ps) and the ``lk_``
-setup arc shrank by 33 ps (``lk_valid``, 44 ps), and the clock-to-output arcs of
-``st_ready``, ``dr_`` and ``s_axi_`` grew by 12 to 21 ps. The hold arcs grew by
-up to 16 ps at SS and 12 ps at FF (``ack_id``, ``scan_in``, ``dr_credit``),
-because repair now stops nearer the margin that the constraints' minimum
-delay of 0 sets. Each still meets its budget in the block's own sign-off.
+``scripts/view_arcs.py`` gives the worst bit of each port group. In the base
+at SS the ``st_`` setup arc grew by 31 ps (``st_valid``, 149 ps) and the
+``lk_`` setup arc shrank by 33 ps (``lk_valid``, 44 ps). The clock-to-output
+arcs of ``st_ready``, ``dr_`` and ``s_axi_`` grew by 12 to 21 ps, and the hold
+arcs grew by up to 16 ps at SS and 12 ps at FF (``ack_id``, ``scan_in``,
+``dr_credit``), because repair now stops nearer the margin that the
+constraints' minimum delay of 0 sets. In the final drop and its change the
+hold arcs shrank instead (``dr_credit`` by 40 ps and ``ack_id`` by 34 ps at
+SS, 18 and 15 ps at FF), the setup arcs of ``dr_credit`` and ``ack_valid``
+grew by 48 and 26 ps at SS, the ``lk_`` setup arc by 10 ps (21 ps in the
+change) and the ``fw_`` clock-to-output arc shrank by 17 ps. Each still meets
+its budget in the block's own sign-off.

@@ -40,16 +40,16 @@ quire_sb_wc_eco1,bench_forward_latency_cycles,4
 quire_sb_wc_eco1,bench_lookups_per_kcycle,1000
 quire_sb_wc_eco1,bench_merged_stores,261
 quire_sb_wc_eco1,bench_store_lines_per_kcycle,1000
-quire_sb_wc_eco1,cell_area_um2,8204.15
+quire_sb_wc_eco1,cell_area_um2,7794.41
 quire_sb_wc_eco1,core_area_um2,18168
 quire_sb_wc_eco1,die_area_um2,18790.3
 quire_sb_wc_eco1,excepted_endpoints,8
 quire_sb_wc_eco1,exceptions,6
-quire_sb_wc_eco1,hold_slack_ns,0.009008
+quire_sb_wc_eco1,hold_slack_ns,0.013188
 quire_sb_wc_eco1,max_delays_ns,1.06667
 quire_sb_wc_eco1,period_ns,1.06667
-quire_sb_wc_eco1,power_mw,138.467
-quire_sb_wc_eco1,setup_slack_ns,0.074699
+quire_sb_wc_eco1,power_mw,135.946
+quire_sb_wc_eco1,setup_slack_ns,0.0621
 quire_sb_wc_eco1,synth_cells,37960
 quire_sb_wc_eco1,timed_endpoints,52511
-quire_sb_wc_eco1,wire_length_um,528565
+quire_sb_wc_eco1,wire_length_um,508850
