@@ -127,7 +127,7 @@ the layouts of run 42::
 
 The worst hold now sits on a chain link, in functional mode as in shift mode,
 and no longer on a port register or a bank input. The own checks passed on
-the same layouts (7 of 7, 8 of 8 and those of the change), and the pin check of
+the same layouts (7 of 7, 8 of 8 and 8 of 8), and the pin check of
 both final layouts against the base passed (0 of 3,926 pins differ).
 
 Before and after
