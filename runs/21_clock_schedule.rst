@@ -108,7 +108,39 @@ settings. In the final drop it was 55 with the 40 ps setup target, 79 with
 75 ps and the delay cells of every threshold voltage freed at global route,
 and 57 with only the RVT ones. On the 79-edge layout, global route's hold
 repair without delay cells gave 61 (and 799 more buffers), and 100 congestion
-iterations in place of 30 left 79. The cause has not been found, and the figure stands in the pending list.
+iterations in place of 30 left 79. The figure stands in the pending list.
+
+Where the edges lie, read after run 42 from the global-route congestion
+reports (after repair) and the final DEFs: every overflowing edge is one track
+over its adjusted capacity. In the base all 20 are horizontal, 17 of them at
+a capacity of 6 tracks and 3 at 3 or 4, at x from 17.7 to 23.9 um; in the
+final drop 54 are horizontal and 3 vertical, all but one at x from 17.7 to
+25.7 um. The west bank column spans x from 18.1 to 26.4 um, and the banks
+block M1 to M4, so over a bank the only horizontal routing layer is M6, whose
+64 nm pitch gives 8 or 9 tracks a 0.57 um gcell and 6 after the 25%
+adjustment. The west edge holds 2,560 of the 3,926 pins (`st_`, `fw_` and
+`lk_`), and their port units sit west of the banks, so the store data and the
+forwarded data cross the column. ``scripts/route_crossings.py`` counts the
+routed horizontal wires that span a vertical line, here the middle of each
+bank column (x = 22.27, 35.61 and 49.00 um)::
+
+    routed wires spanning x       release 1.2         run 42
+                                  M6     all layers   M6     all layers
+    quire_sb     west column      1,796  2,246        1,821  2,244
+                 middle column    1,475  1,855        1,480  1,848
+                 east column      1,269  1,605        1,258  1,587
+    quire_sb_wc  west column      1,832  2,428        1,868  2,433
+                 middle column    1,549  2,006        1,604  2,007
+
+The east-west demand over the west column is the same as release 1.2's
+(within 0.2%), but 25 and 36 more of its wires run on M6 instead of M2 and M4
+in the gaps between the banks, and M6 over the west column already runs at
+its adjusted capacity. The count of overflowing edges therefore follows
+small shifts of the layer split, as runs 37 to 42 show. Curing it takes
+either fewer east-west wires over the west column (port units or banks
+placed otherwise, which changes the floorplan that the three revisions
+share) or a layer assignment that keeps the bank gaps' M2 and M4 in use;
+neither was tried in release 1.3.
 
 Sign-off of run 42
 ------------------

@@ -136,10 +136,13 @@ edges and 141.3 mW. The base is the same in those three releases.
   then; the release run takes about four hours for three revisions.
 - Global route leaves more overflowing gcell edges than release 1.2: 20 in
   the base (6) and 57 in the final drop (38), all with free tracks, and
-  detailed routing ends with no violation. Over the attempts of
-  runs/21_clock_schedule.rst the base's count varied between 8 and 20 with
-  repair settings alone; the cause has not been found. Both stand in
-  tb/pending.
+  detailed routing ends with no violation. Each edge is one track over, on
+  the horizontal layer over the west bank column, where only M6 crosses the
+  banks and already runs at its adjusted capacity: the east-west demand there
+  equals release 1.2's, but 25 and 36 more of its wires run on M6 instead of
+  in the gaps between the banks (`scripts/route_crossings.py`, in
+  runs/21_clock_schedule.rst). Over runs 37 to 42 the base's count varied
+  between 8 and 20 with repair settings alone. Both stand in tb/pending.
 - The input-port registers are not clocked early. Three ways of doing so at
   the tree (runs 33 to 36) saved at most 3% of the hold cells and cost up to
   88 ps of skew, so the port registers' hold is bought with delay cells.
