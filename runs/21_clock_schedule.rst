@@ -279,6 +279,41 @@ joins chain 8.
      - 8 of 8, 6 of 6, 3 of 3
 
 
+Release 1.3 run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once in a clean clone of f64364a
+with an empty ``build/``, beside the locked limits, at the flow's 8 threads:
+222 minutes (907 minutes of CPU), exit status 0. It rebuilt each revision
+from RTL, and all three final DEFs came out byte for byte those of run 42
+(SHA-256 a813fd22..., 6d33bcc4... and 8436f074...), so every figure above
+holds for the release. Excerpts of its log::
+
+    SIGNOFF PASS quire_sb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff-scripts: 7 passed, 0 failed
+    SIGNOFF PASS quire_sb_wc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff-scripts: 8 passed, 0 failed
+    SIGNOFF PASS quire_sb_wc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    signoff-scripts: 8 passed, 0 failed
+
+    PASS  equiv        6 of 6 items passed, 324 s          (quire_sb_wc_eco1)
+    PASS  frozen       8 of 8 items passed, 370 s
+    PASS  faults       3 of 3 items passed, 312 s
+    PASS  record       20 of 20 items passed, 0 s
+
+    hold buffers 3234, endpoints 2758                      (census, quire_sb)
+    hold buffers 3349, endpoints 5258                      (quire_sb_wc)
+    hold buffers 3349, endpoints 5259                      (quire_sb_wc_eco1)
+
+    PASS  pin layers and positions: 0 of 3926 differ
+    quire_sb: layout and views built, SIGNOFF PASS, own checks 7 passed, 0 failed
+    quire_sb_wc: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    quire_sb_wc_eco1: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    pins and outline of the final layouts against the base: passed
+
+The ``record`` check, which had nothing to judge in the ``--record`` runs,
+held each revision's main figures within 2% of runs/signoff.csv.
+
 What failed or went unchecked
 -----------------------------
 
@@ -291,4 +326,6 @@ What failed or went unchecked
   only; none was routed.
 - Runs 32 to 41 were not signed off. Only the flow's own reports and, for
   run 40, the routed stage's extraction give their figures.
-- The release run of release 1.3 has not been made.
+- The release run rebuilt the layouts but did not rerun ``make
+  hold-census`` on release 1.2's layouts; the before figures are those of the
+  census run on the layouts saved from release 1.2's release run.

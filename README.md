@@ -28,23 +28,25 @@ the tree down to the clock gates; in the base the banks' clock gates hang on a
 branch of their own from the trunk. Hold, repair and delay cells are light
 grey. Power wires, fill and taps are not drawn.
 
-**Status: the layouts of this commit are signed off revision by revision;
-release 1.3 has not been run.** Release 1.3 clocks the base's banks 35 ps
-ahead of its registers at SS on a branch of their own, repairs hold with the
-kit's delay cells, and repairs the last hold misses on the routed layout
-against extracted parasitics. Each revision now carries less than half of
-release 1.2's hold cells (3,234, 3,349 and 3,349 against 7,046, 7,169 and 7,169). A whole `signoff run --record` of
-each revision on the layouts of this commit gave SIGNOFF PASS, and the
-project's own checks passed on the same layouts (Release 1.3 below). The one
-`make signoff SIGNOFF_FLAGS=--release` run from a clean checkout that makes
-release 1.3 has not been run yet. Release 1.2 (5edbc50) remains the last
-release.
+**Status: release 1.3 is commit f64364a, signed off in all three
+revisions.** `make signoff SIGNOFF_FLAGS=--release`, run once from a clean
+checkout of that commit with an empty `build/`, gave SIGNOFF PASS for
+`quire_sb`, `quire_sb_wc` and `quire_sb_wc_eco1`, passed every own check and
+the pin check, and ended with exit status 0 (Release 1.3 below). Release 1.3
+clocks the base's banks 35 ps ahead of its registers at SS on a branch of
+their own, repairs hold with the kit's delay cells, and repairs the last hold
+misses on the routed layout against extracted parasitics. Each revision now
+carries less than half of release 1.2's hold cells (3,234, 3,349 and 3,349
+against 7,046, 7,169 and 7,169). Later commits change documents and report
+scripts only; the layouts that they build are release 1.3's.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of the layouts of this commit
-(run 42, recorded in runs/21_clock_schedule.rst), or from the project's own
-checks on the same layouts, unless the row names another source.
+Figures come from the release 1.3 run (sign-off and the project's own checks
+on layouts built from a clean checkout of f64364a, the same layouts as run 42
+of runs/21_clock_schedule.rst: all three final DEFs are byte for byte run
+42's),
+unless the row names another source.
 
 | target (the specification's, and this release's) | `quire_sb` | `quire_sb_wc` | `quire_sb_wc_eco1` | source |
 |---|---|---|---|---|
@@ -76,16 +78,21 @@ their typical-only view and are estimates. Sign-off adds the specification's
 
 ## Release 1.3
 
-Release 1.3 is not made yet: its single `make signoff SIGNOFF_FLAGS=--release`
-run from a clean checkout has not been run. What stands in for it are three
-whole `signoff run --record` runs, one a revision, on the layouts of run 42
-(built at the flow's 8 threads from the scripts of this commit), with the
-project's own checks and the pin check on the same layouts:
+Release 1.3 is commit f64364a. `make signoff SIGNOFF_FLAGS=--release` ran
+once in a clean clone of that commit, with an empty `build/`, beside the
+locked limits: it built each revision from RTL to GDS and its views at the
+flow's 8 threads, judged it by a whole `signoff run --release`, and ran the
+own checks (the hold census among them) on the same layout. It took
+222 minutes and ended with exit status 0. Its summary:
 
-    quire_sb: SIGNOFF PASS, own checks 7 passed, 0 failed (about 40 minutes)
-    quire_sb_wc: SIGNOFF PASS, own checks 8 passed, 0 failed (58 minutes)
-    quire_sb_wc_eco1: SIGNOFF PASS, own checks 8 passed, 0 failed (48 minutes)
+    quire_sb: layout and views built, SIGNOFF PASS, own checks 7 passed, 0 failed
+    quire_sb_wc: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    quire_sb_wc_eco1: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
     pins and outline of the final layouts against the base: passed
+
+    SIGNOFF PASS quire_sb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS quire_sb_wc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS quire_sb_wc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
 | figure | `quire_sb` | `quire_sb_wc` | `quire_sb_wc_eco1` |
 |---|---|---|---|
@@ -104,10 +111,18 @@ and the final drop's hold row has left the pending list. The layouts are
 described in runs/21_clock_schedule.rst, and the schedule in the plan's Clock
 schedule section.
 
+The figures of the table above are the release run's, read from its
+sign-off reports and own checks, and equal those of run 42. The release run
+judged one check more than the `--record` runs of run 42: `record`, which
+holds the run's main figures within 2% of runs/signoff.csv, passed in every
+revision. The metal-only change passed `frozen` 8 of 8, `equiv` 6 of 6 and
+`faults` 3 of 3 in the same run.
+
 CI (`.ci/run`, which installs its packages and calls `make test`) ran once
 whole in a clean clone of d0a8629 with an empty HOME, at the lowest priority
 beside the final drop's sign-off run and own checks: it passed in 29 minutes,
-past the 20 minutes aimed at. A first attempt, beside the base's first
+past the 20 minutes aimed at. The CI run that landed f64364a passed in 18
+minutes (1,091 s). A first attempt, beside the base's first
 sign-off run, was cut short when that run was stopped.
 
 ## Earlier releases
@@ -130,10 +145,6 @@ edges and 141.3 mW. The base is the same in those three releases.
 
 ## What is open
 
-- Release 1.3 itself, the one `make signoff SIGNOFF_FLAGS=--release` run from
-  a clean checkout with an empty `build/`, has not been run. The whole
-  `--record` runs and the own checks of this commit stand in for it until
-  then; the release run takes about four hours for three revisions.
 - Global route leaves more overflowing gcell edges than release 1.2: 20 in
   the base (6) and 57 in the final drop (38), all with free tracks, and
   detailed routing ends with no violation. Each edge is one track over, on
