@@ -122,7 +122,8 @@ CI (`.ci/run`, which installs its packages and calls `make test`) ran once
 whole in a clean clone of d0a8629 with an empty HOME, at the lowest priority
 beside the final drop's sign-off run and own checks: it passed in 29 minutes,
 past the 20 minutes aimed at. The CI run that landed f64364a passed in 18
-minutes (1,091 s). A first attempt, beside the base's first
+minutes (1,091 s), and `.ci/run` in a clean clone of 71f5207 with an empty
+HOME and nothing else running passed in 22 minutes. A first attempt, beside the base's first
 sign-off run, was cut short when that run was stopped.
 
 ## Earlier releases
