@@ -14,7 +14,33 @@ if {$mode ni {func shift flow}} {
   error "quire_sb.sdc: unknown MODE $mode"
 }
 
-set core_period 1066.667
+# Clock period and port budgets of each speed grade, in ps: the one place where they
+# are set. QSB_GRADE (a Tcl variable from sign-off's mode, or the environment in the
+# flow) names the grade in MHz. Each budget keeps its share of the core cycle: those of
+# 1,150 MHz are 937.5 MHz's scaled by 937.5 / 1150 and rounded to the picosecond.
+#   core_period: core_clk; axi_clk is core_clk divided by two
+#   west: st_, lk_, fw_, axi_clk_en and the scan ports in functional mode
+#   east: dr_ (drain and credit); ack: ack_; axi: s_axi_, against axi_clk
+if {[info exists ::QSB_GRADE]} {
+  set grade $::QSB_GRADE
+} elseif {[info exists ::env(QSB_GRADE)] && $::env(QSB_GRADE) ne ""} {
+  set grade $::env(QSB_GRADE)
+} else {
+  set grade 937.5
+}
+switch -exact -- $grade {
+  937.5 {
+    set core_period 1066.667
+    set budget [dict create west 430 east 530 ack 480 axi 1070]
+  }
+  1150 {
+    set core_period 869.565
+    set budget [dict create west 351 east 432 ack 391 axi 872]
+  }
+  default {
+    error "quire_sb.sdc: unknown QSB_GRADE $grade"
+  }
+}
 set test_period 10000.0
 
 # Port groups
@@ -85,41 +111,41 @@ if {$mode ne "shift"} {
   set axi [at_mean_arrival axi_clk]
 
   # Load-store unit, west
-  set_input_delay {*}$core -max 430 $west_inputs
+  set_input_delay {*}$core -max [dict get $budget west] $west_inputs
   set_input_delay {*}$core -min 0 $west_inputs
-  set_output_delay {*}$core -max 430 $west_outputs
+  set_output_delay {*}$core -max [dict get $budget west] $west_outputs
   set_output_delay {*}$core -min 0 $west_outputs
 
   # AXI clock phase, west corner
-  set_input_delay {*}$core -max 430 [get_ports axi_clk_en]
+  set_input_delay {*}$core -max [dict get $budget west] [get_ports axi_clk_en]
   set_input_delay {*}$core -min 0 [get_ports axi_clk_en]
 
   # Drain and scope acknowledgments, east
-  set_input_delay {*}$core -max 530 [get_ports dr_credit]
+  set_input_delay {*}$core -max [dict get $budget east] [get_ports dr_credit]
   set_input_delay {*}$core -min 0 [get_ports dr_credit]
-  set_input_delay {*}$core -max 480 [get_ports ack_*]
+  set_input_delay {*}$core -max [dict get $budget ack] [get_ports ack_*]
   set_input_delay {*}$core -min 0 [get_ports ack_*]
-  set_output_delay {*}$core -max 530 $east_outputs
+  set_output_delay {*}$core -max [dict get $budget east] $east_outputs
   set_output_delay {*}$core -min 0 $east_outputs
 
   # AXI4-Lite, south
-  set_input_delay {*}$axi -max 1070 $axi_inputs
+  set_input_delay {*}$axi -max [dict get $budget axi] $axi_inputs
   set_input_delay {*}$axi -min 0 $axi_inputs
-  set_output_delay {*}$axi -max 1070 $axi_outputs
+  set_output_delay {*}$axi -max [dict get $budget axi] $axi_outputs
   set_output_delay {*}$axi -min 0 $axi_outputs
 
   # Scan ports, south. In functional mode scan_in reaches only the scan inputs and
   # scan_out shows a chain's last flip-flop; both get the load-store unit's budget.
-  set_input_delay {*}$core -max 430 $scan_inputs
+  set_input_delay {*}$core -max [dict get $budget west] $scan_inputs
   set_input_delay {*}$core -min 0 $scan_inputs
-  set_output_delay {*}$core -max 430 $scan_outputs
+  set_output_delay {*}$core -max [dict get $budget west] $scan_outputs
   set_output_delay {*}$core -min 0 $scan_outputs
 }
 
 # Without case analysis the scan enable and the test mode are live inputs. They then
 # get the same budget, so that the scan enable is buffered for at-speed capture.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core -max 430 $scan_controls
+  set_input_delay {*}$core -max [dict get $budget west] $scan_controls
   set_input_delay {*}$core -min 0 $scan_controls
 }
 

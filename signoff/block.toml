@@ -1,25 +1,10 @@
-# Settings that both revisions share: bank power, models, modes, scan, port budgets
-# that the specification leaves open, allowed structure and crossings
-
-[power]
-# Each bank draws 1.2 mW at full rate, as the specification states. Sign-off adds this
-# to the power of the macro's typical view at the workload's activity (about 4.7 mW),
-# so the banks are counted at about 5.9 mW each, which makes the drop pessimistic.
-macro_mw.fakeregfile_64x64 = 1.2
+# Settings that every revision shares: models, scan, shift-mode port budgets,
+# allowed structure and crossings. Bank power, modes and functional-mode budgets
+# follow the speed grade (signoff/grade_*.toml).
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/quire_sb.sdc"]
-vars = { MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/quire_sb.sdc"]
-vars = { MODE = "shift" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -27,24 +12,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
-# Port budgets that the specification leaves to the designers. The clock phase input
-# axi_clk_en takes the west edge's 430 ps, as do the scan ports in functional mode.
-# In shift mode every port gets 4 ns of the 10 ns test clock, outside and inside alike.
-[[timing.port]]
-name = "axi_clk_en"
-modes = ["func"]
-input_ns = [0.0, 0.43]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.43]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.43]
-
+# Port budgets that the specification leaves to the designers, in shift mode: every
+# port gets 4 ns of the 10 ns test clock, outside and inside alike. Those of functional
+# mode follow the speed grade (signoff/grade_*.toml).
 [[timing.port]]
 name = "st_*"
 modes = ["shift"]

@@ -1,4 +1,4 @@
-include = ["signoff/quire_sb.limits.toml", "signoff/block.toml"]
+include = ["signoff/quire_sb.limits.toml", "signoff/block.toml", "signoff/grade_937.toml"]
 design = "designs/quire_sb.json"
 
 [files]

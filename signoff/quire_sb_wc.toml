@@ -1,4 +1,4 @@
-include = ["signoff/quire_sb_wc.limits.toml", "signoff/block.toml"]
+include = ["signoff/quire_sb_wc.limits.toml", "signoff/block.toml", "signoff/grade_937.toml"]
 design = "designs/quire_sb_wc.json"
 
 # Every time-out is doubled. The timing audit of the port budgets ran past the

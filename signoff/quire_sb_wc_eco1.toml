@@ -1,4 +1,4 @@
-include = ["signoff/quire_sb_wc_eco1.limits.toml", "signoff/block.toml"]
+include = ["signoff/quire_sb_wc_eco1.limits.toml", "signoff/block.toml", "signoff/grade_937.toml"]
 design = "designs/quire_sb_wc_eco1.json"
 
 # As for the final drop, whose layout this revision keeps
