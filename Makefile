@@ -9,9 +9,16 @@ ECO_PATCH_quire_sb_wc_eco1 := eco/combine_off.tcl
 ECO_START = $(ECO_START_$(REVISION))
 ECO_PATCH = $(ECO_PATCH_$(REVISION))
 
+# Speed grade of each revision, in MHz: the constraints take the clock period and the
+# port budgets from it (constraints/quire_sb.sdc), and so do synthesis, the layout
+# flow, the views and the own checks.
+GRADE_quire_sb_wc_1150 := 1150
+export QSB_GRADE := $(or $(GRADE_$(REVISION)),937.5)
+
 include tools/flow.mk
 -include tools/sim.mk
 include scripts/checks.mk
+include eco/rtl.mk
 
 .PHONY: layout-picture signoff-revision frozen-equivalence test check-pins check-final-pins function xcheck-bad synth floorplan place equivalence early check-floorplan ci model signoff congestion picture cts grt route final route-picture views view-files
 
@@ -112,12 +119,15 @@ early: place
 # on M5, a chain that ends on a synchronizer's first stage and more) must fail, and
 # by those checks, not by a crash.
 # A revision made by a metal-only change keeps its start revision's cells, so its
-# utilization is counted from that revision's netlist.
+# utilization is counted from that revision's netlist. The speed grade's limits ask
+# only for its utilization with spares to be reported, so the final drop's bound of
+# 49.0% is not applied to it.
 LAYOUT_FROM = $(if $(ECO_START),build/$(ECO_START),$(BUILD))
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk \
   --netlist $(LAYOUT_FROM)/synth/quire_sb.v \
   --scan-swap $(LAYOUT_FROM)/flow/reports/asap7/quire_sb/base/scan_swap.txt \
-  $(if $(filter-out quire_sb,$(REVISION)),--expected-utilization 48)
+  $(if $(filter-out quire_sb,$(REVISION)),--expected-utilization 48) \
+  $(if $(filter quire_sb_wc_1150,$(REVISION)),--spares-reported-only)
 check-floorplan: place
 	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/quire_sb.def
 	@$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def > $(BUILD)/check_floorplan_bad.log 2>&1; \
@@ -136,11 +146,11 @@ rtl-equivalence: flow-rtl-equivalence
 
 # What CI runs: the sign-off command's checks on the sources, the second bench,
 # the four-state reset check, then the layout through placement with its checks
-function:
-	signoff run signoff/$(REVISION).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function
+function: patched-rtl
+	signoff run signoff/$(REVISION).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/function
 
 # The four-state check must fail when the bench skips the reset
-xcheck-bad:
+xcheck-bad: patched-rtl
 	@mkdir -p $(BUILD)
 	@if $(MAKE) --no-print-directory xcheck XCHECK_ARGS=+skip_reset XCHECK_DIR=$(BUILD)/xcheck_bad \
 	  > $(BUILD)/xcheck_bad.log 2>&1; then \
@@ -150,13 +160,16 @@ xcheck-bad:
 	fi
 
 # The revisions run side by side, each in its own build folder, and the placed
-# layouts of the base and the final drop are then held to one outline and one set
-# of pins. The metal-only change has no placement of its own: CI runs its benches
-# and proves its synthesized netlist equal to its RTL.
-REVISIONS := quire_sb quire_sb_wc quire_sb_wc_eco1
+# layouts of the base, the final drop and its speed grade are then held to one
+# outline and one set of pins. The metal-only change has no placement of its own:
+# CI runs its benches and proves its synthesized netlist equal to its RTL. The
+# speed grade's RTL files are the metal-only change's, whose coverage and mutants
+# CI runs, so the grade takes the lock, design and bench checks only.
+REVISIONS := quire_sb quire_sb_wc quire_sb_wc_eco1 quire_sb_wc_1150
 CI_THREADS := 7
+FUNCTION_CHECKS = lock,design,bench$(if $(filter quire_sb_wc_1150,$(REVISION)),,$(comma)coverage$(comma)mutants)
 test:
-	$(MAKE) --no-print-directory -j3 --output-sync=recurse $(addprefix test-,$(REVISIONS))
+	$(MAKE) --no-print-directory -j4 --output-sync=recurse $(addprefix test-,$(REVISIONS))
 	$(MAKE) --no-print-directory check-pins
 
 test-quire_sb_wc_eco1:
@@ -165,11 +178,11 @@ test-quire_sb_wc_eco1:
 
 test-%:
 	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function bench-extra xcheck xcheck-bad ci \
-	  $(if $(filter quire_sb_wc,$*),check-placed-spares)
+	  $(if $(filter quire_sb_wc quire_sb_wc_1150,$*),check-placed-spares)
 
-# Pins, outline, rows and banks of the final drop, and of its metal-only change,
-# against the base, on the placed layouts (CI) or the final ones. The bad case has
-# one pin moved and must fail by it.
+# Pins, outline, rows and banks of the final drop, its speed grade and its
+# metal-only change against the base, on the placed layouts (CI) or the final ones.
+# The bad case has one pin moved and must fail by it.
 PIN_CHECK_DIR := build/pin_check
 check-pins: PIN_STAGE := place
 check-final-pins: PIN_STAGE := final
@@ -177,6 +190,8 @@ check-pins check-final-pins:
 	@mkdir -p $(PIN_CHECK_DIR)
 	$(call good_case,pins $(PIN_STAGE) quire_sb_wc,$(PIN_CHECK_DIR)/$(PIN_STAGE)_quire_sb_wc.log,^all checks passed, \
 	  python3 scripts/check_pins.py build/quire_sb/$(PIN_STAGE)/quire_sb.def build/quire_sb_wc/$(PIN_STAGE)/quire_sb.def)
+	$(call good_case,pins $(PIN_STAGE) quire_sb_wc_1150,$(PIN_CHECK_DIR)/$(PIN_STAGE)_quire_sb_wc_1150.log,^all checks passed, \
+	  python3 scripts/check_pins.py build/quire_sb/$(PIN_STAGE)/quire_sb.def build/quire_sb_wc_1150/$(PIN_STAGE)/quire_sb.def)
 	$(if $(filter final,$(PIN_STAGE)),$(call good_case,pins final quire_sb_wc_eco1,$(PIN_CHECK_DIR)/final_quire_sb_wc_eco1.log,^all checks passed, \
 	  python3 scripts/check_pins.py build/quire_sb/final/quire_sb.def build/quire_sb_wc_eco1/final/quire_sb.def))
 	$(call bad_case,pins,$(PIN_CHECK_DIR)/bad.log,^FAIL  pin layers and positions, \
@@ -207,7 +222,7 @@ signoff:
 	echo "pins and outline of the final layouts against the base: $$pins"; \
 	exit $$status
 
-signoff-revision:
+signoff-revision: patched-rtl
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory final > $(BUILD)/layout.log 2>&1 \
 	  && $(MAKE) --no-print-directory -j3 views >> $(BUILD)/layout.log 2>&1 \
@@ -245,11 +260,12 @@ picture: place
 	/usr/bin/python3 -c "from PIL import Image; Image.open('$(BUILD)/place.png').convert('RGB')\
 	  .quantize(colors=8).save('runs/$(REVISION)_place.png', optimize=True)"
 
-# Both revisions' final layouts side by side, for the README
+# The final layouts side by side, for the README
 layout-picture:
 	/usr/bin/python3 scripts/layout_picture.py runs/layout.png \
 	  quire_sb=build/quire_sb/final/quire_sb.def \
-	  quire_sb_wc=build/quire_sb_wc/final/quire_sb.def
+	  quire_sb_wc=build/quire_sb_wc/final/quire_sb.def \
+	  quire_sb_wc_1150=build/quire_sb_wc_1150/final/quire_sb.def
 
 route-picture: final
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/quire_sb.def PICTURE_PNG=$(BUILD)/route.png \

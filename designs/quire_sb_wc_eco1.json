@@ -1,20 +1,20 @@
 {
   "top": "quire_sb",
   "files": [
-    "rtl/qsb_pkg.sv",
-    "rtl/qsb_sync.sv",
-    "rtl/qsb_clock_gate.sv",
-    "rtl/qsb_sram_64x64.sv",
-    "rtl/qsb_age_matrix.sv",
-    "rtl/qsb_entry_table.sv",
-    "rtl/qsb_drain_select.sv",
-    "rtl/qsb_lookup.sv",
-    "rtl/qsb_store_in.sv",
-    "rtl/qsb_bank_array.sv",
-    "rtl/qsb_drain_out.sv",
-    "rtl/qsb_forward_out.sv",
-    "rtl/qsb_csr.sv",
-    "rtl/quire_sb.sv"
+    "build/quire_sb_wc_eco1/rtl/qsb_pkg.sv",
+    "build/quire_sb_wc_eco1/rtl/qsb_sync.sv",
+    "build/quire_sb_wc_eco1/rtl/qsb_clock_gate.sv",
+    "build/quire_sb_wc_eco1/rtl/qsb_sram_64x64.sv",
+    "build/quire_sb_wc_eco1/rtl/qsb_age_matrix.sv",
+    "build/quire_sb_wc_eco1/rtl/qsb_entry_table.sv",
+    "build/quire_sb_wc_eco1/rtl/qsb_drain_select.sv",
+    "build/quire_sb_wc_eco1/rtl/qsb_lookup.sv",
+    "build/quire_sb_wc_eco1/rtl/qsb_store_in.sv",
+    "build/quire_sb_wc_eco1/rtl/qsb_bank_array.sv",
+    "build/quire_sb_wc_eco1/rtl/qsb_drain_out.sv",
+    "build/quire_sb_wc_eco1/rtl/qsb_forward_out.sv",
+    "build/quire_sb_wc_eco1/rtl/qsb_csr.sv",
+    "build/quire_sb_wc_eco1/rtl/quire_sb.sv"
   ],
   "inc": [],
   "defines": ["QSB_WRITE_COMBINING", "QSB_COMBINE_OFF"],

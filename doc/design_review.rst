@@ -393,6 +393,11 @@ findings are below; the third bench is ``quire_sb_combine_off_tb``.
      - Kept, because the revision is to build from the same tree as the
        others. The released revisions are built without the define, and
        make shows that their synthesized netlists do not change.
+
+       Since then the change's RTL has moved to a patch in eco/, which make
+       applies to a copy of rtl/, and rtl/ holds the final drop alone.
+       ``make synth`` with eight threads for the base, the final drop and
+       the change gave byte for byte the netlists of release 1.3.
      - ``make frozen-equivalence`` and the netlist comparison with the
        release
    * - E11

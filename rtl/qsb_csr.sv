@@ -33,9 +33,6 @@ module qsb_csr #(
   output logic [1:0]  s_axi_rresp,
   // configuration
   output logic        enable,
-`ifdef QSB_COMBINE_OFF
-  output logic        combine_off,
-`endif
   output logic [5:0]  watermark_high,
   output logic [5:0]  watermark_low,
   output logic [15:0] timeout_cycles,
@@ -134,17 +131,6 @@ module qsb_csr #(
     end
   end
 
-`ifdef QSB_COMBINE_OFF
-  // write combining off, written with ENABLE
-  always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
-      combine_off <= 1'b0;
-    end else if (write_fire && write_word == CTRL_WORD && s_axi_wstrb[0]) begin
-      combine_off <= s_axi_wdata[1];
-    end
-  end
-
-`endif
   // request to the core domain
   // The flag is high for exactly one AXI cycle, which is two core cycles, and the core side acts on its
   // rising edge only. A reset of either domain therefore never makes a stray landing.
@@ -226,11 +212,7 @@ module qsb_csr #(
     read_in_map = 1'b1;
     case (read_word)
       ID_WORD:            read_value = ID_VALUE;
-`ifdef QSB_COMBINE_OFF
-      CTRL_WORD:          read_value = {30'b0, combine_off, enable};
-`else
       CTRL_WORD:          read_value = {31'b0, enable};
-`endif
       WATERMARK_WORD:     read_value = {10'b0, watermark_low, 10'b0, watermark_high};
       TIMEOUT_WORD:       read_value = {16'b0, timeout_cycles};
       ERR_STATUS_WORD:    read_value = {29'b0, error_status};

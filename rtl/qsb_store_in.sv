@@ -14,9 +14,6 @@ module qsb_store_in
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    enable,
-`ifdef QSB_COMBINE_OFF
-  input  logic                    combine_off,
-`endif
   // port
   input  logic                    st_valid,
   output logic                    st_ready,
@@ -172,12 +169,7 @@ module qsb_store_in
         stage_candidate_q   <= candidate_next;
         stage_follow_q      <= follow_next;
         stage_follow_line_q <= follow_line_next;
-`ifdef QSB_COMBINE_OFF
-        // A store accepted while combining is off is held out of merging as a lookup in flight holds it.
-        stage_lookup_q      <= (|lookup_ahead) | combine_off;
-`else
         stage_lookup_q      <= |lookup_ahead;
-`endif
       end
     end
 

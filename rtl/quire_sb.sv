@@ -134,9 +134,6 @@ module quire_sb
 
   // configuration
   logic        enable;
-`ifdef QSB_COMBINE_OFF
-  logic        combine_off;
-`endif
   logic [5:0]  watermark_high;
   logic [5:0]  watermark_low;
   logic [15:0] timeout_cycles;
@@ -177,9 +174,6 @@ module quire_sb
     .clk          (clk),
     .reset        (core_reset),
     .enable       (enable),
-`ifdef QSB_COMBINE_OFF
-    .combine_off  (combine_off),
-`endif
     .st_valid     (st_valid),
     .st_ready     (st_ready),
     .st_addr      (st_addr),
@@ -458,9 +452,6 @@ module quire_sb
     .s_axi_rdata    (s_axi_rdata),
     .s_axi_rresp    (s_axi_rresp),
     .enable         (enable),
-`ifdef QSB_COMBINE_OFF
-    .combine_off    (combine_off),
-`endif
     .watermark_high (watermark_high),
     .watermark_low  (watermark_low),
     .timeout_cycles (timeout_cycles),
