@@ -50,7 +50,7 @@ endef
 .PHONY: flow-synth flow-floorplan flow-place flow-equivalence flow-congestion flow-cts flow-grt flow-route flow-final
 
 # Synthesis
-flow-synth:
+flow-synth: patched-rtl
 	$(call stage,synth,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC),$(SYNTH_DIR)/quire_sb.v, \
 	  rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && \
 	  env DESIGN_NAME=quire_sb SYNTH_OUT=$(SYNTH_DIR) NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -83,7 +83,7 @@ flow-place: flow-floorplan
 	  $(ORFS) do-3_4_place_resized)
 	$(call stage,3_5_place_dp,$(RESULTS)/3_4_place_resized.odb,$(RESULTS)/3_place.odb, \
 	  $(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc)
-	$(call stage,place_report,$(RESULTS)/3_place.odb flow/report_place.tcl,$(PLACE_DIR)/quire_sb.def, \
+	$(call stage,place_report,$(RESULTS)/3_place.odb flow/report_place.tcl flow/path_classes.tcl,$(PLACE_DIR)/quire_sb.def, \
 	  mkdir -p $(PLACE_DIR) && $(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) \
 	    RUN_LOG_NAME_STEM=3_6_report PLACE_OUT=$(abspath $(PLACE_DIR)))
 	@grep -h "^worst\|^total\|^hold" $(PLACE_DIR)/summary.txt || true
@@ -101,7 +101,7 @@ REPORT_STAGE = $(ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl)
 flow-cts: flow-place
 	$(call stage,4_1_cts,$(RESULTS)/3_place.odb $(CTS_SCRIPTS),$(RESULTS)/4_cts.odb, \
 	  $(ORFS) do-4_1_cts do-4_cts)
-	$(call stage,cts_report,$(RESULTS)/4_cts.odb flow/report_stage.tcl,$(CTS_DIR)/summary.txt, \
+	$(call stage,cts_report,$(RESULTS)/4_cts.odb flow/report_stage.tcl flow/path_classes.tcl,$(CTS_DIR)/summary.txt, \
 	  $(REPORT_STAGE) RUN_LOG_NAME_STEM=4_2_report REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc \
 	    REPORT_PARASITICS=placement REPORT_OUT=$(abspath $(CTS_DIR)) > /dev/null)
 	@cat $(CTS_DIR)/summary.txt
@@ -110,7 +110,7 @@ flow-cts: flow-place
 flow-grt: flow-cts
 	$(call stage,5_1_grt,$(RESULTS)/4_cts.odb flow/config.mk flow/pre_global_route.tcl,$(RESULTS)/5_1_grt.odb, \
 	  $(ORFS) do-5_1_grt)
-	$(call stage,grt_report,$(RESULTS)/5_1_grt.odb flow/report_stage.tcl,$(ROUTE_DIR)/global/summary.txt, \
+	$(call stage,grt_report,$(RESULTS)/5_1_grt.odb flow/report_stage.tcl flow/path_classes.tcl,$(ROUTE_DIR)/global/summary.txt, \
 	  mkdir -p $(ROUTE_DIR)/global && \
 	  cp $(REPORTS)/congestion_post_recover_power.rpt $(ROUTE_DIR)/global/congestion.rpt && \
 	  { grep -A12 "Final congestion report" $(LOGS)/5_1_grt.log; grep "GRT-9010\|GRT-9011\|GRT-0752" $(LOGS)/5_1_grt.log; } \
@@ -162,7 +162,7 @@ flow-final: $(FINAL_FROM)
 	  $(ORFS) $(FINAL_STEPS))
 	$(call stage,6_gds,$(RESULTS)/6_final.def,$(RESULTS)/6_final.gds, \
 	  $(ORFS) do-gds)
-	$(call stage,final_report,$(RESULTS)/6_final.def $(RESULTS)/6_final.gds flow/report_stage.tcl,$(FINAL_DIR)/summary.txt, \
+	$(call stage,final_report,$(RESULTS)/6_final.def $(RESULTS)/6_final.gds flow/report_stage.tcl flow/path_classes.tcl,$(FINAL_DIR)/summary.txt, \
 	  mkdir -p $(FINAL_DIR) && cp $(RESULTS)/6_final.def $(FINAL_DIR)/quire_sb.def && \
 	  cp $(RESULTS)/6_final.gds $(FINAL_DIR)/quire_sb.gds && cp $(RESULTS)/6_final.v $(FINAL_DIR)/quire_sb.v && \
 	  cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/quire_sb.sdc && \
@@ -209,11 +209,14 @@ flow-equivalence: flow-place flow-rtl-equivalence
 # The RTL of a released revision against that revision's synthesized netlist of
 # today, as in the first proof above, so that with that proof the RTL of today,
 # read with the revision's defines, is shown to be what was released. The base is
-# held to the RTL frozen at d324de6 and the final drop to release 1.1. The frozen
-# files come from the repository's history.
+# held to the RTL frozen at d324de6 and the final drop to release 1.1. The metal-only
+# change is held to release 1.3, whose rtl/ still carried the change under its
+# define, so its patched copy is shown to be that RTL. The frozen files come from
+# the repository's history.
 FROZEN_COMMIT_quire_sb := d324de6
 FROZEN_COMMIT_quire_sb_wc := 862a506
-FROZEN_REVISIONS := quire_sb quire_sb_wc
+FROZEN_COMMIT_quire_sb_wc_eco1 := f64364a
+FROZEN_REVISIONS := quire_sb quire_sb_wc quire_sb_wc_eco1
 FROZEN_DIR := build/frozen_equivalence
 .PHONY: flow-frozen-equivalence $(addprefix flow-frozen-,$(FROZEN_REVISIONS))
 flow-frozen-equivalence: $(addprefix flow-frozen-,$(FROZEN_REVISIONS))

@@ -92,7 +92,7 @@ bench-extra: $(EXTRA_BINARIES)
 # XCHECK_ARGS=+skip_reset holds both resets inactive from the start, which must fail
 XCHECK_ARGS ?=
 
-xcheck:
+xcheck: patched-rtl
 	mkdir -p $(XCHECK_DIR)
 	poppy sim --timescale 1ns/1ps --top quire_sb_xcheck_tb --seed 1 --threads 4 --build-threads 4 \
 	  $(addprefix -D ,$(RTL_DEFINES)) \
