@@ -1007,13 +1007,28 @@ Metal-only change
 -----------------
 
 A change made after the base layers are released keeps every cell where it
-is and changes only wires and vias. Its RTL is written into the tree under a
-define of its own, so that all revisions build from one tree. The released
-revisions are built without the define and their synthesized netlists do not
-change, which make shows by comparing them with those of the release. The
-first such change is ``quire_sb_wc_eco1`` (``CTRL.COMBINE_OFF``, in the
-interface specification under Turning write combining off), with the define
-``QSB_COMBINE_OFF``. The ECO stage itself and its patch are in eco/.
+is and changes only wires and vias. The final drop's RTL and scripts stay as
+they are, so that make rebuilds its database, and rtl/ holds the final drop
+alone. The change's RTL is a patch in eco/, which make applies to a fresh copy
+of rtl/ in the revision's build folder. The copy is made again whenever the
+content of rtl/ or of the patch changes, and a hunk that needs fuzz to apply
+stops the build. The revision's design description lists the files of the
+copy, so synthesis, equivalence, the benches and sign-off all read the
+patched RTL.
+
+The first such change is ``quire_sb_wc_eco1`` (``CTRL.COMBINE_OFF``, in the
+interface specification under Turning write combining off), with the patch
+``combine_off.patch``. The patch adds the change in blocks under the define
+``QSB_COMBINE_OFF``, so the patched files are byte for byte the RTL of release
+1.3, where these blocks sat in rtl/. Without the define, that RTL compiles to
+what rtl/ now holds, and synthesis of the base, the final drop and the change
+gives byte for byte the netlists of release 1.3. ``make frozen-equivalence``
+proves the change's synthesized netlist equal to release 1.3's RTL. The design
+descriptions of ``quire_sb_wc_eco1`` and ``quire_sb_wc_1150`` keep the define
+``QSB_COMBINE_OFF``, since the third bench reads it to know that the bit
+exists. Without it the bench holds the bit to read 0 and stores to merge as
+before. The ECO stage itself and its patch of the database,
+``combine_off.tcl``, are in eco/ as well.
 
 The ECO stage starts from ``quire_sb_wc``'s final database, which make
 rebuilds from the committed files. The patch is derived by synthesizing the
@@ -1061,6 +1076,248 @@ as ``ENABLE`` is, by the AXI domain's internal reset. Sign-off proves the
 patch by equivalence of the final netlist with the synthesized
 ``quire_sb_wc_eco1`` netlist, and holds the base layers, ports, pins, pin
 order, outline and the M8 and M9 wiring to ``quire_sb_wc``'s final database.
+
+Speed grade
+-----------
+
+``quire_sb_wc_1150`` is the final drop with ``CTRL.COMBINE_OFF`` at
+1,150 MHz (869.565 ps), one eighth of the next compute unit's HBM3E pin rate
+of 9.2 Gb/s. Its RTL is exactly that of ``quire_sb_wc_eco1``, the final drop's
+RTL with the metal-only change's patch applied, but it is laid out from that
+RTL in the final drop's outline, with its pins, banks, spare islands and clock
+trunk. Every port keeps its cycle behaviour: one line in, one lookup and one
+line out per cycle, and the forward return in cycle n+4. The neighbours run on
+the same clock, so each port budget keeps its share of the cycle, scaled by
+937.5 / 1150. The constraints take the period and the budgets of each grade
+from one table, chosen by ``QSB_GRADE``.
+
+Budgets at 869.565 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The budgets follow Timing budgets above, with the same uncertainty, derates,
+flip-flop and macro figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Path
+     - At 1,150 MHz
+     - ps
+     - At 937.5 MHz (ps)
+   * - Flip-flop to flip-flop (selection loop, forward stage 2)
+     - (869.565 − 32 − 30) / 1.05 − 73
+     - 696
+     - 884
+   * - Into a bank (read address, write)
+     - (869.565 − 32 − 55) / 1.05 − 73
+     - 672
+     - 860
+   * - Bank output to the west or east registers
+     - (869.565 − 32 − 240 − 30) / 1.05
+     - 540
+     - 728
+   * - ``lk_`` port to the bank write pins
+     - (869.565 − 32 − 351 − 55) / 1.05
+     - 411
+     - 523
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 40
+
+   * - Ports
+     - Outside (ps)
+     - Inside (ps)
+     - Left for pin wire and buffers (ps)
+   * - ``st_``, ``lk_`` in
+     - 351
+     - 486.6
+     - (486.6 − 30) / 1.05 = 435
+   * - ``st_ready``, ``fw_`` out
+     - 351
+     - 486.6
+     - 486.6 / 1.05 − 73 = 390
+   * - ``dr_credit`` in
+     - 432
+     - 405.6
+     - (405.6 − 30) / 1.05 = 358
+   * - ``dr_`` out
+     - 432
+     - 405.6
+     - 405.6 / 1.05 − 73 = 313
+   * - ``ack_`` in
+     - 391
+     - 446.6
+     - (446.6 − 30) / 1.05 = 397
+   * - ``s_axi_`` in, on ``axi_clk`` (1,739.13 ps)
+     - 872
+     - 835.1
+     - (835.1 − 30) / 1.05 = 767
+   * - ``s_axi_`` out
+     - 872
+     - 835.1
+     - 835.1 / 1.05 − 73 = 722
+   * - ``axi_clk_en`` to the AXI gate
+     - 351
+     - 486.6
+     - about 190 to 290
+
+At 50 ps a gate level, 696 ps holds 13 to 14 levels. The selection loop's ten
+levels and its wires still fit. Forward stage 2 (about 730 ps by the count in
+Forward and bank paths) and the two paths that end at the bank write pins in
+the deciding cycle (17 levels from the candidate register, ten from the
+``lk_`` port) do not fit with gates of 50 ps. They fit only if repair makes
+them faster with SLVT and larger cells, which the limit of 28% SLVT allows.
+Every port register still sits beside its pin, and the port margins above stay
+large.
+
+Trial layout
+~~~~~~~~~~~~
+
+We built the grade's RTL at 869.565 ps with the final drop's flow and settings
+(run 44) and read the worst setup slack at SS by path class
+(``flow/path_classes.tcl``, written by every stage report). At placement the
+clocks are ideal and repair has not yet run. After the tree, repair sized the
+failing paths and changed cells to SLVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - Path class (worst setup at SS, ps)
+     - ``quire_sb_wc`` placed, 937.5 MHz
+     - ``quire_sb_wc`` routed, at 1,150 MHz
+     - Grade placed
+     - Grade after the tree
+     - Grade routed
+   * - Selection loop
+     - 162.7
+     - −17.4
+     - 104.6
+     - 126.4
+     - 127.2
+   * - Drain control
+     - 44.4
+     - −56.0
+     - −59.9
+     - −0.4
+     - 27.4
+   * - Entry table and age matrix
+     - −28.2
+     - −68.3
+     - −16.0
+     - 29.2
+     - 63.6
+   * - Store in and merge decision
+     - 10.9
+     - −94.3
+     - −69.6
+     - 13.9
+     - 51.8
+   * - Forward stage 2
+     - 28.1
+     - −73.3
+     - −262.7
+     - 12.2
+     - 69.2
+   * - Bank read address
+     - 189.2
+     - 40.4
+     - 134.2
+     - 160.4
+     - 125.4
+   * - Bank write from registers
+     - 36.6
+     - −53.6
+     - −138.7
+     - 69.2
+     - 96.4
+   * - ``lk_`` to the mask banks' write pins
+     - 30.2
+     - −11.0
+     - −102.5
+     - 0.1
+     - 15.5
+   * - Bank output to the west registers
+     - 435.2
+     - 223.9
+     - 278.2
+     - 284.8
+     - 286.7
+   * - Bank output to the east registers
+     - 745.7
+     - 526.5
+     - 548.0
+     - 516.8
+     - 514.3
+   * - ``st_`` and ``lk_`` inputs (with ``lk_`` to the data banks)
+     - 0.3
+     - −17.8
+     - −156.4
+     - −7.1
+     - 15.5
+   * - ``dr_`` and ``ack_`` inputs
+     - 364.3
+     - 132.7
+     - 192.2
+     - 124.3
+     - 122.5
+   * - ``st_`` and ``fw_`` outputs
+     - 332.7
+     - 169.9
+     - 247.1
+     - 202.4
+     - 144.2
+   * - ``dr_`` outputs
+     - 199.8
+     - 58.0
+     - 145.6
+     - 65.1
+     - 80.3
+   * - CSR counters
+     - 19.7
+     - −106.5
+     - 30.8
+     - 65.9
+     - 64.4
+   * - AXI4-Lite
+     - 267.3
+     - 50.3
+     - 130.5
+     - 94.4
+     - 113.9
+
+The second column times the final drop's routed layout of release 1.3 at
+1,150 MHz. It misses by up to 107 ps, in the CSR counters, the store-in
+decision, forward stage 2 and the bank write paths, because repair stopped once
+those met 937.5 MHz with 75 ps to spare. Synthesized and repaired for the new
+period, the same RTL meets it in every class: the grade's routed layout has
+15.5 ps at worst, on the ``lk_`` port path into the bank write pins, with
+5,327 SLVT cells (9.0%, against 3.0% in ``quire_sb_wc``).
+
+No class needs an RTL change, so the grade has none. Its RTL files are those of
+``quire_sb_wc_eco1``, which the locked benches and the third bench pass. Its
+own synthesized netlist is proven equal to that RTL, and sign-off runs the
+benches on it again.
+
+Closure
+~~~~~~~
+
+The clock schedule and the hold repair are the final drop's. The banks stay on
+the tree (about 8 ps before the registers' mean at SS), since the census and
+the paths gave no reason to move them. A later bank clock would give its time
+to the ``lk_`` paths into the banks from the bank outputs, which keep 287 ps and
+more, at the cost of hold cells on the bank write data.
+
+Global route of the grade's tree with the stock settings overflowed by one
+track at 43 edges (run 45), nearly all over the west bank column, as in the
+released layouts. Only M6 crosses a bank column east to west. The grade routes
+M6 with an adjustment of 0.15 instead of the stock 0.25, which leaves 7 edges
+one track over, all with free tracks, and detailed routing stays clean (run
+44). Setting the adjustment to zero by region, only over the bank columns and
+on M2 and M4 in the gaps between bank rows, took capacity away with this router
+instead (1,615 edges, run 43) and was dropped.
 
 Threshold voltages
 ------------------

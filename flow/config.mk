@@ -67,8 +67,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
 
-# Spare cells, in the final drop only: 40 islands of 22 cells, after global placement
-ifeq ($(REVISION),quire_sb_wc)
+# Spare cells, in the final drop and its speed grade: 40 islands of 22 cells, after
+# global placement
+ifneq ($(filter quire_sb_wc quire_sb_wc_1150,$(REVISION)),)
 export SPARE_MIX = SDFHx1_ASAP7_75t_L:2 ICGx1_ASAP7_75t_L:1 INVx1_ASAP7_75t_R:4 NAND2x1_ASAP7_75t_R:2 \
   NOR2x1_ASAP7_75t_R:2 AND2x2_ASAP7_75t_R:2 OR2x2_ASAP7_75t_R:2 AO21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 \
   AO32x1_ASAP7_75t_R:1 XOR2x2_ASAP7_75t_R:1 BUFx2_ASAP7_75t_L:2
@@ -105,6 +106,10 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 # Global route
 # Hold repair there may use the delay cells, as after the tree.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
+# The speed grade routes M6 at 0.15 (flow/pre_global_route.tcl).
+ifeq ($(REVISION),quire_sb_wc_1150)
+export M6_ROUTING_ADJUSTMENT = 0.15
+endif
 
 # Hold is repaired 10 ps past the need at the tree and at global route, and 14 ps past
 # it on the routed layout against extracted parasitics (flow/hold_eco.tcl), since

@@ -25,6 +25,8 @@ report_checks -path_delay max -corner slow -group_path_count 1000 -sort_by_slack
   -format end -digits 1 > $out/setup_ends.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+source [file join [file dirname [info script]] path_classes.tcl]
+report_path_classes $out/path_classes.txt
 
 set summary [open $out/summary.txt w]
 puts $summary "worst setup slack [format %.1f [worst_slack -max -corner slow]] ps"

@@ -159,3 +159,7 @@ if {[llength $eco_nets] > 0} {
   }
   close $eco_file
 }
+
+# Worst setup by path class
+source [file join [file dirname [info script]] path_classes.tcl]
+report_path_classes $out/path_classes.txt

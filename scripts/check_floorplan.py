@@ -207,6 +207,8 @@ def main():
     parser.add_argument("--scan-swap", required=True)
     parser.add_argument("--expected-utilization", type=float,
                         help="for a revision other than the base: the utilization expected, in percent, reported only")
+    parser.add_argument("--spares-reported-only", action="store_true",
+                        help="report the utilization with spares without holding it to the final drop's bound")
     args = parser.parse_args()
     report = Report()
     try:
@@ -304,10 +306,13 @@ def run(args, report):
         spares = [master for name, (master, *_rest) in design.components.items() if name.startswith("spare_")]
         spare_area = sum(sizes[master][0] * sizes[master][1] for master in spares)
         total = (area + spare_area) / free
-        report.check(total <= SPARE_UTILIZATION_LIMIT,
-                     f"utilization with spares: {len(spares)} spare and tie cells, {spare_area:.1f} um2 "
-                     f"({100 * spare_area / free:.2f}%), in all {100 * total:.1f}% "
-                     f"(at most {100 * SPARE_UTILIZATION_LIMIT:.1f}%)")
+        spare_figure = (f"utilization with spares: {len(spares)} spare and tie cells, {spare_area:.1f} um2 "
+                        f"({100 * spare_area / free:.2f}%), in all {100 * total:.2f}%")
+        if args.spares_reported_only:
+            report.note(f"{spare_figure} (the final drop's bound is {100 * SPARE_UTILIZATION_LIMIT:.1f}%)")
+        else:
+            report.check(total <= SPARE_UTILIZATION_LIMIT,
+                         f"{spare_figure} (at most {100 * SPARE_UTILIZATION_LIMIT:.1f}%)")
 
     # Placed density by region (figures, for the record)
     west_strip, channel = geometry.get("west_strip", 12.0), geometry.get("channel", 5.0)

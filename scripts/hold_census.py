@@ -9,6 +9,9 @@ import re
 import statistics
 import sys
 
+# A buffer on a wide net serves thousands of endpoints, past the reader's default field size.
+csv.field_size_limit(1 << 30)
+
 SESSIONS = [("func", "fast"), ("shift", "fast"), ("func", "slow"), ("shift", "slow")]
 CORNER_TAG = {"fast": "FF", "slow": "SS"}
 PORT_GROUPS = [("st", r"^st_"), ("lk", r"^lk_"), ("dr", r"^dr_"), ("ack", r"^ack_"),

@@ -93,8 +93,9 @@ foreach inst $hold_buffers {
       if {[$iterm getIoType] ne "INPUT"} continue
       set load [$iterm getInst]
       # Other buffers and inverters that repair put behind a hold buffer are walked
-      # through too.
-      if {[regexp {^hold(_routed_)?[0-9]+$} [$load getName]] || [regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+      # through too, the clock-style ones (CKINVDC) that repair also uses on data nets
+      # among them.
+      if {[regexp {^hold(_routed_)?[0-9]+$} [$load getName]] || [regexp {^(BUF|HB|INV|CKINV)} [[$load getMaster] getName]]} {
         lappend todo $load
       } else {
         lappend reached "[$load getName]/[[$iterm getMTerm] getName]"
