@@ -22,7 +22,7 @@ set ::env(DONT_USE_CELLS) $dont_use
 
 # M6 over the bank columns
 # Only M6 crosses a bank column east to west. Its stock adjustment left the speed
-# grade one track short at about 50 edges over the west column, and the released
+# grade one track short at 43 edges over the west column, and the released
 # layouts showed the same edges one track over with detailed routing clean. The
 # grade takes a smaller M6 adjustment.
 if {[info exists ::env(M6_ROUTING_ADJUSTMENT)]} {

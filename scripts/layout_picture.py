@@ -351,12 +351,12 @@ def draw_legend(draw, left, top, rows, font):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("output", help="PNG to write")
-    parser.add_argument("panels", nargs="+", metavar="TITLE=DEF", help="one or two layouts, each titled")
+    parser.add_argument("panels", nargs="+", metavar="TITLE=DEF", help="one to three layouts, each titled")
     parser.add_argument("--height", type=int, default=900, help="picture height in pixels")
     parser.add_argument("--clock", default="clk", help="clock pin at the root of the trunk")
     args = parser.parse_args()
-    if len(args.panels) > 2:
-        parser.error("at most two layouts")
+    if len(args.panels) > 3:
+        parser.error("at most three layouts")
     panels = []
     for panel in args.panels:
         title, separator, path = panel.partition("=")
