@@ -70,3 +70,11 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 41,21_clock_schedule,"detailed route (extracted), final drop at 75 ps",94.5,0.0,13.3,79,0,7961.9,57165
 42,21_clock_schedule,"detailed route (extracted), final drop",90.6,0.0,13.3,57,0,7967.2,57225
 42,21_clock_schedule,"metal-only change (extracted), quire_sb_wc_eco1",58.3,0.0,13.3,not run,0,7967.2,57225
+43,22_speed_grade,"global route, grade's clock on the final drop's RTL without the change (discarded)",26.1,0.0,10.1,52,not routed,8080.6,58708
+43,22_speed_grade,"global route, as above, M2/M4/M6 adjusted to 0 by region over the banks",not read,not read,not read,1615,not routed,not read,not read
+43,22_speed_grade,"global route, as above, M6 at 0.15",24.1,0.0,not read,8,not routed,not read,not read
+44,22_speed_grade,"global placement, quire_sb_wc_1150",-262.7,-89720.7,-10.4,not run,not routed,7660.7,53646
+44,22_speed_grade,"clock tree, quire_sb_wc_1150",-7.1,-17.5,10.1,not run,not routed,8056.5,58152
+44,22_speed_grade,"global route, quire_sb_wc_1150 (M6 at 0.15)",4.2,0.0,10.0,7,not routed,8124.0,58940
+44,22_speed_grade,"detailed route (extracted), quire_sb_wc_1150",15.5,0.0,14.0,7,0,8139.9,59212
+45,22_speed_grade,"global route of run 44's tree, stock M6 adjustment",not read,not read,not read,43,not routed,not read,not read

@@ -35,6 +35,24 @@ quire_sb_wc,setup_slack_ns,0.098882
 quire_sb_wc,synth_cells,37893
 quire_sb_wc,timed_endpoints,52507
 quire_sb_wc,wire_length_um,508662
+quire_sb_wc_1150,bench_drain_lines_per_kcycle,1000
+quire_sb_wc_1150,bench_forward_latency_cycles,4
+quire_sb_wc_1150,bench_lookups_per_kcycle,1000
+quire_sb_wc_1150,bench_merged_stores,261
+quire_sb_wc_1150,bench_store_lines_per_kcycle,1000
+quire_sb_wc_1150,cell_area_um2,7967.04
+quire_sb_wc_1150,core_area_um2,18168
+quire_sb_wc_1150,die_area_um2,18790.3
+quire_sb_wc_1150,excepted_endpoints,8
+quire_sb_wc_1150,exceptions,6
+quire_sb_wc_1150,hold_slack_ns,0.012275
+quire_sb_wc_1150,max_delays_ns,0.869565
+quire_sb_wc_1150,period_ns,0.869565
+quire_sb_wc_1150,power_mw,166.775
+quire_sb_wc_1150,setup_slack_ns,0.018419
+quire_sb_wc_1150,synth_cells,39102
+quire_sb_wc_1150,timed_endpoints,52511
+quire_sb_wc_1150,wire_length_um,513723
 quire_sb_wc_eco1,bench_drain_lines_per_kcycle,1000
 quire_sb_wc_eco1,bench_forward_latency_cycles,4
 quire_sb_wc_eco1,bench_lookups_per_kcycle,1000
