@@ -507,3 +507,112 @@ scaling from SS to FF (0.61 measured).
 
 The review did not run the routed hold repair, the layout flow or sign-off,
 and did not check shift mode at SS.
+
+Speed grade
+-----------
+
+The plan's Speed grade section, the grade's RTL (the final drop's with the
+``CTRL.COMBINE_OFF`` patch) and the reports of its first routed layout were
+reviewed before its sign-off. The review simulated the oldest-eligible pick
+with an entry cleared in the same cycle, a release and a merge of one wave in
+one cycle, and lookups made two cycles before to two cycles after a merging
+store's acceptance, and found them as the plan states (every answer in n+4, no
+read and write of one row on one edge, the release's count taking the merge
+off). It recomputed every budget of the section and found each one right. It
+did not look at power, IR drop, DRC or LVS, the Murphi models, or shift-mode
+setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 38 28 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - ``axi_rst_n`` falls just before an AXI edge E1 and a master that is
+       not in reset raises a write and a read after E1. At E2 the ready
+       registers are set while the internal reset is still low, the reset
+       takes effect at E2, and at E3 both transfers complete their
+       handshake while the logic is in reset. Neither is answered. The
+       requirements let no port accept a transfer while the logic behind it
+       is in reset. The locked bench checks the ready outputs only from the
+       fourth AXI edge of the reset.
+     - Not fixed. The same RTL is in every revision, and the grade must keep
+       ``quire_sb_wc_eco1``'s behaviour at every port. The fix (clear the
+       ready registers from the reset synchronizer's first stage) waits for
+       a revision that may change the AXI4-Lite port. Listed as open.
+     - a simulation outside the project; listed in doc/releases.rst
+   * - G2
+     - medium
+     - The same window for the core reset: ``arready`` is registered at the
+       AXI edge before the internal core reset rises, so a read of
+       ``STORE_COUNT`` is accepted and answered one AXI edge after the core
+       domain went into reset. The specification says that the AXI4-Lite
+       port accepts no address while the core domain is in reset.
+     - Not fixed, as G1. Listed as open.
+     - a simulation outside the project; listed in doc/releases.rst
+   * - G3
+     - medium
+     - In shift mode the case value on ``scan_en`` reaches every clock gate's
+       test enable, and a standalone timer then passes only the falling edge
+       of ``test_clk`` through the gates: on run 44 it timed 6,543 hold
+       endpoints in shift mode against 26,254 in functional mode, and no
+       bank pin. Setting the value on the flip-flops' scan enables only
+       restored them, with a worst shift-mode hold of +13.7 ps at FF
+       (``s_axi_wstrb[3]`` to ``u_csr.core_strobe[3]``).
+     - Sign-off times the gated registers itself. The census's shift-mode
+       sessions and any standalone timing of shift mode undercount, which is
+       listed as open. The constraints are not changed, since the released
+       revisions are signed off with them.
+     - ``slack`` at sign-off, shift mode
+   * - G4
+     - medium
+     - The ``lk_`` port to bank write budget of 411 ps left out the clocks:
+       the reference pin's late arrival (307.7 ps) against the bank's early
+       write clock (266.7 ps) costs 41 ps, and the bank's view sets up in
+       50 ps, which leaves 377 ps. The port rows miss about 15 ps of the
+       reference pin's OCV too.
+     - Fixed in the plan, which now states the clock terms.
+     - path class ``lk_`` to mask bank write in the stage reports
+   * - G5
+     - low
+     - The ``axi_clk_en`` row assumed a gate advance of 150 to 250 ps. Run 44
+       puts the AXI gate's output 40 to 80 ps before the registers' mean, so
+       about 360 to 400 ps remain, not 190 to 290.
+     - Fixed in the plan.
+     - clock-gating check at sign-off
+   * - G6
+     - low
+     - The trial's text named four classes that miss when the final drop's
+       layout is timed at 1,150 MHz. Its own table shows six.
+     - Fixed in the plan.
+     - text
+   * - G7
+     - low
+     - The section said the grade used the final drop's flow and settings,
+       but it repairs setup to 40 ps (75 in the final drop) and routes M6 at
+       0.15. Its routed worst, +15.5 ps, is under the 40 ps that the Repair
+       section names for the 937.5 MHz revisions.
+     - Fixed in the plan, which states both settings and that repair stopped
+       short of 40 ps at the tree.
+     - run table; sign-off ``slack``
+   * - G8
+     - low
+     - The plan said port buffers use no SLVT. The grade has 75 SLVT
+       input-port buffers, on ``lk_`` and ``st_`` paths into the bank write
+       pins. Their hold holds (+32.0 ps at FF through ten SLVT stages from
+       ``lk_addr[33]``).
+     - Fixed in the plan's Threshold voltages section.
+     - own threshold-voltage check; ``slack`` at sign-off
+   * - G9
+     - low
+     - The interface specification still gave only 937.5 MHz and three
+       revisions, and ``ID`` reads the same in the grade as in
+       ``quire_sb_wc_eco1``, so software cannot tell them apart.
+     - The specification names the grade and its clock. ``ID`` stays, since
+       the grade must keep ``quire_sb_wc_eco1``'s function at every port.
+     - text

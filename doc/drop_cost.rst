@@ -153,3 +153,70 @@ The first change made from the spares, ``CTRL.COMBINE_OFF`` of
 costs the store-in stage's acceptance compare 60 ps, which leaves +74.7 ps of
 setup at sign-off, and nothing else that sign-off measures moves by more than
 a few tenths of a percent (run 30).
+
+What the 1,150 MHz grade cost
+-----------------------------
+
+The speed grade ``quire_sb_wc_1150`` is the RTL of ``quire_sb_wc_eco1``
+synthesized and laid out for 869.565 ps in the final drop's outline, with its
+pins, banks, spare islands and clock trunk (run 44). The table sets it beside
+the final drop of release 1.3 (run 42's layout). "Flow" figures come from the
+flow's final report of each layout, "own check" from the project's own checks
+on it, and "sign-off" from the whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 25 15
+
+   * - Figure
+     - ``quire_sb_wc``
+     - ``quire_sb_wc_1150``
+     - Source
+   * - Cell area, routed
+     - 7,967.2 um2
+     - 8,139.9 um2
+     - flow
+   * - Cell area, routed
+     - 7,794 um2
+     - 7,967 um2
+     - sign-off
+   * - Utilization of the core less banks, logic / with spares
+     - 47.6% / 48.3%
+     - 48.3% / 49.00%
+     - own check
+   * - SLVT cells
+     - 3.0% of 51,298
+     - 10.0% of 53,285
+     - own check
+   * - Hold cells
+     - 3,349
+     - 3,738
+     - flow
+   * - Worst setup slack at SS
+     - +90.6 ps
+     - +15.5 ps
+     - flow
+   * - Worst setup slack at SS
+     - +98.9 ps
+     - +18.4 ps
+     - sign-off
+   * - Power at the workload, TT
+     - 135.9 mW
+     - 166.8 mW
+     - sign-off
+
+Synthesized for the shorter period, the same RTL takes 6,734.6 um2 of
+standard cells against 6,643.6 um2, 1.4% more, and the routed grade has
+172.7 um2 (2.2%) more cell area in the flow's count. With its spares it fills
+49.00% of the core less banks, which the floorplan check reports for the
+grade without holding it to the final drop's bound of 49.0%. Repair met the
+period with larger cells and SLVT, 5,327 SLVT cells in the flow's count
+against 1,553, still far below the 28% that the plan allows. The grade has
+389 more hold cells than the final drop, 11.6% more, and its tree 40.4 ps of
+skew at SS against 28.8 ps.
+
+The worst setup path in the flow is the ``lk_`` port path into the mask
+banks' write pins, with +15.5 ps at SS against +90.6 ps in the final drop,
+whose repair aims at 75 ps. Each bank draws 1.472 mW at full rate at
+1,150 MHz against 1.2 mW, which adds 4.9 mW for the 18 banks before any
+change in the cells' power.

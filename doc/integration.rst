@@ -11,7 +11,9 @@ share the outline, the pins and their positions, and one integration serves
 all three. Bit 0 of the ``ID`` register tells the base from the final drop.
 ``quire_sb_wc_eco1`` is the final drop after a metal-only change and has the
 same ``ID``: software finds its ``CTRL.COMBINE_OFF`` bit by writing it and
-reading it back.
+reading it back. The speed grade ``quire_sb_wc_1150`` has the same outline,
+pins and pin positions and runs the logic of ``quire_sb_wc_eco1`` at
+1,150 MHz. Its clocks, budgets and views are given in the last section.
 
 Drain receiver in the L1
 ------------------------
@@ -389,3 +391,220 @@ SS, 18 and 15 ps at FF), the setup arcs of ``dr_credit`` and ``ack_valid``
 grew by 48 and 26 ps at SS, the ``lk_`` setup arc by 10 ps (21 ps in the
 change) and the ``fw_`` clock-to-output arc shrank by 17 ps. Each still meets
 its budget in the block's own sign-off.
+
+Speed grade ``quire_sb_wc_1150``
+--------------------------------
+
+``quire_sb_wc_1150`` is the final drop with ``CTRL.COMBINE_OFF``, the RTL of
+``quire_sb_wc_eco1``, laid out from RTL for a core clock of 1,150 MHz. It has
+the outline, the pins and the pin positions of the other revisions, and
+software sees the same ``ID`` and ``CTRL`` as in ``quire_sb_wc_eco1``. Its
+ports behave cycle for cycle as those of ``quire_sb_wc_eco1``: one line in,
+one lookup and one line out per cycle, and the forward return in cycle n+4.
+The parent integrates it as described above, with the clocks, budgets and
+views of this section.
+
+Clocks
+~~~~~~
+
+The constraints take the clock period and the port budgets from the speed
+grade named by ``QSB_GRADE``, and sign-off passes ``QSB_GRADE=1150`` for this
+revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 42 16 16
+
+   * - Clock
+     - Mode
+     - Source
+     - Period at 1,150 MHz (ps)
+     - Period at 937.5 MHz (ps)
+   * - ``core_clk``
+     - func
+     - ``clk``
+     - 869.565
+     - 1,066.667
+   * - ``axi_clk``
+     - func
+     - ``clk`` through the AXI clock gate, every other rising edge of
+       ``core_clk``
+     - 1,739.13
+     - 2,133.33
+   * - ``test_clk``
+     - shift
+     - ``clk``
+     - 10,000
+     - 10,000
+
+``axi_clk`` is the core clock divided by two and synchronous to it, and the
+parent drives ``axi_clk_en`` by the rules in Clocks and resets. Both grades
+use 32 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on
+cells and wires, doubled on the banks.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each outside delay keeps its share of the core cycle, the 937.5 MHz budget
+scaled by 937.5 / 1150 and rounded to the picosecond (Quire-SB implementation
+plan, Speed grade). Drivers and loads are those of Port timing, and in shift
+mode every port keeps 4 ns of the 10 ns test clock period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 20 16
+
+   * - Ports
+     - Clock
+     - At 937.5 MHz (ps)
+     - At 1,150 MHz (ps)
+     - Output load (fF)
+   * - ``st_``, ``lk_``, ``fw_``
+     - ``core_clk``
+     - 430 in and out
+     - 351 in and out
+     - 4
+   * - ``axi_clk_en``
+     - ``core_clk``
+     - 430 in
+     - 351 in
+     -
+   * - ``dr_``
+     - ``core_clk``
+     - 530 in and out
+     - 432 in and out
+     - 8
+   * - ``ack_``
+     - ``core_clk``
+     - 480 in
+     - 391 in
+     -
+   * - ``s_axi_``
+     - ``axi_clk``
+     - 1,070 in and out
+     - 872 in and out
+     - 8
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - ``core_clk``
+     - 430 in and out
+     - 351 in and out
+     - 8
+
+Timing arcs
+~~~~~~~~~~~
+
+``make views REVISION=quire_sb_wc_1150`` writes the grade's views into
+``build/quire_sb_wc_1150/views/`` under the same file names as the other
+revisions' views. Their check against the layout passes, including the
+abstract held to the base's, where 0 of 3,924 signal pins differ. The grade's
+scan chains are stitched at its own layout: chains 1 and 4 hold 630
+flip-flops and the other 14 hold 629, so the test program takes the order and
+the inversions from the grade's netlist.
+
+The table gives the input setup and clock-to-output arcs that moved most
+against the final drop's views of release 1.3, as the worst bit of each port
+group. It was made with release 1.3's views of ``quire_sb_wc`` in
+``build/quire_sb_wc/views/`` by
+
+::
+
+    python3 scripts/view_arcs.py build/quire_sb_wc_1150/views/quire_sb_ss.lib --old build/quire_sb_wc/views/quire_sb_ss.lib
+    python3 scripts/view_arcs.py build/quire_sb_wc_1150/views/quire_sb_ff.lib --old build/quire_sb_wc/views/quire_sb_ff.lib
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - Arc
+     - Worst bit in the grade at SS
+     - SS, ``quire_sb_wc`` / grade (ps)
+     - FF, ``quire_sb_wc`` / grade (ps)
+   * - ``s_axi_`` setup
+     - ``s_axi_araddr[9]``
+     - 333.5 / 242.7
+     - 128.4 / 97.4
+   * - ``st_`` clock to output
+     - ``st_ready``
+     - 775.8 / 712.0
+     - 391.1 / 357.8
+   * - ``st_`` setup
+     - ``st_valid``
+     - 154.1 / 100.0
+     - 54.9 / 44.1
+   * - ``dr_`` clock to output
+     - ``dr_data[185]``
+     - 835.7 / 787.4
+     - 408.4 / 409.9
+   * - ``lk_`` setup
+     - ``lk_addr[10]``
+     - 166.0 / 135.5
+     - 97.9 / 99.2
+   * - ``scan_in`` setup
+     - ``scan_in[4]``
+     - −15.5 / 7.7
+     - −44.9 / −28.4
+   * - ``fw_`` clock to output
+     - ``fw_data[924]``
+     - 827.4 / 848.4
+     - 403.8 / 420.4
+
+Each figure is the worst bit of its group in that view, which need not be the
+same bit in both revisions or at both corners. The script takes the largest
+value of each table, so the clock-to-output figures are those at the views'
+largest load of 92 fF, not at the 4 and 8 fF of the budgets. Every other
+input setup and clock-to-output arc moved by 13 ps or less at both corners,
+and the hold arcs by up to 26 ps at SS and 11 ps at FF. Most arcs are shorter
+in the grade, as synthesis and repair worked to the shorter period. The
+``scan_in`` setup and ``fw_`` clock-to-output arcs are 23 and 21 ps longer at
+SS. The input setup arcs stay well within the budgets, which leave 519 ps
+before the edge at the west ports and 867 ps at the AXI4-Lite ports. The
+flow's report by path class gives the grade 15.5 ps of setup slack at SS on
+the ``lk_`` port paths into the mask banks' write pins, its worst path, and
+144.2 ps on the ``st_`` and ``fw_`` outputs. Sign-off's worst setup slack at
+SS is +18.4 ps, on the same ``lk_`` path, and its worst hold slack at FF is
++13.0 ps in functional mode and +12.3 ps in shift mode (run 44). The parent times the grade with its own views, not
+with those of the final drop.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The views carry the insertion delay from ``clk`` to the earliest and the
+latest sink as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+of ``clk``. For the rising edge they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``quire_sb_wc`` (ps)
+     - ``quire_sb_wc_1150`` (ps)
+   * - SS
+     - 242.7 to 288.7
+     - 230.4 to 283.9
+   * - TT
+     - 184.0 to 215.1
+     - 173.5 to 212.2
+   * - FF
+     - 149.8 to 173.3
+     - 140.6 to 173.2
+
+The falling edge's arcs are up to 14 ps longer in the grade, and the view
+check prints the larger of the two as the insertion delay on ``clk``
+(298.1 ps at SS). The project's clock-tree check on the grade's layout gives
+283.9 ps of insertion and 40.4 ps of skew over all sinks at SS, and 173.2 and
+26.0 ps at FF, within the 350 ps and 80 ps of Clocks and resets. The
+port registers' 1,518 clock pins arrive at 255.4 to 283.9 ps at SS (mean
+272.9 ps) and 151.6 to 173.2 ps at FF (mean 165.6 ps), 5.0 and 3.3 ps after
+the mean of all the block's registers. The banks stay on the tree as in the
+final drop, 8.7 ps before the registers' mean at SS.
+
+Power at 1,150 MHz
+~~~~~~~~~~~~~~~~~~
+
+Each bank draws 1.2 mW at full rate at 937.5 MHz and 1.2 × 1150 / 937.5 =
+1.472 mW at the grade's clock, so the 18 banks count 26.5 mW, about 42 mA at
+0.63 V. Power at the workload at TT is 166.8 mW, of which sign-off counts
+134.4 mW in the banks, against 135.9 mW and 110.1 mW for the final drop. Static
+IR drop on the worst rail is 2.26% of the supply (VDD, 15.8 mV), held to the
+same 3% inside the block.

@@ -9,10 +9,12 @@ Releases order each wave's stores by memory scope. This document gives what is
 seen at the ports and registers, in enough detail to verify the block from.
 The reasoning behind the numbers is in the plan.
 
-The revisions ``quire_sb``, ``quire_sb_wc`` and ``quire_sb_wc_eco1`` have
-the same ports and registers. The write-combining rules of ``quire_sb_wc`` are
-in their own section at the end, followed by the control bit that
-``quire_sb_wc_eco1`` adds to turn them off.
+The revisions ``quire_sb``, ``quire_sb_wc``, ``quire_sb_wc_eco1`` and
+``quire_sb_wc_1150`` have the same ports and registers. The write-combining
+rules of ``quire_sb_wc`` are in their own section at the end, followed by the
+control bit that ``quire_sb_wc_eco1`` adds to turn them off.
+``quire_sb_wc_1150`` is ``quire_sb_wc_eco1`` at a core clock of 1,150 MHz, with
+the same behaviour at every port, cycle for cycle, and the same ``ID``.
 
 Terms
 -----
@@ -56,7 +58,7 @@ Clock, resets and test
 ================  ====  =====  ===================================================
 port              dir   width  description
 ================  ====  =====  ===================================================
-``clk``           in    1      core clock, 937.5 MHz; the test clock in shift mode
+``clk``           in    1      core clock, 937.5 MHz (1,150 MHz in ``quire_sb_wc_1150``); the test clock in shift mode
 ``rst_n``         in    1      core-domain reset, active low
 ``axi_rst_n``     in    1      AXI4-Lite domain reset, active low
 ``axi_clk_en``    in    1      phase of the divided AXI4-Lite clock (see below)

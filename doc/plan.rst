@@ -1161,7 +1161,19 @@ flip-flop and macro figures.
    * - ``axi_clk_en`` to the AXI gate
      - 351
      - 486.6
-     - about 190 to 290
+     - about 360 to 400, see below
+
+These budgets leave the clocks out. A port's outside delay counts from the
+registers' mean arrival, its reference pin's late arrival adds OCV (about
+15 ps), and a bank captures on its own clock pin, which the tree puts before
+the registers' mean at SS. On the routed trial layout (run 44) the ``lk_``
+paths into the mask banks lose 41 ps between the reference pin (307.7 ps,
+late) and the bank's write clock (266.7 ps, early), and the bank's timing view
+sets up in 50 ps, without the 10% that the table adds. They keep
+(869.565 − 32 − 351 − 50 − 41) / 1.05 = 377 ps. ``axi_clk_en`` ends at the AXI
+clock gate, whose output the tree puts 40 to 80 ps before the registers'
+mean (242.9 ps at SS against 283.6 ps in run 44), so with the gate's 48 ps
+setup about 360 to 400 ps remain.
 
 At 50 ps a gate level, 696 ps holds 13 to 14 levels. The selection loop's ten
 levels and its wires still fit. Forward stage 2 (about 730 ps by the count in
@@ -1175,8 +1187,10 @@ large.
 Trial layout
 ~~~~~~~~~~~~
 
-We built the grade's RTL at 869.565 ps with the final drop's flow and settings
-(run 44) and read the worst setup slack at SS by path class
+We built the grade's RTL at 869.565 ps with the final drop's flow and
+settings (run 44), with two differences: setup repair aims at 40 ps, as in the
+base, since no metal-only change is planned on the grade, and M6 takes a
+smaller routing adjustment (below). We and read the worst setup slack at SS by path class
 (``flow/path_classes.tcl``, written by every stage report). At placement the
 clocks are ideal and repair has not yet run. After the tree, repair sized the
 failing paths and changed cells to SLVT.
@@ -1290,11 +1304,16 @@ failing paths and changed cells to SLVT.
 
 The second column times the final drop's routed layout of release 1.3 at
 1,150 MHz. It misses by up to 107 ps, in the CSR counters, the store-in
-decision, forward stage 2 and the bank write paths, because repair stopped once
-those met 937.5 MHz with 75 ps to spare. Synthesized and repaired for the new
+decision, forward stage 2, the entry table and age matrix, drain control and
+the bank write paths, because repair stopped once those met 937.5 MHz with
+75 ps to spare. Synthesized and repaired for the new
 period, the same RTL meets it in every class: the grade's routed layout has
 15.5 ps at worst, on the ``lk_`` port path into the bank write pins, with
-5,327 SLVT cells (9.0%, against 3.0% in ``quire_sb_wc``).
+5,327 SLVT cells (9.0%, against 3.0% in ``quire_sb_wc``). Repair did not
+reach its 40 ps: after the tree the ``lk_`` paths stopped at −7.1 ps, where
+further steps cost more than they gained, and detailed routing brought them to
++15.5 ps. The grade's setup margin is therefore what sign-off measures, not
+the 40 ps of the 937.5 MHz revisions.
 
 No class needs an RTL change, so the grade has none. Its RTL files are those of
 ``quire_sb_wc_eco1``, which the locked benches and the third bench pass. Its
@@ -1324,8 +1343,12 @@ Threshold voltages
 
 Flip-flops and clock buffers use LVT. SLVT is limited to 28% of cells, about
 13,160 at 47,000 instances and 14,280 at 51,000 after the drop. It is meant
-for the selection loop and forward stage 2. Hold cells and port buffers do not
-use it, and RVT recovers leakage on paths with slack.
+for the selection loop and forward stage 2. Hold cells do not use it, and RVT
+recovers leakage on paths with slack. Input-port buffers do not use it at
+937.5 MHz. In the speed grade repair makes 75 of them SLVT (41 on ``lk_addr``
+and 18 on ``st_addr``), on the ``lk_`` and ``st_`` paths into the bank write
+pins. Their hold still holds, for example +32.0 ps at FF from ``lk_addr[33]``
+through ten SLVT stages to a bank's write address.
 
 Verification
 ------------

@@ -1,0 +1,178 @@
+Quire-SB releases and open items
+================================
+
+Each release is one run of ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout with an empty ``build/``. It builds every revision from RTL to
+GDS and its views at the flow's 8 threads, judges each by a whole
+``signoff run --release``, runs the project's own checks on the same layout,
+and compares the final layouts' pins with the base's.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the speed grade ``quire_sb_wc_1150`` and has not been made
+yet. Its run takes all four revisions, about four hours at release 1.3's pace
+for three. Until then the released revisions are release 1.3's, and the
+grade's figures come from its own whole sign-off run (runs/22_speed_grade.rst).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit f64364a. The release run took 222 minutes and ended
+with exit status 0. Its summary:
+
+::
+
+    quire_sb: layout and views built, SIGNOFF PASS, own checks 7 passed, 0 failed
+    quire_sb_wc: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    quire_sb_wc_eco1: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    pins and outline of the final layouts against the base: passed
+
+    SIGNOFF PASS quire_sb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS quire_sb_wc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS quire_sb_wc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (release 1.2 in brackets)
+     - ``quire_sb``
+     - ``quire_sb_wc``
+     - ``quire_sb_wc_eco1``
+   * - Hold cells
+     - 3,234 (7,046)
+     - 3,349 (7,169)
+     - 3,349 (7,169)
+   * - Worst setup at SS / hold at FF
+     - +90.5 / +13.0 ps
+     - +98.9 / +13.2 ps
+     - +62.1 / +13.2 ps
+   * - Power at the workload, TT
+     - 129.1 mW (131.1)
+     - 135.9 mW (138.5)
+     - 135.9 mW (138.5)
+   * - Cell area at sign-off
+     - 7,201 um2 (7,557)
+     - 7,794 um2 (8,204)
+     - 7,794 um2 (8,204)
+   * - Banks' clock offset, SS / FF
+     - −35.1 / −21.9 ps
+     - +2.0 / −0.1 ps
+     - the final drop's
+   * - Insertion and skew at SS, offsets counted
+     - 291.5 ps, 61.6 ps
+     - 288.7 ps, 28.8 ps
+     - the final drop's
+   * - Overflowing gcell edges at global route
+     - 20 (6)
+     - 57 (38)
+     - no route of its own
+   * - ``frozen`` and ``equiv`` against the final drop
+     - not applicable
+     - not applicable
+     - frozen 8 of 8, 0 cells added, removed, resized or moved; equiv 6 of 6
+   * - Faults planted
+     - none listed
+     - 7 of 7 caught
+     - 3 of 3 caught
+
+All three final DEFs are byte for byte those of run 42
+(runs/21_clock_schedule.rst). The release run judged one check more than the
+``--record`` runs of run 42, ``record``, which passed in every revision.
+Release 1.3 clocks the base's banks 35 ps ahead of its registers at SS on a
+branch of their own, repairs hold with the kit's RVT delay cells, and repairs
+the last hold misses on the routed layout against extracted parasitics.
+
+Earlier releases
+----------------
+
+Release 1.2 was commit 5edbc50. It gave SIGNOFF PASS for all three revisions
+in 218 minutes. The clock-tree check of ``quire_sb_wc_eco1`` could not run its
+bad case there, since it looked for a placed layout that a metal-only change
+does not have, so that run's exit status was 2. The check was mended in
+93403f5 and passed 7 of 7 own checks on the same layout. Setup at SS was
++111.2, +113.0 and +74.7 ps, hold at FF +2.9, +9.1 and +9.0 ps, power 131.1,
+138.5 and 138.5 mW, with 7,046, 7,169 and 7,169 hold buffers.
+
+Release 1.1 was commit 862a506, with both revisions at SIGNOFF PASS. The
+final drop had 47.6% utilization, +62.4 ps setup, +11.4 ps hold, 39
+overflowing gcell edges, 137.8 mW and no spare cells. Release 1.0 was commit
+384b304, with the final drop at 52.4%, +29.9 ps setup, +7.1 ps hold, 88
+overflowing edges and 141.3 mW. The base is the same in those three releases.
+
+What is open
+------------
+
+Layout
+~~~~~~
+
+- Global route leaves overflowing gcell edges, all with free tracks, and
+  detailed routing ends with no violation in every revision: 20 in the base
+  (release 1.2: 6), 57 in the final drop (38) and 7 in the speed grade. Each
+  edge is one track over, on the horizontal layer over the west bank column,
+  where only M6 crosses the banks. In the released revisions the east-west
+  demand there equals release 1.2's, but 25 and 36 more of its wires run on
+  M6 (``scripts/route_crossings.py``, runs/21_clock_schedule.rst). The grade
+  routes M6 at an adjustment of 0.15, which took its count from 43 to 7; the
+  released revisions keep the stock 0.25 so that their layouts stay release
+  1.3's. All three stand in tb/pending.
+- The input-port registers are not clocked early. Three ways of doing so at
+  the tree (runs 33 to 36) saved at most 3% of the hold cells and cost up to
+  88 ps of skew.
+- The final drop's and the grade's banks stay on the tree. In the grade the
+  ``lk_`` port paths into the bank write pins are the worst class, and a later
+  bank clock would give them time from the bank outputs, which keep 287 ps.
+  It was not tried.
+- Hold repair also resizes input-port buffers into delay cells, which keep
+  their own names. The census lists them apart from the hold cells.
+- Global route's single repair command fixes setup and hold together, so its
+  setup repair may also use the RVT delay cells that are freed there for
+  hold.
+- The census traces hold paths in the functional session at FF only, and
+  takes about 10 to 15 minutes a revision.
+- The 80 spare registers hang on the core clock tree, so they add sinks and
+  clock power, and are on no scan chain until a change uses one.
+- The metal-only change costs the store-in register's acceptance compare
+  59 ps, which is why the final drop still repairs setup to 75 ps.
+- The grade's utilization with spares is 49.0003% (48.3% of logic, synthesized
+  at 869.565 ps), 0.05 um2 above the 49.0% that the plan allows the final drop. The
+  grade's limits ask only for the figure, so the floorplan check reports it
+  for the grade and holds the final drop to the bound.
+
+Function and verification
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- In the final drop a lookup at the port stops a merge that is written to the
+  banks in the same cycle, so ``lk_addr``, ``lk_wave`` and ``lk_valid`` reach
+  the banks' write pins with no register between them, the only place where a
+  port is not registered at the edge (doc/integration.rst gives the arcs). In
+  the grade this is the worst path class.
+- The cycle in which the selector picks a line is not visible at the ports,
+  so neither bench can tell the final drop's rule for a pick in the deciding
+  cycle from release 1.0's. The pipeline model checks it.
+- The reached-scope flip-flops never decide a free under the drain port's
+  rules, and the open-entry flags' release test is repeated in the deciding
+  cycle (tb/mutants.rst lists the surviving mutants, tb/pending the final
+  drop's new one).
+- In the third bench the random runs never change the bit, so a bit applied a
+  cycle early or late is caught only by the directed runs. A target picked in
+  the deciding cycle is not combined with the bit, and ``OCCUPANCY``'s later
+  count and ``st_ready`` in a full pool with the bit at 1 are not checked. The
+  AXI4-Lite reset's end of the bit is accepted on either of two cycles.
+- The pipeline model takes ``COMBINE_OFF`` on one line only. On two lines it
+  took 492 s, past the five-minute limit, and was run once. Its
+  write-combining configuration takes about 235 s.
+- The extra benches are compiled without C++ optimisation.
+- The AXI4-Lite ready registers can accept a transfer in the AXI edge at which
+  the internal AXI reset, or the core reset, takes effect, when the master
+  raises it just after the reset input falls (doc/design_review.rst, G1 and
+  G2). The transfer is then never answered. Every revision has the same RTL
+  there, and the grade must keep ``quire_sb_wc_eco1``'s port behaviour, so
+  the fix waits for a revision that may change the port. The locked bench
+  checks the ready outputs only from the fourth AXI edge of a reset.
+- With the case value on ``scan_en`` a standalone timer passes no rising edge
+  through the clock gates, so the census's shift-mode sessions time about a
+  quarter of the registers (G3). Sign-off times the gated registers itself.
+- CI's coverage and mutants run on ``quire_sb_wc_eco1``'s RTL, whose files the
+  grade shares. CI runs only the lock, design and bench checks on the grade.
