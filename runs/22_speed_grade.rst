@@ -8,6 +8,23 @@ from eco/, byte for byte ``quire_sb_wc_eco1``'s. The constraints take the
 grade's period and scaled port budgets from ``QSB_GRADE``. Each run took the
 flow from synthesis at 8 threads. A whole run to GDS took 9 minutes.
 
+The metal-only change's RTL as a patch
+--------------------------------------
+
+Before the grade, ``CTRL.COMBINE_OFF`` moved out of rtl/ into
+``eco/combine_off.patch``, which make applies to a copy in the revision's
+build folder. The patched copy is release 1.3's RTL byte for byte, and:
+
+- ``make synth`` at 8 threads gave release 1.3's synthesized netlists byte
+  for byte (sha256 a5887419..., ac78c322... and d1fc0c24..., as in release
+  1.3's sign-off reports);
+- ``make frozen-equivalence`` proved all three equivalent to their released
+  RTL, ``quire_sb_wc_eco1``'s newly against f64364a;
+- ``signoff run --only frozen,equiv`` and ``--only faults`` on
+  ``quire_sb_wc_eco1`` gave frozen 8 of 8, equiv 6 of 6 and faults 3 of 3,
+  with the two RTL faults now planted in the patch. A whole sign-off of that
+  revision was not rerun.
+
 Run 43: a netlist without the change
 ------------------------------------
 
@@ -107,6 +124,11 @@ The own checks on the same layout (``signoff-scripts: 8 passed, 0 failed``)::
     hold buffers 3738, endpoints 7957
     XCHECK PASS
     spares: passed
+
+With the constraints, settings and report scripts of this work in place, the
+three released revisions were rebuilt from synthesis to GDS at 8 threads
+(``make final``). Their synthesized netlists and final DEFs came out byte for
+byte release 1.3's (DEF sha256 a813fd22..., 6d33bcc4... and 8436f074...).
 
 The pin check of the placed and final layouts against the base's found 0 of
 3,926 pins that differ (``make check-final-pins``). The whole

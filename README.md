@@ -91,7 +91,7 @@ Verilator, Python with PIL, and rumur for `make model`.
 
 ## Contents
 
-`rtl/` the final drop's RTL (`QSB_WRITE_COMBINING` selects the drop) ·
+`rtl/` the RTL of the base and the final drop (`QSB_WRITE_COMBINING` selects the drop) ·
 `eco/` the ECO stage and the RTL patch of `CTRL.COMBINE_OFF` · `tb/`
 testbenches, models, mutants and the pending list · `model/` Murphi models ·
 `constraints/` the SDC, with each grade's period and budgets · `flow/` layout
