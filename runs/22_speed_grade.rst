@@ -128,7 +128,9 @@ The own checks on the same layout (``signoff-scripts: 8 passed, 0 failed``)::
 With the constraints, settings and report scripts of this work in place, the
 three released revisions were rebuilt from synthesis to GDS at 8 threads
 (``make final``). Their synthesized netlists and final DEFs came out byte for
-byte release 1.3's (DEF sha256 a813fd22..., 6d33bcc4... and 8436f074...).
+byte release 1.3's (DEF sha256 a813fd22..., 6d33bcc4... and 8436f074...). A
+rebuild of the grade from the committed sources gave run 44's signed-off DEF
+byte for byte (3d82b937...).
 
 The pin check of the placed and final layouts against the base's found 0 of
 3,926 pins that differ (``make check-final-pins``). The whole
