@@ -564,11 +564,22 @@ setup.
        bank pin. Setting the value on the flip-flops' scan enables only
        restored them, with a worst shift-mode hold of +13.7 ps at FF
        (``s_axi_wstrb[3]`` to ``u_csr.core_strobe[3]``).
-     - Sign-off times the gated registers itself. The census's shift-mode
-       sessions and any standalone timing of shift mode undercount, which is
-       listed as open. The constraints are not changed, since the released
-       revisions are signed off with them.
-     - ``slack`` at sign-off, shift mode
+     - Sign-off times the gated registers itself. The constraints are not
+       changed, since the released revisions are signed off with them. The
+       census's shift sessions now set the value on the flip-flops' scan
+       enables and take off their data-input checks; they then give every
+       register and bank a clock arrival (10,164 sinks on run 44's layout,
+       none without), and the census fails where any lacks one. With
+       sign-off's FF parasitics of run 44 the grade's shift-mode hold then
+       reads +13.0 ps at FF, on scan
+       inputs (sign-off: +12.3 ps). Kept on the data inputs, the same session
+       read +9.7 ps at ``s_axi_wstrb[3]`` to ``u_csr.core_strobe[3]/D``, a
+       pin that a flip-flop in shift does not capture. The integration notes
+       tell a parent timing shift mode with the hand-off SDC to do the same.
+     - ``slack`` at sign-off, shift mode; the census's bad case with the
+       banks' arrivals struck from the shift session at FF; the old script's
+       tables of run 44's layout fail the check (7,429 sinks of 10,164
+       without a clock)
    * - G4
      - medium
      - The ``lk_`` port to bank write budget of 411 ps left out the clocks:

@@ -285,7 +285,14 @@ which then holds 630. The final drop's 80 spare registers are on no chain. Every
 flip-flop is an inverting scan cell (its scan output is QN), so the parent's
 test program takes each chain's inversions from the netlist.
 ``test_mode`` high holds both internal resets inactive, so that a reset input
-cannot disturb the chains. In functional use the parent holds ``scan_en`` and
+cannot disturb the chains. The shift view ``quire_sb_shift.sdc`` holds
+``scan_en`` at 1 on the port. A standalone timer then passes no rising edge of
+the clock through the clock gates, whose test enable that value reaches, and
+times only about a quarter of the registers in shift mode. A parent that times
+shift mode itself can set the value on the flip-flops' scan enables (the
+``SE`` pins of the ``SDFH`` cells, leaving the spare registers' tied ones) and
+take off the flip-flops' data-input checks, as ``scripts/hold_census.tcl``
+does. In functional use the parent holds ``scan_en`` and
 ``test_mode`` low.
 
 Hand-off views

@@ -675,7 +675,11 @@ Clock schedule
 Release 1.2 spent about 7,000 hold buffers on each revision, an eighth of the
 routed cells. ``make hold-census`` sorts a final layout's hold buffers by the
 endpoint that each one serves, from four timing sessions (functional and shift
-mode, at FF and SS). On the base revision of release 1.2 it gives:
+mode, at FF and SS). In its shift sessions the case value sits on the
+flip-flops' scan enables rather than on the ``scan_en`` port, and the
+flip-flops' data-input checks are off, since a standalone timer passes no
+rising edge through a clock gate whose test enable is held at 1 (review
+finding G3), and a flip-flop in shift takes its scan input. On the base revision of release 1.2 it gives:
 
 .. list-table::
    :header-rows: 1

@@ -172,7 +172,9 @@ Function and verification
   the fix waits for a revision that may change the port. The locked bench
   checks the ready outputs only from the fourth AXI edge of a reset.
 - With the case value on ``scan_en`` a standalone timer passes no rising edge
-  through the clock gates, so the census's shift-mode sessions time about a
-  quarter of the registers (G3). Sign-off times the gated registers itself.
+  through the clock gates (G3). Sign-off times the gated registers itself, and
+  the census's shift sessions set the value on the flip-flops' scan enables;
+  the hand-off shift SDC keeps it on the port, and the integration notes say
+  how a parent can time shift mode.
 - CI's coverage and mutants run on ``quire_sb_wc_eco1``'s RTL, whose files the
   grade shares. CI runs only the lock, design and bench checks on the grade.

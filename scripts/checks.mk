@@ -127,8 +127,10 @@ check-spares check-placed-spares:
 
 # Hold-buffer census of the final layout: each hold buffer by the endpoints that it
 # serves, from four sessions (functional and shift mode, at FF and SS) run side by
-# side. The bad case is the census with one hold buffer's endpoints struck from every
-# session's table, which must fail as a buffer that serves no endpoint.
+# side. The bad cases are the census with one hold buffer's endpoints struck from every
+# session's table, which must fail as a buffer that serves no endpoint, and with the
+# banks' clock arrivals struck from the shift session at FF, as a case value on the
+# scan_en port leaves them, which must fail as registers and banks without a clock.
 CENSUS_DIR := $(CHECKS_DIR)/census
 CENSUS_DEF ?= $(LAYOUT_DEF)
 CENSUS_SPEF ?= $(RESULTS)/6_final.spef
@@ -150,3 +152,8 @@ hold-census:
 	done
 	$(call bad_case,hold census,$(CENSUS_DIR)/bad.log,^FAIL  1 hold buffers reach no endpoint, \
 	  python3 scripts/hold_census.py $(CENSUS_DIR)/bad --name $(REVISION))
+	@rm -rf $(CENSUS_DIR)/unclocked && cp -r $(CENSUS_DIR)/tables $(CENSUS_DIR)/unclocked
+	@awk -F'\t' -v OFS='\t' '$$2 == "bank" { $$3 = "NA" } { print }' $(CENSUS_DIR)/tables/shift.fast.sinks.tsv \
+	  > $(CENSUS_DIR)/unclocked/shift.fast.sinks.tsv
+	$(call bad_case,hold census,$(CENSUS_DIR)/unclocked.log,^FAIL  18 registers and banks have no clock arrival in shift/FF, \
+	  python3 scripts/hold_census.py $(CENSUS_DIR)/unclocked --name $(REVISION))

@@ -138,6 +138,14 @@ def main():
         print(f"FAIL  unreadable: {error}")
         return 1
 
+    # Every register and bank has a clock arrival in every session. In shift mode a
+    # case value that closes the clock gates leaves the gated ones with none.
+    for mode, corner in SESSIONS:
+        unclocked = sorted(name for name, row in sinks[(mode, corner)].items() if row["arrival_ps"] == "NA")
+        if unclocked:
+            failures.append(f"{len(unclocked)} registers and banks have no clock arrival in {mode}/{CORNER_TAG[corner]}, "
+                            f"such as {unclocked[:2]}")
+
     # Endpoints: class, and the mode and corner of the least hold slack
     pins = set()
     for cell, reached in buffers.values():
@@ -191,6 +199,15 @@ def main():
     for mode, corner in SESSIONS:
         first = summaries[(mode, corner)].splitlines()
         lines.append(f"{mode}/{CORNER_TAG[corner]}: " + "; ".join(line for line in first if line.startswith("worst")))
+    for mode, corner in SESSIONS:
+        if mode == "shift":
+            case = [line for line in summaries[(mode, corner)].splitlines() if line.startswith("shift case value")]
+            if not case:
+                failures.append(f"the shift session at {CORNER_TAG[corner]} does not say where its case value is")
+            lines.extend(f"shift/{CORNER_TAG[corner]}: {line}" for line in case)
+        timed = sum(1 for row in sinks[(mode, corner)].values() if row["to_hold_ps"] != "NA")
+        lines.append(f"{mode}/{CORNER_TAG[corner]}: {timed} of {len(sinks[(mode, corner)])} registers and banks "
+                     f"have a timed input")
     lines.append("")
     lines.append(f"hold buffers {len(buffers)}, endpoints {len(endpoint_info)}")
     resized = [line for line in summaries[("func", "fast")].splitlines() if line.startswith("delay cells under other names")]

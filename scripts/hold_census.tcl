@@ -50,6 +50,41 @@ set block [ord::get_db_block]
 set ::MODE $mode
 set ::clock_tree_built 1
 read_sdc $::env(CENSUS_SDC)
+
+# In shift mode the constraints hold the scan_en port at 1, and that value reaches
+# every clock gate's test enable, through which a standalone timer then passes no
+# rising edge of the clock: the gated registers and the banks would get no clock
+# arrival and no paths (G3 in the design review). Sign-off times them itself. The
+# census moves the value from the port to the flip-flops' scan enables, so that the
+# gates pass the clock and every register is timed on its scan input as in shift.
+# CENSUS_SHIFT_CASE=port keeps the constraints' setting (the bad case).
+set shift_case pins
+if {[info exists ::env(CENSUS_SHIFT_CASE)]} { set shift_case $::env(CENSUS_SHIFT_CASE) }
+if {$shift_case ni {pins port}} { fail "unreadable: CENSUS_SHIFT_CASE $shift_case is neither pins nor port" }
+set scan_enables 0
+if {$mode eq "shift" && $shift_case eq "pins"} {
+  unset_case_analysis [get_ports scan_en]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    # Tied scan enables (the spare registers', on tie cells) keep their constant.
+    set tied 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getIoType] eq "OUTPUT" && [regexp {^TIE} [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {$tied || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    lappend pins [get_pins [$inst getName]/SE]
+  }
+  if {![llength $pins]} { fail "shift mode: no flip-flop scan enable found" }
+  set_case_analysis 1 $pins
+  set scan_enables [llength $pins]
+  # With the scan enable at 1 a flip-flop takes its scan input, but the cells' views
+  # keep the data input's setup and hold checks under any scan enable. They are taken
+  # off here, so that shift mode is judged on the scan inputs, as in shift.
+  set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+}
 read_spef $::env(CENSUS_SPEF)
 set ps [sta::time_sta_ui 1e-12]
 set worst_hold [expr {[worst_slack -min] / $ps}]
@@ -257,6 +292,9 @@ puts $summary "layout $::env(CENSUS_DEF)"
 puts $summary "parasitics $::env(CENSUS_SPEF)"
 puts $summary [format "worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
 puts $summary "hold buffers [llength $hold_buffers], endpoints [dict size $endpoints]"
+if {$mode eq "shift"} {
+  puts $summary "shift case value: [expr {$shift_case eq {pins} ? "on $scan_enables flip-flops' scan enables, their data-input checks off" : "on the scan_en port"}]"
+}
 # Hold repair also resizes cells to delay cells, which then keep their own names.
 set resized {}
 foreach inst [$block getInsts] {
