@@ -10,10 +10,104 @@ and compares the final layouts' pins with the base's.
 Release 1.4
 -----------
 
-Release 1.4 adds the speed grade ``quire_sb_wc_1150`` and has not been made
-yet. Its run takes all four revisions, about four hours at release 1.3's pace
-for three. Until then the released revisions are release 1.3's, and the
-grade's figures come from its own whole sign-off run (runs/22_speed_grade.rst).
+Release 1.4 is commit ffa3e7a, with all four revisions. The release run
+started from a clean clone with an empty ``build/`` at the flow's 8 threads,
+took 115 minutes (6,873 s), with nothing else running on the
+machine, and ended with exit status 0. Its summary:
+
+::
+
+    quire_sb: layout and views built, SIGNOFF PASS, own checks 7 passed, 0 failed
+    quire_sb_wc: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    quire_sb_wc_eco1: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    quire_sb_wc_1150: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    pins and outline of the final layouts against the base: passed
+
+    SIGNOFF PASS quire_sb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS quire_sb_wc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS quire_sb_wc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS quire_sb_wc_1150: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The final DEFs of the three released revisions are byte for byte release
+1.3's (SHA-256 a813fd22..., 6d33bcc4... and 8436f074...), and the grade's is
+byte for byte that of run 44, its signed-off layout (3d82b937...;
+runs/22_speed_grade.rst). Every figure below is the release run's, from the
+sign-off command's figures and reports and the own checks' logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - ``quire_sb``
+     - ``quire_sb_wc``
+     - ``quire_sb_wc_eco1``
+     - ``quire_sb_wc_1150``
+   * - Clock
+     - 937.5 MHz
+     - 937.5 MHz
+     - 937.5 MHz
+     - 1,150 MHz
+   * - Worst setup at SS / hold at FF
+     - +90.5 / +13.0 ps
+     - +98.9 / +13.2 ps
+     - +62.1 / +13.2 ps
+     - +18.4 / +12.3 ps
+   * - Power at the workload, TT
+     - 129.1 mW
+     - 135.9 mW
+     - 135.9 mW
+     - 166.8 mW
+   * - Static IR drop, worst rail
+     - 1.78%
+     - 1.85%
+     - 1.85%
+     - 2.26%
+   * - Cell area at sign-off
+     - 7,201 um2
+     - 7,794 um2
+     - 7,794 um2
+     - 7,967 um2
+   * - Hold cells (census)
+     - 3,234
+     - 3,349
+     - 3,349
+     - 3,738
+   * - Insertion and skew at SS, offsets counted
+     - 291.5 ps, 61.6 ps
+     - 288.7 ps, 28.8 ps
+     - 288.7 ps, 28.8 ps
+     - 283.9 ps, 40.4 ps
+   * - SLVT share of cells
+     - 1.4%
+     - 3.0%
+     - 3.0%
+     - 10.0%
+   * - ``frozen``, ``equiv``, ``faults``
+     - not applicable, 6 of 6, none listed
+     - not applicable, 6 of 6, 7 of 7
+     - 8 of 8, 6 of 6, 3 of 3
+     - not applicable, 6 of 6, none listed
+   * - Pins against the base, final layout
+     - reference
+     - 0 of 3,926 differ
+     - 0 of 3,926 differ
+     - 0 of 3,926 differ
+
+The grade's hold figure is shift mode's (+12.3 ps); its functional hold at
+FF is +13.0 ps (runs/22_speed_grade.rst). The grade's sign-off counts one
+check more than its ``--record`` run of run 44, ``record``, which passed. The
+grade's one row of its own in tb/pending is its 7 overflowing gcell edges at
+global route, which detailed routing clears.
+
+An earlier release run at deb9853 is not a release. It gave SIGNOFF PASS
+for ``quire_sb`` and SIGNOFF FAIL for ``quire_sb_wc``, on ``faults`` 6 of 7,
+and was cut off with its machine during ``quire_sb_wc_eco1``'s sign-off. The
+fault patch "merge past lookup" was still written against the RTL with
+the metal-only change's lines, which had moved into eco/, and no longer
+applied. dab4bd2 rewrote the patch for the final drop's RTL, and
+``signoff run --only faults`` on ``quire_sb_wc`` then gave 7 of 7, as the
+release run did.
 
 Release 1.3
 -----------

@@ -23,9 +23,9 @@ corner (dark red).
 
 ## Targets and results
 
-Released revisions: the release 1.3 run (commit f64364a). Speed grade: its
-whole `signoff run --record` on the layout of run 44, built from commit
-eb27d8a (runs/22_speed_grade.rst).
+All four revisions: the release 1.4 run (commit ffa3e7a, doc/releases.rst).
+The final layouts are byte for byte release 1.3's and, for the speed grade,
+run 44's (runs/22_speed_grade.rst), where overflow and utilization come from.
 
 | target | `quire_sb` | `quire_sb_wc` | `_eco1` | `_1150` | by |
 |---|---|---|---|---|---|
@@ -50,16 +50,13 @@ estimates.
 
 ## Status
 
-Release 1.3 (f64364a) signed off `quire_sb`, `quire_sb_wc` and
-`quire_sb_wc_eco1`: SIGNOFF PASS in all three, every own check and the pin
-check passed, exit status 0. Rebuilt from today's sources at 8 threads, all
-three give release 1.3's synthesized netlists and final DEFs byte for byte.
-
-The speed grade `quire_sb_wc_1150` gave SIGNOFF PASS (28 checks passed) in one
-whole `signoff run --record`, and all 8 own checks and the pin check passed on
-the same layout, so it is signed off. It has not been released: release 1.4,
-with all four revisions, has not been run. Release history and the open items
-are in doc/releases.rst.
+Release 1.4 (ffa3e7a) signed off all four revisions in one release run from
+a clean checkout: SIGNOFF PASS for `quire_sb`, `quire_sb_wc`,
+`quire_sb_wc_eco1` and `quire_sb_wc_1150`, every own check and the final
+layouts' pin check passed, exit status 0, in 115 minutes. The speed grade has
+no listed misses. Release history and the open items, such as the
+global-route overflow over the west bank column and the AXI4-Lite
+reset-entry window, are in doc/releases.rst; tb/pending lists what is open.
 
 ## Commands
 
@@ -76,10 +73,11 @@ are in doc/releases.rst.
 | `make hold-census`, `make clock-tree` | hold cells by endpoint class, and insertion, skew and offsets |
 | `make layout-picture` | the picture above |
 
-One whole `.ci/run` in a clean clone of 57b25bf with an empty HOME passed in
-21 minutes (1,271 s), just over the 20 minutes aimed at, because the speed
-grade adds its function checks and a fourth placement to the three other
-revisions' runs.
+One whole `.ci/run` in a clean clone of ffa3e7a with an empty HOME passed in
+9 minutes (526 s) on the machine that ran release 1.4, within the 20 minutes
+aimed at. CI's own run on the landing of deb9853, on an earlier machine, took
+26 minutes (1,563 s), and the same kind of clean-clone run there 21 (1,271
+s): the speed grade adds its function checks and a fourth placement.
 
 ## Tools
 
