@@ -94,8 +94,8 @@ sign-off command's figures and reports and the own checks' logs.
      - 0 of 3,926 differ
      - 0 of 3,926 differ
 
-The grade's hold figure is shift mode's (+12.3 ps); its functional hold at
-FF is +13.0 ps (runs/22_speed_grade.rst). The grade's sign-off counts one
+The grade's hold figure is shift mode's (+12.3 ps); the same run's
+functional mode gave +13.0 ps at FF. The grade's sign-off counts one
 check more than its ``--record`` run of run 44, ``record``, which passed. The
 grade's one row of its own in tb/pending is its 7 overflowing gcell edges at
 global route, which detailed routing clears.
