@@ -9,12 +9,15 @@ Releases order each wave's stores by memory scope. This document gives what is
 seen at the ports and registers, in enough detail to verify the block from.
 The reasoning behind the numbers is in the plan.
 
-The revisions ``quire_sb``, ``quire_sb_wc``, ``quire_sb_wc_eco1`` and
-``quire_sb_wc_1150`` have the same ports and registers. The write-combining
-rules of ``quire_sb_wc`` are in their own section at the end, followed by the
-control bit that ``quire_sb_wc_eco1`` adds to turn them off.
-``quire_sb_wc_1150`` is ``quire_sb_wc_eco1`` at a core clock of 1,150 MHz, with
-the same behaviour at every port, cycle for cycle, and the same ``ID``.
+The revisions ``quire_sb``, ``quire_sb_wc``, ``quire_sb_wc_eco1``,
+``quire_sb_wc_eco2`` and ``quire_sb_wc_1150`` have the same ports and
+registers. The write-combining rules of ``quire_sb_wc`` are in their own
+section at the end, followed by the control bit that ``quire_sb_wc_eco1`` adds
+to turn them off. ``quire_sb_wc_eco2`` is ``quire_sb_wc_eco1`` with the ready
+and valid outputs closed one edge earlier when a reset starts (Reset entry,
+below). ``quire_sb_wc_1150`` is ``quire_sb_wc_eco2`` at a core clock of
+1,150 MHz, with the same behaviour at every port, cycle for cycle, and the same
+``ID``.
 
 Terms
 -----
@@ -153,7 +156,12 @@ The usual AXI4-Lite signals, all sampled and driven on the divided clock:
 inputs are not used.
 
 Every output of the block is driven by a register, except ``scan_out``, which
-the scan chains drive after stitching. The payload outputs (``fw_tag``,
+the scan chains drive after stitching, and, in ``quire_sb_wc_eco2`` and
+``quire_sb_wc_1150``, ``st_ready`` and the AXI4-Lite ready and valid outputs.
+Each of those is its register ANDed with the inverse of its domain's internal
+reset, which is the synchronizer's second stage, a register clocked in the same
+domain. So ``st_ready`` still changes only just after a core edge, and the
+AXI4-Lite outputs only just after an AXI edge. The payload outputs (``fw_tag``,
 ``fw_data``, and the ``dr_`` signals other than ``dr_valid``) are not reset,
 and are unknown until the first transfer after reset.
 
@@ -201,6 +209,84 @@ an acknowledgment made in that cycle is handled. An acknowledgment in that
 cycle names an entry that is not drained, so it is dropped with an error bit.
 After ``axi_rst_n`` rises, the first AXI edge at which ``s_axi_awready`` or
 ``s_axi_arready`` is high accepts an address.
+
+Reset entry
+~~~~~~~~~~~
+
+A reset reaches the logic two edges after its pin is sampled, so the cycles
+just after the pin falls need care. Let cycle r be the core cycle at whose end
+the synchronizer first samples ``rst_n`` low. The internal core reset is high
+from cycle r+2 on, and at the end of cycle r+2 every core register takes its
+reset value. In the same way, let AXI cycle a be the AXI cycle at whose end
+``axi_rst_n`` is first sampled low. The internal AXI4-Lite reset is high from
+AXI cycle a+2 on, and every register of that domain takes its reset value at
+the end of AXI cycle a+2. A pin that falls within a setup time of an edge may
+be sampled at that edge or the next one. With ``test_mode`` high neither
+internal reset rises, and every port keeps its usual behaviour.
+
+In ``quire_sb_wc_eco2`` and ``quire_sb_wc_1150`` no handshake completes in a
+cycle in which its domain's internal reset is high:
+
+=======================  ==================================  =============================
+port                     last transfer taken                 then
+=======================  ==================================  =============================
+``st_valid``             store accepted in cycle r+1         ``st_ready`` low from cycle r+2
+``lk_valid``             lookup made in cycle r+1            ignored from cycle r+2
+``dr_credit``            credit in cycle r+1                 ignored from cycle r+2
+``ack_valid``            acknowledgment in cycle r+1         ignored from cycle r+2
+``s_axi_`` AW, W and AR  handshake in AXI cycle a+1          readies low from AXI cycle a+2
+``s_axi_`` B and R       response taken in AXI cycle a+1     valids low from AXI cycle a+2
+=======================  ==================================  =============================
+
+In ``quire_sb``, ``quire_sb_wc`` and ``quire_sb_wc_eco1``, ``st_ready`` and
+the AXI4-Lite ready and valid outputs are plain registers that the reset clears
+at the end of the first cycle of the internal reset. A store can therefore be
+accepted in cycle r+2, and an AXI4-Lite handshake on any channel can complete in
+AXI cycle a+2. Such a store is lost with the pool, and a write or read whose
+address is taken in AXI cycle a+2 is never answered. A parent of these
+revisions must have no access in flight when it asserts a reset. Lookups,
+credits and acknowledgments behave as in the table in every revision.
+
+Everything taken before the internal reset rises is then dropped with the state
+that the reset clears. A store accepted in cycle r+1 or earlier is lost with the
+pool. A lookup made in cycle r-2 is answered in cycle r+2, and a lookup made in
+cycle r-1, r or r+1 gets no answer, because ``fw_valid`` is low from cycle
+r+3. ``dr_valid`` can be high up to cycle r+2 and is low from cycle r+3. A
+credit or an acknowledgment taken in cycle r+1 or earlier is wiped out by the
+reset, which sets the credit count back to ``CREDITS`` and empties the pool. On
+the AXI4-Lite port, a write or read whose address is taken by AXI cycle a+1 and
+whose response is not taken by then gets no response. A write taken by AXI
+cycle a+1 has already changed its register, and the reset then sets that
+register back. A transfer that a master starts in the cycle in which the pin
+falls is no different from any other in that cycle.
+
+The AXI4-Lite port and the core reset. ``s_axi_awready`` and ``s_axi_arready``
+see the internal core reset only through registers clocked at the AXI edges,
+in every revision. Which AXI4-Lite handshakes complete depends on the phase of
+cycle r+2:
+
+- Cycle r+2 is the second core cycle of an AXI cycle. A handshake at the end of
+  cycle r+2 still completes, and it is ordered before the reset. A read gets the
+  value that its register held before the reset, and a write to a core register
+  (``ERR_STATUS`` or a counter) is overwritten by the reset, so the register
+  reads as if the write had landed just before it. No address is accepted in
+  the AXI cycles that follow, until the core reset ends.
+- Cycle r+2 is the first core cycle of an AXI cycle. A handshake at the end of
+  that AXI cycle (the end of cycle r+3) can still complete, although the core
+  registers have taken their reset values at the end of cycle r+2. A read of a
+  core register gets its reset value, and a write to a core register is lost.
+  No address is accepted in the AXI cycles that follow, until the core reset
+  ends.
+
+The second case stays in every revision. Closing it would take the AXI4-Lite
+readies low from the start of cycle r+2, which only a gate on the internal core
+reset can do. In the first case that gate would change the readies just after
+the core edge between two AXI edges, late in the AXI cycle for the parent's
+1,070 ps budget. Holding the gate's value over that edge needs either the
+synchronizer's first stage or a signal that changes at the same edge, which can
+glitch the readies there. A parent that resets the core domain alone therefore
+must not access a core register in the two AXI cycles around the fall of
+``rst_n``, or must read it again after the reset.
 
 Store in
 --------
@@ -384,7 +470,7 @@ offset   name               access  fields                                 reset
                                     [0] 1 in ``quire_sb_wc``
 0x004    ``CTRL``           RW      [0] ``ENABLE``: accept stores,         0x0000_0001
                                     [1] ``COMBINE_OFF``: no store merges
-                                    (``quire_sb_wc_eco1`` only)
+                                    (``_eco1``, ``_eco2``, ``_1150``)
 0x008    ``WATERMARK``      RW      [5:0] ``HIGH``, [21:16] ``LOW``        0x0000_0001
 0x00C    ``TIMEOUT``        RW      [15:0] ``CYCLES``                      0x0000_0040
 0x010    ``ERR_STATUS``     W1C     [0] ``ACK_ID``, [1] ``ACK_STATE``,     0
