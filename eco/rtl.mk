@@ -1,10 +1,11 @@
 # RTL of a revision made by a change asked for as an ECO. rtl/ holds the final drop
-# alone, and such a revision reads a copy of it in its build folder, with the change's
-# patch applied. Its design description lists the files of that copy. Included by the
-# Makefile after tools/flow.mk and tools/sim.mk.
+# alone, and such a revision reads a copy of it in its build folder, with the changes'
+# patches applied in the order listed. Its design description lists the files of that
+# copy. Included by the Makefile after tools/flow.mk and tools/sim.mk.
 
 RTL_PATCH_quire_sb_wc_eco1 := eco/combine_off.patch
-RTL_PATCH_quire_sb_wc_1150 := eco/combine_off.patch
+RTL_PATCH_quire_sb_wc_eco2 := eco/combine_off.patch eco/reset_entry.patch
+RTL_PATCH_quire_sb_wc_1150 := eco/combine_off.patch eco/reset_entry.patch
 RTL_PATCH = $(RTL_PATCH_$(REVISION))
 PATCHED_RTL_DIR := $(BUILD)/rtl
 PATCH_WORK := $(BUILD)/rtl_patch
@@ -23,8 +24,10 @@ patched-rtl:
 	  outside and sys.exit('patched-rtl: $(DESIGN_JSON) lists files outside $(PATCHED_RTL_DIR): ' + ' '.join(outside))"
 	$(call stage,rtl_patch,$(sort $(wildcard rtl/*)) $(RTL_PATCH),$(PATCHED_RTL_DIR)/quire_sb.sv, \
 	  rm -rf $(PATCHED_RTL_DIR) $(PATCH_WORK) && mkdir -p $(PATCH_WORK) && cp -r rtl $(PATCH_WORK)/ && \
-	  patch -d $(PATCH_WORK) -p1 -F0 --forward --no-backup-if-mismatch -r - -i $(abspath $(RTL_PATCH)) \
-	    > $(PATCH_WORK).log 2>&1 || { cat $(PATCH_WORK).log; rm -rf $(PATCH_WORK); exit 1; }; \
+	  for rtl_patch in $(abspath $(RTL_PATCH)); do \
+	    patch -d $(PATCH_WORK) -p1 -F0 --forward --no-backup-if-mismatch -r - -i $$rtl_patch \
+	      >> $(PATCH_WORK).log 2>&1 || { cat $(PATCH_WORK).log; rm -rf $(PATCH_WORK); exit 1; }; \
+	  done; \
 	  mv $(PATCH_WORK)/rtl $(PATCHED_RTL_DIR) && rm -rf $(PATCH_WORK))
 
 # The copy's files are made by the target above, and the benches' binaries follow
