@@ -175,7 +175,7 @@ that ends a cycle in which ``axi_clk_en`` is high. The parent drives
 cycle that ends with the parent's AXI rising edge, so that the block's AXI
 edges fall exactly on the parent's. ``axi_clk_en`` is high in every other
 cycle, keeps toggling during reset, and may change phase only while
-``axi_rst_n`` is low. The AXI4-Lite inputs are sampled only at those edges,
+``axi_rst_n`` is low, from AXI cycle a+2 on (Reset entry). The AXI4-Lite inputs are sampled only at those edges,
 and the outputs change only just after them.
 
 Each domain has its own active-low reset, taken through a two-flop
@@ -189,7 +189,8 @@ What each reset does alone:
 - ``rst_n`` low empties the pool, drops every line held, clears the drain
   and forward pipelines, sets the credit count back to ``CREDITS``, and clears
   the counters and the error status. ``st_ready`` is low, ``dr_valid`` and
-  ``fw_valid`` are low, and lookups, credits and acknowledgments are ignored.
+  ``fw_valid`` are low, and lookups, credits and acknowledgments are ignored,
+  from the cycles that Reset entry gives.
   The AXI4-Lite port accepts no address while the core domain is in reset,
   and the configuration registers (``CTRL``, ``WATERMARK``, ``TIMEOUT``) keep
   their values.
@@ -256,9 +257,17 @@ credit or an acknowledgment taken in cycle r+1 or earlier is wiped out by the
 reset, which sets the credit count back to ``CREDITS`` and empties the pool. On
 the AXI4-Lite port, a write or read whose address is taken by AXI cycle a+1 and
 whose response is not taken by then gets no response. A write taken by AXI
-cycle a+1 has already changed its register, and the reset then sets that
-register back. A transfer that a master starts in the cycle in which the pin
-falls is no different from any other in that cycle.
+cycle a+1 has already changed its register. The AXI4-Lite reset then sets
+``CTRL``, ``WATERMARK`` and ``TIMEOUT`` back, but a write to ``ERR_STATUS`` or
+a counter belongs to the core domain and stays, so the parent reads those again
+after an AXI4-Lite reset. A transfer that a master starts in the cycle in which
+the pin falls is no different from any other in that cycle.
+
+Each reset pin must stay low for at least three cycles of its own clock, so
+that every synchronizer that takes it, here and in the L1, sees it. The parent's
+divider may restart ``axi_clk_en`` only from AXI cycle a+2 on, when every
+AXI4-Lite register is held in reset; a shorter AXI cycle before that would
+take the AXI4-Lite inputs in less than their budget.
 
 The AXI4-Lite port and the core reset. ``s_axi_awready`` and ``s_axi_arready``
 see the internal core reset only through registers clocked at the AXI edges,
@@ -278,13 +287,17 @@ cycle r+2:
   No address is accepted in the AXI cycles that follow, until the core reset
   ends.
 
-The second case stays in every revision. Closing it would take the AXI4-Lite
-readies low from the start of cycle r+2, which only a gate on the internal core
-reset can do. In the first case that gate would change the readies just after
-the core edge between two AXI edges, late in the AXI cycle for the parent's
-1,070 ps budget. Holding the gate's value over that edge needs either the
-synchronizer's first stage or a signal that changes at the same edge, which can
-glitch the readies there. A parent that resets the core domain alone therefore
+The second case stays in every revision. Closing it at the port would take the
+AXI4-Lite readies low from the start of cycle r+2, which only a gate on the
+internal core reset can do. In the first case that gate would change the
+readies just after the core edge between two AXI edges, late in the AXI cycle
+for the parent's 1,070 ps budget. Holding the gate's value over that edge
+needs either the synchronizer's first stage or a signal that changes at the
+same edge, which can glitch the readies there. Closing it in the core instead,
+by holding the core registers' reset to the next core edge whenever the
+internal reset rises at an AXI edge, would keep ``dr_valid`` and ``fw_valid``
+high one cycle longer in that phase, in cycle r+3, where every revision has
+them low and the main testbench checks them. A parent that resets the core domain alone therefore
 must not access a core register in the two AXI cycles around the fall of
 ``rst_n``, or must read it again after the reset.
 
