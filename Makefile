@@ -3,17 +3,26 @@
 .DEFAULT_GOAL := test
 SHELL := /bin/bash
 
-# A revision made by a metal-only change: its start revision and its patch
+# A revision made by a metal-only change: its start revision and its patch. The
+# changes follow one another on one placement, which the first start revision made.
 ECO_START_quire_sb_wc_eco1 := quire_sb_wc
 ECO_PATCH_quire_sb_wc_eco1 := eco/combine_off.tcl
+ECO_START_quire_sb_wc_eco2 := quire_sb_wc_eco1
+ECO_PATCH_quire_sb_wc_eco2 := eco/reset_entry.tcl
 ECO_START = $(ECO_START_$(REVISION))
 ECO_PATCH = $(ECO_PATCH_$(REVISION))
+placed_revision = $(if $(ECO_START_$(1)),$(call placed_revision,$(ECO_START_$(1))),$(1))
+eco_chain = $(if $(ECO_START_$(1)),$(call eco_chain,$(ECO_START_$(1))) $(1))
 
 # Speed grade of each revision, in MHz: the constraints take the clock period and the
 # port budgets from it (constraints/quire_sb.sdc), and so do synthesis, the layout
 # flow, the views and the own checks.
 GRADE_quire_sb_wc_1150 := 1150
 export QSB_GRADE := $(or $(GRADE_$(REVISION)),937.5)
+
+# Revisions whose ready and valid outputs are gated by the internal resets: the
+# layout flow's constraints then leave out the path from test_mode to those outputs.
+export QSB_GATED_OUTPUTS := $(if $(filter quire_sb_wc_eco2 quire_sb_wc_1150,$(REVISION)),1)
 
 include tools/flow.mk
 -include tools/sim.mk
@@ -122,7 +131,7 @@ early: place
 # utilization is counted from that revision's netlist. The speed grade's limits ask
 # only for its utilization with spares to be reported, so the final drop's bound of
 # 49.0% is not applied to it.
-LAYOUT_FROM = $(if $(ECO_START),build/$(ECO_START),$(BUILD))
+LAYOUT_FROM = build/$(call placed_revision,$(REVISION))
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk \
   --netlist $(LAYOUT_FROM)/synth/quire_sb.v \
   --scan-swap $(LAYOUT_FROM)/flow/reports/asap7/quire_sb/base/scan_swap.txt \
@@ -161,19 +170,19 @@ xcheck-bad: patched-rtl
 
 # The revisions run side by side, each in its own build folder, and the placed
 # layouts of the base, the final drop and its speed grade are then held to one
-# outline and one set of pins. The metal-only change has no placement of its own:
-# CI runs its benches and proves its synthesized netlist equal to its RTL. The
-# speed grade's RTL files are the metal-only change's, whose coverage and mutants
+# outline and one set of pins. The metal-only changes have no placement of their
+# own: CI runs their benches and proves each synthesized netlist equal to its RTL.
+# The speed grade's RTL files are the second change's, whose coverage and mutants
 # CI runs, so the grade takes the lock, design and bench checks only.
-REVISIONS := quire_sb quire_sb_wc quire_sb_wc_eco1 quire_sb_wc_1150
+REVISIONS := quire_sb quire_sb_wc quire_sb_wc_eco1 quire_sb_wc_eco2 quire_sb_wc_1150
 CI_THREADS := 7
 FUNCTION_CHECKS = lock,design,bench$(if $(filter quire_sb_wc_1150,$(REVISION)),,$(comma)coverage$(comma)mutants)
 test:
 	$(MAKE) --no-print-directory -j4 --output-sync=recurse $(addprefix test-,$(REVISIONS))
 	$(MAKE) --no-print-directory check-pins
 
-test-quire_sb_wc_eco1:
-	$(MAKE) --no-print-directory REVISION=quire_sb_wc_eco1 THREADS=$(CI_THREADS) function bench-extra xcheck xcheck-bad \
+test-quire_sb_wc_eco1 test-quire_sb_wc_eco2: test-%:
+	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function bench-extra xcheck xcheck-bad \
 	  rtl-equivalence
 
 test-%:
@@ -194,6 +203,8 @@ check-pins check-final-pins:
 	  python3 scripts/check_pins.py build/quire_sb/$(PIN_STAGE)/quire_sb.def build/quire_sb_wc_1150/$(PIN_STAGE)/quire_sb.def)
 	$(if $(filter final,$(PIN_STAGE)),$(call good_case,pins final quire_sb_wc_eco1,$(PIN_CHECK_DIR)/final_quire_sb_wc_eco1.log,^all checks passed, \
 	  python3 scripts/check_pins.py build/quire_sb/final/quire_sb.def build/quire_sb_wc_eco1/final/quire_sb.def))
+	$(if $(filter final,$(PIN_STAGE)),$(call good_case,pins final quire_sb_wc_eco2,$(PIN_CHECK_DIR)/final_quire_sb_wc_eco2.log,^all checks passed, \
+	  python3 scripts/check_pins.py build/quire_sb/final/quire_sb.def build/quire_sb_wc_eco2/final/quire_sb.def))
 	$(call bad_case,pins,$(PIN_CHECK_DIR)/bad.log,^FAIL  pin layers and positions, \
 	  python3 scripts/check_pins.py tests/cases/floorplan_bad.def tests/cases/pins_moved.def)
 	@test $$(grep -c "^FAIL" $(PIN_CHECK_DIR)/bad.log) -eq 1 || { echo "pins: the bad case failed by more than the moved pin"; exit 1; }

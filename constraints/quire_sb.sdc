@@ -147,6 +147,15 @@ if {$mode ne "shift"} {
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max [dict get $budget west] $scan_controls
   set_input_delay {*}$core -min 0 $scan_controls
+
+  # Where the ready and valid outputs are gated by their domain's internal reset
+  # (QSB_GATED_OUTPUTS, set by the Makefile), test_mode reaches them through the
+  # reset logic. It is held at a constant in both signed-off modes, so that path is
+  # never timed there, and the flow must not try to meet the output budgets through
+  # it. The other revisions read exactly the constraints that they were built with.
+  if {[info exists ::env(QSB_GATED_OUTPUTS)] && $::env(QSB_GATED_OUTPUTS) eq "1"} {
+    set_false_path -from [get_ports test_mode] -to [get_ports {st_ready s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
+  }
 }
 
 # In shift mode the tester drives and samples every port on the test clock, with

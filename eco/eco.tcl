@@ -1,4 +1,4 @@
-# Metal-only change: a patch mapped onto spare cells of the routed final drop
+# Metal-only change: a patch mapped onto spare cells of a routed revision
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
@@ -223,6 +223,8 @@ if {[info exists eco_scan_register]} {
   close $input
   close $output
   puts "eco: [$register getName] joins scan chain $chain"
+} else {
+  file copy -force $::env(ECO_STITCH_START) $::env(REPORTS_DIR)/scan_chains.txt
 }
 check_antennas -report_file $out/antennas.txt
 

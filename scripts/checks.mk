@@ -42,6 +42,7 @@ endef
 CLOCK_OFFSETS_quire_sb := banks:-35,ports:0
 CLOCK_OFFSETS_quire_sb_wc := banks:0,ports:0
 CLOCK_OFFSETS_quire_sb_wc_eco1 := banks:0,ports:0
+CLOCK_OFFSETS_quire_sb_wc_eco2 := banks:0,ports:0
 CLOCK_OFFSETS_quire_sb_wc_1150 := banks:0,ports:0
 CLOCK_OFFSETS_BAD := $(if $(filter quire_sb,$(REVISION)),$(CLOCK_OFFSETS_quire_sb_wc),$(CLOCK_OFFSETS_quire_sb))
 CLOCK_TREE = openroad -no_init -no_splash -exit scripts/clock_tree.tcl
@@ -110,10 +111,12 @@ check-final-floorplan:
 
 
 # Spare cells of the final drop against the plan, on the final layout or, in CI, on
-# the placed one. A metal-only change names the spares that it used. The bad case
-# has the northeast island renamed away, which must fail by the islands and the reach.
+# the placed one. A revision made by metal-only changes names the spares that each
+# change used. The bad case has the northeast island renamed away, which must fail by
+# the islands and the reach.
 CHECK_SPARES = python3 scripts/check_spares.py --config flow/config.mk
-SPARES_USED = $(if $(ECO_START),--used $$(awk '{print $$3}' $(BUILD)/eco/spares_used.txt | paste -sd, -))
+SPARES_USED = $(if $(ECO_START),--used $$(cat $(foreach revision,$(call eco_chain,$(REVISION)),build/$(revision)/eco/spares_used.txt) \
+  | awk '{print $$3}' | paste -sd, -))
 check-placed-spares: place
 check-spares check-placed-spares:
 	@mkdir -p $(CHECKS_DIR)/spares
