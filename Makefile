@@ -153,8 +153,9 @@ ci: place equivalence early check-floorplan
 
 rtl-equivalence: flow-rtl-equivalence
 
-# What CI runs: the sign-off command's checks on the sources, the second bench,
-# the four-state reset check, then the layout through placement with its checks
+# What CI runs: the sign-off command's checks on the sources, the extra benches,
+# the reset-entry bench against tb/pending, the four-state reset check, then the
+# layout through placement with its checks
 function: patched-rtl
 	signoff run signoff/$(REVISION).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/function
 
@@ -182,12 +183,34 @@ test:
 	$(MAKE) --no-print-directory check-pins
 
 test-quire_sb_wc_eco1 test-quire_sb_wc_eco2: test-%:
-	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function bench-extra xcheck xcheck-bad \
+	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function bench-extra reset-entry xcheck xcheck-bad \
 	  rtl-equivalence
 
 test-%:
-	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function bench-extra xcheck xcheck-bad ci \
+	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function bench-extra reset-entry xcheck xcheck-bad ci \
 	  $(if $(filter quire_sb_wc quire_sb_wc_1150,$*),check-placed-spares)
+
+# Reset-entry bench on any revision (interface specification, Reset entry). A
+# revision with a row REVISION-reset-entry in tb/pending keeps the window that it
+# was released with: it must fail exactly the runs below, each at its first failing
+# edge printed here, and pass the others. Every other revision must pass every run.
+RESET_ENTRY_MISSES := test=core_entry test=axi_request test=axi_response
+RESET_ENTRY_LOG = $(BUILD)/reset_entry.log
+.PHONY: reset-entry
+reset-entry: patched-rtl
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory bench-extra EXTRA_CONFIG=signoff/reset_entry_bench.toml > $(RESET_ENTRY_LOG) 2>&1; \
+	status=$$?; grep "^PASS\|^FAIL" $(RESET_ENTRY_LOG); \
+	failed=$$(sed -n "s/^FAIL quire_sb_reset_entry_tb\.\([^ ]*\) .*/\1/p" $(RESET_ENTRY_LOG) | sort | tr '\n' ' '); \
+	for run in $$failed; do \
+	  echo "  $$run: $$(grep -m1 -o "Assertion failed in [a-z_.]*: .*" $(BENCH_DIR)/quire_sb_reset_entry_tb.$$run.log | cut -d: -f2- | cut -c2-)"; \
+	done; \
+	expected=$$(if grep -q "^$(REVISION)-reset-entry " tb/pending; then echo $(RESET_ENTRY_MISSES) | tr ' ' '\n' | sort | tr '\n' ' '; fi); \
+	if [ "$$failed" = "$$expected" ] && { [ -n "$$expected" ] || [ $$status -eq 0 ]; } && grep -q "^[0-9]* passed" $(RESET_ENTRY_LOG); then \
+	  echo "reset-entry: $(if $(shell grep -q '^$(REVISION)-reset-entry ' tb/pending && echo 1),fails as tb/pending lists,passed)"; \
+	else \
+	  echo "reset-entry: failed runs '$$failed', expected '$$expected' (tb/pending)"; exit 1; \
+	fi
 
 # Pins, outline, rows and banks of the final drop, its speed grade and its
 # metal-only change against the base, on the placed layouts (CI) or the final ones.
@@ -248,7 +271,7 @@ signoff-revision: patched-rtl
 	test "$$layout" = built && test "$$verdict" = "SIGNOFF PASS" && echo "$$scripts" | grep -q " 0 failed$$"
 
 # Every own check and its bad case, each run to its end
-SIGNOFF_SCRIPTS := clock-tree check-vt scan-shift check-final-floorplan hold-census xcheck xcheck-bad \
+SIGNOFF_SCRIPTS := clock-tree check-vt scan-shift check-final-floorplan hold-census xcheck xcheck-bad reset-entry \
   $(if $(filter-out quire_sb,$(REVISION)),check-spares)
 .PHONY: signoff-scripts
 signoff-scripts:

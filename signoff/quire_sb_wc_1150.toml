@@ -1,4 +1,5 @@
-include = ["signoff/quire_sb_wc_1150.limits.toml", "signoff/block.toml", "signoff/grade_1150.toml"]
+include = ["signoff/quire_sb_wc_1150.limits.toml", "signoff/block.toml", "signoff/grade_1150.toml",
+  "signoff/reset_entry_bench.toml"]
 design = "designs/quire_sb_wc_1150.json"
 
 # The final drop's size: the timing audit of the port budgets takes about 18 minutes.
