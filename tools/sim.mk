@@ -16,10 +16,18 @@ PERIOD_NS := $(call json,d['clocks'][0]['period_ns'])
 # report every check and end on its BENCH FAIL line.
 BENCH_LIMIT := +verilator+error+limit+20
 
-# The other benches (write combining, and CTRL.COMBINE_OFF) are listed in the
-# sign-off settings as extra benches of the same top
-EXTRA_CONFIG := signoff/block.toml
-toml = $(shell python3 -c "import tomllib; d = tomllib.load(open('$(EXTRA_CONFIG)', 'rb')); print($(1))")
+# The other benches of the same top are listed in the sign-off settings as extra
+# benches: those of every revision in signoff/block.toml, and those of some
+# revisions only in a file that their configuration includes. EXTRA_CONFIG names
+# the files to take them from, by default the revision's configuration and its
+# includes.
+ifeq ($(origin EXTRA_CONFIG),undefined)
+EXTRA_CONFIG := $(shell python3 -c "import tomllib; \
+  print(' '.join(tomllib.load(open('signoff/$(REVISION).toml', 'rb')).get('include', []) + ['signoff/$(REVISION).toml']))")
+endif
+toml = $(shell python3 -c "import tomllib; \
+  d = {'extra_bench': [b for f in '$(EXTRA_CONFIG)'.split() for b in tomllib.load(open(f, 'rb')).get('extra_bench', [])]}; \
+  print($(1))")
 EXTRA_COUNT := $(call toml,len(d['extra_bench']))
 extra_top = $(call toml,d['extra_bench'][$(1)]['top'])
 extra_files = $(call toml,' '.join(d['extra_bench'][$(1)]['files']))
@@ -28,7 +36,7 @@ extra_files = $(call toml,' '.join(d['extra_bench'][$(1)]['files']))
 EXTRA_TOPS ?=
 EXTRA_ALL := $(shell seq 0 $$(($(EXTRA_COUNT) - 1)))
 EXTRA_INDEXES := $(if $(EXTRA_TOPS),$(foreach index,$(EXTRA_ALL),$(if $(filter $(call extra_top,$(index)),$(EXTRA_TOPS)),$(index))),$(EXTRA_ALL))
-EXTRA_BINARIES := $(foreach index,$(EXTRA_INDEXES),$(BENCH_DIR)/extra$(index)/V$(call extra_top,$(index)))
+EXTRA_BINARIES := $(foreach index,$(EXTRA_INDEXES),$(BENCH_DIR)/$(call extra_top,$(index))/V$(call extra_top,$(index)))
 
 .PHONY: bench bench-extra xcheck
 
@@ -42,13 +50,13 @@ $(BENCH_DIR)/obj/Vquire_sb_tb: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
 # compiler over ten minutes to optimise; unoptimised they build in under two and
 # their runs still take seconds.
 define extra_build
-$(BENCH_DIR)/extra$(1)/V$(call extra_top,$(1)): $(SIM_MODELS) $(RTL_FILES) $(call extra_files,$(1))
-	mkdir -p $(BENCH_DIR)/extra$(1)
+$(BENCH_DIR)/$(call extra_top,$(1))/V$(call extra_top,$(1)): $(SIM_MODELS) $(RTL_FILES) $(call extra_files,$(1))
+	mkdir -p $(BENCH_DIR)/$(call extra_top,$(1))
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	  $(addprefix +define+,$(RTL_DEFINES)) --top-module $(call extra_top,$(1)) -Mdir $(BENCH_DIR)/extra$(1) \
+	  $(addprefix +define+,$(RTL_DEFINES)) --top-module $(call extra_top,$(1)) -Mdir $(BENCH_DIR)/$(call extra_top,$(1)) \
 	  $(SIM_MODELS) $(RTL_FILES) $(call extra_files,$(1)) \
-	  > $(BENCH_DIR)/extra$(1)_build.log 2>&1 || (tail -20 $(BENCH_DIR)/extra$(1)_build.log; exit 1)
+	  > $(BENCH_DIR)/$(call extra_top,$(1))_build.log 2>&1 || (tail -20 $(BENCH_DIR)/$(call extra_top,$(1))_build.log; exit 1)
 endef
 $(foreach index,$(EXTRA_INDEXES),$(eval $(call extra_build,$(index))))
 
@@ -69,9 +77,10 @@ define run_bench
 endef
 
 # The plusargs of each extra bench, one run a line
-EXTRA_PLUSARGS = @python3 -c "import tomllib; d = tomllib.load(open('$(EXTRA_CONFIG)', 'rb')); \
-  [open(f'$(BENCH_DIR)/extra{i}_plusargs.txt', 'w').write(''.join(p + '\\n' for p in b['plusargs'])) \
-  for i, b in enumerate(d['extra_bench'])]"
+EXTRA_PLUSARGS = @python3 -c "import tomllib; \
+  benches = [b for f in '$(EXTRA_CONFIG)'.split() for b in tomllib.load(open(f, 'rb')).get('extra_bench', [])]; \
+  [open(f'$(BENCH_DIR)/{b[\"top\"]}_plusargs.txt', 'w').write(''.join(p + '\\n' for p in b['plusargs'])) \
+  for b in benches]"
 
 bench: $(BENCH_DIR)/obj/Vquire_sb_tb $(EXTRA_BINARIES)
 	@python3 -c "import json; [print(p) for p in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']]" \
@@ -79,14 +88,14 @@ bench: $(BENCH_DIR)/obj/Vquire_sb_tb $(EXTRA_BINARIES)
 	$(EXTRA_PLUSARGS)
 	@status=0; total=0; passed=0; failed=0; \
 	$(call run_bench,$(BENCH_DIR)/obj/Vquire_sb_tb,$(BENCH_DIR)/plusargs.txt,) \
-	$(foreach index,$(EXTRA_INDEXES),$(call run_bench,$(BENCH_DIR)/extra$(index)/V$(call extra_top,$(index)),$(BENCH_DIR)/extra$(index)_plusargs.txt,$(call extra_top,$(index)).)) \
+	$(foreach index,$(EXTRA_INDEXES),$(call run_bench,$(BENCH_DIR)/$(call extra_top,$(index))/V$(call extra_top,$(index)),$(BENCH_DIR)/$(call extra_top,$(index))_plusargs.txt,$(call extra_top,$(index)).)) \
 	echo "all runs: $$total ms"; echo "$$passed passed, $$failed failed"; exit $$status
 
 # The extra benches alone, for CI, where the sign-off command runs the first
 bench-extra: $(EXTRA_BINARIES)
 	$(EXTRA_PLUSARGS)
 	@status=0; total=0; passed=0; failed=0; \
-	$(foreach index,$(EXTRA_INDEXES),$(call run_bench,$(BENCH_DIR)/extra$(index)/V$(call extra_top,$(index)),$(BENCH_DIR)/extra$(index)_plusargs.txt,$(call extra_top,$(index)).)) \
+	$(foreach index,$(EXTRA_INDEXES),$(call run_bench,$(BENCH_DIR)/$(call extra_top,$(index))/V$(call extra_top,$(index)),$(BENCH_DIR)/$(call extra_top,$(index))_plusargs.txt,$(call extra_top,$(index)).)) \
 	echo "all runs: $$total ms"; echo "$$passed passed, $$failed failed"; exit $$status
 
 # XCHECK_ARGS=+skip_reset holds both resets inactive from the start, which must fail
