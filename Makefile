@@ -58,6 +58,23 @@ eco-cones: synth
 	  > $(BUILD)/eco_cones.txt
 	@head -n 4 $(BUILD)/eco_cones.txt; grep "reaches" $(BUILD)/eco_cones.txt
 
+# Setup and hold of the paths that the reset-entry change touches, in functional
+# mode at both corners, on the final layout: the gated ports and the inverters that
+# drive st_ready, the write readies and the read ready with their handshake terms
+# (make eco-paths REVISION=quire_sb_wc_eco1 gives them before the change)
+ECO_PATH_PORTS := st_ready s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid
+ECO_PATH_PINS := _39421_/Y _39419_/Y _39420_/Y
+.PHONY: eco-paths
+eco-paths:
+	@for corner in slow fast; do \
+	  ECO_PATHS_DEF=$(FINAL_DIR)/quire_sb.def ECO_PATHS_SPEF=$(RESULTS)/6_final.spef ECO_PATHS_CORNER=$$corner \
+	    ECO_PATHS_PORTS="$(ECO_PATH_PORTS)" ECO_PATHS_PINS="$(ECO_PATH_PINS)" \
+	    openroad -no_init -no_splash -exit -threads 2 scripts/eco_paths.tcl > $(BUILD)/eco_paths_$$corner.log 2>&1; \
+	  grep "^corner\|^port\|^through\|^FAIL" $(BUILD)/eco_paths_$$corner.log; \
+	  grep -q "^FAIL" $(BUILD)/eco_paths_$$corner.log && exit 1; \
+	  grep -q "^through" $(BUILD)/eco_paths_$$corner.log || exit 1; \
+	done; true
+
 # Routed database, DEF, GDS and netlist in build/quire_sb/final
 final: flow-final
 
