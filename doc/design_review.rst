@@ -541,11 +541,12 @@ setup.
        requirements let no port accept a transfer while the logic behind it
        is in reset. The locked bench checks the ready outputs only from the
        fourth AXI edge of the reset.
-     - Not fixed. The same RTL is in every revision, and the grade must keep
-       ``quire_sb_wc_eco1``'s behaviour at every port. The fix (clear the
-       ready registers from the reset synchronizer's first stage) waits for
-       a revision that may change the AXI4-Lite port. Listed as open.
-     - a simulation outside the project; listed in doc/releases.rst
+     - Fixed in ``quire_sb_wc_eco2`` and the grade: the ready and valid
+       outputs are gated by the synchronizer's second stage, so none is high
+       in AXI cycle a+2 (Reset entry below). The first stage stays out of
+       the logic. ``quire_sb``, ``quire_sb_wc`` and ``quire_sb_wc_eco1`` keep
+       their released layouts and the window (tb/pending).
+     - reset-entry bench, ``axi_request`` and ``axi_response``
    * - G2
      - medium
      - The same window for the core reset: ``arready`` is registered at the
@@ -553,8 +554,14 @@ setup.
        ``STORE_COUNT`` is accepted and answered one AXI edge after the core
        domain went into reset. The specification says that the AXI4-Lite
        port accepts no address while the core domain is in reset.
-     - Not fixed, as G1. Listed as open.
-     - a simulation outside the project; listed in doc/releases.rst
+     - Not fixed in any revision. With ``rst_n`` first sampled low at the end
+       of cycle r, a read at the AXI edge after r+2 gets the reset value when
+       r+2 begins at an AXI edge. Closing it at the port needs a gate that
+       changes the readies between AXI edges, and closing it in the core
+       moves ``dr_valid`` and ``fw_valid`` (R3 below). The interface
+       specification states both phases, and the integration notes tell a
+       parent what to do. Listed as open.
+     - reset-entry bench, ``core_axi``
    * - G3
      - medium
      - In shift mode the case value on ``scan_en`` reaches every clock gate's
@@ -627,3 +634,85 @@ setup.
      - The specification names the grade and its clock. ``ID`` stays, since
        the grade must keep ``quire_sb_wc_eco1``'s function at every port.
      - text
+
+Reset entry
+-----------
+
+The patch that gates the ready and valid outputs by the internal resets
+(``quire_sb_wc_eco2``, and the grade's RTL), the interface specification's
+Clocks and resets section with its Reset entry subsection, and the
+requirements were reviewed before the ECO's sign-off, without the rest of the
+RTL or the layout. The review worked each case of the reset-entry bench
+through the patch edge by edge: ``axi_rst_n`` in both phases with AW, W and AR
+raised from a-2 to a+2, with a response pending and without; ``rst_n`` in both
+phases of ``axi_clk_en`` with every core input offered; a core reset during a
+read of ``STORE_COUNT`` and during a write of ``CTRL``; both resets together
+and one core edge apart; ``test_mode`` high; scan shift; and the budgets of
+``st_ready`` and the AXI4-Lite outputs at both grades. It found the patch as
+the table states on every port, every gated output changing only just after
+an edge of its own clock, the first stage unused, and every cycle outside the
+reset's first cycle as before. It ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 38 28 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - medium
+     - ``quire_sb_wc_eco2``: a write to ``ERR_STATUS`` or a counter taken in
+       AXI cycle a+1 lands in the core domain, which ``axi_rst_n`` does not
+       reset. Reset entry said that the reset sets the written register
+       back, which holds only for ``CTRL``, ``WATERMARK`` and ``TIMEOUT``.
+     - Fixed in the specification: such a write stays, and the parent reads
+       those registers again after an AXI4-Lite reset.
+     - text; the bench's ``axi_request`` writes ``TIMEOUT`` and
+       ``WATERMARK`` only
+   * - R2
+     - medium
+     - Every revision: the specification let ``axi_clk_en`` change phase as
+       soon as ``axi_rst_n`` is low. A restart in AXI cycle a+1, while the
+       AXI4-Lite logic still runs, makes that AXI cycle one core cycle long,
+       and every AXI4-Lite input then has 1,066.7 - 1,070 - 32 = -35 ps.
+     - Fixed in the specification: the divider may restart only from AXI
+       cycle a+2, when every AXI4-Lite register is held in reset.
+     - none; a rule for the parent, which the bench does not drive
+   * - R3
+     - medium
+     - ``quire_sb_wc_eco2``: with r+2 the first core cycle of an AXI cycle, a
+       read of ``STORE_COUNT`` at the end of r+3 completes after the core
+       registers took their reset (G2). The stated reason for keeping it
+       named only a gate on the readies; holding the core registers' reset
+       to a mid edge with one register would close it without that gate.
+     - Not fixed. That retiming keeps ``dr_valid`` and ``fw_valid`` high in
+       cycle r+3 in that phase, where every revision has them low and the
+       locked bench checks them, so it would change a port outside the
+       window. The specification now names both ways and why neither is
+       taken, and G2 stays open.
+     - reset-entry bench, ``core_axi``
+   * - R4
+     - low
+     - Every revision: no minimum width was given for a reset pin. A pulse
+       shorter than one cycle can be taken by one synchronizer and missed by
+       another, here or in the L1's receiver.
+     - Fixed in the specification: each reset pin stays low for at least
+       three cycles of its own clock.
+     - none; a rule for the parent
+   * - R5
+     - low
+     - Every revision: What each reset does alone said that ``fw_valid`` and
+       ``dr_valid`` are low in reset, while Reset entry lets them be high in
+       cycle r+2. A bench written from the first text fails there.
+     - Fixed in the specification, which points the bullet to Reset entry's
+       cycles.
+     - reset-entry bench, ``core_entry``
+
+The review also noted that the core reset now reaches ``st_ready`` in 605 ps
+(487 ps at 1,150 MHz) instead of a whole cycle. On the ECO's layout the path
+keeps +288.6 ps of setup at SS (runs/23_reset_entry.rst), and sign-off times it
+for the grade.
+

@@ -1028,7 +1028,7 @@ interface specification under Turning write combining off), with the patch
 what rtl/ now holds, and synthesis of the base, the final drop and the change
 gives byte for byte the netlists of release 1.3. ``make frozen-equivalence``
 proves the change's synthesized netlist equal to release 1.3's RTL. The design
-descriptions of ``quire_sb_wc_eco1`` and ``quire_sb_wc_1150`` keep the define
+descriptions of ``quire_sb_wc_eco1``, ``quire_sb_wc_eco2`` and ``quire_sb_wc_1150`` keep the define
 ``QSB_COMBINE_OFF``, since the third bench reads it to know that the bit
 exists. Without it the bench holds the bit to read 0 and stores to merge as
 before. The ECO stage itself and its patch of the database,
@@ -1081,13 +1081,43 @@ patch by equivalence of the final netlist with the synthesized
 ``quire_sb_wc_eco1`` netlist, and holds the base layers, ports, pins, pin
 order, outline and the M8 and M9 wiring to ``quire_sb_wc``'s final database.
 
+The second change, ``quire_sb_wc_eco2``, closes the ready and valid outputs in
+the first cycle of a reset (interface specification, Reset entry). Its patch,
+``reset_entry.patch``, is applied to the copy after ``combine_off.patch``, and
+its ECO stage starts from ``quire_sb_wc_eco1``'s final database, so the chain
+of changes keeps the final drop's placement. In the RTL each of
+``st_ready``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` becomes its register ANDed with the
+inverse of its domain's internal reset, and the handshakes inside the block
+take the gated value. No register is added. On the database the patch
+(``reset_entry.tcl``) needs five gates:
+
+- an OR2 of ``ready_q``'s inverted output and the core domain's internal reset
+  in front of the INVx2 that drives ``st_ready`` and the two acceptance terms,
+  near the port in the west, so that inverter keeps its drive;
+- two OR2 likewise in front of the inverters that drive the write readies and
+  the read ready with their handshake terms, from the AXI4-Lite domain's
+  internal reset, in the island by the CSR block;
+- a NOR2 of the register's inverted output and that reset for each of the
+  ``s_axi_bvalid`` and ``s_axi_rvalid`` port buffers, since the RTL keeps the
+  ungated registers in their own next states.
+
+The internal reset is the synchronizer's second stage ANDed with the inverse
+of ``test_mode``, a register output in each domain, so every gated output
+still changes only just after an edge of its own clock. A gate in the
+handshake terms changes a register's next state only while its domain's reset
+is high, when the register takes its reset value anyway, so the final netlist
+stays equal to the patched RTL's. The layout flow's constraints leave out the
+path from ``test_mode`` to the gated outputs, which both signed-off modes hold
+constant (``QSB_GATED_OUTPUTS``), only for the revisions that have the gates.
+
 Speed grade
 -----------
 
 ``quire_sb_wc_1150`` is the final drop with ``CTRL.COMBINE_OFF`` at
 1,150 MHz (869.565 ps), one eighth of the next compute unit's HBM3E pin rate
-of 9.2 Gb/s. Its RTL is exactly that of ``quire_sb_wc_eco1``, the final drop's
-RTL with the metal-only change's patch applied, but it is laid out from that
+of 9.2 Gb/s. Its RTL is exactly that of ``quire_sb_wc_eco2``, the final drop's
+RTL with both metal-only changes' patches applied, but it is laid out from that
 RTL in the final drop's outline, with its pins, banks, spare islands and clock
 trunk. Every port keeps its cycle behaviour: one line in, one lookup and one
 line out per cycle, and the forward return in cycle n+4. The neighbours run on
@@ -1319,10 +1349,11 @@ further steps cost more than they gained, and detailed routing brought them to
 +15.5 ps. The grade's setup margin is therefore what sign-off measures, not
 the 40 ps of the 937.5 MHz revisions.
 
-No class needs an RTL change, so the grade has none. Its RTL files are those of
-``quire_sb_wc_eco1``, which the locked benches and the third bench pass. Its
-own synthesized netlist is proven equal to that RTL, and sign-off runs the
-benches on it again.
+No class needs an RTL change, so the grade has none of its own. Its RTL files
+were those of ``quire_sb_wc_eco1`` up to release 1.4 and are now those of
+``quire_sb_wc_eco2``, which the locked benches, the third bench and the
+reset-entry bench pass. Its own synthesized netlist is proven equal to that
+RTL, and sign-off runs the benches on it again.
 
 Closure
 ~~~~~~~
@@ -1490,10 +1521,51 @@ the revision.
      - Random stores, lookups, releases, credits and acknowledgments with
        the bit at 1, checked against the reference with merging off.
 
+A fourth bench, ``quire_sb_reset_entry_tb``, covers the cycles around the fall
+and rise of each reset pin (interface specification, Reset entry), written
+from that section alone. It drives every port in every cycle around the fall,
+with the pin sampled in each phase of ``axi_clk_en``, and checks in every run
+that no AXI4-Lite output changes at a core edge between AXI edges.
+``quire_sb_wc_eco2`` and the grade pass it and count it in sign-off. The
+earlier revisions keep the window that they were released with, so they fail
+three of its runs, at the edges that tb/pending gives, and ``make
+reset-entry`` holds every revision to that list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives and checks
+   * - ``core_entry``
+     - ``rst_n`` falling in both phases, a store offered in every cycle,
+       lookups in r-3 to r+4 and a credit and an acknowledgment in each of
+       those cycles: ``st_ready`` low from r+2, answers only for lookups up to
+       r-2, ``fw_valid`` and ``dr_valid`` low from r+3, and what the registers
+       and the drain show after the reset.
+   * - ``core_exit``
+     - Lookups, credits and acknowledgments in every cycle of the internal
+       reset, ignored, and each of them and a store taken in the first cycle
+       in which ``st_ready`` is high.
+   * - ``core_axi``
+     - A read of ``STORE_COUNT``, a write of it and a write of ``TIMEOUT``
+       around ``rst_n``'s fall in both phases, as the two cases of the
+       section state.
+   * - ``axi_request``
+     - ``axi_rst_n`` falling in both core cycles of an AXI cycle, with AW, W
+       and AR first seen at each edge from a-2 to a+3, with a write response
+       held and without.
+   * - ``axi_response``
+     - B and R responses held over the fall, taken at each edge from a-2 to
+       a+3.
+   * - ``test_mode``
+     - Both pins low under ``test_mode``, with every port used as usual.
+
 The sign-off command runs the first bench on the RTL and the netlists, with
 coverage and mutants, which also count the other benches except at a
-release. ``make bench`` runs all three, and CI runs the second and third
-beside the sign-off command's run of the first. A surviving mutant gets a better test. The project's own scripts
+release. ``make bench`` runs the first with the revision's extra benches,
+and CI runs the extra benches and ``make reset-entry`` beside the sign-off
+command's run of the first. A surviving mutant gets a better test. The project's own scripts
 cover a scan shift simulation through every chain, a short four-state
 simulation in which no control output is unknown after reset, the floorplan
 and scan targets (utilization, keep-outs, pin sides, macro orientation,
