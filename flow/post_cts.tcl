@@ -14,6 +14,49 @@ scan_restitch_by_leaf
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
+
+# Input ports left unbuffered
+# Timing-driven placement repairs the design between its passes and can take out a
+# port buffer that the placer put in, which leaves a port driving logic directly (in
+# the grade of run 47, lk_valid and st_mask[75]). Each such input gets its buffer
+# back by its pin, as the placer's own port buffers, before repair and legalization,
+# and is held, since setup repair took the first one out again on lk_valid. A port
+# that drives a buffer or an inverter, which repair may also put there, is kept.
+set port_buffer_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL]
+set block [ord::get_db_block]
+set restored {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {![llength $loads]} continue
+  set direct 0
+  foreach iterm $loads {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+  }
+  if {!$direct} continue
+
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
+  set buffered [odb::dbNet_create $block port_buffer_${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  lappend restored [$bterm getName]
+}
+puts "ports: [llength $restored] input buffers put back ([join $restored {, }])"
+
 estimate_parasitics -placement
 
 # The port delays count from the mean clock arrival at the registers, which only
