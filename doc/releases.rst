@@ -7,6 +7,26 @@ GDS and its views at the flow's 8 threads, judges each by a whole
 ``signoff run --release``, runs the project's own checks on the same layout,
 and compares the final layouts' pins with the base's.
 
+Since release 1.4
+-----------------
+
+Release 1.5 will hold all five revisions and has not been run. Since release
+1.4, ``quire_sb_wc_eco2`` closes the ready and valid outputs in the first
+cycle of a reset by a second metal-only change on ``quire_sb_wc_eco1``'s
+layout, and the grade takes the same change from RTL and was laid out again
+(runs/23_reset_entry.rst). Each was judged by one whole sign-off run with the
+own checks on the same layout, outside a release:
+
+- ``quire_sb_wc_eco2`` (run 48): SIGNOFF PASS, 30 passed, own checks 9 of 9,
+  frozen 8 of 8, equiv 6 of 6, faults 3 of 3; setup +62.5 ps at SS, hold
+  +13.2 ps at FF in both modes, 135.9 mW, IR drop 1.85%.
+- ``quire_sb_wc_1150`` (run 50): SIGNOFF PASS, 28 passed, own checks 9 of 9;
+  setup +32.6 ps at SS, hold +10.8 ps at FF in both modes, under the grade's
+  target of +11.4 ps (listed in tb/pending), 166.4 mW, IR drop 2.26%.
+
+The three released revisions keep release 1.4's layouts byte for byte and
+fail the reset-entry bench at the edges that tb/pending lists.
+
 Release 1.4
 -----------
 
@@ -208,9 +228,9 @@ Layout
   where only M6 crosses the banks. In the released revisions the east-west
   demand there equals release 1.2's, but 25 and 36 more of its wires run on
   M6 (``scripts/route_crossings.py``, runs/21_clock_schedule.rst). The grade
-  routes M6 at an adjustment of 0.15, which took its count from 43 to 7; the
-  released revisions keep the stock 0.25 so that their layouts stay release
-  1.3's. All three stand in tb/pending.
+  routes M6 at an adjustment of 0.15, which took its count from 43 to 7 (11 in
+  its layout of run 50); the released revisions keep the stock 0.25 so that
+  their layouts stay release 1.3's. All three stand in tb/pending.
 - The input-port registers are not clocked early. Three ways of doing so at
   the tree (runs 33 to 36) saved at most 3% of the hold cells and cost up to
   88 ps of skew.
@@ -229,8 +249,8 @@ Layout
   clock power, and are on no scan chain until a change uses one.
 - The metal-only change costs the store-in register's acceptance compare
   59 ps, which is why the final drop still repairs setup to 75 ps.
-- The grade's utilization with spares is 49.0003% (48.3% of logic, synthesized
-  at 869.565 ps), 0.05 um2 above the 49.0% that the plan allows the final drop. The
+- The grade's utilization with spares is 49.35% in run 50 (49.0003% in
+  release 1.4), above the 49.0% that the plan allows the final drop. The
   grade's limits ask only for the figure, so the floorplan check reports it
   for the grade and holds the final drop to the bound.
 
@@ -258,17 +278,34 @@ Function and verification
   took 492 s, past the five-minute limit, and was run once. Its
   write-combining configuration takes about 235 s.
 - The extra benches are compiled without C++ optimisation.
-- The AXI4-Lite ready registers can accept a transfer in the AXI edge at which
-  the internal AXI reset, or the core reset, takes effect, when the master
-  raises it just after the reset input falls (doc/design_review.rst, G1 and
-  G2). The transfer is then never answered. Every revision has the same RTL
-  there, and the grade must keep ``quire_sb_wc_eco1``'s port behaviour, so
-  the fix waits for a revision that may change the port. The locked bench
-  checks the ready outputs only from the fourth AXI edge of a reset.
+- ``quire_sb``, ``quire_sb_wc`` and ``quire_sb_wc_eco1`` accept a store in
+  the first cycle of a core reset and an AXI4-Lite handshake in the first AXI
+  cycle of an AXI4-Lite reset, which is then lost or never answered
+  (doc/design_review.rst, G1). They keep their released layouts, and
+  ``quire_sb`` has no spare cells for a metal-only change. The reset-entry
+  bench fails them at those edges, as their rows in tb/pending list, and the
+  integration notes tell a parent to have no access in flight when it asserts
+  a reset. ``quire_sb_wc_eco2`` and the grade close both windows.
+- In every revision, when the core reset's first cycle begins at an AXI edge,
+  one AXI4-Lite access can still complete at the next AXI edge after the
+  core registers took their reset (G2, R3). Closing it needs either a gate
+  that changes the readies between AXI edges or moving ``dr_valid`` and
+  ``fw_valid`` by a cycle in that phase, and neither was taken. The
+  specification states the case and the reset-entry bench checks it.
+- The grade's hold at FF is +10.8 ps against its target of +11.4 ps, on
+  eight write-mask pins of one data bank that the routed hold repair sees at
+  +14.0 ps and cannot delay without their setup (tb/pending).
+- A write to ``ERR_STATUS`` or a counter over an AXI4-Lite reset, and a
+  restart of ``axi_clk_en`` or a reset pulse shorter than three cycles, are
+  rules for the parent (R1, R2, R4) that no bench drives.
 - With the case value on ``scan_en`` a standalone timer passes no rising edge
   through the clock gates (G3). Sign-off times the gated registers itself, and
   the census's shift sessions set the value on the flip-flops' scan enables;
   the hand-off shift SDC keeps it on the port, and the integration notes say
   how a parent can time shift mode.
-- CI's coverage and mutants run on ``quire_sb_wc_eco1``'s RTL, whose files the
+- CI's coverage and mutants run on ``quire_sb_wc_eco2``'s RTL, whose files the
   grade shares. CI runs only the lock, design and bench checks on the grade.
+- The layout flow's own report on ``quire_sb_wc_eco2`` times the constraints
+  that came with ``quire_sb_wc_eco1``'s database, in which ``test_mode`` still
+  reaches the gated outputs, so its worst setup is not read. Sign-off times
+  the two signed-off modes.

@@ -78,3 +78,16 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 44,22_speed_grade,"global route, quire_sb_wc_1150 (M6 at 0.15)",4.2,0.0,10.0,7,not routed,8124.0,58940
 44,22_speed_grade,"detailed route (extracted), quire_sb_wc_1150",15.5,0.0,14.0,7,0,8139.9,59212
 45,22_speed_grade,"global route of run 44's tree, stock M6 adjustment",not read,not read,not read,43,not routed,not read,not read
+46,23_reset_entry,"detailed route (extracted), quire_sb_wc_1150, test_mode timed into the gated outputs",-521.8,-2618.4,7.4,not read,not read,8130.4,59284
+47,23_reset_entry,"global placement, quire_sb_wc_1150",-113.3,-85661.3,-8.7,not run,not routed,7721.1,54151
+47,23_reset_entry,"clock tree, quire_sb_wc_1150",21.1,0.0,10.0,not run,not routed,8075.6,58293
+47,23_reset_entry,"global route, quire_sb_wc_1150",32.3,0.0,10.0,6,not routed,8130.8,59301
+47,23_reset_entry,"detailed route (extracted), quire_sb_wc_1150",46.4,0.0,13.9,6,0,8143.6,59521
+48,23_reset_entry,"metal-only change, quire_sb_wc_eco2 (sign-off slack)",62.5,0.0,13.2,no route,0,7967.2,57225
+49,23_reset_entry,"clock tree, quire_sb_wc_1150, two port buffers put back, not held",34.9,0.0,10.0,not run,not routed,8115.5,58594
+49,23_reset_entry,"global route, quire_sb_wc_1150",27.9,0.0,10.2,3,not routed,8180.1,59398
+49,23_reset_entry,"detailed route (extracted), quire_sb_wc_1150",43.5,0.0,12.1,3,0,8192.7,59614
+50,23_reset_entry,"clock tree, quire_sb_wc_1150, two port buffers put back and held",-18.0,-2247.5,10.0,not run,not routed,8113.9,59061
+50,23_reset_entry,"global route, quire_sb_wc_1150",14.4,0.0,10.0,11,not routed,8260.1,60610
+50,23_reset_entry,"detailed route (extracted), quire_sb_wc_1150",31.4,0.0,13.2,11,0,8273.0,60831
+51,23_reset_entry,"routed hold repair, quire_sb_wc_1150, bank inputs to 18 ps",30.3,not read,14.0,11,not read,not read,not read

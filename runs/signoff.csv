@@ -40,19 +40,19 @@ quire_sb_wc_1150,bench_forward_latency_cycles,4
 quire_sb_wc_1150,bench_lookups_per_kcycle,1000
 quire_sb_wc_1150,bench_merged_stores,261
 quire_sb_wc_1150,bench_store_lines_per_kcycle,1000
-quire_sb_wc_1150,cell_area_um2,7967.04
+quire_sb_wc_1150,cell_area_um2,8100.18
 quire_sb_wc_1150,core_area_um2,18168
 quire_sb_wc_1150,die_area_um2,18790.3
 quire_sb_wc_1150,excepted_endpoints,8
 quire_sb_wc_1150,exceptions,6
-quire_sb_wc_1150,hold_slack_ns,0.012275
+quire_sb_wc_1150,hold_slack_ns,0.01076
 quire_sb_wc_1150,max_delays_ns,0.869565
 quire_sb_wc_1150,period_ns,0.869565
-quire_sb_wc_1150,power_mw,166.775
-quire_sb_wc_1150,setup_slack_ns,0.018419
-quire_sb_wc_1150,synth_cells,39102
-quire_sb_wc_1150,timed_endpoints,52511
-quire_sb_wc_1150,wire_length_um,513723
+quire_sb_wc_1150,power_mw,166.43
+quire_sb_wc_1150,setup_slack_ns,0.032615
+quire_sb_wc_1150,synth_cells,39529
+quire_sb_wc_1150,timed_endpoints,52147
+quire_sb_wc_1150,wire_length_um,519666
 quire_sb_wc_eco1,bench_drain_lines_per_kcycle,1000
 quire_sb_wc_eco1,bench_forward_latency_cycles,4
 quire_sb_wc_eco1,bench_lookups_per_kcycle,1000
@@ -71,3 +71,21 @@ quire_sb_wc_eco1,setup_slack_ns,0.0621
 quire_sb_wc_eco1,synth_cells,37960
 quire_sb_wc_eco1,timed_endpoints,52511
 quire_sb_wc_eco1,wire_length_um,508850
+quire_sb_wc_eco2,bench_drain_lines_per_kcycle,1000
+quire_sb_wc_eco2,bench_forward_latency_cycles,4
+quire_sb_wc_eco2,bench_lookups_per_kcycle,1000
+quire_sb_wc_eco2,bench_merged_stores,261
+quire_sb_wc_eco2,bench_store_lines_per_kcycle,1000
+quire_sb_wc_eco2,cell_area_um2,7794.41
+quire_sb_wc_eco2,core_area_um2,18168
+quire_sb_wc_eco2,die_area_um2,18790.3
+quire_sb_wc_eco2,excepted_endpoints,8
+quire_sb_wc_eco2,exceptions,6
+quire_sb_wc_eco2,hold_slack_ns,0.013188
+quire_sb_wc_eco2,max_delays_ns,1.06667
+quire_sb_wc_eco2,period_ns,1.06667
+quire_sb_wc_eco2,power_mw,135.948
+quire_sb_wc_eco2,setup_slack_ns,0.062525
+quire_sb_wc_eco2,synth_cells,39296
+quire_sb_wc_eco2,timed_endpoints,52511
+quire_sb_wc_eco2,wire_length_um,509023
