@@ -460,6 +460,15 @@ one lookup and one line out per cycle, and the forward return in cycle n+4.
 The parent integrates it as described above, with the clocks, budgets and
 views of this section.
 
+The arcs, latencies and power below were measured on the grade's layout of
+release 1.4 (run 44). The grade has since been laid out again with the
+reset-entry change (run 50, runs/23_reset_entry.rst), which gives 283.0 ps of
+insertion and 33.3 ps of skew at SS (171.2 and 21.3 ps at FF) in the
+project's clock-tree check, 166.4 mW at the workload, and hold at FF of
++10.8 ps, under the +11.4 ps that the grade aims at. Its views come from
+``make views REVISION=quire_sb_wc_1150``, which built and checked them on that
+layout, and the parent times the grade with those.
+
 Clocks
 ~~~~~~
 
