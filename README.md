@@ -79,11 +79,11 @@ items are in doc/releases.rst; tb/pending lists what is open.
 | `make hold-census`, `make clock-tree` | hold cells by endpoint class, and insertion, skew and offsets |
 | `make layout-picture` | the picture above |
 
-One whole `.ci/run` in a clean clone of ffa3e7a with an empty HOME passed in
-9 minutes (526 s) on the machine that ran release 1.4, within the 20 minutes
-aimed at. CI's own run on the landing of deb9853, on an earlier machine, took
-26 minutes (1,563 s), and the same kind of clean-clone run there 21 (1,271
-s): the speed grade adds its function checks and a fourth placement.
+One whole `.ci/run` in a clean clone of 8c8cd20 with an empty HOME passed in
+20 minutes (1,168 s) on this machine, on 11 of its 15 cores and beside a
+layout run for its first minutes, at the 20 minutes aimed at. The fifth
+revision and the reset-entry bench on every revision added about a third to
+release 1.4's 526 s.
 
 ## Tools
 
