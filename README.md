@@ -81,9 +81,10 @@ items are in doc/releases.rst; tb/pending lists what is open.
 
 One whole `.ci/run` in a clean clone of 8c8cd20 with an empty HOME passed in
 20 minutes (1,168 s) on this machine, on 11 of its 15 cores and beside a
-layout run for its first minutes, at the 20 minutes aimed at. The fifth
-revision and the reset-entry bench on every revision added about a third to
-release 1.4's 526 s.
+layout run for its first minutes, at the 20 minutes aimed at. The same kind
+of run of release 1.4 took 526 s on all 15 cores; the fifth revision, the
+reset-entry bench on every revision and the fewer cores make up the
+difference, which was not split between them.
 
 ## Tools
 
