@@ -7,8 +7,6 @@ SHELL := /bin/bash
 # changes follow one another on one placement, which the first start revision made.
 ECO_START_quire_sb_wc_eco1 := quire_sb_wc
 ECO_PATCH_quire_sb_wc_eco1 := eco/combine_off.tcl
-ECO_START_quire_sb_wc_eco2 := quire_sb_wc_eco1
-ECO_PATCH_quire_sb_wc_eco2 := eco/reset_entry.tcl
 ECO_START = $(ECO_START_$(REVISION))
 ECO_PATCH = $(ECO_PATCH_$(REVISION))
 placed_revision = $(if $(ECO_START_$(1)),$(call placed_revision,$(ECO_START_$(1))),$(1))
@@ -19,10 +17,6 @@ eco_chain = $(if $(ECO_START_$(1)),$(call eco_chain,$(ECO_START_$(1))) $(1))
 # flow, the views and the own checks.
 GRADE_quire_sb_wc_1150 := 1150
 export QSB_GRADE := $(or $(GRADE_$(REVISION)),937.5)
-
-# Revisions whose ready and valid outputs are gated by the internal resets: the
-# layout flow's constraints then leave out the path from test_mode to those outputs.
-export QSB_GATED_OUTPUTS := $(if $(filter quire_sb_wc_eco2 quire_sb_wc_1150,$(REVISION)),1)
 
 include tools/flow.mk
 -include tools/sim.mk
@@ -57,23 +51,6 @@ eco-cones: synth
 	python3 scripts/eco_cones.py build/$(ECO_START)/synth/quire_sb.v $(SYNTH_DIR)/quire_sb.v --depth 3 \
 	  > $(BUILD)/eco_cones.txt
 	@head -n 4 $(BUILD)/eco_cones.txt; grep "reaches" $(BUILD)/eco_cones.txt
-
-# Setup and hold of the paths that the reset-entry change touches, in functional
-# mode at both corners, on the final layout: the gated ports and the inverters that
-# drive st_ready, the write readies and the read ready with their handshake terms
-# (make eco-paths REVISION=quire_sb_wc_eco1 gives them before the change)
-ECO_PATH_PORTS := st_ready s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid
-ECO_PATH_PINS := _39421_/Y _39419_/Y _39420_/Y
-.PHONY: eco-paths
-eco-paths:
-	@for corner in slow fast; do \
-	  ECO_PATHS_DEF=$(FINAL_DIR)/quire_sb.def ECO_PATHS_SPEF=$(RESULTS)/6_final.spef ECO_PATHS_CORNER=$$corner \
-	    ECO_PATHS_PORTS="$(ECO_PATH_PORTS)" ECO_PATHS_PINS="$(ECO_PATH_PINS)" \
-	    openroad -no_init -no_splash -exit -threads 2 scripts/eco_paths.tcl > $(BUILD)/eco_paths_$$corner.log 2>&1; \
-	  grep "^corner\|^port\|^through\|^FAIL" $(BUILD)/eco_paths_$$corner.log; \
-	  grep -q "^FAIL" $(BUILD)/eco_paths_$$corner.log && exit 1; \
-	  grep -q "^through" $(BUILD)/eco_paths_$$corner.log || exit 1; \
-	done; true
 
 # Routed database, DEF, GDS and netlist in build/quire_sb/final
 final: flow-final
@@ -171,8 +148,7 @@ ci: place equivalence early check-floorplan
 rtl-equivalence: flow-rtl-equivalence
 
 # What CI runs: the sign-off command's checks on the sources, the extra benches,
-# the reset-entry bench against tb/pending, the four-state reset check, then the
-# layout through placement with its checks
+# the four-state reset check, then the layout through placement with its checks
 function: patched-rtl
 	signoff run signoff/$(REVISION).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/function
 
@@ -192,42 +168,20 @@ xcheck-bad: patched-rtl
 # own: CI runs their benches and proves each synthesized netlist equal to its RTL.
 # The speed grade's RTL files are the second change's, whose coverage and mutants
 # CI runs, so the grade takes the lock, design and bench checks only.
-REVISIONS := quire_sb quire_sb_wc quire_sb_wc_eco1 quire_sb_wc_eco2 quire_sb_wc_1150
+REVISIONS := quire_sb quire_sb_wc quire_sb_wc_eco1 quire_sb_wc_1150
 CI_THREADS := 7
 FUNCTION_CHECKS = lock,design,bench$(if $(filter quire_sb_wc_1150,$(REVISION)),,$(comma)coverage$(comma)mutants)
 test:
 	$(MAKE) --no-print-directory -j4 --output-sync=recurse $(addprefix test-,$(REVISIONS))
 	$(MAKE) --no-print-directory check-pins
 
-test-quire_sb_wc_eco1 test-quire_sb_wc_eco2: test-%:
-	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function bench-extra reset-entry xcheck xcheck-bad \
+test-quire_sb_wc_eco1: test-%:
+	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function bench-extra xcheck xcheck-bad \
 	  rtl-equivalence
 
 test-%:
-	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function bench-extra reset-entry xcheck xcheck-bad ci \
+	$(MAKE) --no-print-directory REVISION=$* THREADS=$(CI_THREADS) function bench-extra xcheck xcheck-bad ci \
 	  $(if $(filter quire_sb_wc quire_sb_wc_1150,$*),check-placed-spares)
-
-# Reset-entry bench on any revision (interface specification, Reset entry). A
-# revision with a row REVISION-reset-entry in tb/pending keeps the window that it
-# was released with: it must fail exactly the runs below, each at its first failing
-# edge printed here, and pass the others. Every other revision must pass every run.
-RESET_ENTRY_MISSES := test=core_entry test=axi_request test=axi_response
-RESET_ENTRY_LOG = $(BUILD)/reset_entry.log
-.PHONY: reset-entry
-reset-entry: patched-rtl
-	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory bench-extra EXTRA_CONFIG=signoff/reset_entry_bench.toml > $(RESET_ENTRY_LOG) 2>&1; \
-	status=$$?; grep "^PASS\|^FAIL" $(RESET_ENTRY_LOG); \
-	failed=$$(sed -n "s/^FAIL quire_sb_reset_entry_tb\.\([^ ]*\) .*/\1/p" $(RESET_ENTRY_LOG) | sort | tr '\n' ' '); \
-	for run in $$failed; do \
-	  echo "  $$run: $$(grep -m1 -o "Assertion failed in [a-z_.]*: .*" $(BENCH_DIR)/quire_sb_reset_entry_tb.$$run.log | cut -d: -f2- | cut -c2-)"; \
-	done; \
-	expected=$$(if grep -q "^$(REVISION)-reset-entry " tb/pending; then echo $(RESET_ENTRY_MISSES) | tr ' ' '\n' | sort | tr '\n' ' '; fi); \
-	if [ "$$failed" = "$$expected" ] && { [ -n "$$expected" ] || [ $$status -eq 0 ]; } && grep -q "^[0-9]* passed" $(RESET_ENTRY_LOG); then \
-	  echo "reset-entry: $(if $(shell grep -q '^$(REVISION)-reset-entry ' tb/pending && echo 1),fails as tb/pending lists,passed)"; \
-	else \
-	  echo "reset-entry: failed runs '$$failed', expected '$$expected' (tb/pending)"; exit 1; \
-	fi
 
 # Pins, outline, rows and banks of the final drop, its speed grade and its
 # metal-only change against the base, on the placed layouts (CI) or the final ones.
@@ -243,8 +197,6 @@ check-pins check-final-pins:
 	  python3 scripts/check_pins.py build/quire_sb/$(PIN_STAGE)/quire_sb.def build/quire_sb_wc_1150/$(PIN_STAGE)/quire_sb.def)
 	$(if $(filter final,$(PIN_STAGE)),$(call good_case,pins final quire_sb_wc_eco1,$(PIN_CHECK_DIR)/final_quire_sb_wc_eco1.log,^all checks passed, \
 	  python3 scripts/check_pins.py build/quire_sb/final/quire_sb.def build/quire_sb_wc_eco1/final/quire_sb.def))
-	$(if $(filter final,$(PIN_STAGE)),$(call good_case,pins final quire_sb_wc_eco2,$(PIN_CHECK_DIR)/final_quire_sb_wc_eco2.log,^all checks passed, \
-	  python3 scripts/check_pins.py build/quire_sb/final/quire_sb.def build/quire_sb_wc_eco2/final/quire_sb.def))
 	$(call bad_case,pins,$(PIN_CHECK_DIR)/bad.log,^FAIL  pin layers and positions, \
 	  python3 scripts/check_pins.py tests/cases/floorplan_bad.def tests/cases/pins_moved.def)
 	@test $$(grep -c "^FAIL" $(PIN_CHECK_DIR)/bad.log) -eq 1 || { echo "pins: the bad case failed by more than the moved pin"; exit 1; }
@@ -288,7 +240,7 @@ signoff-revision: patched-rtl
 	test "$$layout" = built && test "$$verdict" = "SIGNOFF PASS" && echo "$$scripts" | grep -q " 0 failed$$"
 
 # Every own check and its bad case, each run to its end
-SIGNOFF_SCRIPTS := clock-tree check-vt scan-shift check-final-floorplan hold-census xcheck xcheck-bad reset-entry \
+SIGNOFF_SCRIPTS := clock-tree check-vt scan-shift check-final-floorplan hold-census xcheck xcheck-bad \
   $(if $(filter-out quire_sb,$(REVISION)),check-spares)
 .PHONY: signoff-scripts
 signoff-scripts:

@@ -81,9 +81,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The bank macro has only a typical view, so it gets twice the derate of the cells.
+# The bank macro has only a typical view, so it gets twice the derate of the cells,
+# on its setup checks as well as its arcs. Its hold checks keep the view's 50 ps at
+# every corner, since an early derate would lower them.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # Mode settings
 if {$mode eq "func"} {
@@ -148,14 +151,11 @@ if {$mode eq "flow"} {
   set_input_delay {*}$core -max [dict get $budget west] $scan_controls
   set_input_delay {*}$core -min 0 $scan_controls
 
-  # Where the ready and valid outputs are gated by their domain's internal reset
-  # (QSB_GATED_OUTPUTS, set by the Makefile), test_mode reaches them through the
-  # reset logic. It is held at a constant in both signed-off modes, so that path is
-  # never timed there, and the flow must not try to meet the output budgets through
-  # it. The other revisions read exactly the constraints that they were built with.
-  if {[info exists ::env(QSB_GATED_OUTPUTS)] && $::env(QSB_GATED_OUTPUTS) eq "1"} {
-    set_false_path -from [get_ports test_mode] -to [get_ports {st_ready s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
-  }
+  # The ready and valid outputs are gated by their domain's internal reset, which
+  # test_mode holds off, so test_mode reaches them through the reset logic. It is a
+  # constant in both signed-off modes, so that path is never timed there, and the
+  # flow must not try to meet the output budgets through it.
+  set_false_path -from [get_ports test_mode] -to [get_ports {st_ready s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 }
 
 # In shift mode the tester drives and samples every port on the test clock, with

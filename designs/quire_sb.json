@@ -3,6 +3,7 @@
   "files": [
     "rtl/qsb_pkg.sv",
     "rtl/qsb_sync.sv",
+    "rtl/qsb_axi_edge_sync.sv",
     "rtl/qsb_clock_gate.sv",
     "rtl/qsb_sram_64x64.sv",
     "rtl/qsb_age_matrix.sv",

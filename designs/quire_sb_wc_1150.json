@@ -3,6 +3,7 @@
   "files": [
     "build/quire_sb_wc_1150/rtl/qsb_pkg.sv",
     "build/quire_sb_wc_1150/rtl/qsb_sync.sv",
+    "build/quire_sb_wc_1150/rtl/qsb_axi_edge_sync.sv",
     "build/quire_sb_wc_1150/rtl/qsb_clock_gate.sv",
     "build/quire_sb_wc_1150/rtl/qsb_sram_64x64.sv",
     "build/quire_sb_wc_1150/rtl/qsb_age_matrix.sv",

@@ -9,15 +9,12 @@ Releases order each wave's stores by memory scope. This document gives what is
 seen at the ports and registers, in enough detail to verify the block from.
 The reasoning behind the numbers is in the plan.
 
-The revisions ``quire_sb``, ``quire_sb_wc``, ``quire_sb_wc_eco1``,
-``quire_sb_wc_eco2`` and ``quire_sb_wc_1150`` have the same ports and
-registers. The write-combining rules of ``quire_sb_wc`` are in their own
-section at the end, followed by the control bit that ``quire_sb_wc_eco1`` adds
-to turn them off. ``quire_sb_wc_eco2`` is ``quire_sb_wc_eco1`` with the ready
-and valid outputs closed one edge earlier when a reset starts (Reset entry,
-below). ``quire_sb_wc_1150`` is ``quire_sb_wc_eco2`` at a core clock of
-1,150 MHz, with the same behaviour at every port, cycle for cycle, and the same
-``ID``.
+The revisions ``quire_sb``, ``quire_sb_wc``, ``quire_sb_wc_eco1`` and
+``quire_sb_wc_1150`` have the same ports and registers. The write-combining
+rules of ``quire_sb_wc`` are in their own section at the end, followed by the
+control bit that ``quire_sb_wc_eco1`` adds to turn them off.
+``quire_sb_wc_1150`` is ``quire_sb_wc_eco1`` at a core clock of 1,150 MHz,
+with the same behaviour at every port, cycle for cycle, and the same ``ID``.
 
 Terms
 -----
@@ -156,12 +153,14 @@ The usual AXI4-Lite signals, all sampled and driven on the divided clock:
 inputs are not used.
 
 Every output of the block is driven by a register, except ``scan_out``, which
-the scan chains drive after stitching, and, in ``quire_sb_wc_eco2`` and
-``quire_sb_wc_1150``, ``st_ready`` and the AXI4-Lite ready and valid outputs.
-Each of those is its register ANDed with the inverse of its domain's internal
-reset, which is the synchronizer's second stage, a register clocked in the same
-domain. So ``st_ready`` still changes only just after a core edge, and the
-AXI4-Lite outputs only just after an AXI edge. The payload outputs (``fw_tag``,
+the scan chains drive after stitching, ``st_ready`` and the AXI4-Lite ready and
+valid outputs. ``st_ready`` is its register ANDed with the inverse of the
+internal core reset. The AXI4-Lite valids are their registers ANDed with the
+inverse of the internal AXI4-Lite reset, and the readies are also ANDed with
+the inverse of the core reset as seen at the AXI edges (Reset entry). Every
+one of these terms is a register of the output's own domain, so ``st_ready``
+still changes only just after a core edge, and the AXI4-Lite outputs only just
+after an AXI edge. The payload outputs (``fw_tag``,
 ``fw_data``, and the ``dr_`` signals other than ``dr_valid``) are not reset,
 and are unknown until the first transfer after reset.
 
@@ -181,8 +180,11 @@ and the outputs change only just after them.
 Each domain has its own active-low reset, taken through a two-flop
 synchronizer clocked in its domain. Every register resets synchronously, so
 the clock must run during reset. The internal reset follows the port by two
-edges of its own clock, in both directions. ``test_mode`` high holds both
-internal resets inactive.
+edges of its own clock, in both directions. ``rst_n`` also goes through a
+second two-flop synchronizer, whose first stage samples it at the core edges
+and whose second stage is clocked at the AXI edges. The AXI4-Lite readies take
+the core reset from it (Reset entry).
+``test_mode`` high holds every internal reset inactive.
 
 What each reset does alone:
 
@@ -225,8 +227,7 @@ the end of AXI cycle a+2. A pin that falls within a setup time of an edge may
 be sampled at that edge or the next one. With ``test_mode`` high neither
 internal reset rises, and every port keeps its usual behaviour.
 
-In ``quire_sb_wc_eco2`` and ``quire_sb_wc_1150`` no handshake completes in a
-cycle in which its domain's internal reset is high:
+No handshake completes in a cycle in which its domain's internal reset is high:
 
 =======================  ==================================  =============================
 port                     last transfer taken                 then
@@ -238,15 +239,6 @@ port                     last transfer taken                 then
 ``s_axi_`` AW, W and AR  handshake in AXI cycle a+1          readies low from AXI cycle a+2
 ``s_axi_`` B and R       response taken in AXI cycle a+1     valids low from AXI cycle a+2
 =======================  ==================================  =============================
-
-In ``quire_sb``, ``quire_sb_wc`` and ``quire_sb_wc_eco1``, ``st_ready`` and
-the AXI4-Lite ready and valid outputs are plain registers that the reset clears
-at the end of the first cycle of the internal reset. A store can therefore be
-accepted in cycle r+2, and an AXI4-Lite handshake on any channel can complete in
-AXI cycle a+2. Such a store is lost with the pool, and a write or read whose
-address is taken in AXI cycle a+2 is never answered. A parent of these
-revisions must have no access in flight when it asserts a reset. Lookups,
-credits and acknowledgments behave as in the table in every revision.
 
 Everything taken before the internal reset rises is then dropped with the state
 that the reset clears. A store accepted in cycle r+1 or earlier is lost with the
@@ -269,37 +261,35 @@ divider may restart ``axi_clk_en`` only from AXI cycle a+2 on, when every
 AXI4-Lite register is held in reset; a shorter AXI cycle before that would
 take the AXI4-Lite inputs in less than their budget.
 
-The AXI4-Lite port and the core reset. ``s_axi_awready`` and ``s_axi_arready``
-see the internal core reset only through registers clocked at the AXI edges,
-in every revision. Which AXI4-Lite handshakes complete depends on the phase of
-cycle r+2:
+The AXI4-Lite port and the core reset. The AXI4-Lite port takes no address
+while the core registers are in reset. ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are low in every AXI cycle in which the internal core reset
+is high in the first core cycle or in the core cycle before it. The last
+address before a core reset is therefore taken at the last AXI edge at or
+before the end of cycle r+2, where the core registers take their reset values:
 
+- Cycle r+2 is the first core cycle of an AXI cycle. The readies are low from
+  that AXI cycle on, and the last address is taken at the end of cycle r+1.
 - Cycle r+2 is the second core cycle of an AXI cycle. A handshake at the end of
-  cycle r+2 still completes, and it is ordered before the reset. A read gets the
-  value that its register held before the reset, and a write to a core register
-  (``ERR_STATUS`` or a counter) is overwritten by the reset, so the register
-  reads as if the write had landed just before it. No address is accepted in
-  the AXI cycles that follow, until the core reset ends.
-- Cycle r+2 is the first core cycle of an AXI cycle. A handshake at the end of
-  that AXI cycle (the end of cycle r+3) can still complete, although the core
-  registers have taken their reset values at the end of cycle r+2. A read of a
-  core register gets its reset value, and a write to a core register is lost.
-  No address is accepted in the AXI cycles that follow, until the core reset
-  ends.
+  cycle r+2 still completes, and the readies are low from the next AXI cycle
+  on.
 
-The second case stays in every revision. Closing it at the port would take the
-AXI4-Lite readies low from the start of cycle r+2, which only a gate on the
-internal core reset can do. In the first case that gate would change the
-readies just after the core edge between two AXI edges, late in the AXI cycle
-for the parent's 1,070 ps budget. Holding the gate's value over that edge
-needs either the synchronizer's first stage or a signal that changes at the
-same edge, which can glitch the readies there. Closing it in the core instead,
-by holding the core registers' reset to the next core edge whenever the
-internal reset rises at an AXI edge, would keep ``dr_valid`` and ``fw_valid``
-high one cycle longer in that phase, in cycle r+3, where every revision has
-them low and the main testbench checks them. A parent that resets the core domain alone therefore
-must not access a core register in the two AXI cycles around the fall of
-``rst_n``, or must read it again after the reset.
+The readies' own synchronizer gives this order. Its first stage samples
+``rst_n`` at the same core edges as the core's, and its second stage holds at
+each AXI edge what the core's second stage holds just after it. When ``rst_n``
+falls within a setup time of the edge at the end of cycle r, the two first
+stages can take it at different edges. If the readies' stage takes it one edge
+later, in the first case the readies fall one AXI cycle later, and one more
+address can be taken at the end of cycle r+3.
+
+In both cases that last handshake is ordered before the reset. A read gets the
+value that its register held before the reset, and a write to a core register
+(``ERR_STATUS`` or a counter) lands in a cycle in which the internal core
+reset is high, so the register reads as if the write had landed just before
+the reset. An address offered during the core reset waits. With cycle q the
+cycle at whose end ``rst_n`` is first sampled high, the internal core reset is
+low from cycle q+2, the readies can be high again from the first AXI cycle
+that starts in cycle q+3 or later, and a write taken then lands as usual.
 
 Store in
 --------
@@ -483,7 +473,7 @@ offset   name               access  fields                                 reset
                                     [0] 1 in ``quire_sb_wc``
 0x004    ``CTRL``           RW      [0] ``ENABLE``: accept stores,         0x0000_0001
                                     [1] ``COMBINE_OFF``: no store merges
-                                    (``_eco1``, ``_eco2``, ``_1150``)
+                                    (``_eco1``, ``_1150``)
 0x008    ``WATERMARK``      RW      [5:0] ``HIGH``, [21:16] ``LOW``        0x0000_0001
 0x00C    ``TIMEOUT``        RW      [15:0] ``CYCLES``                      0x0000_0040
 0x010    ``ERR_STATUS``     W1C     [0] ``ACK_ID``, [1] ``ACK_STATE``,     0

@@ -4,8 +4,7 @@
 # copy. Included by the Makefile after tools/flow.mk and tools/sim.mk.
 
 RTL_PATCH_quire_sb_wc_eco1 := eco/combine_off.patch
-RTL_PATCH_quire_sb_wc_eco2 := eco/combine_off.patch eco/reset_entry.patch
-RTL_PATCH_quire_sb_wc_1150 := eco/combine_off.patch eco/reset_entry.patch
+RTL_PATCH_quire_sb_wc_1150 := eco/combine_off.patch
 RTL_PATCH = $(RTL_PATCH_$(REVISION))
 PATCHED_RTL_DIR := $(BUILD)/rtl
 PATCH_WORK := $(BUILD)/rtl_patch

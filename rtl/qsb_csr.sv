@@ -10,6 +10,7 @@ module qsb_csr #(
   input  logic        clk,
   input  logic        axi_clk,
   input  logic        core_reset,
+  input  logic        core_reset_axi,
   input  logic        axi_reset,
   // AXI4-Lite slave
   input  logic        s_axi_awvalid,
@@ -83,26 +84,41 @@ module qsb_csr #(
   assign write_to_core = (write_word == ERR_STATUS_WORD) || (write_word >= COUNTER_WORD && write_word <= LAST_WORD);
   assign write_in_map = write_to_core || (write_word <= OCCUPANCY_WORD);
 
+  // handshake outputs
+  // Each register is set an AXI edge ahead of its handshake and cleared only at the end of the AXI
+  // reset's first cycle, so the outputs are gated by the AXI reset itself. The readies are also gated
+  // by the core reset as seen at the AXI edge where the core registers enter it, because a ready set
+  // at the edge before would otherwise take an address while they are in reset.
+  logic awready_q;
+  logic bvalid_q;
+  logic arready_q;
+  logic rvalid_q;
+
+  assign s_axi_awready = awready_q & ~axi_reset & ~core_reset_axi;
+  assign s_axi_wready  = s_axi_awready;
+  assign s_axi_bvalid  = bvalid_q & ~axi_reset;
+  assign s_axi_arready = arready_q & ~axi_reset & ~core_reset_axi;
+  assign s_axi_rvalid  = rvalid_q & ~axi_reset;
+
   // write channel, address and data taken together
   logic write_error;
 
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
-      s_axi_awready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      awready_q <= 1'b0;
+      bvalid_q <= 1'b0;
       write_error <= 1'b0;
     end else begin
-      s_axi_awready <= !s_axi_awready && s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && !core_reset;
+      awready_q <= !awready_q && s_axi_awvalid && s_axi_wvalid && !bvalid_q && !core_reset;
       if (write_fire) begin
-        s_axi_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
         write_error <= !write_in_map;
       end else if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
     end
   end
 
-  assign s_axi_wready = s_axi_awready;
   assign s_axi_bresp = write_error ? RESP_SLVERR : RESP_OKAY;
 
   // configuration registers, written byte by byte
@@ -235,18 +251,18 @@ module qsb_csr #(
 
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
-      s_axi_arready <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      arready_q <= 1'b0;
+      rvalid_q <= 1'b0;
       s_axi_rdata <= 32'b0;
       read_error <= 1'b0;
     end else begin
-      s_axi_arready <= !s_axi_arready && s_axi_arvalid && !s_axi_rvalid && !core_reset;
+      arready_q <= !arready_q && s_axi_arvalid && !rvalid_q && !core_reset;
       if (read_fire) begin
-        s_axi_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
         s_axi_rdata <= read_value;
         read_error <= !read_in_map;
       end else if (s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
       end
     end
   end

@@ -1,4 +1,4 @@
-// Store input stage. A line is accepted into the west input register when st_valid meets the registered
+// Store input stage. A line is accepted into the west input register when st_valid meets
 // st_ready, together with the free entry chosen for it a cycle earlier, and in the next cycle it is written
 // to the entry's tags and to its row in every bank. The next free entry is chosen twice each cycle, once
 // from the entries that are free and not being written and once also without the entry that an acceptance
@@ -70,8 +70,10 @@ module qsb_store_in
 
   logic accept;
 
-  assign accept   = st_valid & ready_q;
-  assign st_ready = ready_q;
+  // The reset clears ready_q only at the end of its first cycle, so st_ready is gated by the
+  // reset itself and takes no store in that cycle.
+  assign accept   = st_valid & st_ready;
+  assign st_ready = ready_q & ~reset;
 
   // input register
   always_ff @(posedge clk) begin

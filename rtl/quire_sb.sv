@@ -81,22 +81,8 @@ module quire_sb
   assign unused_inputs = ^{scan_in, lk_addr[6:0]};
   assign scan_out      = '0;
 
-  // core reset
-  logic core_reset_n_sync;
-  logic core_reset;
-
-  qsb_sync u_core_reset_sync (
-    .clk(clk),
-    .d  (rst_n),
-    .q  (core_reset_n_sync)
-  );
-
-  assign core_reset = ~core_reset_n_sync & ~test_mode;
-
-  // AXI clock and reset
+  // AXI clock
   logic axi_clk;
-  logic axi_reset_n_sync;
-  logic axi_reset;
 
   qsb_clock_gate u_axi_clock_gate (
     .clk        (clk),
@@ -104,6 +90,36 @@ module quire_sb
     .test_enable(scan_en),
     .gated_clk  (axi_clk)
   );
+
+  // core reset
+  // The AXI4-Lite readies are set an AXI edge ahead of their handshake, so they take the core reset
+  // through a synchronizer of their own, whose first stage samples rst_n at the same core edges as the
+  // core's and whose second stage is clocked at the AXI edges. Where rst_n falls within the first
+  // stages' sampling window the two can take it one core edge apart.
+  logic core_reset_n_sync;
+  logic core_reset_n_axi;
+  logic core_reset;
+  logic core_reset_axi;
+
+  qsb_sync u_core_reset_sync (
+    .clk(clk),
+    .d  (rst_n),
+    .q  (core_reset_n_sync)
+  );
+
+  qsb_axi_edge_sync u_core_reset_axi_sync (
+    .clk    (clk),
+    .axi_clk(axi_clk),
+    .d      (rst_n),
+    .q      (core_reset_n_axi)
+  );
+
+  assign core_reset     = ~core_reset_n_sync & ~test_mode;
+  assign core_reset_axi = ~core_reset_n_axi & ~test_mode;
+
+  // AXI reset
+  logic axi_reset_n_sync;
+  logic axi_reset;
 
   qsb_sync u_axi_reset_sync (
     .clk(axi_clk),
@@ -431,6 +447,7 @@ module quire_sb
     .clk            (clk),
     .axi_clk        (axi_clk),
     .core_reset     (core_reset),
+    .core_reset_axi (core_reset_axi),
     .axi_reset      (axi_reset),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),

@@ -42,7 +42,6 @@ endef
 CLOCK_OFFSETS_quire_sb := banks:-35,ports:0
 CLOCK_OFFSETS_quire_sb_wc := banks:0,ports:0
 CLOCK_OFFSETS_quire_sb_wc_eco1 := banks:0,ports:0
-CLOCK_OFFSETS_quire_sb_wc_eco2 := banks:0,ports:0
 CLOCK_OFFSETS_quire_sb_wc_1150 := banks:0,ports:0
 CLOCK_OFFSETS_BAD := $(if $(filter quire_sb,$(REVISION)),$(CLOCK_OFFSETS_quire_sb_wc),$(CLOCK_OFFSETS_quire_sb))
 CLOCK_TREE = openroad -no_init -no_splash -exit scripts/clock_tree.tcl

@@ -88,9 +88,9 @@ reason = "registers are 32-bit aligned, and the two low address bits are ignored
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stage1_q"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_axi_sync.stage1_q"]
 modes = ["func"]
-reason = "the core reset is asynchronous at the port and goes through a two-flop synchronizer on the core clock"
+reason = "the core reset is asynchronous at the port and goes through a two-flop synchronizer on the core clock, and through a second one whose second stage is clocked at the AXI edges for the AXI4-Lite readies"
 
 [[crossing]]
 scheme = "reset"

@@ -1,4 +1,5 @@
-include = ["signoff/quire_sb_wc.limits.toml", "signoff/block.toml", "signoff/grade_937.toml"]
+include = ["signoff/quire_sb_wc.limits.toml", "signoff/block.toml", "signoff/grade_937.toml",
+  "signoff/reset_entry_bench.toml"]
 design = "designs/quire_sb_wc.json"
 
 # Every time-out is doubled. The timing audit of the port budgets ran past the

@@ -1,4 +1,5 @@
-include = ["signoff/quire_sb_wc_eco1.limits.toml", "signoff/block.toml", "signoff/grade_937.toml"]
+include = ["signoff/quire_sb_wc_eco1.limits.toml", "signoff/block.toml", "signoff/grade_937.toml",
+  "signoff/reset_entry_bench.toml"]
 design = "designs/quire_sb_wc_eco1.json"
 
 # As for the final drop, whose layout this revision keeps
