@@ -28,10 +28,10 @@ receiver that kept its state over a core reset could free a new line in a
 reused entry or push the block's credit count over 16 (Quire-SB design review,
 R8).
 
-The block holds at most 16 lines sent and not yet returned. The drain runs at
-one line per cycle only while each credit comes back within 16 cycles of its
-line, less the few cycles the block needs to turn a returned credit into the
-next send.
+The block holds at most 16 lines sent and not yet returned. A line that waits
+for a credit is sent five cycles after the ``dr_credit`` that returns one, so
+the drain runs at one line per cycle only while each credit comes back within
+11 cycles of its line's ``dr_valid``.
 
 Acknowledgments
 ---------------
@@ -362,8 +362,9 @@ folders, since both revisions have the top module ``quire_sb``.
      - Contents
    * - Layout
      - ``quire_sb.gds``
-     - Merged GDS with the standard cells and banks, a copy of the final
-       layout's
+     - Merged GDS with the standard cells, a copy of the final layout's. The
+       18 banks are empty cells of the kit's placeholder macro, and the
+       parent replaces them with the macro's own layout.
    * - Abstract
      - ``quire_sb.lef``
      - Outline of 97.47 by 192.78 um, signal pins on M4 and M6, ``VDD`` and

@@ -198,18 +198,23 @@ What each reset does alone:
   their values.
 - ``axi_rst_n`` low resets the AXI4-Lite slave and the configuration
   registers to their reset values. A transfer in progress is dropped: no
-  response is given for it. ``s_axi_awready``, ``s_axi_wready``,
-  ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. The core
+  response is given for it. The AXI reset rules ask a slave to hold
+  ``BVALID`` and ``RVALID`` low during reset (AMBA AXI Protocol
+  Specification, section Reset). Because ``axi_rst_n`` is taken through its
+  two-flop synchronizer, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from
+  AXI cycle a+2, and so are the readies (Reset entry). A master reset by the
+  same signal ignores the response channels in AXI cycles a and a+1. The core
   domain goes on storing, forwarding and draining under the reset values of
   the configuration.
 
 The drain receiver in the L1 is reset by the same ``rst_n``, so no credit or
 acknowledgment from before a core reset arrives after it.
 
-After ``rst_n`` rises, the first cycle in which ``st_ready`` is high is the
-first cycle in which every core input is taken: a store, a lookup, a credit or
-an acknowledgment made in that cycle is handled. An acknowledgment in that
-cycle names an entry that is not drained, so it is dropped with an error bit.
+When ``rst_n`` rises, every core input is taken from cycle q+3 (Reset entry),
+whatever ``CTRL.ENABLE`` is, and ``st_ready`` can first be high in that cycle.
+A lookup, credit or acknowledgment before it is ignored. An acknowledgment in
+cycle q+3 names an entry that is not drained, so it is dropped with an error
+bit.
 After ``axi_rst_n`` rises, the first AXI edge at which ``s_axi_awready`` or
 ``s_axi_arready`` is high accepts an address.
 
@@ -333,6 +338,9 @@ in the pool, draining on and credits available, every line is sent in the
 order of acceptance, one per cycle, except in a cycle that a forward hit takes
 (below). The latency from acceptance to sending is not part of the interface.
 
+An acknowledgment in cycle c changes which lines are eligible from cycle c+3.
+Until then the selector picks among the lines that were eligible before it.
+
 Credits. The block starts with ``CREDITS`` credits, spends one for each
 ``dr_valid`` and gets one back for each cycle in which ``dr_credit`` is high.
 It never sends a line without a credit, so the number of lines sent and not
@@ -355,9 +363,10 @@ overridden in two cases, so that no line waits for ever:
   count is above the low watermark, so at or below it one line is sent for
   each time-out.
 
+The release override leaves the watermarks' own on or off state as it was.
 The reset values (``HIGH`` = 1, ``LOW`` = 0) keep draining on whenever a line
-is pending. A change of the watermarks or of ``CTRL.ENABLE`` takes effect
-within four cycles of the write handshake.
+is pending. A change of the watermarks, of ``TIMEOUT`` or of ``CTRL.ENABLE``
+takes effect within four cycles of the write handshake.
 
 Acknowledgments. An acknowledgment names a drained entry and the scope that
 its line has now reached. The L1 may report a line's progress in several
@@ -413,7 +422,7 @@ line address may hold other requested bytes. The load-store unit therefore
 takes no bytes from the L1 after a partial hit: it repeats the lookup, spaced
 by at least one idle cycle so that drains get the read port, until it gets a
 full hit or a miss. A lookup whose ``lk_mask`` shares no byte with the youngest
-match is a partial hit too.
+match is a partial hit too, unless its ``lk_mask`` is 0.
 
 Example. Wave 0 stores bytes 0 to 7 of line L (entry 3), then bytes 8 to 15
 (entry 4), both pending. A lookup of bytes 0 to 15 returns entry 4, with
@@ -439,8 +448,9 @@ credit returned in the cycle      The credit is counted and a further line is se
 of the last pick                  on it; the count never goes above ``CREDITS``.
 acknowledgment and lookup to      The lookup made in the acknowledgment's cycle or
 one entry in one cycle            later does not match; one made earlier does.
-AXI4-Lite write and a counter     The write wins. The counter takes the written
-event in one cycle                value, and events after that edge count from it.
+AXI4-Lite write and a counter     The write wins, and the event is lost
+event at the edge where the       (Registers).
+write lands
 AXI4-Lite write and read of       The read returns the value before the write.
 one register at one edge
 error event and W1C of the        The bit stays set.
@@ -478,7 +488,7 @@ offset   name               access  fields                                 reset
 0x00C    ``TIMEOUT``        RW      [15:0] ``CYCLES``                      0x0000_0040
 0x010    ``ERR_STATUS``     W1C     [0] ``ACK_ID``, [1] ``ACK_STATE``,     0
                                     [2] ``CREDIT``
-0x014    ``OCCUPANCY``      RO      [6:0] entries held, [14:8] pending     0
+0x014    ``OCCUPANCY``      RO      [6:0] entries held, [14:8] pending     0x0010_0000
                                     lines, [20:16] credits left
 0x020    ``STORE_COUNT``    RW      lines accepted                         0
 0x024    ``DRAIN_COUNT``    RW      lines sent                             0
@@ -490,15 +500,24 @@ offset   name               access  fields                                 reset
 
 ``CTRL``, ``WATERMARK`` and ``TIMEOUT`` belong to the AXI4-Lite domain and
 keep their values over a core reset. ``ERR_STATUS``, ``OCCUPANCY`` and the
-counters belong to the core domain and clear on a core reset.
+counters belong to the core domain and take their reset values on a core
+reset.
 
-Counters are 32 bits and wrap. A write loads a counter as if at the AXI edge
-of the write handshake: events whose port transfer is at that edge or earlier
-are lost, and later ones count from the written value. A read returns a value
-that includes every event at least two cycles before the edge of the read
-address handshake. ``HIT_COUNT`` and ``PARTIAL_COUNT`` count at the answer
-(``fw_valid``), ``DRAIN_COUNT`` at ``dr_valid`` and ``RELEASE_COUNT`` when the
-release is freed.
+A read returns each register as it stands in the cycle that ends with the
+read address handshake. In ``OCCUPANCY`` a line counts as pending from the
+second cycle after its acceptance (the third in the final drop) until the
+cycle of its ``dr_valid``. A credit counts as spent from the cycle after its
+``dr_valid``, and as returned from the second cycle after ``dr_credit``.
+
+Counters are 32 bits and wrap. ``HIT_COUNT`` and ``PARTIAL_COUNT`` count at
+the edge that ends a cycle in which ``fw_valid`` is high, ``DRAIN_COUNT`` at
+the edge that ends a cycle in which ``dr_valid`` is high, and
+``RELEASE_COUNT`` when the release is freed. A write lands
+in a counter at the core edge one cycle after the AXI edge of the write
+handshake, and wins over the events of that edge. Events at that edge or
+earlier are lost, and later ones count from the written value. Bytes that
+``WSTRB`` leaves out keep their value from before that edge, so an event at
+the edge is lost from them too.
 
 Write combining (``quire_sb_wc``)
 ---------------------------------
