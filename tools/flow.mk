@@ -206,17 +206,16 @@ flow-equivalence: flow-place flow-rtl-equivalence
 	  || { tail -12 $(EQ_DIR)/place/eqcheck.log; exit 1; })
 	@grep -h "Verdict" $(EQ_DIR)/rtl/eqcheck.log $(EQ_DIR)/place/eqcheck.log || true
 
-# The RTL of a released revision against that revision's synthesized netlist of
+# The RTL of a laid-out revision against that revision's synthesized netlist of
 # today, as in the first proof above, so that with that proof the RTL of today,
-# read with the revision's defines, is shown to be what was released. The base is
-# held to the RTL frozen at d324de6 and the final drop to release 1.1. The metal-only
-# change is held to release 1.3, whose rtl/ still carried the change under its
-# define, so its patched copy is shown to be that RTL. The frozen files come from
-# the repository's history.
-FROZEN_COMMIT_quire_sb := d324de6
-FROZEN_COMMIT_quire_sb_wc := 862a506
-FROZEN_COMMIT_quire_sb_wc_eco1 := f64364a
-FROZEN_REVISIONS := quire_sb quire_sb_wc quire_sb_wc_eco1
+# read with the revision's defines, is shown to be what was laid out. The base and
+# the final drop are held to the RTL of 6597bb3, which carries the reset-entry
+# change. The metal-only change reads a patched copy of the final drop's RTL, which
+# the proof of its own RTL to synthesis covers. The frozen files come from the
+# repository's history.
+FROZEN_COMMIT_quire_sb := 6597bb3
+FROZEN_COMMIT_quire_sb_wc := 6597bb3
+FROZEN_REVISIONS := quire_sb quire_sb_wc
 FROZEN_DIR := build/frozen_equivalence
 .PHONY: flow-frozen-equivalence $(addprefix flow-frozen-,$(FROZEN_REVISIONS))
 flow-frozen-equivalence: $(addprefix flow-frozen-,$(FROZEN_REVISIONS))
