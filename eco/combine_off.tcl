@@ -6,13 +6,14 @@
 # acceptance, and read data bit 1. Existing nets are named by a pin on them in
 # quire_sb_wc's final netlist, "pin:INSTANCE/PIN", taken before any change:
 #
-#   _59594_ drives CTRL.ENABLE's register: A1 is its load term (a write of CTRL
-#           byte 0, or the AXI domain's reset) and C1 that term's inverse
-#   _45454_ drives read data bit 1: A2 is the inverse of the AXI domain's reset
+#   _61403_ drives CTRL.ENABLE's register: B2 is its load term (a write of CTRL
+#           byte 0, or the AXI domain's reset) and A1 that term's inverse
+#   _47211_ drives read data bit 1: A2 is the inverse of the AXI domain's reset
 #           and A3 the read value of bit 1
-#   _46804_ drives core_data[1]: B1 is s_axi_wdata[1] behind its hold buffers
-#   _45438_ takes CTRL's read select for bit 0 on B1 and B2
-#   _59790_ drives stage_lookup_q: A is the inverse of its next state
+#   _48468_ takes s_axi_wdata[1] behind its input buffer on A, for core_data[1]
+#   _47194_ takes CTRL's read select for bit 0 on B1 and B2
+#   _61596_ takes the store's acceptance on C2, in the term that keeps
+#           stage_lookup_q when no store is accepted
 #
 # Each gate: name, master, the instance that it is placed near, its inputs as
 # {pin source}, and its output. Each move takes an existing pin off its net and
@@ -27,23 +28,23 @@ set eco_gates {
     {A eco_bit_n}
     {Y eco_bit}}
   {bit_load    AO32x1_ASAP7_75t_R u_csr.enable$_DFFE_PP_
-    {A1 pin:_59594_/A1 A2 pin:_45454_/A2 A3 pin:_46804_/B1 B1 pin:_59594_/C1 B2 eco_bit}
+    {A1 pin:_61403_/B2 A2 pin:_47211_/A2 A3 pin:_48468_/A B1 pin:_61403_/A1 B2 eco_bit}
     {Y eco_bit_next}}
-  {hold        NAND2x1_ASAP7_75t_R u_store_in.g_combine.stage_lookup_q$_DFFE_PP_
-    {A pin:_59790_/A B eco_bit_n}
+  {hold        AO21x1_ASAP7_75t_R u_store_in.g_combine.stage_lookup_q$_DFFE_PP_
+    {A1 eco_bit A2 pin:_61596_/C2 B pin:u_store_in.g_combine.stage_lookup_q$_DFFE_PP_/D}
     {Y eco_hold_next}}
   {read_select AND2x2_ASAP7_75t_R u_csr.s_axi_rdata[1]$_DFFE_PP_
-    {A pin:_45438_/B1 B pin:_45438_/B2}
+    {A pin:_47194_/B1 B pin:_47194_/B2}
     {Y eco_read_select}}
   {read        AO21x1_ASAP7_75t_R u_csr.s_axi_rdata[1]$_DFFE_PP_
-    {A1 eco_read_select A2 eco_bit B pin:_45454_/A3}
+    {A1 eco_read_select A2 eco_bit B pin:_47211_/A3}
     {Y eco_read_value}}
 }
 
 # The new register goes into the scan chain just ahead of CTRL.ENABLE's.
 set eco_moves {
   {u_store_in.g_combine.stage_lookup_q$_DFFE_PP_ D eco_hold_next}
-  {_45454_ A3 eco_read_value}
+  {_47211_ A3 eco_read_value}
   {u_csr.enable$_DFFE_PP_ SI eco_bit_n}
 }
 set eco_scan_register bit

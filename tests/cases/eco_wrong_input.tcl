@@ -11,23 +11,23 @@ set eco_gates {
     {A eco_bit_n}
     {Y eco_bit}}
   {bit_load    AO32x1_ASAP7_75t_R u_csr.enable$_DFFE_PP_
-    {A1 pin:_59594_/A1 A2 pin:_45454_/A2 A3 pin:_59594_/A2 B1 pin:_59594_/C1 B2 eco_bit}
+    {A1 pin:_61403_/B2 A2 pin:_47211_/A2 A3 pin:_48465_/B B1 pin:_61403_/A1 B2 eco_bit}
     {Y eco_bit_next}}
-  {hold        NAND2x1_ASAP7_75t_R u_store_in.g_combine.stage_lookup_q$_DFFE_PP_
-    {A pin:_59790_/A B eco_bit_n}
+  {hold        AO21x1_ASAP7_75t_R u_store_in.g_combine.stage_lookup_q$_DFFE_PP_
+    {A1 eco_bit A2 pin:_61596_/C2 B pin:u_store_in.g_combine.stage_lookup_q$_DFFE_PP_/D}
     {Y eco_hold_next}}
   {read_select AND2x2_ASAP7_75t_R u_csr.s_axi_rdata[1]$_DFFE_PP_
-    {A pin:_45438_/B1 B pin:_45438_/B2}
+    {A pin:_47194_/B1 B pin:_47194_/B2}
     {Y eco_read_select}}
   {read        AO21x1_ASAP7_75t_R u_csr.s_axi_rdata[1]$_DFFE_PP_
-    {A1 eco_read_select A2 eco_bit B pin:_45454_/A3}
+    {A1 eco_read_select A2 eco_bit B pin:_47211_/A3}
     {Y eco_read_value}}
 }
 
 # The new register goes into the scan chain just ahead of CTRL.ENABLE's.
 set eco_moves {
   {u_store_in.g_combine.stage_lookup_q$_DFFE_PP_ D eco_hold_next}
-  {_45454_ A3 eco_read_value}
+  {_47211_ A3 eco_read_value}
   {u_csr.enable$_DFFE_PP_ SI eco_bit_n}
 }
 set eco_scan_register bit
