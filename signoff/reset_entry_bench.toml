@@ -4,5 +4,5 @@
 [[extra_bench]]
 top = "quire_sb_reset_entry_tb"
 files = ["tb/quire_sb_reset_entry_tb.sv"]
-plusargs = ["+test=core_entry", "+test=core_exit", "+test=core_axi", "+test=axi_request", "+test=axi_response",
-  "+test=test_mode"]
+plusargs = ["+test=core_entry", "+test=core_exit", "+test=core_axi", "+test=core_register", "+test=axi_request",
+  "+test=axi_response", "+test=test_mode"]

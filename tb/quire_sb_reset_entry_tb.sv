@@ -371,6 +371,16 @@ module quire_sb_reset_entry_tb;
   bit          bready_plan[longint];
   bit          rready_plan[longint];
 
+  // Request streams: a write of STORE_COUNT and a read, each offered again in
+  // the cycle after its handshake. The writes stop after the first one taken
+  // past write_stream_last.
+  longint      write_stream_from = NEVER;
+  longint      read_stream_from = NEVER;
+  longint      request_stream_until = NEVER;
+  longint      write_stream_last = NEVER;
+  logic [11:0] read_stream_addr = '0;
+  logic [31:0] stream_value = 32'h5100_0000;
+
   // cycles and AXI4-Lite edges
   function automatic bit is_axi_edge(longint n);
     return int'(n % 2) == axi_parity;
@@ -605,14 +615,24 @@ module quire_sb_reset_entry_tb;
     if (write_slot.active && write_slot.aw_at >= 0 && write_slot.w_at >= 0) begin
       write_slot.active = 0;
     end
+    if (read_slot.active && read_slot.ar_at >= 0) begin
+      read_slot.active = 0;
+    end
+
+    // request streams
+    if (n >= write_stream_from && n < request_stream_until && !write_slot.active && write_slot.aw_at <= write_stream_last) begin
+      stream_value++;
+      write_slot = '{active: 1'b1, raise: n, addr: REG_STORE_COUNT, data: stream_value, aw_at: -1, w_at: -1};
+    end
+    if (n >= read_stream_from && n < request_stream_until && !read_slot.active) begin
+      read_slot = '{active: 1'b1, raise: n, addr: read_stream_addr, ar_at: -1};
+    end
+
     s_axi_awvalid = write_slot.active && n >= write_slot.raise && write_slot.aw_at < 0;
     s_axi_wvalid = write_slot.active && n >= write_slot.raise && write_slot.w_at < 0;
     s_axi_awaddr = write_slot.addr;
     s_axi_wdata = write_slot.data;
     s_axi_wstrb = 4'hF;
-    if (read_slot.active && read_slot.ar_at >= 0) begin
-      read_slot.active = 0;
-    end
     s_axi_arvalid = read_slot.active && n >= read_slot.raise && read_slot.ar_at < 0;
     s_axi_araddr = read_slot.addr;
     if (bready_plan.exists(n)) begin
@@ -1313,19 +1333,52 @@ module quire_sb_reset_entry_tb;
     end
   endtask
 
-  // The AXI4-Lite port under the core reset. The handshake is planned at
-  // the last AXI edge that the position of r+2 allows (step 1), the edge
-  // before it (step 0) and the one after it (step 2). CTRL.ENABLE is 0, so
-  // st_ready stays low and no store is taken.
-  int late_completed = 0;
-  int late_refused = 0;
+  // The AXI4-Lite port and the core reset. The last edge that takes an
+  // address is the last AXI edge at or before the end of cycle r+2. The next
+  // is the edge that ends the first AXI cycle starting in q+3 or later, q
+  // being the first cycle that samples rst_n high.
+  function automatic longint last_open_edge(longint r);
+    return is_axi_edge(r + 2) ? r + 2 : r + 1;
+  endfunction
 
+  function automatic longint reopen_edge(longint q);
+    return edge_of(q + 4);
+  endfunction
+
+  function automatic string exit_text(longint n, longint q);
+    return $sformatf("cycle %0d (%s)", n, signed_text("q", n - q));
+  endfunction
+
+  function automatic string closed_text(longint r, longint q);
+    return $sformatf("no address is taken after the AXI edge ending cycle %s until the edge ending %s",
+                     signed_text("r", last_open_edge(r) - r), exit_text(reopen_edge(q), q));
+  endfunction
+
+  // readies low in every AXI cycle between those two edges
+  function automatic void expect_port_closed(longint r, longint q);
+    longint first;
+    longint last;
+    string  rule;
+    first = last_open_edge(r) + 1;
+    last = reopen_edge(q) - 2;
+    rule = $sformatf("the readies are low in every AXI cycle that starts between cycle %s and %s", signed_text("r", first - r),
+                     exit_text(last - 1, q));
+    expect_low(AWREADY, first, last, rule);
+    expect_low(WREADY, first, last, rule);
+    expect_low(ARREADY, first, last, rule);
+  endfunction
+
+  // One access planned at the last AXI edge that the position of r+2 allows
+  // (step 1), the edge before it (step 0) and the one after it (step 2),
+  // which must wait for the end of the reset. CTRL.ENABLE is 0, so st_ready
+  // stays low and no store is counted.
   task automatic core_axi_case(int position, int access, int step);
     longint      r;
     longint      c;
     longint      f;
     longint      target;
     longint      last_allowed;
+    longint      reopen;
     longint      raise;
     longint      taken;
     int          latency;
@@ -1342,7 +1395,8 @@ module quire_sb_reset_entry_tb;
 
     r = place_at(cycle + 24, position);
     c = r + 12;
-    last_allowed = position == SECOND ? r + 2 : r + 3;
+    last_allowed = last_open_edge(r);
+    reopen = reopen_edge(c);
     target = last_allowed + 2 * (step - 1);
     latency = access == READ_COUNT ? read_latency : write_latency;
     raise = target - 1 - 2 * latency;
@@ -1386,31 +1440,30 @@ module quire_sb_reset_entry_tb;
     if (taken < target) begin
       fail($sformatf("bench: the %s was accepted in %s, before the planned edge", access_text, where(taken)));
     end
-    if (taken > last_allowed && taken < c + 2) begin
-      fail($sformatf("the %s was accepted at the AXI edge ending %s; no address is accepted after the AXI edge ending cycle %s until the core reset ends",
-                     access_text, where(taken), signed_text("r", last_allowed - r)));
-    end else if (taken != target && (step == 0 || (step == 1 && position == SECOND))) begin
+    if (taken > last_allowed && taken < reopen) begin
+      fail($sformatf("the %s was accepted at the AXI edge ending %s; %s", access_text, where(taken), closed_text(r, c)));
+    end else if (taken != target && step <= 1) begin
       fail($sformatf("the %s planned at the AXI edge ending %s was accepted in %s instead", access_text, where(target),
                      where(taken)));
     end
-    if (step == 1 && position == FIRST) begin
-      if (taken == target) begin
-        late_completed++;
-      end else begin
-        late_refused++;
-      end
+    while (cycle < reopen) begin
+      @(negedge clk);
     end
-    $display("%s: accepted at the edge ending cycle %s", case_label, signed_text("r", taken - r));
+    expect_port_closed(r, c);
+    $display("%s: accepted at the edge ending cycle %s (%s)", case_label, signed_text("r", taken - r), signed_text("q", taken - c));
 
-    // a handshake up to r+2 sees the register before the reset
+    // the register before the reset up to the last edge, its reset value after
     if (access == READ_COUNT) begin
-      expected = taken <= r + 2 ? COUNT_SET : 32'h0;
+      expected = taken <= last_allowed ? COUNT_SET : 32'h0;
       if (response.at >= 0 && response.data !== expected) begin
         fail($sformatf("STORE_COUNT read at the AXI edge ending %s returned %h, expected %h", where(taken), response.data,
                        expected));
       end
     end
-    expected = access == WRITE_COUNT && taken >= c + 2 ? COUNT_LATE : 32'h0;
+
+    // A write taken after the last edge is one taken after the reset, which
+    // must land. One taken by then is cleared with the counter.
+    expected = access == WRITE_COUNT && taken > last_allowed ? COUNT_LATE : 32'h0;
     expect_reg(REG_STORE_COUNT, expected, "STORE_COUNT after the core reset");
     expect_reg(REG_TIMEOUT, access == WRITE_TIMEOUT ? TIMEOUT_LATE : TIMEOUT_SET, "TIMEOUT after the core reset");
   endtask
@@ -1433,8 +1486,263 @@ module quire_sb_reset_entry_tb;
     case_r = -1;
     reg_write(REG_CTRL, CTRL_RESET);
     expect_reg(REG_CTRL, CTRL_RESET, "CTRL after the core resets");
-    $display("core_axi: the handshake at the end of cycle r+3, with r+2 the first core cycle of an AXI cycle, completed in %0d of %0d cases",
-             late_completed, late_completed + late_refused);
+  endtask
+
+  // The value that a read of STORE_COUNT taken at the given edge returns,
+  // from the writes of the same side of the reset taken at earlier edges.
+  function automatic logic [31:0] count_at(longint at, longint last_allowed, logic [31:0] prior_value, axi_event_t writes[$]);
+    logic [31:0] value;
+    value = at <= last_allowed ? prior_value : 32'h0;
+    foreach (writes[k]) begin
+      if (writes[k].at < at && (at <= last_allowed || writes[k].at > last_allowed)) begin
+        value = writes[k].data;
+      end
+    end
+    return value;
+  endfunction
+
+  // A write of STORE_COUNT and a read of a core register offered at every
+  // AXI edge from 24 cycles before r until after the reset, each write with
+  // a value of its own. The writes stop after the first one taken past the
+  // last allowed edge. With the slave's latencies each stream takes a
+  // request every third AXI edge, so the streams start in six phases: each
+  // at each of three edges, with the read on the write's edge or one after.
+  task automatic core_register_case(int position, int length, logic [11:0] read_addr, int phase, output bit write_at_last,
+                                    output bit read_at_last);
+    longint      r;
+    longint      q;
+    longint      f;
+    longint      start;
+    longint      base;
+    longint      last_allowed;
+    longint      reopen;
+    longint      stream_end;
+    longint      taken;
+    logic [31:0] prior_value;
+    logic [31:0] expected;
+    axi_event_t  addresses[$];
+    axi_event_t  writes[$];
+    axi_event_t  write_responses[$];
+    axi_event_t  reads[$];
+    axi_event_t  read_responses[$];
+    int          first_write;
+    int          first_read;
+    int          last_write;
+    int          last_read;
+    bit          is_count;
+    bit          closed_ok;
+    string       read_name;
+    write_at_last = 0;
+    read_at_last = 0;
+    is_count = read_addr == REG_STORE_COUNT;
+    read_name = pick_text(is_count, "STORE_COUNT", "ERR_STATUS");
+    case_r = -1;
+    case_a_end = -1;
+    case_label = "core_register, setup";
+    settle();
+    reg_write(REG_STORE_COUNT, COUNT_SET);
+
+    // a credit above CREDITS sets ERR_STATUS.CREDIT
+    if (!is_count) begin
+      credit_plan[cycle + 2] = 1'b1;
+      cycles(6);
+    end
+    prior_value = is_count ? COUNT_SET : 32'(ERR_CREDIT);
+    cases_run++;
+
+    r = place_at(cycle + 40, position);
+    q = r + length;
+    last_allowed = last_open_edge(r);
+    reopen = reopen_edge(q);
+    stream_end = reopen + 24;
+    case_label = $sformatf("core_register, r+2 in the %s core cycle of an AXI cycle, rst_n low for %0d cycles, read of %s, phase %0d",
+                           position_name(position), length, read_name, phase);
+    case_r = r;
+    start = cycle;
+    base = place_at(r - 24, FIRST);
+    read_stream_addr = read_addr;
+    write_stream_last = last_allowed;
+    request_stream_until = stream_end;
+    write_stream_from = base + 2 * (phase % 3);
+    read_stream_from = base + 2 * ((phase + phase / 3) % 3);
+
+    core_reset(r, length, 0, f);
+    wait_cycle(stream_end);
+    wait_write(stream_end + 40, taken);
+    wait_read(stream_end + 40, taken);
+    write_stream_from = NEVER;
+    read_stream_from = NEVER;
+    request_stream_until = NEVER;
+    write_stream_last = NEVER;
+    cycles(12);
+
+    foreach (axi_events[k]) begin
+      if (axi_events[k].at > start) begin
+        case (axi_events[k].kind)
+          AW_HANDSHAKE: addresses.push_back(axi_events[k]);
+          W_HANDSHAKE: writes.push_back(axi_events[k]);
+          B_HANDSHAKE: write_responses.push_back(axi_events[k]);
+          AR_HANDSHAKE: reads.push_back(axi_events[k]);
+          default: read_responses.push_back(axi_events[k]);
+        endcase
+      end
+    end
+
+    // no address between the last allowed edge and the reopening
+    closed_ok = 1;
+    foreach (axi_events[k]) begin
+      if (closed_ok && axi_events[k].at > last_allowed && axi_events[k].at < reopen
+          && (axi_events[k].kind == W_HANDSHAKE || axi_events[k].kind == AR_HANDSHAKE)) begin
+        fail($sformatf("%s taken at the AXI edge ending %s; %s",
+                       pick_text(axi_events[k].kind == W_HANDSHAKE, $sformatf("the write of %h to STORE_COUNT", axi_events[k].data),
+                                 $sformatf("the read of %s", read_name)),
+                       where(axi_events[k].at), closed_text(r, q)));
+        closed_ok = 0;
+      end
+    end
+    if (closed_ok) begin
+      expect_port_closed(r, q);
+    end
+
+    // AW and W together, and one OKAY response for each handshake
+    if (addresses.size() != writes.size()) begin
+      fail($sformatf("%0d write addresses and %0d write data taken", addresses.size(), writes.size()));
+    end else begin
+      foreach (writes[k]) begin
+        if (addresses[k].at != writes[k].at) begin
+          fail($sformatf("write address taken in %s and its data in %s", where(addresses[k].at), where(writes[k].at)));
+          break;
+        end
+      end
+    end
+    foreach (writes[k]) begin
+      if (k >= write_responses.size() || write_responses[k].at <= writes[k].at
+          || (k + 1 < writes.size() && write_responses[k].at >= writes[k + 1].at)) begin
+        fail($sformatf("the write of %h taken at the AXI edge ending %s got no response before the next write",
+                       writes[k].data, where(writes[k].at)));
+        break;
+      end
+      if (write_responses[k].resp !== OKAY) begin
+        fail($sformatf("the write of %h taken at the AXI edge ending %s got response %b", writes[k].data, where(writes[k].at),
+                       write_responses[k].resp));
+        break;
+      end
+    end
+    if (write_responses.size() > writes.size()) begin
+      fail($sformatf("%0d write responses for %0d writes", write_responses.size(), writes.size()));
+    end
+    foreach (reads[k]) begin
+      if (k >= read_responses.size() || read_responses[k].at <= reads[k].at
+          || (k + 1 < reads.size() && read_responses[k].at >= reads[k + 1].at)) begin
+        fail($sformatf("the read of %s taken at the AXI edge ending %s got no response before the next read", read_name,
+                       where(reads[k].at)));
+        break;
+      end
+      if (read_responses[k].resp !== OKAY) begin
+        fail($sformatf("the read of %s taken at the AXI edge ending %s got response %b", read_name, where(reads[k].at),
+                       read_responses[k].resp));
+        break;
+      end
+    end
+    if (read_responses.size() > reads.size()) begin
+      fail($sformatf("%0d read responses for %0d reads", read_responses.size(), reads.size()));
+    end
+
+    // Reads up to the last allowed edge see the register before the reset,
+    // and later ones its reset value or a write taken after the reset.
+    foreach (reads[k]) begin
+      if (k >= read_responses.size()) begin
+        break;
+      end
+      if (is_count) begin
+        expected = count_at(reads[k].at, last_allowed, prior_value, writes);
+      end else begin
+        expected = reads[k].at <= last_allowed ? prior_value : 32'h0;
+      end
+      if (read_responses[k].data !== expected) begin
+        fail($sformatf("the read of %s taken at the AXI edge ending %s returned %h, expected %h (%s)", read_name,
+                       where(reads[k].at), read_responses[k].data, expected,
+                       pick_text(reads[k].at <= last_allowed, "the value before the reset", "the value after the reset")));
+        break;
+      end
+    end
+
+    // the last handshakes before the reset and the first after it
+    first_write = -1;
+    last_write = -1;
+    foreach (writes[k]) begin
+      if (writes[k].at <= last_allowed) begin
+        last_write = k;
+      end else if (first_write < 0) begin
+        first_write = k;
+      end
+    end
+    first_read = -1;
+    last_read = -1;
+    foreach (reads[k]) begin
+      if (reads[k].at <= last_allowed) begin
+        last_read = k;
+      end else if (first_read < 0) begin
+        first_read = k;
+      end
+    end
+    write_at_last = last_write >= 0 && writes[last_write].at == last_allowed;
+    read_at_last = last_read >= 0 && reads[last_read].at == last_allowed;
+    $display("%s: last write before the reset at %s, last read at %s, first write after it at %s, first read at %s", case_label,
+             pick_text(last_write < 0, "none", signed_text("r", writes[last_write].at - r)),
+             pick_text(last_read < 0, "none", signed_text("r", reads[last_read].at - r)),
+             pick_text(first_write < 0, "none", signed_text("q", writes[first_write].at - q)),
+             pick_text(first_read < 0, "none", signed_text("q", reads[first_read].at - q)));
+    if (first_read < 0) begin
+      fail($sformatf("no read of %s taken after the reset by %s", read_name, where(stream_end + 40)));
+    end
+
+    // the first write after the reset lands, and nothing is counted after it
+    if (first_write < 0) begin
+      fail($sformatf("no write of STORE_COUNT taken after the reset by %s", where(stream_end + 40)));
+    end else begin
+      expect_reg(REG_STORE_COUNT, writes[first_write].data,
+                 $sformatf("STORE_COUNT after the write of %h taken at the AXI edge ending %s", writes[first_write].data,
+                           where(writes[first_write].at)));
+    end
+  endtask
+
+  task automatic run_core_register();
+    int          lengths[2] = '{4, 3};
+    logic [11:0] read_addrs[2] = '{REG_STORE_COUNT, REG_ERR_STATUS};
+    bit          write_at_last;
+    bit          read_at_last;
+    bit          writes_seen;
+    bit          reads_seen;
+    case_label = "core_register, setup";
+    reg_write(REG_CTRL, 32'h0);
+    cycles(8);
+    if (st_ready) begin
+      fail("st_ready high with CTRL.ENABLE 0");
+    end
+    for (int position = SECOND; position >= FIRST; position--) begin
+      foreach (lengths[l]) begin
+        foreach (read_addrs[a]) begin
+          writes_seen = 0;
+          reads_seen = 0;
+          for (int phase = 0; phase < 6; phase++) begin
+            core_register_case(position, lengths[l], read_addrs[a], phase, write_at_last, read_at_last);
+            writes_seen |= write_at_last;
+            reads_seen |= read_at_last;
+          end
+
+          // A phase set that misses the last edge leaves the check open.
+          if (!writes_seen || !reads_seen) begin
+            fail($sformatf("bench: with r+2 in the %s core cycle and rst_n low for %0d cycles, no phase put %s at the last allowed edge",
+                           position_name(position), lengths[l], pick_text(!writes_seen, "a write", "a read")));
+          end
+        end
+      end
+    end
+    case_label = "core_register, end";
+    case_r = -1;
+    reg_write(REG_CTRL, CTRL_RESET);
+    expect_reg(REG_CTRL, CTRL_RESET, "CTRL after the core resets");
   endtask
 
   // The AXI4-Lite reset. axi_rst_n falls in the given position of AXI cycle
@@ -1800,6 +2108,7 @@ module quire_sb_reset_entry_tb;
       "core_entry": run_core_entry();
       "core_exit": run_core_exit();
       "core_axi": run_core_axi();
+      "core_register": run_core_register();
       "axi_request": run_axi_request();
       "axi_response": run_axi_response();
       "test_mode": run_test_mode();
