@@ -27,7 +27,8 @@ read_lef $lef_dir/fakeregfile_64x64.lef
 # flip-flops have none, and scan cells come in only when the layout swaps them.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
-  DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+  DFFHQx4* DFFLQx4* DFFLQNx2* DFFLQNx3* DFFASRHQN* DHL* DLL* SDF*
+  DFFLQN*_ASAP7_75t_R DFFLQN*_ASAP7_75t_SL
   DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL
 }
