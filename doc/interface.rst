@@ -157,7 +157,8 @@ the scan chains drive after stitching, ``st_ready`` and the AXI4-Lite ready and
 valid outputs. ``st_ready`` is its register ANDed with the inverse of the
 internal core reset. The AXI4-Lite valids are their registers ANDed with the
 inverse of the internal AXI4-Lite reset, and the readies are also ANDed with
-the inverse of the core reset as seen at the AXI edges (Reset entry). Every
+the inverse of the core reset as seen at the AXI edges (Reset entry). Apart
+from ``test_mode``, which is held constant in every mode of operation, every
 one of these terms is a register of the output's own domain, so ``st_ready``
 still changes only just after a core edge, and the AXI4-Lite outputs only just
 after an AXI edge. The payload outputs (``fw_tag``,
@@ -181,9 +182,9 @@ Each domain has its own active-low reset, taken through a two-flop
 synchronizer clocked in its domain. Every register resets synchronously, so
 the clock must run during reset. The internal reset follows the port by two
 edges of its own clock, in both directions. ``rst_n`` also goes through a
-second two-flop synchronizer, whose first stage samples it at the core edges
-and whose second stage is clocked at the AXI edges. The AXI4-Lite readies take
-the core reset from it (Reset entry).
+second two-flop synchronizer, whose first stage samples it at the falling core
+edges and whose second stage is clocked at the AXI edges. The AXI4-Lite readies
+take the core reset from it (Reset entry).
 ``test_mode`` high holds every internal reset inactive.
 
 What each reset does alone:
@@ -268,30 +269,26 @@ take the AXI4-Lite inputs in less than their budget.
 
 The AXI4-Lite port and the core reset. The AXI4-Lite port takes no address
 while the core registers are in reset. ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are low in every AXI cycle in which the internal core reset
-is high in the first core cycle or in the core cycle before it. The last
-address before a core reset is therefore taken at the last AXI edge at or
-before the end of cycle r+2, where the core registers take their reset values:
+``s_axi_arready`` are low in every AXI cycle that begins at or after the first
+AXI edge after the falling core edge at which the readies' synchronizer first
+samples ``rst_n`` low, until the core reset ends. That falling edge lies in
+cycle r+1 at the latest, half a cycle after the core's synchronizer took the
+pin at the end of cycle r, so the readies close at the AXI edge where the core
+registers enter their reset or before it:
 
 - Cycle r+2 is the first core cycle of an AXI cycle. The readies are low from
   that AXI cycle on, and the last address is taken at the end of cycle r+1.
-- Cycle r+2 is the second core cycle of an AXI cycle. A handshake at the end of
-  cycle r+2 still completes, and the readies are low from the next AXI cycle
-  on.
+- Cycle r+2 is the second core cycle of an AXI cycle. The last address is taken
+  at the end of cycle r+2, where the core registers take their reset values,
+  or at the end of cycle r if ``rst_n`` falls before the falling core edge in
+  the middle of cycle r. A pin that changes within a setup time of that edge
+  may be taken either way.
 
-The readies' own synchronizer gives this order. Its first stage samples
-``rst_n`` at the same core edges as the core's, and its second stage holds at
-each AXI edge what the core's second stage holds just after it. When ``rst_n``
-falls within a setup time of the edge at the end of cycle r, the two first
-stages can take it at different edges. If the readies' stage takes it one edge
-later, in the first case the readies fall one AXI cycle later, and one more
-address can be taken at the end of cycle r+3.
-
-In both cases that last handshake is ordered before the reset. A read gets the
+In every case that last handshake is ordered before the reset. A read gets the
 value that its register held before the reset, and a write to a core register
-(``ERR_STATUS`` or a counter) lands in a cycle in which the internal core
-reset is high, so the register reads as if the write had landed just before
-the reset. An address offered during the core reset waits. With cycle q the
+(``ERR_STATUS`` or a counter) lands no later than the reset's first cycle and
+is overwritten by the reset, so the register reads as if the write had landed
+just before it. An address offered during the core reset waits. With cycle q the
 cycle at whose end ``rst_n`` is first sampled high, the internal core reset is
 low from cycle q+2, the readies can be high again from the first AXI cycle
 that starts in cycle q+3 or later, and a write taken then lands as usual.

@@ -1,4 +1,7 @@
-// Two-flop synchronizer with its second stage at the AXI edges
+// Two-flop synchronizer with its first stage on the falling core edge and its second at the AXI edges
+// The first stage samples half a core cycle after the rising edge at which another first stage of the
+// same pin may take it, so at the next AXI edge the second stage never holds less than that one's
+// second stage takes there.
 module qsb_axi_edge_sync (
   input  logic clk,
   input  logic axi_clk,
@@ -9,7 +12,7 @@ module qsb_axi_edge_sync (
   logic stage1_q;
   logic stage2_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(negedge clk) begin
     stage1_q <= d;
   end
 

@@ -71,8 +71,10 @@ module qsb_store_in
   logic accept;
 
   // The reset clears ready_q only at the end of its first cycle, so st_ready is gated by the
-  // reset itself and takes no store in that cycle.
-  assign accept   = st_valid & st_ready;
+  // reset itself and takes no store in that cycle. The registers keep the ungated acceptance,
+  // which spares a term on every enable of the input register: in that cycle the reset clears
+  // every register that a store would set, and the line's data are qualified by those.
+  assign accept   = st_valid & ready_q;
   assign st_ready = ready_q & ~reset;
 
   // input register
