@@ -391,7 +391,7 @@ def run(args, report):
                  f"({len(south_bad)} off, {len(clashes)} too near)")
 
     # Scan chains
-    flops = {name for name, value in design.components.items() if re.match(r"SDFH", value[0])}
+    flops = {name for name, value in design.components.items() if re.match(r"SDF[HL]", value[0])}
     plain = [name for name, value in design.components.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", value[0])]
     report.check(not plain, f"every flip-flop is a scan flip-flop ({len(plain)} are not, such as {plain[:3]})")
     pin_net = {}
