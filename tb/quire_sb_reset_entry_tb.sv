@@ -39,6 +39,10 @@ module quire_sb_reset_entry_tb;
   localparam int FIRST = 0;
   localparam int SECOND = 1;
 
+  // half of a core cycle in which rst_n changes
+  localparam int FIRST_HALF = 0;
+  localparam int SECOND_HALF = 1;
+
   // a request raised as axi_rst_n rises, in place of an offset from a
   localparam int AT_RISE = 100;
 
@@ -429,6 +433,10 @@ module quire_sb_reset_entry_tb;
     return pick_text(position == SECOND, "second", "first");
   endfunction
 
+  function automatic string half_name(int half);
+    return pick_text(half == SECOND_HALF, "second", "first");
+  endfunction
+
   // cycle text for the messages
   function automatic string where(longint n);
     string text;
@@ -535,7 +543,8 @@ module quire_sb_reset_entry_tb;
     end
   end
 
-  // Inputs change at the falling edge, half a cycle from any sampling edge.
+  // Inputs other than rst_n change at the falling edge, half a cycle from
+  // any sampling edge.
   always @(negedge clk) begin : driver
     longint  n;
     line_t   line;
@@ -640,6 +649,38 @@ module quire_sb_reset_entry_tb;
     end
     if (rready_plan.exists(n)) begin
       s_axi_rready = rready_plan[n];
+    end
+  end
+
+  // rst_n changes a quarter period away from both edges, not at the falling
+  // edge like the other pins, because the readies' synchronizer samples it
+  // there and a change at that edge may be taken either way. A change in the
+  // first half of cycle n is timed from the falling edge inside n-1, one in
+  // the second half from the falling edge inside n.
+  typedef struct {
+    bit level;
+    int half;
+  } pin_change_t;
+
+  pin_change_t rst_n_plan[longint];
+
+  initial begin : rst_n_driver
+    longint n;
+    forever begin
+      @(negedge clk);
+      n = cycle + 1;
+      if (rst_n_plan.exists(n) && rst_n_plan[n].half == SECOND_HALF) begin
+        #(period_ns * 0.25);
+        rst_n = rst_n_plan[n].level;
+        rst_n_plan.delete(n);
+        #(period_ns * 0.5);
+      end else begin
+        #(period_ns * 0.75);
+      end
+      if (rst_n_plan.exists(n + 1) && rst_n_plan[n + 1].half == FIRST_HALF) begin
+        rst_n = rst_n_plan[n + 1].level;
+        rst_n_plan.delete(n + 1);
+      end
     end
   end
 
@@ -956,18 +997,27 @@ module quire_sb_reset_entry_tb;
     cycles(6);
   endtask
 
-  // rst_n low for 'length' cycles from cycle r, so r is the first cycle that
-  // samples it low and r+length the first that samples it high. With
-  // wait_ready, f is the first cycle with st_ready high after that.
-  task automatic core_reset(longint r, int length, bit wait_ready, output longint f);
+  // rst_n falls in the given half of cycle r and rises in the given half of
+  // cycle r+length, so r is the first cycle that samples it low and r+length
+  // the first that samples it high. Returns from the falling edge inside
+  // r+length+1. With wait_ready, f is the first cycle with st_ready high
+  // after that.
+  task automatic core_reset(longint r, int length, int fall_half, int rise_half, bit wait_ready, output longint f);
     f = -1;
     first_ready = -1;
     first_ready_from = r + 3;
     first_ready_armed = wait_ready;
-    wait_cycle(r);
-    rst_n = 1'b0;
-    wait_cycle(r + length);
-    rst_n = 1'b1;
+    if (cycle + 1 >= r - 1 + fall_half) begin
+      fail($sformatf("bench: rst_n fall in cycle %0d planned after it had passed", r));
+    end
+    rst_n_plan[r] = '{level: 1'b0, half: fall_half};
+    rst_n_plan[r + length] = '{level: 1'b1, half: rise_half};
+    wait_cycle(r + length + 1);
+    if (rst_n !== 1'b1 || rst_n_plan.num() != 0) begin
+      fail($sformatf("bench: rst_n is %b in %s, with %0d changes still planned", rst_n, where(r + length + 1), rst_n_plan.num()));
+      rst_n_plan.delete();
+      rst_n = 1'b1;
+    end
     if (!wait_ready) begin
       return;
     end
@@ -1083,8 +1133,8 @@ module quire_sb_reset_entry_tb;
     sample_t     sample;
     first_ready_from = 0;
     first_ready_armed = 1;
+    rst_n_plan[12] = '{level: 1'b1, half: FIRST_HALF};
     cycles(12);
-    rst_n = 1'b1;
     axi_rst_n = 1'b1;
     while (first_ready < 0 && cycle < 60) begin
       @(negedge clk);
@@ -1139,7 +1189,8 @@ module quire_sb_reset_entry_tb;
   // Core reset entry. A store is offered in every cycle from r-12, lookups
   // of a held line in r-3 to r+4, and one credit and one acknowledgment with
   // an id above the pool in cycle r+offset. After the reset the stream goes
-  // on for 20 cycles with no credit returned.
+  // on for 20 cycles with no credit returned. rst_n falls and rises in the
+  // first half of its cycle for an even offset and in the second for an odd.
   task automatic core_entry_case(int position, int offset);
     line_t       held;
     lookup_t     lookup;
@@ -1151,10 +1202,12 @@ module quire_sb_reset_entry_tb;
     longint      allowed[$];
     int          taken;
     int          sent;
+    int          half;
+    half = (offset + 4) % 2 == 0 ? FIRST_HALF : SECOND_HALF;
     case_r = -1;
     case_a_end = -1;
-    case_label = $sformatf("core_entry, r+2 in the %s core cycle of an AXI cycle, credit and acknowledgment in cycle %s",
-                           position_name(position), signed_text("r", offset));
+    case_label = $sformatf("core_entry, r+2 in the %s core cycle of an AXI cycle, rst_n changing in the %s half of cycles r and c, credit and acknowledgment in cycle %s",
+                           position_name(position), half_name(half), signed_text("r", offset));
     settle();
     l1_on(0);
     cases_run++;
@@ -1175,7 +1228,7 @@ module quire_sb_reset_entry_tb;
     ack_plan[r + offset] = '{id: 6'd63, scope: 2'd3, due: 0};
     case_r = r;
 
-    core_reset(r, 10, 1, f);
+    core_reset(r, 10, half, half, 1, f);
     if (f < 0) begin
       return;
     end
@@ -1228,6 +1281,8 @@ module quire_sb_reset_entry_tb;
   // (r+2 to c+1) and must be ignored; in the first cycle with st_ready high
   // an acknowledgment names an entry that is not drained. With taken 1,
   // a credit and an id above the pool come in that first cycle alone.
+  // rst_n changes in the first half of its cycle with taken 0 and in the
+  // second with taken 1.
   task automatic core_exit_case(int position, bit taken);
     line_t       line;
     lookup_t     miss;
@@ -1242,7 +1297,8 @@ module quire_sb_reset_entry_tb;
     int          waited;
     case_r = -1;
     case_a_end = -1;
-    case_label = $sformatf("core_exit, r+2 in the %s core cycle of an AXI cycle, %s", position_name(position),
+    case_label = $sformatf("core_exit, r+2 in the %s core cycle of an AXI cycle, rst_n changing in the %s half of cycles r and c, %s",
+                           position_name(position), half_name(taken ? SECOND_HALF : FIRST_HALF),
                            pick_text(taken, "credit and acknowledgment in the first cycle with st_ready high",
                                      "lookups, credits and acknowledgments in every cycle of the internal reset"));
     settle();
@@ -1289,7 +1345,7 @@ module quire_sb_reset_entry_tb;
     first_lookup[1] = hit;
     case_r = r;
 
-    core_reset(r, 10, 1, f);
+    core_reset(r, 10, taken ? SECOND_HALF : FIRST_HALF, taken ? SECOND_HALF : FIRST_HALF, 1, f);
     if (f < 0) begin
       return;
     end
@@ -1333,12 +1389,19 @@ module quire_sb_reset_entry_tb;
     end
   endtask
 
-  // The AXI4-Lite port and the core reset. The last edge that takes an
-  // address is the last AXI edge at or before the end of cycle r+2. The next
-  // is the edge that ends the first AXI cycle starting in q+3 or later, q
-  // being the first cycle that samples rst_n high.
-  function automatic longint last_open_edge(longint r);
-    return is_axi_edge(r + 2) ? r + 2 : r + 1;
+  // The AXI4-Lite port and the core reset. The readies close at the first
+  // AXI edge after the falling edge that first samples rst_n low. With r+2
+  // the first core cycle of an AXI cycle the last address is taken at the
+  // end of r+1, whichever half of r the pin falls in. With r+2 the second,
+  // it is taken at the end of r when the pin falls in the first half of r,
+  // and at the end of r+2 when it falls in the second. The next address is
+  // taken at the edge that ends the first AXI cycle starting in q+3 or
+  // later, q being the first cycle that samples rst_n high.
+  function automatic longint last_open_edge(longint r, int fall_half);
+    if (!is_axi_edge(r + 2)) begin
+      return r + 1;
+    end
+    return fall_half == FIRST_HALF ? r : r + 2;
   endfunction
 
   function automatic longint reopen_edge(longint q);
@@ -1349,17 +1412,17 @@ module quire_sb_reset_entry_tb;
     return $sformatf("cycle %0d (%s)", n, signed_text("q", n - q));
   endfunction
 
-  function automatic string closed_text(longint r, longint q);
+  function automatic string closed_text(longint r, longint q, longint last_allowed);
     return $sformatf("no address is taken after the AXI edge ending cycle %s until the edge ending %s",
-                     signed_text("r", last_open_edge(r) - r), exit_text(reopen_edge(q), q));
+                     signed_text("r", last_allowed - r), exit_text(reopen_edge(q), q));
   endfunction
 
   // readies low in every AXI cycle between those two edges
-  function automatic void expect_port_closed(longint r, longint q);
+  function automatic void expect_port_closed(longint r, longint q, longint last_allowed);
     longint first;
     longint last;
     string  rule;
-    first = last_open_edge(r) + 1;
+    first = last_allowed + 1;
     last = reopen_edge(q) - 2;
     rule = $sformatf("the readies are low in every AXI cycle that starts between cycle %s and %s", signed_text("r", first - r),
                      exit_text(last - 1, q));
@@ -1368,11 +1431,13 @@ module quire_sb_reset_entry_tb;
     expect_low(ARREADY, first, last, rule);
   endfunction
 
-  // One access planned at the last AXI edge that the position of r+2 allows
-  // (step 1), the edge before it (step 0) and the one after it (step 2),
-  // which must wait for the end of the reset. CTRL.ENABLE is 0, so st_ready
-  // stays low and no store is counted.
-  task automatic core_axi_case(int position, int access, int step);
+  // One access planned at the last AXI edge that the position of r+2 and the
+  // half of r in which rst_n falls allow (step 1), the edge before it (step
+  // 0) and the one after it (step 2), which must wait for the end of the
+  // reset. rst_n rises in the first half of q, where the readies' synchronizer
+  // sees it soonest. CTRL.ENABLE is 0, so st_ready stays low and no store is
+  // counted.
+  task automatic core_axi_case(int position, int fall_half, int access, int step);
     longint      r;
     longint      c;
     longint      f;
@@ -1395,7 +1460,7 @@ module quire_sb_reset_entry_tb;
 
     r = place_at(cycle + 24, position);
     c = r + 12;
-    last_allowed = last_open_edge(r);
+    last_allowed = last_open_edge(r, fall_half);
     reopen = reopen_edge(c);
     target = last_allowed + 2 * (step - 1);
     latency = access == READ_COUNT ? read_latency : write_latency;
@@ -1405,8 +1470,8 @@ module quire_sb_reset_entry_tb;
       WRITE_COUNT: access_text = "write of STORE_COUNT";
       default: access_text = "write of TIMEOUT";
     endcase
-    case_label = $sformatf("core_axi, r+2 in the %s core cycle of an AXI cycle, %s planned at the AXI edge ending cycle %s",
-                           position_name(position), access_text, signed_text("r", target - r));
+    case_label = $sformatf("core_axi, r+2 in the %s core cycle of an AXI cycle, rst_n falling in the %s half of cycle r, %s planned at the AXI edge ending cycle %s",
+                           position_name(position), half_name(fall_half), access_text, signed_text("r", target - r));
     case_r = r;
     if (access == READ_COUNT) begin
       start_read(REG_STORE_COUNT, raise);
@@ -1416,7 +1481,7 @@ module quire_sb_reset_entry_tb;
       start_write(REG_TIMEOUT, TIMEOUT_LATE, raise);
     end
 
-    core_reset(r, 12, 0, f);
+    core_reset(r, 12, fall_half, FIRST_HALF, 0, f);
     if (access == READ_COUNT) begin
       wait_read(c + 60, taken);
       if (taken >= 0) begin
@@ -1441,7 +1506,7 @@ module quire_sb_reset_entry_tb;
       fail($sformatf("bench: the %s was accepted in %s, before the planned edge", access_text, where(taken)));
     end
     if (taken > last_allowed && taken < reopen) begin
-      fail($sformatf("the %s was accepted at the AXI edge ending %s; %s", access_text, where(taken), closed_text(r, c)));
+      fail($sformatf("the %s was accepted at the AXI edge ending %s; %s", access_text, where(taken), closed_text(r, c, last_allowed)));
     end else if (taken != target && step <= 1) begin
       fail($sformatf("the %s planned at the AXI edge ending %s was accepted in %s instead", access_text, where(target),
                      where(taken)));
@@ -1449,7 +1514,7 @@ module quire_sb_reset_entry_tb;
     while (cycle < reopen) begin
       @(negedge clk);
     end
-    expect_port_closed(r, c);
+    expect_port_closed(r, c, last_allowed);
     $display("%s: accepted at the edge ending cycle %s (%s)", case_label, signed_text("r", taken - r), signed_text("q", taken - c));
 
     // the register before the reset up to the last edge, its reset value after
@@ -1476,9 +1541,11 @@ module quire_sb_reset_entry_tb;
       fail("st_ready high with CTRL.ENABLE 0");
     end
     for (int position = SECOND; position >= FIRST; position--) begin
-      for (int access = READ_COUNT; access <= WRITE_TIMEOUT; access++) begin
-        for (int step = 0; step <= 2; step++) begin
-          core_axi_case(position, access, step);
+      for (int half = FIRST_HALF; half <= SECOND_HALF; half++) begin
+        for (int access = READ_COUNT; access <= WRITE_TIMEOUT; access++) begin
+          for (int step = 0; step <= 2; step++) begin
+            core_axi_case(position, half, access, step);
+          end
         end
       end
     end
@@ -1507,8 +1574,9 @@ module quire_sb_reset_entry_tb;
   // last allowed edge. With the slave's latencies each stream takes a
   // request every third AXI edge, so the streams start in six phases: each
   // at each of three edges, with the read on the write's edge or one after.
-  task automatic core_register_case(int position, int length, logic [11:0] read_addr, int phase, output bit write_at_last,
-                                    output bit read_at_last);
+  // rst_n falls in the given half of r and rises in the first half of q.
+  task automatic core_register_case(int position, int fall_half, int length, logic [11:0] read_addr, int phase,
+                                    output bit write_at_last, output bit read_at_last);
     longint      r;
     longint      q;
     longint      f;
@@ -1552,11 +1620,11 @@ module quire_sb_reset_entry_tb;
 
     r = place_at(cycle + 40, position);
     q = r + length;
-    last_allowed = last_open_edge(r);
+    last_allowed = last_open_edge(r, fall_half);
     reopen = reopen_edge(q);
     stream_end = reopen + 24;
-    case_label = $sformatf("core_register, r+2 in the %s core cycle of an AXI cycle, rst_n low for %0d cycles, read of %s, phase %0d",
-                           position_name(position), length, read_name, phase);
+    case_label = $sformatf("core_register, r+2 in the %s core cycle of an AXI cycle, rst_n falling in the %s half of cycle r and low for %0d cycles, read of %s, phase %0d",
+                           position_name(position), half_name(fall_half), length, read_name, phase);
     case_r = r;
     start = cycle;
     base = place_at(r - 24, FIRST);
@@ -1566,7 +1634,7 @@ module quire_sb_reset_entry_tb;
     write_stream_from = base + 2 * (phase % 3);
     read_stream_from = base + 2 * ((phase + phase / 3) % 3);
 
-    core_reset(r, length, 0, f);
+    core_reset(r, length, fall_half, FIRST_HALF, 0, f);
     wait_cycle(stream_end);
     wait_write(stream_end + 40, taken);
     wait_read(stream_end + 40, taken);
@@ -1596,12 +1664,12 @@ module quire_sb_reset_entry_tb;
         fail($sformatf("%s taken at the AXI edge ending %s; %s",
                        pick_text(axi_events[k].kind == W_HANDSHAKE, $sformatf("the write of %h to STORE_COUNT", axi_events[k].data),
                                  $sformatf("the read of %s", read_name)),
-                       where(axi_events[k].at), closed_text(r, q)));
+                       where(axi_events[k].at), closed_text(r, q, last_allowed)));
         closed_ok = 0;
       end
     end
     if (closed_ok) begin
-      expect_port_closed(r, q);
+      expect_port_closed(r, q, last_allowed);
     end
 
     // AW and W together, and one OKAY response for each handshake
@@ -1714,6 +1782,7 @@ module quire_sb_reset_entry_tb;
     bit          read_at_last;
     bit          writes_seen;
     bit          reads_seen;
+    int          last_offset;
     case_label = "core_register, setup";
     reg_write(REG_CTRL, 32'h0);
     cycles(8);
@@ -1721,20 +1790,26 @@ module quire_sb_reset_entry_tb;
       fail("st_ready high with CTRL.ENABLE 0");
     end
     for (int position = SECOND; position >= FIRST; position--) begin
-      foreach (lengths[l]) begin
-        foreach (read_addrs[a]) begin
-          writes_seen = 0;
-          reads_seen = 0;
-          for (int phase = 0; phase < 6; phase++) begin
-            core_register_case(position, lengths[l], read_addrs[a], phase, write_at_last, read_at_last);
-            writes_seen |= write_at_last;
-            reads_seen |= read_at_last;
-          end
+      for (int half = FIRST_HALF; half <= SECOND_HALF; half++) begin
+        foreach (lengths[l]) begin
+          foreach (read_addrs[a]) begin
+            writes_seen = 0;
+            reads_seen = 0;
+            for (int phase = 0; phase < 6; phase++) begin
+              core_register_case(position, half, lengths[l], read_addrs[a], phase, write_at_last, read_at_last);
+              writes_seen |= write_at_last;
+              reads_seen |= read_at_last;
+            end
 
-          // A phase set that misses the last edge leaves the check open.
-          if (!writes_seen || !reads_seen) begin
-            fail($sformatf("bench: with r+2 in the %s core cycle and rst_n low for %0d cycles, no phase put %s at the last allowed edge",
-                           position_name(position), lengths[l], pick_text(!writes_seen, "a write", "a read")));
+            // No request taken at the last allowed edge in any phase means
+            // that the slave closed early, or that the phases missed the
+            // edge and left it unchecked.
+            if (!writes_seen || !reads_seen) begin
+              last_offset = position == FIRST ? 1 : (half == FIRST_HALF ? 0 : 2);
+              fail($sformatf("with r+2 in the %s core cycle, rst_n falling in the %s half of r and low for %0d cycles, no phase had %s taken at the last allowed edge, the end of cycle %s",
+                             position_name(position), half_name(half), lengths[l], pick_text(!writes_seen, "a write", "a read"),
+                             signed_text("r", last_offset)));
+            end
           end
         end
       end
@@ -2048,16 +2123,17 @@ module quire_sb_reset_entry_tb;
       r = place_at(start + 10 + 40 * position, position);
       case_r = r;
       case_a_end = edge_of(r);
-      case_label = $sformatf("test_mode, both pins low from cycle r in the %s core cycle of AXI cycle a", position_name(position));
+      case_label = $sformatf("test_mode, both pins low from cycle r in the %s core cycle of AXI cycle a, rst_n changing in the %s half",
+                             position_name(position), half_name(position == FIRST ? FIRST_HALF : SECOND_HALF));
       raise = case_a_end + 3;
       watermark = position == FIRST ? 32'h0001_0001 : 32'h0002_0001;
       start_write(REG_WATERMARK, watermark, raise);
       start_read(REG_TIMEOUT, raise);
+      rst_n_plan[r] = '{level: 1'b0, half: position == FIRST ? FIRST_HALF : SECOND_HALF};
+      rst_n_plan[r + 12] = '{level: 1'b1, half: position == FIRST ? FIRST_HALF : SECOND_HALF};
       wait_cycle(r);
-      rst_n = 1'b0;
       axi_rst_n = 1'b0;
       wait_cycle(r + 12);
-      rst_n = 1'b1;
       axi_rst_n = 1'b1;
       wait_write(r + 40, write_at);
       wait_read(r + 40, read_at);
