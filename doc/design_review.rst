@@ -541,11 +541,9 @@ setup.
        requirements let no port accept a transfer while the logic behind it
        is in reset. The locked bench checks the ready outputs only from the
        fourth AXI edge of the reset.
-     - Fixed in ``quire_sb_wc_eco2`` and the grade: the ready and valid
-       outputs are gated by the synchronizer's second stage, so none is high
-       in AXI cycle a+2 (Reset entry below). The first stage stays out of
-       the logic. ``quire_sb``, ``quire_sb_wc`` and ``quire_sb_wc_eco1`` keep
-       their released layouts and the window (tb/pending).
+     - Fixed in the RTL of every revision: the ready and valid outputs are
+       gated by the synchronizer's second stage, so none is high in AXI cycle
+       a+2 (Reset entry in the RTL, below).
      - reset-entry bench, ``axi_request`` and ``axi_response``
    * - G2
      - medium
@@ -554,14 +552,11 @@ setup.
        ``STORE_COUNT`` is accepted and answered one AXI edge after the core
        domain went into reset. The specification says that the AXI4-Lite
        port accepts no address while the core domain is in reset.
-     - Not fixed in any revision. With ``rst_n`` first sampled low at the end
-       of cycle r, a read at the AXI edge after r+2 gets the reset value when
-       r+2 begins at an AXI edge. Closing it at the port needs a gate that
-       changes the readies between AXI edges, and closing it in the core
-       moves ``dr_valid`` and ``fw_valid`` (R3 below). The interface
-       specification states both phases, and the integration notes tell a
-       parent what to do. Listed as open.
-     - reset-entry bench, ``core_axi``
+     - Fixed in the RTL of every revision: the readies also take the core
+       reset from a synchronizer of their own, whose first stage samples
+       ``rst_n`` at the falling core edge and whose second stage is clocked
+       at the AXI edges (Reset entry in the RTL, below).
+     - reset-entry bench, ``core_axi`` and ``core_register``
    * - G3
      - medium
      - In shift mode the case value on ``scan_en`` reaches every clock gate's
@@ -688,11 +683,10 @@ reset's first cycle as before. It ran nothing.
        registers took their reset (G2). The stated reason for keeping it
        named only a gate on the readies; holding the core registers' reset
        to a mid edge with one register would close it without that gate.
-     - Not fixed. That retiming keeps ``dr_valid`` and ``fw_valid`` high in
-       cycle r+3 in that phase, where every revision has them low and the
-       locked bench checks them, so it would change a port outside the
-       window. The specification now names both ways and why neither is
-       taken, and G2 stays open.
+     - Not taken, for the reason given: it keeps ``dr_valid`` and
+       ``fw_valid`` high in cycle r+3 in that phase, where the locked bench
+       checks them low. G2 is fixed at the readies instead (Reset entry in
+       the RTL, below).
      - reset-entry bench, ``core_axi``
    * - R4
      - low
@@ -715,4 +709,64 @@ The review also noted that the core reset now reaches ``st_ready`` in 605 ps
 (487 ps at 1,150 MHz) instead of a whole cycle. On the ECO's layout the path
 keeps +288.6 ps of setup at SS (runs/23_reset_entry.rst), and sign-off times it
 for the grade.
+
+Reset entry in the RTL
+----------------------
+
+The reset-entry gates then moved into the RTL of every revision, with the
+readies' own synchronizer for the core reset. Its first version sampled
+``rst_n`` at the rising core edges, beside the core's first stage, since
+sign-off's crossing check refuses a second stage on the core synchronizer's
+own first stage. That version, the interface specification's Clocks and
+resets section with Reset entry and Registers, and the requirements were
+reviewed without the rest of the RTL or the layout. The review worked both
+phases of ``axi_clk_en``, resets of three and four cycles, the rise of
+``rst_n``, the two first stages taking the pin at different edges in either
+order, both resets together and one or two cycles apart, ``test_mode``, scan
+shift, and the timing of every term of the gated outputs. It ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 38 28 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Every revision, with cycle r+2 the first core cycle of an AXI cycle:
+       ``rst_n`` falls within the sampling window of the edge at the end of
+       cycle r, the core's first stage takes it there and the readies' first
+       stage one edge later. ``arready`` is set at the AXI edge ending r+1,
+       the readies' gate rises only at the edge ending r+3, and a read taken
+       there returns the reset value of a core register, or a write there
+       is lost after an OKAY.
+     - Fixed: the readies' first stage samples ``rst_n`` at the falling core
+       edge, half a cycle after the core's first stage, so at the AXI edge
+       ending r+1 it has seen the pin that the core's first stage took at
+       the end of r, in every timing of the pin. Both first stages still
+       feed one flip-flop each.
+     - reasoning; the bench drives ``rst_n`` in each half of cycle r, and
+       a simulation cannot place it inside a sampling window
+   * - E2
+     - low
+     - With r+2 the second core cycle of an AXI cycle and the readies' stage
+       taking the pin first, no handshake completes at the end of r+2,
+       which the specification did not allow for.
+     - Fixed in the specification: in that phase the last address is taken
+       at the end of r or of r+2, by the half of cycle r in which ``rst_n``
+       falls.
+     - reset-entry bench, ``core_axi`` and ``core_register``, each half
+   * - E3
+     - low
+     - The specification said that every term of the gated outputs is a
+       register of the output's domain, but ``test_mode`` reaches them
+       through the internal resets.
+     - Fixed in the specification: ``test_mode`` is the one term that is not
+       a register, constant in every mode of operation. The layout flow's
+       constraints leave out its path to the gated outputs, and both
+       signed-off modes hold it by case analysis.
+     - ``test_mode`` run of the reset-entry bench
 

@@ -6,16 +6,14 @@ one core clock at 937.5 MHz and 18 SRAM macros. It sits between the load-store
 unit on its west side and the L1 and fabric on its east side, and is
 configured over AXI4-Lite from the south. These notes give what the parent
 must do for the block to behave as the Quire-SB interface specification
-states. The revisions ``quire_sb``, ``quire_sb_wc``, ``quire_sb_wc_eco1`` and
-``quire_sb_wc_eco2`` share the outline, the pins and their positions, and one
-integration serves all four. Bit 0 of the ``ID`` register tells the base from
-the final drop. ``quire_sb_wc_eco1`` is the final drop after a metal-only
-change and has the same ``ID``: software finds its ``CTRL.COMBINE_OFF`` bit by
-writing it and reading it back. ``quire_sb_wc_eco2`` is ``quire_sb_wc_eco1``
-after a second metal-only change that closes the ready and valid outputs in the
-first cycle of a reset (Resets in mid-traffic, below). The speed grade
-``quire_sb_wc_1150`` has the same outline, pins and pin positions and runs the
-logic of ``quire_sb_wc_eco2`` at 1,150 MHz. Its clocks, budgets and views are
+states. The revisions ``quire_sb``, ``quire_sb_wc`` and ``quire_sb_wc_eco1``
+share the outline, the pins and their positions, and one integration serves
+all three. Bit 0 of the ``ID`` register tells the base from the final drop.
+``quire_sb_wc_eco1`` is the final drop after a metal-only change and has the
+same ``ID``: software finds its ``CTRL.COMBINE_OFF`` bit by writing it and
+reading it back. The speed grade ``quire_sb_wc_1150`` has the same outline,
+pins and pin positions and runs the logic of ``quire_sb_wc_eco1`` at
+1,150 MHz. Its clocks, budgets and views are
 given in the last section.
 
 Drain receiver in the L1
@@ -155,7 +153,7 @@ inputs reach arrive at:
      - 1,402
      - 268.6 to 291.5, 278.9
      - 162.8 to 177.9, 170.1
-   * - ``quire_sb_wc``, ``quire_sb_wc_eco1``, ``quire_sb_wc_eco2``
+   * - ``quire_sb_wc``, ``quire_sb_wc_eco1``
      - 1,518
      - 260.2 to 286.8, 269.8
      - 156.9 to 172.1, 163.7
@@ -192,40 +190,24 @@ Resets in mid-traffic
 Let cycle r be the core cycle at whose end the block first samples ``rst_n``
 low, and AXI cycle a the AXI cycle at whose end it first samples
 ``axi_rst_n`` low. The internal resets are high from cycle r+2 and AXI cycle
-a+2. What the ports do in those cycles depends on the revision:
+a+2, and from those cycles on ``st_ready`` and the AXI4-Lite readies and
+valids are low, so no port accepts a transfer while the logic behind it is in
+reset. A store, lookup or AXI4-Lite access taken before that is dropped with
+the state that the reset clears (interface specification, Reset entry). A
+write to ``ERR_STATUS`` or a counter survives an AXI4-Lite reset, since those
+registers belong to the core domain.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Revision
-     - ``st_ready`` in cycle r+2
-     - AXI4-Lite readies and valids in AXI cycle a+2
-   * - ``quire_sb``, ``quire_sb_wc``, ``quire_sb_wc_eco1``
-     - can be high, and a store taken then is lost
-     - can be high, and an address taken then is never answered
-   * - ``quire_sb_wc_eco2``, ``quire_sb_wc_1150``
-     - low
-     - low
-
-The first three revisions therefore accept a transfer at reset entry. A parent
-of one of them must have no store or AXI4-Lite access in flight when it
-asserts a reset: hold ``st_valid`` low and let every AXI4-Lite transfer finish
-before it drives the pin low. Where that cannot be guaranteed, use
-``quire_sb_wc_eco2``, with ``CTRL.COMBINE_OFF`` set where the base's
-behaviour at the ports is wanted (interface specification, Turning write
-combining off). A write to ``ERR_STATUS`` or a counter survives an AXI4-Lite
-reset, since those registers belong to the core domain.
-
-In every revision the AXI4-Lite port sees the core reset only at AXI edges.
-When cycle r+2 begins at an AXI edge, one AXI4-Lite access can still complete
-at the end of cycle r+3, after the core registers have taken their reset: a
-read of a core register returns its reset value and a write to one is lost,
-though answered OKAY (Quire-SB design review, G2). A parent that resets the
-core domain alone must not access ``ERR_STATUS``, ``OCCUPANCY`` or a counter in
-the two AXI cycles around the fall of ``rst_n``, or must read them again
-afterwards. The configuration registers belong to the AXI4-Lite domain and are
-not affected.
+A core reset alone closes the AXI4-Lite readies no later than the AXI edge
+at which the core registers take their reset, so the last address before it is
+taken at the end of cycle r, r+1 or r+2, by the phase of ``axi_clk_en`` and the
+half of cycle r in which ``rst_n`` falls. That last access is ordered before
+the reset: a read returns the value before it, and a write to a core register
+is overwritten by it. An access offered during the reset waits and is taken
+after it. The readies take the core reset through a synchronizer of their own,
+whose first stage samples ``rst_n`` at the falling edge of ``clk``. A parent
+that resets the core domain alone while software may access it should read
+``ERR_STATUS``, ``OCCUPANCY`` and the counters again after the reset. The
+configuration registers belong to the AXI4-Lite domain and are not affected.
 
 Port timing
 -----------
@@ -328,7 +310,7 @@ clock leaf after the clock tree, and their order is found in the hand-off
 netlist. The base revision's chains hold 617 or 618 flip-flops and the final
 drop's 629 or 630, so a full shift at 100 MHz takes 6.2 us and 6.3 us. In
 ``quire_sb_wc_eco1`` the register of ``CTRL.COMBINE_OFF`` joins chain 8,
-which then holds 630, and ``quire_sb_wc_eco2`` adds no register. The final
+which then holds 630. The final
 drop's 80 spare registers, 79 after the first change, are on no chain. Every
 flip-flop is an inverting scan cell (its scan output is QN), so the parent's
 test program takes each chain's inversions from the netlist.
@@ -451,12 +433,11 @@ its budget in the block's own sign-off.
 Speed grade ``quire_sb_wc_1150``
 --------------------------------
 
-``quire_sb_wc_1150`` is the final drop with ``CTRL.COMBINE_OFF`` and the
-reset-entry change, the RTL of ``quire_sb_wc_eco2``, laid out from RTL for a
-core clock of 1,150 MHz. It has the outline, the pins and the pin positions of
-the other revisions, and software sees the same ``ID`` and ``CTRL`` as in
-``quire_sb_wc_eco2``. Its ports behave cycle for cycle as those of
-``quire_sb_wc_eco2``: one line in,
+``quire_sb_wc_1150`` is the final drop with ``CTRL.COMBINE_OFF``, the RTL of
+``quire_sb_wc_eco1``, laid out from RTL for a core clock of 1,150 MHz. It has
+the outline, the pins and the pin positions of the other revisions, and
+software sees the same ``ID`` and ``CTRL`` as in ``quire_sb_wc_eco1``. Its
+ports behave cycle for cycle as those of ``quire_sb_wc_eco1``: one line in,
 one lookup and one line out per cycle, and the forward return in cycle n+4.
 The parent integrates it as described above, with the clocks, budgets and
 views of this section.

@@ -294,7 +294,37 @@ domain. Registers reset synchronously, because the kit has no scan flip-flop
 with an asynchronous reset, and the clock must run during reset. Control
 registers take the reset. Line data and masks in the port stages are qualified
 by their valid bits and are not reset, except ``fw_mask``, which must read 0
-while ``fw_valid`` is low. ``test_mode`` holds both internal resets inactive.
+while ``fw_valid`` is low. ``test_mode`` holds every internal reset inactive.
+
+A synchronous reset clears a ready register only at the end of the reset's
+first cycle, so ``st_ready`` and the AXI4-Lite readies and valids are their
+registers ANDed with the inverse of their domain's internal reset, and no
+handshake completes in that cycle (interface specification, Reset entry). The
+AXI4-Lite readies are set an AXI edge ahead of their handshake. When the core
+reset's second stage rises at an AXI edge, a ready set at that edge would take
+an address at the next one, after the core registers took their reset. The
+readies therefore also take the core reset from a synchronizer of their own
+(``qsb_axi_edge_sync``), whose first stage samples ``rst_n`` at the falling
+core edge and whose second stage is clocked at the AXI edges. Sampling half a
+cycle after the core's first stage, it has seen at every AXI edge at least
+what the core's second stage takes there, whenever the pin falls. A gate on
+the core's own second stage would change the readies just after a core edge
+between two AXI edges, late for the parent's 1,070 ps. A second stage on the
+core synchronizer's first stage is refused by sign-off's crossing check,
+which lets a first stage feed one flip-flop only, and a second first stage on
+the rising edge can take a pin that falls within its sampling window one edge
+after the core's (Quire-SB design review, E1). The falling-edge stage is an
+SDFL scan cell in a chain of rising-edge cells, where it passes its bit on
+within the shift cycle, and it is kept off a chain's first place, where the
+tester changes ``scan_in`` at the falling edge. The store-in registers keep
+the ungated acceptance, since the reset clears in its first cycle every
+register that a store would set, and a reset term on the enables of the
+1,200-bit input register costs about 165 um2. Apart from ``test_mode``,
+every term of each gated output is a register of its own domain, so the
+outputs still change only just after their own clock's edges. The layout
+flow's constraints leave out the path from ``test_mode`` to the gated outputs,
+and that from ``scan_en`` to the falling-edge stage, which at-speed capture
+has no use for. Both signed-off modes hold those two inputs constant.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +360,10 @@ they share the write address, read address and enables.
 
 The kit ships no usable simulation model of this macro, and the project writes
 its own from the LEF's pins. The macro has a typical view only. The
-constraints derate its delays by 10% in place of the 5% used for cells, and
+constraints derate its delays and its setup checks by 10% in place of the 5%
+used for cells. Its hold checks keep the view's 50 ps, since an early derate
+would make them smaller and a hold check must not be counted below what the
+view gives, and
 every figure below that rests on the macro (read path, bank hold, bank power)
 is an estimate.
 
@@ -1020,17 +1053,13 @@ stops the build. The revision's design description lists the files of the
 copy, so synthesis, equivalence, the benches and sign-off all read the
 patched RTL.
 
-The first such change is ``quire_sb_wc_eco1`` (``CTRL.COMBINE_OFF``, in the
+The change is ``quire_sb_wc_eco1`` (``CTRL.COMBINE_OFF``, in the
 interface specification under Turning write combining off), with the patch
 ``combine_off.patch``. The patch adds the change in blocks under the define
-``QSB_COMBINE_OFF``, so the patched files are byte for byte the RTL of release
-1.3, where these blocks sat in rtl/. Without the define, that RTL compiles to
-what rtl/ now holds, and synthesis of the base, the final drop and the change
-gives byte for byte the netlists of release 1.3. ``make frozen-equivalence``
-proves the change's synthesized netlist equal to release 1.3's RTL. The design
-descriptions of ``quire_sb_wc_eco1``, ``quire_sb_wc_eco2`` and ``quire_sb_wc_1150`` keep the define
-``QSB_COMBINE_OFF``, since the third bench reads it to know that the bit
-exists. Without it the bench holds the bit to read 0 and stores to merge as
+``QSB_COMBINE_OFF``, and without the define the patched files compile to what
+rtl/ holds. The design descriptions of ``quire_sb_wc_eco1`` and
+``quire_sb_wc_1150`` keep the define ``QSB_COMBINE_OFF``, since the third
+bench reads it to know that the bit exists. Without it the bench holds the bit to read 0 and stores to merge as
 before. The ECO stage itself and its patch of the database,
 ``combine_off.tcl``, are in eco/ as well.
 
@@ -1061,14 +1090,15 @@ For ``COMBINE_OFF`` the patch needs a register and five gates:
   by the hold buffers there), and its value comes back through a spare
   inverter;
 - the store-in register that records a lookup in flight at acceptance
-  (``stage_lookup_q``), whose next state is ORed with the bit, so that a
-  store accepted while the bit is 1 is held out of merging as if a lookup
-  were in flight. Its data come from the port compare at acceptance, with
-  about 12 ps to spare at placement, but not from the path into the banks'
-  write pins, the drop's worst. The OR is a spare NAND2 of the compare's
-  inverse and the register's inverted output, which takes the place of the
-  inverter that now drives the register, so the path keeps its number of
-  gates and gains only the wire to the nearest island;
+  (``stage_lookup_q``), whose next state at an acceptance is ORed with the
+  bit, so that a store accepted while the bit is 1 is held out of merging as
+  if a lookup were in flight. Its data come from the port compare at
+  acceptance, but not from the path into the banks' write pins, the drop's
+  worst. The synthesized register is driven by an inverter of its whole hold
+  multiplexer, so the OR is a spare AO21 of the bit and the multiplexer's
+  acceptance term after that inverter. ORing the bit into the inverter's
+  input would also set the register between acceptances, which equivalence
+  refuses;
 - read data bit 1, whose value for ``CTRL`` is ORed in through an AND2 of the
   two terms that already select ``CTRL`` for read data bit 0 and an AO21.
 
@@ -1081,43 +1111,13 @@ patch by equivalence of the final netlist with the synthesized
 ``quire_sb_wc_eco1`` netlist, and holds the base layers, ports, pins, pin
 order, outline and the M8 and M9 wiring to ``quire_sb_wc``'s final database.
 
-The second change, ``quire_sb_wc_eco2``, closes the ready and valid outputs in
-the first cycle of a reset (interface specification, Reset entry). Its patch,
-``reset_entry.patch``, is applied to the copy after ``combine_off.patch``, and
-its ECO stage starts from ``quire_sb_wc_eco1``'s final database, so the chain
-of changes keeps the final drop's placement. In the RTL each of
-``st_ready``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-``s_axi_bvalid`` and ``s_axi_rvalid`` becomes its register ANDed with the
-inverse of its domain's internal reset, and the handshakes inside the block
-take the gated value. No register is added. On the database the patch
-(``reset_entry.tcl``) needs five gates:
-
-- an OR2 of ``ready_q``'s inverted output and the core domain's internal reset
-  in front of the INVx2 that drives ``st_ready`` and the two acceptance terms,
-  near the port in the west, so that inverter keeps its drive;
-- two OR2 likewise in front of the inverters that drive the write readies and
-  the read ready with their handshake terms, from the AXI4-Lite domain's
-  internal reset, in the island by the CSR block;
-- a NOR2 of the register's inverted output and that reset for each of the
-  ``s_axi_bvalid`` and ``s_axi_rvalid`` port buffers, since the RTL keeps the
-  ungated registers in their own next states.
-
-The internal reset is the synchronizer's second stage ANDed with the inverse
-of ``test_mode``, a register output in each domain, so every gated output
-still changes only just after an edge of its own clock. A gate in the
-handshake terms changes a register's next state only while its domain's reset
-is high, when the register takes its reset value anyway, so the final netlist
-stays equal to the patched RTL's. The layout flow's constraints leave out the
-path from ``test_mode`` to the gated outputs, which both signed-off modes hold
-constant (``QSB_GATED_OUTPUTS``), only for the revisions that have the gates.
-
 Speed grade
 -----------
 
 ``quire_sb_wc_1150`` is the final drop with ``CTRL.COMBINE_OFF`` at
 1,150 MHz (869.565 ps), one eighth of the next compute unit's HBM3E pin rate
-of 9.2 Gb/s. Its RTL is exactly that of ``quire_sb_wc_eco2``, the final drop's
-RTL with both metal-only changes' patches applied, but it is laid out from that
+of 9.2 Gb/s. Its RTL is exactly that of ``quire_sb_wc_eco1``, the final drop's
+RTL with the metal-only change's patch applied, but it is laid out from that
 RTL in the final drop's outline, with its pins, banks, spare islands and clock
 trunk. Every port keeps its cycle behaviour: one line in, one lookup and one
 line out per cycle, and the forward return in cycle n+4. The neighbours run on
@@ -1350,9 +1350,8 @@ further steps cost more than they gained, and detailed routing brought them to
 the 40 ps of the 937.5 MHz revisions.
 
 No class needs an RTL change, so the grade has none of its own. Its RTL files
-were those of ``quire_sb_wc_eco1`` up to release 1.4 and are now those of
-``quire_sb_wc_eco2``, which the locked benches, the third bench and the
-reset-entry bench pass. Its own synthesized netlist is proven equal to that
+are those of ``quire_sb_wc_eco1``, which the locked benches, the third bench
+and the reset-entry bench pass. Its own synthesized netlist is proven equal to that
 RTL, and sign-off runs the benches on it again.
 
 Closure
@@ -1525,11 +1524,8 @@ A fourth bench, ``quire_sb_reset_entry_tb``, covers the cycles around the fall
 and rise of each reset pin (interface specification, Reset entry), written
 from that section alone. It drives every port in every cycle around the fall,
 with the pin sampled in each phase of ``axi_clk_en``, and checks in every run
-that no AXI4-Lite output changes at a core edge between AXI edges.
-``quire_sb_wc_eco2`` and the grade pass it and count it in sign-off. The
-earlier revisions keep the window that they were released with, so they fail
-three of its runs, at the edges that tb/pending gives, and ``make
-reset-entry`` holds every revision to that list.
+that no AXI4-Lite output changes at a core edge between AXI edges. Every
+revision counts it in sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -1549,8 +1545,18 @@ reset-entry`` holds every revision to that list.
        in which ``st_ready`` is high.
    * - ``core_axi``
      - A read of ``STORE_COUNT``, a write of it and a write of ``TIMEOUT``
-       around ``rst_n``'s fall in both phases, as the two cases of the
-       section state.
+       planned at the last AXI edge that may take an address before the core
+       registers' reset, the edge before it and the one after it, in both
+       phases: no address taken until the first AXI cycle from q+3, and a
+       write that waited lands.
+   * - ``core_register``
+     - A write of ``STORE_COUNT`` and a read of ``STORE_COUNT`` or
+       ``ERR_STATUS`` offered at every AXI edge around ``rst_n``'s fall, in
+       both phases, with ``rst_n`` low for three and four cycles: no ready
+       high and no address taken from the AXI edge after the core registers
+       take their reset until the first AXI cycle from q+3, every handshake
+       answered, read values as the section gives, and the first write taken
+       after the reset read back.
    * - ``axi_request``
      - ``axi_rst_n`` falling in both core cycles of an AXI cycle, with AW, W
        and AR first seen at each edge from a-2 to a+3, with a write response
@@ -1564,8 +1570,8 @@ reset-entry`` holds every revision to that list.
 The sign-off command runs the first bench on the RTL and the netlists, with
 coverage and mutants, which also count the other benches except at a
 release. ``make bench`` runs the first with the revision's extra benches,
-and CI runs the extra benches and ``make reset-entry`` beside the sign-off
-command's run of the first. A surviving mutant gets a better test. The project's own scripts
+and CI runs the extra benches beside the sign-off command's run of the
+first. A surviving mutant gets a better test. The project's own scripts
 cover a scan shift simulation through every chain, a short four-state
 simulation in which no control output is unknown after reset, the floorplan
 and scan targets (utilization, keep-outs, pin sides, macro orientation,
@@ -1694,7 +1700,8 @@ outline of 95.31 x 190.62 um that 44% gives are the figures for the limits.
 
 Release 1.1 changed the final drop's merge logic after the freeze, for its
 area (Final drop, and the review rows M1 to M8 in the Quire-SB design
-review). The base revision's synthesized netlist is still proved equal to
-the frozen RTL (``make frozen-equivalence``), and it is byte for byte the
-netlist of release 1.0.
+review). The reset-entry change (Clocks, resets and modes) changed the RTL of
+every revision after release 1.4, and each revision was laid out again from
+it. ``make frozen-equivalence`` proves the base's and the final drop's
+synthesized netlists equal to the RTL that they were laid out from.
 
