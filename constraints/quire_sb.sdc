@@ -156,13 +156,6 @@ if {$mode eq "flow"} {
   # constant in both signed-off modes, so that path is never timed there, and the
   # flow must not try to meet the output budgets through it.
   set_false_path -from [get_ports test_mode] -to [get_ports {st_ready s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
-
-  # The falling-edge first stage of the readies' reset synchronizer would have to
-  # take scan_en half a cycle after the edge that its budget counts from. It holds
-  # an asynchronous pin's value, so at-speed capture has no use for it, and scan_en
-  # is a constant in both signed-off modes.
-  set falling_stage [get_cells -filter "ref_name =~ SDFL* || ref_name =~ DFFLQN*" *]
-  set_false_path -from [get_ports scan_en] -to [get_pins -of_objects $falling_stage -filter "direction == input"]
 }
 
 # In shift mode the tester drives and samples every port on the test clock, with
@@ -184,3 +177,8 @@ if {$mode eq "shift"} {
 # cycle of each other, and drop the hold check that has no meaning for them.
 set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# The AXI4-Lite readies' synchronizer samples rst_n half a core cycle after the
+# core's and must see every fall that the core's sees, so the pin must reach both
+# first stages within a quarter of the core period.
+set_max_delay -ignore_clock_latency [expr {$core_period / 4}] -from [get_ports rst_n]

@@ -194,8 +194,9 @@ What each reset does alone:
   the counters and the error status. ``st_ready`` is low, ``dr_valid`` and
   ``fw_valid`` are low, and lookups, credits and acknowledgments are ignored,
   from the cycles that Reset entry gives.
-  The AXI4-Lite port accepts no address while the core domain is in reset,
-  and the configuration registers (``CTRL``, ``WATERMARK``, ``TIMEOUT``) keep
+  The AXI4-Lite port accepts no address from the AXI edge after the one at
+  which the core registers take their reset until the reset ends, and the
+  configuration registers (``CTRL``, ``WATERMARK``, ``TIMEOUT``) keep
   their values.
 - ``axi_rst_n`` low resets the AXI4-Lite slave and the configuration
   registers to their reset values. A transfer in progress is dropped: no
@@ -268,13 +269,14 @@ AXI4-Lite register is held in reset; a shorter AXI cycle before that would
 take the AXI4-Lite inputs in less than their budget.
 
 The AXI4-Lite port and the core reset. The AXI4-Lite port takes no address
-while the core registers are in reset. ``s_axi_awready``, ``s_axi_wready`` and
+from the AXI edge after the one at which the core registers take their reset
+values until the core reset ends. ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are low in every AXI cycle that begins at or after the first
 AXI edge after the falling core edge at which the readies' synchronizer first
 samples ``rst_n`` low, until the core reset ends. That falling edge lies in
 cycle r+1 at the latest, half a cycle after the core's synchronizer took the
-pin at the end of cycle r, so the readies close at the AXI edge where the core
-registers enter their reset or before it:
+pin at the end of cycle r, so the readies close no later than the AXI edge at
+the end of cycle r+2, where the core registers take their reset values:
 
 - Cycle r+2 is the first core cycle of an AXI cycle. The readies are low from
   that AXI cycle on, and the last address is taken at the end of cycle r+1.
@@ -285,13 +287,16 @@ registers enter their reset or before it:
   may be taken either way.
 
 In every case that last handshake is ordered before the reset. A read gets the
-value that its register held before the reset, and a write to a core register
-(``ERR_STATUS`` or a counter) lands no later than the reset's first cycle and
-is overwritten by the reset, so the register reads as if the write had landed
-just before it. An address offered during the core reset waits. With cycle q the
-cycle at whose end ``rst_n`` is first sampled high, the internal core reset is
-low from cycle q+2, the readies can be high again from the first AXI cycle
-that starts in cycle q+3 or later, and a write taken then lands as usual.
+value that its register held before the reset. A write to a core register
+(``ERR_STATUS`` or a counter) lands one core cycle after its AXI edge, at the
+end of cycle r+1, r+2 or r+3, and the reset, which holds the core registers for
+at least two cycles from the end of cycle r+2, overwrites it, so the register
+reads as if the write had landed just before the reset. An address offered
+during the core reset waits. With cycle q the cycle at whose end ``rst_n`` is
+first sampled high, the internal core reset is low from cycle q+2. The readies
+are low until the first AXI edge at or after the end of cycle q+2, and in the
+AXI cycle that begins there they are high when AW and W (or AR) are valid at
+that edge and no response is pending. A write taken then lands as usual.
 
 Store in
 --------

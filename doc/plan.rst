@@ -313,18 +313,20 @@ between two AXI edges, late for the parent's 1,070 ps. A second stage on the
 core synchronizer's first stage is refused by sign-off's crossing check,
 which lets a first stage feed one flip-flop only, and a second first stage on
 the rising edge can take a pin that falls within its sampling window one edge
-after the core's (Quire-SB design review, E1). The falling-edge stage is an
-SDFL scan cell in a chain of rising-edge cells, where it passes its bit on
-within the shift cycle, and it is kept off a chain's first place, where the
-tester changes ``scan_in`` at the falling edge. The store-in registers keep
+after the core's (Quire-SB design review, E1). The order holds only while
+``rst_n`` reaches both first stages at nearly the same time, so the
+constraints bound the pin to a quarter of the core period (design review,
+E5). The falling-edge stage stays off the scan chains. Between rising-edge
+cells it would pass its bit on within the shift cycle and lose its
+neighbour's captured value, and it holds nothing but the pin's value, which
+its second stage captures in test. The store-in registers keep
 the ungated acceptance, since the reset clears in its first cycle every
 register that a store would set, and a reset term on the enables of the
 1,200-bit input register costs about 165 um2. Apart from ``test_mode``,
 every term of each gated output is a register of its own domain, so the
 outputs still change only just after their own clock's edges. The layout
 flow's constraints leave out the path from ``test_mode`` to the gated outputs,
-and that from ``scan_en`` to the falling-edge stage, which at-speed capture
-has no use for. Both signed-off modes hold those two inputs constant.
+which both signed-off modes hold constant.
 
 .. list-table::
    :header-rows: 1

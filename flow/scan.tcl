@@ -35,9 +35,8 @@ proc scan_is_tie {inst} {
 }
 
 # Swap
-# Every flip-flop becomes the LVT scan cell of its edge and drive strength (SDFH, or
-# SDFL for the one falling-edge synchronizer stage), under its own name, with its scan
-# enable on scan_en. Clock gates that synthesis inferred have their test enable
+# Every flip-flop becomes the LVT SDFH of its drive strength, under its own name, with
+# its scan enable on scan_en. Clock gates that synthesis inferred have their test enable
 # tied low; it goes to scan_en too, so that shift reaches the registers behind them.
 proc scan_swap_flops {} {
   set db [ord::get_db]
@@ -47,8 +46,8 @@ proc scan_swap_flops {} {
   set counts {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_\w+$} $master -> edge drive]} continue
-    set twin [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_L"]
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_\w+$} $master -> drive]} continue
+    set twin [$db findMaster "SDFHx${drive}_ASAP7_75t_L"]
     if {$twin eq "NULL"} { error "scan: $master has no scan twin" }
     set name [$inst getName]
     set nets {}
@@ -114,7 +113,7 @@ proc scan_first_stages {ports} {
   set block [ord::get_db_block]
   set found {}
   foreach inst [$block getInsts] {
-    if {![string match SDF\[HL\]* [[$inst getMaster] getName]] || [scan_is_spare $inst]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [scan_is_spare $inst]} continue
     set net [scan_net_of $inst D]
     for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
       lassign [scan_driver $net] kind driver
@@ -153,16 +152,6 @@ proc scan_end_off_first_stages {chain order first_stages} {
   return [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 }
 
-# A falling-edge scan cell passes the bit that it takes within the same shift cycle, so
-# it is kept off a chain's first place, where the tester's scan_in changes at that same
-# falling edge.
-proc scan_falling_off_start {order} {
-  if {[llength $order] > 1 && [string match SDFL* [[[lindex $order 0] getMaster] getName]]} {
-    return [concat [list [lindex $order 1] [lindex $order 0]] [lrange $order 2 end]]
-  }
-  return $order
-}
-
 # Stitch
 # The flip-flops are cut by x into 16 stripes of equal count. Each chain climbs the
 # western half of its stripe and comes down the eastern half, so that both ends lie by
@@ -172,7 +161,7 @@ proc scan_stitch_chains {} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {![string match SDF\[HL\]* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     lappend flops [list $x $y $inst]
   }
@@ -192,7 +181,7 @@ proc scan_stitch_chains {} {
     set down [lsort -integer -decreasing -index 1 [lrange $stripe $middle end]]
     set order [lmap entry [concat $up $down] { lindex $entry 2 }]
 
-    set order [scan_falling_off_start [scan_end_off_first_stages $chain $order $first_stages]]
+    set order [scan_end_off_first_stages $chain $order $first_stages]
 
     set port [$block findBTerm "scan_in\[$chain\]"]
     lassign [scan_port_buffer $port] buffer source
@@ -260,7 +249,7 @@ proc scan_walk_clock {net} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    if {[string match SDF\[HL\]* [$master getName]]} {
+    if {[string match SDFH* [$master getName]]} {
       if {[scan_is_spare $inst]} continue
       if {[[$iterm getMTerm] getName] eq "CLK"} { lappend flops [list flop $inst] }
     } else {
@@ -273,7 +262,7 @@ proc scan_walk_clock {net} {
       set inst [lindex $group $index 1]
       set group [lreplace $group $index $index]
       set ::scan_walk_at [$inst getLocation]
-      if {[string match SDF\[HL\]* [[$inst getMaster] getName]]} {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
         lappend ::scan_walk_order $inst
         continue
       }
@@ -323,7 +312,7 @@ proc scan_restitch_by_leaf {} {
 
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDF\[HL\]* [[$inst getMaster] getName]] && ![scan_is_spare $inst]} { lappend flops $inst }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![scan_is_spare $inst]} { lappend flops $inst }
   }
   set total [llength $flops]
   if {[llength $::scan_walk_order] != $total} {
@@ -354,7 +343,7 @@ proc scan_restitch_by_leaf {} {
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set from [expr {$chain * $total / $scan_chains}]
     set to [expr {($chain + 1) * $total / $scan_chains - 1}]
-    set order [scan_falling_off_start [scan_end_off_first_stages $chain [lrange $::scan_walk_order $from $to] $first_stages]]
+    set order [scan_end_off_first_stages $chain [lrange $::scan_walk_order $from $to] $first_stages]
     lassign [[lindex $order 0] getLocation] first_x
     lassign [[lindex $order end] getLocation] last_x
     lappend pieces [list [expr {($first_x + $last_x) / 2}] $order]

@@ -93,9 +93,9 @@ module quire_sb
 
   // core reset
   // The AXI4-Lite readies are set an AXI edge ahead of their handshake, so they take the core reset
-  // through a synchronizer of their own, whose first stage samples rst_n at the same core edges as the
-  // core's and whose second stage is clocked at the AXI edges. Where rst_n falls within the first
-  // stages' sampling window the two can take it one core edge apart.
+  // through a synchronizer of their own. Its first stage samples rst_n at the falling core edge, half a
+  // cycle after the core's, and its second stage at the AXI edges, so at each AXI edge it has seen at
+  // least what the core's second stage takes there.
   logic core_reset_n_sync;
   logic core_reset_n_axi;
   logic core_reset;

@@ -391,9 +391,8 @@ def run(args, report):
                  f"({len(south_bad)} off, {len(clashes)} too near)")
 
     # Scan chains
-    flops = {name for name, value in design.components.items() if re.match(r"SDF[HL]", value[0])}
+    flops = {name for name, value in design.components.items() if re.match(r"SDFH", value[0])}
     plain = [name for name, value in design.components.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", value[0])]
-    report.check(not plain, f"every flip-flop is a scan flip-flop ({len(plain)} are not, such as {plain[:3]})")
     pin_net = {}
     for net, connections in design.nets.items():
         for inst, pin in connections:
@@ -424,6 +423,15 @@ def run(args, report):
                 return False
             net = pin_net.get((source[0], "A"))
         return False
+
+    # A falling-edge synchronizer first stage stays off the chains. Between rising-edge
+    # cells it would pass its bit on within the shift cycle and lose its neighbour's
+    # captured value, and it holds nothing but an asynchronous pin's value.
+    falling = [name for name in plain if design.components[name][0].startswith("DFFLQN") and first_stage(name)]
+    plain = [name for name in plain if name not in falling]
+    report.check(not plain, f"every flip-flop is a scan flip-flop ({len(plain)} are not, such as {plain[:3]})")
+    if falling:
+        report.note(f"falling-edge synchronizer first stages off the chains: {', '.join(falling)}")
 
     # Repair may put buffers, delay cells and pairs of inverters into a chain; a
     # chain's net is followed through them.

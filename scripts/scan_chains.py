@@ -28,16 +28,12 @@ def reach(design, net):
 
 
 def trace(design, chain):
-    """Scan cells of a chain, the shift cycles that it takes and its inversions.
-
-    A falling-edge cell (SDFL) between rising-edge ones passes its bit on within the
-    same shift cycle, so it adds no cycle to the chain's length in the simulation."""
     port_in, port_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
     if port_in not in design.port_nets or port_out not in design.port_nets:
         raise Unreadable(f"chain {chain}: no port {port_in} or {port_out}")
     end = design.port_nets[port_out]
     nets = reach(design, design.port_nets[port_in])
-    length, cycles, inversions, seen = 0, 0, 0, set()
+    length, inversions, seen = 0, 0, set()
     while True:
         loads = [(instance, nets[net]) for net in nets for instance, pin in design.loads.get(net, [])
                  if pin == "SI" and design.instances[instance][0].startswith("SDF")]
@@ -48,7 +44,6 @@ def trace(design, chain):
             raise Unreadable(f"chain {chain}: loops back to {flop}")
         seen.add(flop)
         length += 1
-        cycles += 0 if design.instances[flop][0].startswith("SDFL") else 1
         inversions += parity + 1
         out = design.net_of(flop, "QN")
         if out is None:
@@ -56,7 +51,7 @@ def trace(design, chain):
         nets = reach(design, out)
     if end not in nets or length == 0:
         raise Unreadable(f"chain {chain}: stops after {length} flip-flops, short of {port_out}")
-    return length, cycles, inversions + nets[end]
+    return length, inversions + nets[end]
 
 
 def read_stitch(path):
@@ -92,9 +87,9 @@ def main():
         return 1
     wrong = [chain for chain in range(CHAINS) if chains[chain][0] != stitched[chain]]
     with open(args.out, "w") as out:
-        for chain, (length, cycles, inversions) in enumerate(chains):
-            out.write(f"{chain} {cycles} {inversions % 2}\n")
-            print(f"chain {chain:2d}: {length} flip-flops, {cycles} shift cycles, {inversions} inversions")
+        for chain, (length, inversions) in enumerate(chains):
+            out.write(f"{chain} {length} {inversions % 2}\n")
+            print(f"chain {chain:2d}: {length} flip-flops, {inversions} inversions")
     if wrong:
         print(f"FAIL  chains {wrong} differ in length from the stitching report")
         return 1
