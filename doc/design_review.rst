@@ -770,3 +770,83 @@ shift, and the timing of every term of the gated outputs. It ran nothing.
        signed-off modes hold it by case analysis.
      - ``test_mode`` run of the reset-entry bench
 
+The falling-edge version was reviewed again in the same way, with the same
+texts and the scan and mode settings of the layout. The review worked every
+timing of the pin's fall and rise against both clock edges, metastability of
+either first stage, both phases, resets of three and four cycles, both resets
+together and apart, a short high pulse between two resets, ``test_mode``, scan
+shift and capture, the terms and edges of every gated output, and the store-in
+acceptance in the reset's first cycle. It found the earlier case closed in
+every timing, given E5. It ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 38 28 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E4
+     - medium
+     - The falling-edge stage was an SDFL scan cell between two rising-edge
+       cells of a chain. It takes its neighbour's new value half a cycle
+       after each shift edge, so it adds no shift cycle, it can never be
+       loaded apart from that neighbour, and the neighbour's captured value
+       is overwritten before it is shifted on, which loses that register's
+       input cone from scan test.
+     - Fixed: the stage stays a plain falling-edge flip-flop off the chains.
+       It holds only the asynchronous pin's value, which its second stage
+       captures in test. The floorplan check allows a flip-flop off the
+       chains for a falling-edge synchronizer first stage alone, and names
+       it.
+     - own floorplan check; scan-shift simulation
+   * - E5
+     - medium
+     - The half-cycle order holds only while ``rst_n`` reaches the readies'
+       first stage less than about 400 ps after the core's. Nothing bounded
+       the difference.
+     - Fixed in the constraints: ``rst_n`` must reach both first stages
+       within a quarter of the core period (267 ps, 217 ps in the grade),
+       timed at sign-off.
+     - ``slack`` at sign-off, functional mode
+   * - E6
+     - medium
+     - With r+2 the second core cycle of an AXI cycle and ``rst_n`` falling in
+       the second half of cycle r, a write is taken at the end of cycle r+2,
+       in the reset's first cycle, while What each reset does alone said that
+       the port accepts no address while the core domain is in reset.
+     - Fixed in the specification, which states the rule that the block keeps
+       in every timing: no address from the AXI edge after the one at which
+       the core registers take their reset. No AXI edge can close earlier
+       in that case, since the pin is sampled at that very edge.
+     - reset-entry bench, ``core_axi`` and ``core_register``
+   * - E7
+     - low
+     - The specification said that the last write lands no later than the
+       reset's first cycle; a write taken at the end of r+2 lands at the end
+       of r+3.
+     - Fixed in the specification, with the landing edges and the two cycles
+       of reset that cover them.
+     - ``core_register``
+   * - E8
+     - low
+     - The return of the readies after the reset was given as "can be high",
+       which a bench cannot check.
+     - Fixed in the specification: low until the first AXI edge at or after
+       the end of cycle q+2, and high in the AXI cycle after it when a
+       request is valid and no response is pending.
+     - ``core_axi`` and ``core_register`` check that nothing is taken earlier
+   * - E9
+     - low
+     - The top module's comment described the rising-edge version.
+     - Fixed.
+     - text
+   * - E10
+     - low
+     - The flow's exception for ``scan_en`` to the falling-edge stage chose
+       cells by type and could match nothing.
+     - Taken out with the stage's scan cell.
+     - text
+
