@@ -209,12 +209,12 @@ flow-equivalence: flow-place flow-rtl-equivalence
 # The RTL of a laid-out revision against that revision's synthesized netlist of
 # today, as in the first proof above, so that with that proof the RTL of today,
 # read with the revision's defines, is shown to be what was laid out. The base and
-# the final drop are held to the RTL of 6597bb3, which carries the reset-entry
+# the final drop are held to the RTL of 53ea3cd, which carries the reset-entry
 # change. The metal-only change reads a patched copy of the final drop's RTL, which
 # the proof of its own RTL to synthesis covers. The frozen files come from the
 # repository's history.
-FROZEN_COMMIT_quire_sb := 6597bb3
-FROZEN_COMMIT_quire_sb_wc := 6597bb3
+FROZEN_COMMIT_quire_sb := 53ea3cd
+FROZEN_COMMIT_quire_sb_wc := 53ea3cd
 FROZEN_REVISIONS := quire_sb quire_sb_wc
 FROZEN_DIR := build/frozen_equivalence
 .PHONY: flow-frozen-equivalence $(addprefix flow-frozen-,$(FROZEN_REVISIONS))
