@@ -1096,11 +1096,11 @@ For ``COMBINE_OFF`` the patch needs a register and five gates:
   bit, so that a store accepted while the bit is 1 is held out of merging as
   if a lookup were in flight. Its data come from the port compare at
   acceptance, but not from the path into the banks' write pins, the drop's
-  worst. The synthesized register is driven by an inverter of its whole hold
-  multiplexer, so the OR is a spare AO21 of the bit and the multiplexer's
-  acceptance term after that inverter. ORing the bit into the inverter's
-  input would also set the register between acceptances, which equivalence
-  refuses;
+  worst. The register is clocked through a clock gate that the acceptance
+  opens, so the OR is a spare OR2 of its data input and the bit. Where
+  synthesis keeps a hold multiplexer instead, the bit must be ORed into the
+  acceptance term alone, since ORing it into the whole next state would set
+  the register between acceptances, which equivalence refuses;
 - read data bit 1, whose value for ``CTRL`` is ORed in through an AND2 of the
   two terms that already select ``CTRL`` for read data bit 0 and an AO21.
 
