@@ -138,8 +138,8 @@ banks are clocked about 35 ps ahead of the registers at SS and 22 ps at FF
 (Quire-SB implementation plan, Clock schedule), which the parent does not see,
 since no port reaches a bank without a register. Measured from the clock pin
 without the parent's driver by the project's clock-tree check on the layouts
-of release 1.3, the registers that the ``st_``, ``lk_``, ``ack_`` and ``dr_``
-inputs reach arrive at:
+of run 57, and of run 58 for ``quire_sb_wc_eco1``, the registers that the
+``st_``, ``lk_``, ``ack_`` and ``dr_`` inputs reach arrive at:
 
 .. list-table::
    :header-rows: 1
@@ -151,12 +151,12 @@ inputs reach arrive at:
      - FF (ps), registers' mean
    * - ``quire_sb``
      - 1,402
-     - 268.6 to 291.5, 278.9
-     - 162.8 to 177.9, 170.1
+     - 256.6 to 288.2, 277.1
+     - 155.5 to 177.1, 169.0
    * - ``quire_sb_wc``, ``quire_sb_wc_eco1``
      - 1,518
-     - 260.2 to 286.8, 269.8
-     - 156.9 to 172.1, 163.7
+     - 259.3 to 285.2, 276.7 (276.6 in ``quire_sb_wc_eco1``)
+     - 157.4 to 174.4, 167.6
 
 Their mean lies within 2 ps of the mean of all the block's registers, against
 which the port budgets count.
@@ -307,13 +307,14 @@ Scan and modes
 
 There are 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 clock leaf after the clock tree, and their order is found in the hand-off
-netlist. The base revision's chains hold 617 or 618 flip-flops and the final
-drop's 629 or 630, so a full shift at 100 MHz takes 6.2 us and 6.3 us. In
-``quire_sb_wc_eco1`` the register of ``CTRL.COMBINE_OFF`` joins chain 8,
-which then holds 630. The final
-drop's 80 spare registers, 79 after the first change, are on no chain. Every
-flip-flop is an inverting scan cell (its scan output is QN), so the parent's
-test program takes each chain's inversions from the netlist.
+netlist. In run 57 the base revision's chains hold 617 or 618 flip-flops and
+the final drop's 629 or 630, so a full shift at 100 MHz takes 6.2 us and
+6.3 us. In ``quire_sb_wc_eco1`` (run 58) the register of ``CTRL.COMBINE_OFF``
+joins chain 9, which then holds 630. The first stage of the readies' reset
+synchronizer, which samples at the falling edge, is on no chain, and neither
+are the final drop's 80 spare registers, 79 after the first change. Every
+flip-flop on a chain is an inverting scan cell (its scan output is QN), so the
+parent's test program takes each chain's inversions from the netlist.
 ``test_mode`` high holds both internal resets inactive, so that a reset input
 cannot disturb the chains. The shift view ``quire_sb_shift.sdc`` holds
 ``scan_en`` at 1 on the port. A standalone timer then passes no rising edge of
@@ -377,8 +378,10 @@ against ``clk`` as well, because the AXI4-Lite registers are clocked by
 ``clk`` through their gate. The parent applies them at the edges of its AXI
 clock, every other core cycle. Inputs that the block does not read, the two
 response bits tied low, and ``scan_en`` and ``test_mode``, which functional
-mode holds low, have no arcs. ``rst_n`` and ``axi_rst_n`` have a setup arc
-only, from their bound of one core period. The insertion delay is on ``clk``
+mode holds low, have no arcs. ``rst_n`` and ``axi_rst_n`` have setup arcs
+only, from their bounds of a quarter and one core period, and ``rst_n`` has a
+second one against the falling edge of ``clk``, at which the readies' reset
+synchronizer takes it. The insertion delay is on ``clk``
 as its clock-tree path.
 
 The kit's extraction rules describe a single RC corner, so the three SPEF
@@ -401,34 +404,36 @@ drop's logic meets the ports. A lookup at the port stops a merge that is
 written to the banks in the same cycle, and a store's line and wave are
 compared with the open entries and the lookups in its acceptance cycle. The
 setup arcs at SS of the worst bit are therefore longer in the final drop than
-in the base. In release 1.2 they are, for ``quire_sb_wc`` and
-``quire_sb_wc_eco1``: ``lk_addr`` 151 and 181 ps (base -111 ps), ``lk_wave``
-150 and 150 ps (-99 ps), ``st_addr`` 144 and 185 ps (-92 ps) and ``st_wave``
-112 and 148 ps (-111 ps). The ``lk_`` arcs end at the banks' write-mask and
-address pins. The metal-only change lengthens the arcs into the store-in
-register that records a lookup in flight (``st_addr``, ``st_wave`` and
-``lk_addr``, by 30 to 41 ps), and those of ``s_axi_araddr`` from 308 to
-381 ps and of ``s_axi_wstrb`` to 14 ps, through the new read and write
-terms. All stay well within the 430 ps budget of the west ports, which leaves
-637 ps before the edge, and the 1,070 ps of the AXI4-Lite ports. Every other
-arc differs by less than about 100 ps between the base and the final drop,
-from the different placement and tree, and not at all between the final drop
-and its change. The parent must time each revision with its own views.
+in the base. In the views of run 57, and of run 58 for ``quire_sb_wc_eco1``,
+they are for ``quire_sb_wc`` and ``quire_sb_wc_eco1``: ``lk_addr`` 147.1 and
+147.1 ps (base -90.9 ps), ``lk_wave`` 126.5 and 126.7 ps (-60.3 ps),
+``st_addr`` 121.4 and 151.6 ps (-76.8 ps) and ``st_wave`` 92.5 and 125.8 ps
+(-95.2 ps). The ``lk_`` arcs end at the banks' write-mask and address pins.
+The metal-only change lengthens the arcs into the store-in register that
+records a lookup in flight, those of ``st_addr`` and ``st_wave`` by 30 and
+33 ps at the worst bit and by up to 47 ps on other bits, and that of one
+``lk_addr`` bit by 6.5 ps. Through the new write term it lengthens the setup arc
+of ``s_axi_wstrb`` from -16.7 to 13.2 ps and that of ``s_axi_wdata[1]`` by
+36 ps, to -56.8 ps, and through the new read term those of several
+``s_axi_araddr`` bits by 9 ps, below the group's worst bit of 359.2 ps. All
+stay well within the 430 ps budget of the west ports, which leaves 637 ps
+before the edge, and the 1,070 ps of the AXI4-Lite ports. The worst bit of
+every other port differs by at most 123 ps between the base and the final
+drop (the clock-to-output arc of ``dr_valid``, 905.8 and 783.2 ps at SS), from
+the different placement and tree. Between the final drop and its change the
+hold arc of ``s_axi_wdata[1]`` grows by 11 ps and every other arc moves by
+3.1 ps or less. The parent must time each revision with its own views.
 
-Release 1.3 clocks the base's banks early and repairs hold with delay cells
-and about half as many cells, so some arcs moved against release 1.2.
-``scripts/view_arcs.py`` gives the worst bit of each port group. In the base
-at SS the ``st_`` setup arc grew by 31 ps (``st_valid``, 149 ps) and the
-``lk_`` setup arc shrank by 33 ps (``lk_valid``, 44 ps). The clock-to-output
-arcs of ``st_ready``, ``dr_`` and ``s_axi_`` grew by 12 to 21 ps, and the hold
-arcs grew by up to 16 ps at SS and 12 ps at FF (``ack_id``, ``scan_in``,
-``dr_credit``), because repair now stops nearer the margin that the
-constraints' minimum delay of 0 sets. In the final drop and its change the
-hold arcs shrank instead (``dr_credit`` by 40 ps and ``ack_id`` by 34 ps at
-SS, 18 and 15 ps at FF), the setup arcs of ``dr_credit`` and ``ack_valid``
-grew by 48 and 26 ps at SS, the ``lk_`` setup arc by 10 ps (21 ps in the
-change) and the ``fw_`` clock-to-output arc shrank by 17 ps. Each still meets
-its budget in the block's own sign-off.
+``scripts/view_arcs.py`` gives the worst bit of each port group. At SS in the
+views of run 57 the ``st_`` setup arc is 168.6 ps in the base (``st_valid``)
+and 121.4 ps in the final drop (``st_addr[13]``), and the ``lk_`` setup arc
+45.0 ps (``lk_mask[18]``) and 147.1 ps (``lk_addr[22]``). The clock-to-output
+arcs reach 935.7 and 875.1 ps at ``st_ready``, 905.8 and 810.7 ps on ``dr_``
+and 800.7 and 888.0 ps on ``s_axi_``. The longest hold arcs are those of the
+``st_`` and ``lk_`` masks, 229.6 ps at SS and 139.5 ps at FF in the base and
+230.3 and 138.6 ps in the final drop. Those of ``ack_id``, ``scan_in`` and
+``dr_credit`` lie between 159 and 185 ps at SS and between 110 and 123 ps at
+FF in both revisions. Each arc meets its budget in the block's own sign-off.
 
 Speed grade ``quire_sb_wc_1150``
 --------------------------------
@@ -443,13 +448,9 @@ The parent integrates it as described above, with the clocks, budgets and
 views of this section.
 
 The arcs, latencies and power below were measured on the grade's layout of
-release 1.4 (run 44). The grade has since been laid out again with the
-reset-entry change (run 50, runs/23_reset_entry.rst), which gives 283.0 ps of
-insertion and 33.3 ps of skew at SS (171.2 and 21.3 ps at FF) in the
-project's clock-tree check, 166.4 mW at the workload, and hold at FF of
-+10.8 ps, under the +11.4 ps that the grade aims at. Its views come from
-``make views REVISION=quire_sb_wc_1150``, which built and checked them on that
-layout, and the parent times the grade with those.
+run 57. Its views come from ``make views REVISION=quire_sb_wc_1150``, which
+built and checked them on that layout, and the parent times the grade with
+those.
 
 Clocks
 ~~~~~~
@@ -544,13 +545,13 @@ Timing arcs
 ``build/quire_sb_wc_1150/views/`` under the same file names as the other
 revisions' views. Their check against the layout passes, including the
 abstract held to the base's, where 0 of 3,924 signal pins differ. The grade's
-scan chains are stitched at its own layout: chains 1 and 4 hold 630
-flip-flops and the other 14 hold 629, so the test program takes the order and
-the inversions from the grade's netlist.
+scan chains are stitched at its own layout: in run 57 chains 2, 7 and 14 hold
+630 flip-flops and the other 13 hold 629, so the test program takes the order
+and the inversions from the grade's netlist.
 
 The table gives the input setup and clock-to-output arcs that moved most
-against the final drop's views of release 1.3, as the worst bit of each port
-group. It was made with release 1.3's views of ``quire_sb_wc`` in
+against the final drop's views, as the worst bit of each port group in the
+views of run 57. It was made with the views of ``quire_sb_wc`` in
 ``build/quire_sb_wc/views/`` by
 
 ::
@@ -566,58 +567,65 @@ group. It was made with release 1.3's views of ``quire_sb_wc`` in
      - Worst bit in the grade at SS
      - SS, ``quire_sb_wc`` / grade (ps)
      - FF, ``quire_sb_wc`` / grade (ps)
-   * - ``s_axi_`` setup
-     - ``s_axi_araddr[9]``
-     - 333.5 / 242.7
-     - 128.4 / 97.4
    * - ``st_`` clock to output
      - ``st_ready``
-     - 775.8 / 712.0
-     - 391.1 / 357.8
+     - 875.1 / 834.5
+     - 429.6 / 410.4
    * - ``st_`` setup
-     - ``st_valid``
-     - 154.1 / 100.0
-     - 54.9 / 44.1
-   * - ``dr_`` clock to output
-     - ``dr_data[185]``
-     - 835.7 / 787.4
-     - 408.4 / 409.9
+     - ``st_addr[26]``
+     - 121.4 / 83.6
+     - 47.7 / 39.8
    * - ``lk_`` setup
-     - ``lk_addr[10]``
-     - 166.0 / 135.5
-     - 97.9 / 99.2
-   * - ``scan_in`` setup
-     - ``scan_in[4]``
-     - −15.5 / 7.7
-     - −44.9 / −28.4
-   * - ``fw_`` clock to output
-     - ``fw_data[924]``
-     - 827.4 / 848.4
-     - 403.8 / 420.4
+     - ``lk_addr[29]``
+     - 147.1 / 109.9
+     - 98.3 / 87.3
+   * - ``s_axi_`` setup
+     - ``s_axi_araddr[8]``
+     - 359.3 / 327.9
+     - 141.8 / 142.8
+   * - ``dr_`` setup
+     - ``dr_credit``
+     - −111.4 / −135.7
+     - −85.8 / −89.4
+   * - ``dr_`` clock to output
+     - ``dr_id[1]``
+     - 810.7 / 791.2
+     - 405.6 / 393.4
+   * - ``s_axi_`` clock to output
+     - ``s_axi_wready``
+     - 888.0 / 869.8
+     - 434.8 / 424.1
+   * - ``scan_out`` clock to output
+     - ``scan_out[13]``
+     - 896.6 / 878.4
+     - 453.1 / 445.4
 
 Each figure is the worst bit of its group in that view, which need not be the
 same bit in both revisions or at both corners. The script takes the largest
 value of each table, so the clock-to-output figures are those at the views'
 largest load of 92 fF, not at the 4 and 8 fF of the budgets. Every other
-input setup and clock-to-output arc moved by 13 ps or less at both corners,
-and the hold arcs by up to 26 ps at SS and 11 ps at FF. Most arcs are shorter
-in the grade, as synthesis and repair worked to the shorter period. The
-``scan_in`` setup and ``fw_`` clock-to-output arcs are 23 and 21 ps longer at
-SS. The input setup arcs stay well within the budgets, which leave 519 ps
-before the edge at the west ports and 867 ps at the AXI4-Lite ports. The
-flow's report by path class gives the grade 15.5 ps of setup slack at SS on
-the ``lk_`` port paths into the mask banks' write pins, its worst path, and
-144.2 ps on the ``st_`` and ``fw_`` outputs. Sign-off's worst setup slack at
-SS is +18.4 ps, on the same ``lk_`` path, and its worst hold slack at FF is
-+13.0 ps in functional mode and +12.3 ps in shift mode (run 44). The parent times the grade with its own views, not
-with those of the final drop.
+input setup and clock-to-output arc moved by 13.1 ps or less at both corners,
+and the hold arcs by up to 18.5 ps at SS and 7.8 ps at FF. Most arcs are
+shorter in the grade, as synthesis and repair worked to the shorter period.
+The ``ack_`` setup and ``fw_`` clock-to-output arcs are 13.1 and 10.1 ps
+longer at SS. The input setup arcs stay well within the budgets, which leave
+519 ps before the edge at the west ports and 867 ps at the AXI4-Lite ports. In
+run 57 the flow's report by path class gives the grade 37.4 ps of setup slack
+at SS on its worst path, from ``lk_addr`` into the drain selection's
+eligibility registers, 40.4 ps on the ``lk_`` port paths into the mask banks'
+write pins and 137.7 ps on the ``st_`` and ``fw_`` outputs. Sign-off's worst
+setup slack at SS is +37.6 ps, on the same ``lk_addr`` path, and its worst
+hold slack at FF is +13.1 ps in functional mode and +11.2 ps in shift mode
+(run 57). The shift-mode figure misses the +11.4 ps that the grade aims at by
+0.2 ps. The parent times the grade with its own views, not with those of the
+final drop.
 
 Clock latency
 ~~~~~~~~~~~~~
 
 The views carry the insertion delay from ``clk`` to the earliest and the
 latest sink as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-of ``clk``. For the rising edge they are:
+of ``clk``. For the rising edge they are, in the views of run 57:
 
 .. list-table::
    :header-rows: 1
@@ -627,31 +635,32 @@ of ``clk``. For the rising edge they are:
      - ``quire_sb_wc`` (ps)
      - ``quire_sb_wc_1150`` (ps)
    * - SS
-     - 242.7 to 288.7
-     - 230.4 to 283.9
+     - 238.4 to 288.6
+     - 244.2 to 284.1
    * - TT
-     - 184.0 to 215.1
-     - 173.5 to 212.2
+     - 178.2 to 216.6
+     - 182.0 to 211.9
    * - FF
-     - 149.8 to 173.3
-     - 140.6 to 173.2
+     - 144.5 to 177.0
+     - 146.1 to 173.0
 
-The falling edge's arcs are up to 14 ps longer in the grade, and the view
+The falling edge's arcs are up to 15 ps longer in the grade, and the view
 check prints the larger of the two as the insertion delay on ``clk``
-(298.1 ps at SS). The project's clock-tree check on the grade's layout gives
-283.9 ps of insertion and 40.4 ps of skew over all sinks at SS, and 173.2 and
-26.0 ps at FF, within the 350 ps and 80 ps of Clocks and resets. The
-port registers' 1,518 clock pins arrive at 255.4 to 283.9 ps at SS (mean
-272.9 ps) and 151.6 to 173.2 ps at FF (mean 165.6 ps), 5.0 and 3.3 ps after
-the mean of all the block's registers. The banks stay on the tree as in the
-final drop, 8.7 ps before the registers' mean at SS.
+(299.0 ps at SS). The project's clock-tree check on the grade's layout of
+run 57 gives 284.1 ps of insertion and 24.0 ps of skew over all sinks at SS,
+and 173.0 and 21.1 ps at FF, within the 350 ps and 80 ps of Clocks and
+resets. The port registers' 1,518 clock pins arrive at 261.4 to 283.0 ps at SS
+(mean 273.5 ps) and 154.5 to 169.3 ps at FF (mean 164.2 ps), 0.4 ps before
+and 0.7 ps after the mean of all the block's registers. The banks stay on the
+tree as in the final drop, with their mean 4.1 ps after the registers' mean at
+SS.
 
 Power at 1,150 MHz
 ~~~~~~~~~~~~~~~~~~
 
 Each bank draws 1.2 mW at full rate at 937.5 MHz and 1.2 × 1150 / 937.5 =
 1.472 mW at the grade's clock, so the 18 banks count 26.5 mW, about 42 mA at
-0.63 V. Power at the workload at TT is 166.8 mW, of which sign-off counts
-134.4 mW in the banks, against 135.9 mW and 110.1 mW for the final drop. Static
-IR drop on the worst rail is 2.26% of the supply (VDD, 15.8 mV), held to the
-same 3% inside the block.
+0.63 V. In the sign-off of run 57, power at the workload at TT is 167.2 mW,
+of which 134.4 mW is counted in the banks, against 135.8 mW and 110.1 mW for
+the final drop. Static IR drop on the worst rail is 2.26% of the supply (VDD,
+15.8 mV), held to the same 3% inside the block.
