@@ -91,3 +91,26 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 50,23_reset_entry,"global route, quire_sb_wc_1150",14.4,0.0,10.0,11,not routed,8260.1,60610
 50,23_reset_entry,"detailed route (extracted), quire_sb_wc_1150",31.4,0.0,13.2,11,0,8273.0,60831
 51,23_reset_entry,"routed hold repair, quire_sb_wc_1150, bank inputs to 18 ps",30.3,not read,14.0,11,not read,not read,not read
+52,24_reset_entry_rtl,"global placement, quire_sb_wc, second stage of the readies on the core synchronizer's first stage",not read,-2439.7,-8.3,not run,not routed,not read,not read
+53,24_reset_entry_rtl,"global placement, quire_sb, rising-edge readies' synchronizer",60.7,0.0,-8.2,not run,not routed,7033.0,48861
+53,24_reset_entry_rtl,"detailed route (extracted), quire_sb",101.8,0.0,8.8,12,0,7374.3,53071
+53,24_reset_entry_rtl,"global placement, quire_sb_wc, rising-edge readies' synchronizer",-87.3,-433.8,-8.3,not run,not routed,7693.4,54382
+53,24_reset_entry_rtl,"detailed route (extracted), quire_sb_wc",122.9,0.0,13.8,66,0,8191.7,59595
+53,24_reset_entry_rtl,"global placement, quire_sb_wc_1150, rising-edge readies' synchronizer",-171.3,-126735.6,-8.5,not run,not routed,7826.0,55168
+53,24_reset_entry_rtl,"detailed route (extracted), quire_sb_wc_1150",60.1,0.0,14.0,5,0,8378.0,61307
+54,24_reset_entry_rtl,"ECO, quire_sb_wc_eco1 on run 53, first mapping (equivalence refused stage_lookup_q)",not read,not read,not read,66,not read,8191.7,59595
+55,24_reset_entry_rtl,"ECO, quire_sb_wc_eco1 on run 53, second mapping (frozen 8 of 8, equivalence 6 of 6)",122.9,0.0,13.8,66,0,8191.7,59595
+56,24_reset_entry_rtl,"detailed route (extracted), quire_sb_wc, falling-edge stage as a scan cell, scratch checkout",-31.5,-31.5,12.1,45,0,8170.0,59309
+57,24_reset_entry_rtl,"global placement, quire_sb",53.2,0.0,-10.4,not run,not routed,6922.6,47495
+57,24_reset_entry_rtl,"clock tree, quire_sb",59.2,0.0,10.0,not run,not routed,7301.2,51441
+57,24_reset_entry_rtl,"global route, quire_sb",51.2,0.0,10.0,9,not routed,7353.6,51905
+57,24_reset_entry_rtl,"detailed route (extracted), quire_sb",56.5,0.0,13.0,9,0,7370.2,52189
+57,24_reset_entry_rtl,"global placement, quire_sb_wc",-16.9,-126.1,-10.7,not run,not routed,7505.9,52568
+57,24_reset_entry_rtl,"clock tree, quire_sb_wc",86.2,0.0,9.8,not run,not routed,7948.5,56902
+57,24_reset_entry_rtl,"global route, quire_sb_wc",93.1,0.0,10.0,45,not routed,7968.2,57542
+57,24_reset_entry_rtl,"detailed route (extracted), quire_sb_wc",109.7,0.0,12.7,45,0,7984.7,57824
+57,24_reset_entry_rtl,"global placement, quire_sb_wc_1150",-191.0,-141973.3,-10.6,not run,not routed,7622.0,53142
+57,24_reset_entry_rtl,"clock tree, quire_sb_wc_1150",21.2,0.0,10.0,not run,not routed,8080.8,58284
+57,24_reset_entry_rtl,"global route, quire_sb_wc_1150",28.7,0.0,10.2,16,not routed,8141.3,59236
+57,24_reset_entry_rtl,"detailed route (extracted), quire_sb_wc_1150",37.4,0.0,13.4,16,0,8157.0,59505
+58,24_reset_entry_rtl,"ECO, quire_sb_wc_eco1 on run 57 (frozen 8 of 8, equivalence 6 of 6)",104.0,0.0,12.7,45,0,7984.7,57824
