@@ -10,22 +10,79 @@ and compares the final layouts' pins with the base's.
 Since release 1.4
 -----------------
 
-Release 1.5 will hold all five revisions and has not been run. Since release
-1.4, ``quire_sb_wc_eco2`` closes the ready and valid outputs in the first
-cycle of a reset by a second metal-only change on ``quire_sb_wc_eco1``'s
-layout, and the grade takes the same change from RTL and was laid out again
-(runs/23_reset_entry.rst). Each was judged by one whole sign-off run with the
-own checks on the same layout, outside a release:
+No release has been made since release 1.4. The reset-entry fixes are now in
+the RTL of every revision: no handshake completes in the first cycle of either
+reset, and the AXI4-Lite port takes no address from the AXI edge after the core
+registers take their reset until it ends (interface specification, Reset
+entry). The banks' setup checks are derated by 10%. ``quire_sb``,
+``quire_sb_wc`` and the grade were laid out again from RTL (run 57), and
+``quire_sb_wc_eco1`` is the ``COMBINE_OFF`` ECO mapped again onto the new
+final drop (run 58). The second metal-only change, ``quire_sb_wc_eco2``, is no
+longer built. Each revision was judged by one whole sign-off run with
+``--record`` and the own checks on the same layout, one after the other at the
+flow's 8 threads (runs/24_reset_entry_rtl.rst)::
 
-- ``quire_sb_wc_eco2`` (run 48): SIGNOFF PASS, 30 passed, own checks 9 of 9,
-  frozen 8 of 8, equiv 6 of 6, faults 3 of 3; setup +62.5 ps at SS, hold
-  +13.2 ps at FF in both modes, 135.9 mW, IR drop 1.85%.
-- ``quire_sb_wc_1150`` (run 50): SIGNOFF PASS, 28 passed, own checks 9 of 9;
-  setup +32.6 ps at SS, hold +10.8 ps at FF in both modes, under the grade's
-  target of +11.4 ps (listed in tb/pending), 166.4 mW, IR drop 2.26%.
+    quire_sb: layout and views built, SIGNOFF PASS, own checks 7 passed, 0 failed
+    quire_sb_wc: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    quire_sb_wc_eco1: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    quire_sb_wc_1150: layout and views built, SIGNOFF PASS, own checks 7 passed, 1 failed
+    pins final quire_sb_wc: passed
+    pins final quire_sb_wc_1150: passed
+    pins final quire_sb_wc_eco1: passed
 
-The three released revisions keep release 1.4's layouts byte for byte and
-fail the reset-entry bench at the edges that tb/pending lists.
+    SIGNOFF PASS quire_sb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS quire_sb_wc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS quire_sb_wc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS quire_sb_wc_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The grade's failed own check is the hold census, on one hold buffer that the
+routed repair put on the ``test_mode`` input, which no signed-off mode times
+(tb/pending). Every figure below is from those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - ``quire_sb``
+     - ``quire_sb_wc``
+     - ``quire_sb_wc_eco1``
+     - ``quire_sb_wc_1150``
+   * - Worst setup at SS / hold at FF
+     - +63.9 / +8.9 ps
+     - +114.0 / +3.4 ps
+     - +111.5 / +3.3 ps
+     - +37.6 / +11.2 ps
+   * - Power at the workload, TT
+     - 129.0 mW
+     - 135.8 mW
+     - 135.8 mW
+     - 167.2 mW
+   * - Static IR drop, worst rail
+     - 1.78%
+     - 1.85%
+     - 1.85%
+     - 2.26%
+   * - Cell area at sign-off
+     - 7,197 um2
+     - 7,812 um2
+     - 7,812 um2
+     - 7,984 um2
+   * - Insertion / skew at SS (own check)
+     - 290.4 / 59.6 ps
+     - 288.6 / 33.7 ps
+     - 288.6 / 33.7 ps
+     - 284.1 / 24.0 ps
+   * - SLVT share, hold cells
+     - 0.6%, 2,836
+     - 6.5%, 3,549
+     - 6.5%, 3,549
+     - 11.9%, 3,625
+   * - Utilization, logic / with spares
+     - 44.3%
+     - 47.6 / 48.37%
+     - the final drop's
+     - 47.9 / 48.65%
 
 Release 1.4
 -----------
@@ -222,15 +279,13 @@ Layout
 ~~~~~~
 
 - Global route leaves overflowing gcell edges, all with free tracks, and
-  detailed routing ends with no violation in every revision: 20 in the base
-  (release 1.2: 6), 57 in the final drop (38) and 7 in the speed grade. Each
-  edge is one track over, on the horizontal layer over the west bank column,
-  where only M6 crosses the banks. In the released revisions the east-west
-  demand there equals release 1.2's, but 25 and 36 more of its wires run on
-  M6 (``scripts/route_crossings.py``, runs/21_clock_schedule.rst). The grade
-  routes M6 at an adjustment of 0.15, which took its count from 43 to 7 (11 in
-  its layout of run 50); the released revisions keep the stock 0.25 so that
-  their layouts stay release 1.3's. All three stand in tb/pending.
+  detailed routing ends with no violation in every revision: 9 in the base,
+  45 in the final drop and 16 in the speed grade on run 57's layouts (20, 57
+  and 7 in release 1.4). Nearly every edge is one track over, on the
+  horizontal layer over the west bank column, where only M6 crosses the
+  banks (``scripts/route_crossings.py``, runs/21_clock_schedule.rst). The
+  grade routes M6 at an adjustment of 0.15; the base and the final drop keep
+  the stock 0.25 of their earlier layouts. All three stand in tb/pending.
 - The input-port registers are not clocked early. Three ways of doing so at
   the tree (runs 33 to 36) saved at most 3% of the hold cells and cost up to
   88 ps of skew.
@@ -247,12 +302,16 @@ Layout
   takes about 10 to 15 minutes a revision.
 - The 80 spare registers hang on the core clock tree, so they add sinks and
   clock power, and are on no scan chain until a change uses one.
-- The metal-only change costs the store-in register's acceptance compare
-  59 ps, which is why the final drop still repairs setup to 75 ps.
-- The grade's utilization with spares is 49.35% in run 50 (49.0003% in
-  release 1.4), above the 49.0% that the plan allows the final drop. The
-  grade's limits ask only for the figure, so the floorplan check reports it
-  for the grade and holds the final drop to the bound.
+- The final drop still repairs setup to 75 ps, the margin that the first
+  metal-only change's OR on the store-in acceptance compare was given.
+- The grade's utilization with spares is 48.65% in run 57, against the
+  49.0% that the plan allows the final drop. The grade's limits ask only for
+  the figure, so the floorplan check reports it for the grade and holds the
+  final drop to the bound.
+- The store-in registers are now clocked through gates that the acceptance
+  opens, which delays their capture clock, and the input-port hold at FF is
+  +3.4 ps at sign-off in the final drop (+8.9 ps in the base, in shift mode),
+  where the flow's own extraction reads +12.7 ps. Sign-off's bound is met.
 
 Function and verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,23 +337,23 @@ Function and verification
   took 492 s, past the five-minute limit, and was run once. Its
   write-combining configuration takes about 235 s.
 - The extra benches are compiled without C++ optimisation.
-- ``quire_sb``, ``quire_sb_wc`` and ``quire_sb_wc_eco1`` accept a store in
-  the first cycle of a core reset and an AXI4-Lite handshake in the first AXI
-  cycle of an AXI4-Lite reset, which is then lost or never answered
-  (doc/design_review.rst, G1). They keep their released layouts, and
-  ``quire_sb`` has no spare cells for a metal-only change. The reset-entry
-  bench fails them at those edges, as their rows in tb/pending list, and the
-  integration notes tell a parent to have no access in flight when it asserts
-  a reset. ``quire_sb_wc_eco2`` and the grade close both windows.
-- In every revision, when the core reset's first cycle begins at an AXI edge,
-  one AXI4-Lite access can still complete at the next AXI edge after the
-  core registers took their reset (G2, R3). Closing it needs either a gate
-  that changes the readies between AXI edges or moving ``dr_valid`` and
-  ``fw_valid`` by a cycle in that phase, and neither was taken. The
-  specification states the case and the reset-entry bench checks it.
-- The grade's hold at FF is +10.8 ps against its target of +11.4 ps, on
-  eight write-mask pins of one data bank that the routed hold repair sees at
-  +14.0 ps and cannot delay without their setup (tb/pending).
+- The AXI4-Lite readies' reset synchronizer samples ``rst_n`` at the falling
+  edge so that it leads the core's by half a cycle. No simulation can place
+  the pin inside a sampling window, so that order rests on the design review
+  (E1, E5) and on the constraint that bounds the pin's delay to both first
+  stages. Its falling-edge first stage is the one flip-flop off the scan
+  chains. With cycle r+2 the second core cycle of an AXI cycle, one address
+  can still be taken at the edge at which the core registers take their
+  reset, since the pin is sampled at that very edge; the write is then
+  overwritten by the reset.
+- The grade's hold at FF is +11.2 ps in shift mode against its target of
+  +11.4 ps (functional mode +13.1 ps), from the ``s_axi_wdata[0]`` port to a
+  data input that a flip-flop in shift does not capture (tb/pending).
+- The grade's hold census fails on one hold buffer on the ``test_mode`` input
+  that serves no hold path of a signed-off mode; a flow-mode exception for
+  hold from ``test_mode`` would keep repair off it (tb/pending).
+- ``scripts/view_arcs.py`` reads the rising-edge arcs only, so the falling-edge
+  setup arc of ``rst_n`` is not in its tables.
 - A write to ``ERR_STATUS`` or a counter over an AXI4-Lite reset, and a
   restart of ``axi_clk_en`` or a reset pulse shorter than three cycles, are
   rules for the parent (R1, R2, R4) that no bench drives.
@@ -303,9 +362,5 @@ Function and verification
   the census's shift sessions set the value on the flip-flops' scan enables;
   the hand-off shift SDC keeps it on the port, and the integration notes say
   how a parent can time shift mode.
-- CI's coverage and mutants run on ``quire_sb_wc_eco2``'s RTL, whose files the
+- CI's coverage and mutants run on ``quire_sb_wc_eco1``'s RTL, whose files the
   grade shares. CI runs only the lock, design and bench checks on the grade.
-- The layout flow's own report on ``quire_sb_wc_eco2`` times the constraints
-  that came with ``quire_sb_wc_eco1``'s database, in which ``test_mode`` still
-  reaches the gated outputs, so its worst setup is not read. Sign-off times
-  the two signed-off modes.
