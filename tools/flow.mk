@@ -119,14 +119,31 @@ flow-grt: flow-cts
 	    REPORT_PARASITICS=global_routing REPORT_OUT=$(abspath $(ROUTE_DIR)/global) > /dev/null)
 	@cat $(ROUTE_DIR)/global/overflow.txt $(ROUTE_DIR)/global/summary.txt
 
-# Detailed route and filler cells
+# Detailed route, the routed hold repair and filler cells. The speed grade then
+# takes a hold repair in shift mode on its routed layout (flow/mode_hold_eco.tcl,
+# three sessions: find, repair, check), between the routed hold repair and the
+# filler cells.
+MODE_HOLD_REVISIONS := quire_sb_wc_1150
+MODE_HOLD := $(filter $(REVISION),$(MODE_HOLD_REVISIONS))
+HOLD_ECO_ODB := $(if $(MODE_HOLD),5_2_route_flow.odb,5_2_route.odb)
 flow-route: flow-grt
 	$(call stage,5_2_route,$(RESULTS)/5_1_grt.odb flow/config.mk,$(RESULTS)/5_2_route_unrepaired.odb, \
 	  $(ORFS) do-5_2_route && mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb)
-	$(call stage,5_2_hold_eco,$(RESULTS)/5_2_route_unrepaired.odb flow/hold_eco.tcl flow/config.mk $(SDC),$(RESULTS)/5_2_route.odb, \
+	$(call stage,5_2_hold_eco,$(RESULTS)/5_2_route_unrepaired.odb flow/hold_eco.tcl flow/config.mk $(SDC),$(RESULTS)/$(HOLD_ECO_ODB), \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_hold_eco > $(LOGS)/5_2_hold_eco.out 2>&1 \
-	  || { tail -20 $(LOGS)/5_2_hold_eco.out; exit 1; })
+	  || { tail -20 $(LOGS)/5_2_hold_eco.out; exit 1; } \
+	  $(if $(MODE_HOLD),&& mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_flow.odb))
 	@grep -h "^hold_eco:" $(LOGS)/5_2_hold_eco.out || true
+ifneq ($(MODE_HOLD),)
+	$(call stage,5_2_mode_hold,$(RESULTS)/5_2_route_flow.odb flow/mode_hold_eco.tcl $(SDC),$(RESULTS)/5_2_route.odb, \
+	  rm -f $(LOGS)/5_2_mode_hold.out && \
+	  for step in find repair check; do \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/mode_hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_mode_hold_$$step \
+	      MODE_HOLD_STEP=$$step >> $(LOGS)/5_2_mode_hold.out 2>&1 \
+	    || { rm -f $(RESULTS)/5_2_route.odb; tail -20 $(LOGS)/5_2_mode_hold.out; exit 1; }; \
+	  done)
+	@grep -h "^mode_hold_eco:" $(LOGS)/5_2_mode_hold.out || true
+endif
 	$(call stage,5_3_fillcell,$(RESULTS)/5_2_route.odb,$(RESULTS)/5_route.odb, \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
