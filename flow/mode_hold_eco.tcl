@@ -16,17 +16,19 @@
 #           are taken out, and each endpoint found gets one delay cell in front of
 #           it, sized to its shortfall, where setup at SS keeps its 40 ps; the
 #           touched nets are routed again
-#   check   shift mode at FF on the result, extracted: fails below the target
+#   check   shift mode at FF on the result, extracted: fails below the target and
+#           the difference from sign-off's timing
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(MODE_HOLD_STEP)
 if {$step ni {find repair check}} { error "mode_hold_eco: unknown step $step" }
 
-# The grade's target for hold at FF in every mode, and the margin past it that covers
-# the difference between this timer's figure and sign-off's: this session read 1.2 to
-# 1.3 ps more than sign-off at the worst shift-mode endpoint, on run 57's layout and
-# on the result of this repair (run 59).
+# The grade's target for hold at FF in every mode. This session read 1.2 to 1.3 ps
+# more than sign-off at the worst shift-mode endpoint, on run 57's layout and on the
+# result of this repair (run 59), so the check asks for 1.5 ps past the target, and
+# repair aims at 2 ps past it.
 set target 11.4
+set gap 1.5
 set margin 2.0
 set endpoint_file $::env(RESULTS_DIR)/mode_hold_endpoints.tsv
 
@@ -100,10 +102,11 @@ if {$step eq "find" || $step eq "check"} {
     }
     close $file
     puts [format "mode_hold_eco: find, %d endpoints under %.1f ps" [llength $paths] [expr {$target + $margin}]]
-  } elseif {$worst_slack < $target} {
-    error [format "mode_hold_eco: check, hold in shift mode at FF %.2f ps is under the target of %.1f ps" $worst_slack $target]
+  } elseif {$worst_slack < $target + $gap} {
+    error [format "mode_hold_eco: check, hold in shift mode at FF %.2f ps is under the target of %.1f ps and %.1f ps" \
+      $worst_slack $target $gap]
   } else {
-    puts [format "mode_hold_eco: check, hold in shift mode at FF meets the target of %.1f ps" $target]
+    puts [format "mode_hold_eco: check, hold in shift mode at FF meets the target of %.1f ps and %.1f ps" $target $gap]
   }
   exit
 }
