@@ -147,6 +147,25 @@ endif
 	$(call stage,5_3_fillcell,$(RESULTS)/5_2_route.odb,$(RESULTS)/5_route.odb, \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# The bad case of that stage's check, outside the build: the stage's input, the
+# routed layout before the repair, on which sign-off read +11.2 ps in shift mode at
+# FF (run 57), checked in a folder of its own, must fail the check.
+MODE_HOLD_BAD := $(BUILD)/mode_hold_bad
+MODE_HOLD_BAD_ORFS = $(subst WORK_HOME=$(FLOW_WORK),WORK_HOME=$(abspath $(MODE_HOLD_BAD)),$(ORFS))
+MODE_HOLD_BAD_RESULTS = $(abspath $(MODE_HOLD_BAD))/results/asap7/quire_sb/base
+.PHONY: mode-hold-bad
+mode-hold-bad: flow-route
+	@rm -rf $(MODE_HOLD_BAD) && mkdir -p $(MODE_HOLD_BAD_RESULTS)
+	@cp $(RESULTS)/5_2_route_flow.odb $(MODE_HOLD_BAD_RESULTS)/5_2_route.odb
+	@if $(MODE_HOLD_BAD_ORFS) run RUN_SCRIPT=$(abspath flow/mode_hold_eco.tcl) RUN_LOG_NAME_STEM=check \
+	  MODE_HOLD_STEP=check > $(MODE_HOLD_BAD)/check.log 2>&1; then \
+	  echo "mode-hold-bad: the check passed the bad case, which it must not"; exit 1; \
+	elif grep -q "mode_hold_eco: check, hold in shift mode at FF .* is under the target" $(MODE_HOLD_BAD)/check.log; then \
+	  grep -h "mode_hold_eco: check" $(MODE_HOLD_BAD)/check.log; echo "mode-hold-bad: the check fails as it must"; \
+	else \
+	  tail -20 $(MODE_HOLD_BAD)/check.log; echo "mode-hold-bad: the check failed, but not by the target"; exit 1; \
+	fi
+
 # Metal-only change: the patch on the start revision's final database, in the
 # router's session, written as this revision's filled database. Its log and the
 # spares used, nets routed again and the router's markers go to build/REVISION/eco.
