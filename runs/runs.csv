@@ -114,3 +114,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 57,24_reset_entry_rtl,"global route, quire_sb_wc_1150",28.7,0.0,10.2,16,not routed,8141.3,59236
 57,24_reset_entry_rtl,"detailed route (extracted), quire_sb_wc_1150",37.4,0.0,13.4,16,0,8157.0,59505
 58,24_reset_entry_rtl,"ECO, quire_sb_wc_eco1 on run 57 (frozen 8 of 8, equivalence 6 of 6)",104.0,0.0,12.7,45,0,7984.7,57824
+59,25_grade_shift_hold,"shift-mode hold repair on run 57's route (extracted), quire_sb_wc_1150",37.4,0.0,13.4,16,0,8157.1,59507

@@ -40,19 +40,19 @@ quire_sb_wc_1150,bench_forward_latency_cycles,4
 quire_sb_wc_1150,bench_lookups_per_kcycle,1000
 quire_sb_wc_1150,bench_merged_stores,261
 quire_sb_wc_1150,bench_store_lines_per_kcycle,1000
-quire_sb_wc_1150,cell_area_um2,7984.14
+quire_sb_wc_1150,cell_area_um2,7984.26
 quire_sb_wc_1150,core_area_um2,18168
 quire_sb_wc_1150,die_area_um2,18790.3
 quire_sb_wc_1150,excepted_endpoints,16
 quire_sb_wc_1150,exceptions,7
-quire_sb_wc_1150,hold_slack_ns,0.011191
+quire_sb_wc_1150,hold_slack_ns,0.011996
 quire_sb_wc_1150,max_delays_ns,1.08696
 quire_sb_wc_1150,period_ns,0.869565
 quire_sb_wc_1150,power_mw,167.191
 quire_sb_wc_1150,setup_slack_ns,0.03757
 quire_sb_wc_1150,synth_cells,38474
 quire_sb_wc_1150,timed_endpoints,52515
-quire_sb_wc_1150,wire_length_um,522263
+quire_sb_wc_1150,wire_length_um,522269
 quire_sb_wc_eco1,bench_drain_lines_per_kcycle,1000
 quire_sb_wc_eco1,bench_forward_latency_cycles,4
 quire_sb_wc_eco1,bench_lookups_per_kcycle,1000
