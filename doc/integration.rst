@@ -448,7 +448,7 @@ The parent integrates it as described above, with the clocks, budgets and
 views of this section.
 
 The arcs, latencies and power below were measured on the grade's layout of
-run 57. Its views come from ``make views REVISION=quire_sb_wc_1150``, which
+run 59. Its views come from ``make views REVISION=quire_sb_wc_1150``, which
 built and checked them on that layout, and the parent times the grade with
 those.
 
@@ -545,13 +545,13 @@ Timing arcs
 ``build/quire_sb_wc_1150/views/`` under the same file names as the other
 revisions' views. Their check against the layout passes, including the
 abstract held to the base's, where 0 of 3,924 signal pins differ. The grade's
-scan chains are stitched at its own layout: in run 57 chains 2, 7 and 14 hold
+scan chains are stitched at its own layout: in run 59 chains 2, 7 and 14 hold
 630 flip-flops and the other 13 hold 629, so the test program takes the order
 and the inversions from the grade's netlist.
 
 The table gives the input setup and clock-to-output arcs that moved most
 against the final drop's views, as the worst bit of each port group in the
-views of run 57. It was made with the views of ``quire_sb_wc`` in
+views of run 59 (the final drop's: run 57). It was made with the views of ``quire_sb_wc`` in
 ``build/quire_sb_wc/views/`` by
 
 ::
@@ -581,8 +581,8 @@ views of run 57. It was made with the views of ``quire_sb_wc`` in
      - 98.3 / 87.3
    * - ``s_axi_`` setup
      - ``s_axi_araddr[8]``
-     - 359.3 / 327.9
-     - 141.8 / 142.8
+     - 359.3 / 327.6
+     - 141.8 / 142.7
    * - ``dr_`` setup
      - ``dr_credit``
      - −111.4 / −135.7
@@ -593,8 +593,8 @@ views of run 57. It was made with the views of ``quire_sb_wc`` in
      - 405.6 / 393.4
    * - ``s_axi_`` clock to output
      - ``s_axi_wready``
-     - 888.0 / 869.8
-     - 434.8 / 424.1
+     - 888.0 / 870.1
+     - 434.8 / 424.3
    * - ``scan_out`` clock to output
      - ``scan_out[13]``
      - 896.6 / 878.4
@@ -610,22 +610,22 @@ shorter in the grade, as synthesis and repair worked to the shorter period.
 The ``ack_`` setup and ``fw_`` clock-to-output arcs are 13.1 and 10.1 ps
 longer at SS. The input setup arcs stay well within the budgets, which leave
 519 ps before the edge at the west ports and 867 ps at the AXI4-Lite ports. In
-run 57 the flow's report by path class gives the grade 37.4 ps of setup slack
+run 59 the flow's report by path class gives the grade 37.4 ps of setup slack
 at SS on its worst path, from ``lk_addr`` into the drain selection's
 eligibility registers, 40.4 ps on the ``lk_`` port paths into the mask banks'
 write pins and 137.7 ps on the ``st_`` and ``fw_`` outputs. Sign-off's worst
 setup slack at SS is +37.6 ps, on the same ``lk_addr`` path, and its worst
-hold slack at FF is +13.1 ps in functional mode and +11.2 ps in shift mode
-(run 57). The shift-mode figure misses the +11.4 ps that the grade aims at by
-0.2 ps. The parent times the grade with its own views, not with those of the
-final drop.
+hold slack at FF is +13.1 ps in functional mode and +12.0 ps in shift mode
+(run 59), above the +11.4 ps that the grade aims at. The parent times the
+grade with its own views, not with those of the final drop.
 
 Clock latency
 ~~~~~~~~~~~~~
 
 The views carry the insertion delay from ``clk`` to the earliest and the
 latest sink as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-of ``clk``. For the rising edge they are, in the views of run 57:
+of ``clk``. For the rising edge they are, in the views of run 57 (the grade's:
+run 59):
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +647,7 @@ of ``clk``. For the rising edge they are, in the views of run 57:
 The falling edge's arcs are up to 15 ps longer in the grade, and the view
 check prints the larger of the two as the insertion delay on ``clk``
 (299.0 ps at SS). The project's clock-tree check on the grade's layout of
-run 57 gives 284.1 ps of insertion and 24.0 ps of skew over all sinks at SS,
+run 59 gives 284.1 ps of insertion and 24.0 ps of skew over all sinks at SS,
 and 173.0 and 21.1 ps at FF, within the 350 ps and 80 ps of Clocks and
 resets. The port registers' 1,518 clock pins arrive at 261.4 to 283.0 ps at SS
 (mean 273.5 ps) and 154.5 to 169.3 ps at FF (mean 164.2 ps), 0.4 ps before
@@ -660,7 +660,7 @@ Power at 1,150 MHz
 
 Each bank draws 1.2 mW at full rate at 937.5 MHz and 1.2 × 1150 / 937.5 =
 1.472 mW at the grade's clock, so the 18 banks count 26.5 mW, about 42 mA at
-0.63 V. In the sign-off of run 57, power at the workload at TT is 167.2 mW,
+0.63 V. In the sign-off of run 59, power at the workload at TT is 167.2 mW,
 of which 134.4 mW is counted in the banks, against 135.8 mW and 110.1 mW for
 the final drop. Static IR drop on the worst rail is 2.26% of the supply (VDD,
 15.8 mV), held to the same 3% inside the block.

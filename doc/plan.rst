@@ -1361,7 +1361,16 @@ Closure
 
 The clock schedule and the hold repair are the final drop's. The banks stay on
 the tree (about 8 ps before the registers' mean at SS), since the census and
-the paths gave no reason to move them. A later bank clock would give its time
+the paths gave no reason to move them.
+
+The grade's hold target of +11.4 ps at FF holds in every mode, and the flow's
+repairs time only its own constraints, with ``scan_en`` and ``test_mode``
+free. After the routed hold repair the grade therefore takes one more stage
+(``flow/mode_hold_eco.tcl``): shift mode at FF is timed as sign-off times it,
+each endpoint under the target plus 2 ps gets one delay cell where setup at
+SS keeps 40 ps, hold buffers on ``test_mode``, which both signed-off modes
+hold constant, are taken out, and a last session fails below the target plus
+1.5 ps, the most that it was seen to read above sign-off (run 59). A later bank clock would give its time
 to the ``lk_`` paths into the banks from the bank outputs, which keep 287 ps and
 more, at the cost of hold cells on the bank write data.
 

@@ -35,9 +35,20 @@ flow's 8 threads (runs/24_reset_entry_rtl.rst)::
     SIGNOFF PASS quire_sb_wc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
     SIGNOFF PASS quire_sb_wc_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The grade's failed own check is the hold census, on one hold buffer that the
-routed repair put on the ``test_mode`` input, which no signed-off mode times
-(tb/pending). Every figure below is from those runs.
+On that layout the grade's hold census failed, on one hold buffer that the
+tree's or global route's repair put on the ``test_mode`` input, which no
+signed-off mode times, and its shift-mode hold at FF was +11.2 ps against its
++11.4 ps target. Run 59 took the grade's routed database through a scripted
+hold repair in shift mode (``flow/mode_hold_eco.tcl``: three delay cells
+added, that buffer taken out), and its whole sign-off with ``--record`` and
+the own checks then gave (runs/25_grade_shift_hold.rst)::
+
+    quire_sb_wc_1150: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    SIGNOFF PASS quire_sb_wc_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    pins final quire_sb_wc_1150: passed
+
+Every figure below is from those runs: run 57 and 58 for the first three
+revisions, run 59 for the grade.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +63,7 @@ routed repair put on the ``test_mode`` input, which no signed-off mode times
      - +63.9 / +8.9 ps
      - +114.0 / +3.4 ps
      - +111.5 / +3.3 ps
-     - +37.6 / +11.2 ps
+     - +37.6 / +12.0 ps
    * - Power at the workload, TT
      - 129.0 mW
      - 135.8 mW
@@ -77,7 +88,7 @@ routed repair put on the ``test_mode`` input, which no signed-off mode times
      - 0.6%, 2,836
      - 6.5%, 3,549
      - 6.5%, 3,549
-     - 11.9%, 3,625
+     - 11.9%, 3,624 and 3 shift-mode delay cells
    * - Utilization, logic / with spares
      - 44.3%
      - 47.6 / 48.37%
@@ -346,12 +357,12 @@ Function and verification
   can still be taken at the edge at which the core registers take their
   reset, since the pin is sampled at that very edge; the write is then
   overwritten by the reset.
-- The grade's hold at FF is +11.2 ps in shift mode against its target of
-  +11.4 ps (functional mode +13.1 ps), from the ``s_axi_wdata[0]`` port to a
-  data input that a flip-flop in shift does not capture (tb/pending).
-- The grade's hold census fails on one hold buffer on the ``test_mode`` input
-  that serves no hold path of a signed-off mode; a flow-mode exception for
-  hold from ``test_mode`` would keep repair off it (tb/pending).
+- The flow's constraints leave ``test_mode`` live for hold, so the repairs
+  before routing may put a hold buffer on it again in a later layout; the
+  grade's shift-mode stage takes such buffers out, and the other revisions
+  have none today (their censuses pass). The stage's own timing reads 1.2 to
+  1.3 ps more than sign-off in shift mode, and its bounds carry 1.5 and 2 ps
+  for that.
 - ``scripts/view_arcs.py`` reads the rising-edge arcs only, so the falling-edge
   setup arc of ``rst_n`` is not in its tables.
 - A write to ``ERR_STATUS`` or a counter over an AXI4-Lite reset, and a

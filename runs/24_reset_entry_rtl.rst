@@ -207,11 +207,13 @@ The grade's failed own check, from its census::
 
 ``hold23709`` sits on the ``test_mode`` input's net, which reaches the reset
 gating of the ready and valid outputs. The flow times ``test_mode`` as a live
-input, and its routed hold repair delayed it there; both signed-off modes hold
-it constant, so the buffer serves no path that sign-off times. A flow-mode
-exception for hold from ``test_mode`` would keep repair off it. It was not
-made, since it changes the constraints of every revision after their sign-off,
-and the census failure stands in tb/pending.
+input, and the hold repair before routing (its buffers are named ``hold``
+and a number; the routed repair's ``hold_routed_``) delayed it there; both
+signed-off modes hold it constant, so the buffer serves no path that sign-off
+times. A flow-mode exception for hold from ``test_mode`` would keep repair off
+it. It was not made, since it changes the constraints of every revision after
+their sign-off. Run 59 takes the buffer out of the grade's routed database
+instead (runs/25_grade_shift_hold.rst).
 
 Sign-off figures, release 1.4's run against these runs:
 
@@ -261,7 +263,7 @@ the acceptance ungated, synthesis clocks the store-in registers through gates
 that the acceptance opens, which delays their capture clock against the
 reference register of the input budgets. The flow's own extraction reads
 +12.7 ps there. The grade's +11.2 ps is in shift mode, from ``s_axi_wdata[0]``
-to ``u_csr.core_data[0]/D``, under its +11.4 ps target (tb/pending).
+to ``u_csr.core_data[0]/D``, under its +11.4 ps target; run 59 mends it.
 
 
 What was not checked

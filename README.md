@@ -15,8 +15,8 @@ change adding `CTRL.COMBINE_OFF`), all at 937.5 MHz, and the speed grade
 
 ![Final layouts](runs/layout.png)
 
-Final layouts of `quire_sb`, `quire_sb_wc` and `quire_sb_wc_1150` of run 57
-(`make layout-picture`): banks in three columns, port units in the west strip
+Final layouts of `quire_sb` and `quire_sb_wc` of run 57 and `quire_sb_wc_1150`
+of run 59 (`make layout-picture`): banks in three columns, port units in the west strip
 (blue), control core (gold), drain registers on the east edge (green), CSRs in
 the southeast (teal), spare islands (black), clock trunk from the southwest
 corner (dark red).
@@ -24,19 +24,20 @@ corner (dark red).
 ## Targets and results
 
 Every figure is from one whole sign-off run of each revision on its layout of
-run 57 (`_eco1`: run 58), with the own checks on the same layout
-(runs/24_reset_entry_rtl.rst). These runs were not a release run.
+run 57 (`_eco1`: run 58, `_1150`: run 59), with the own checks on the same
+layout (runs/24_reset_entry_rtl.rst, runs/25_grade_shift_hold.rst). These runs
+were not a release run.
 
 | target | `quire_sb` | `quire_sb_wc` | `_eco1` | `_1150` | by |
 |---|---|---|---|---|---|
 | clock, SS, 5% OCV, 32 ps uncertainty | 937.5 MHz | 937.5 MHz | 937.5 MHz | 1,150 MHz | spec |
 | worst setup at SS | +63.9 ps | +114.0 ps | +111.5 ps | +37.6 ps | sign-off |
-| hold at FF, every mode (grade: at least +11.4 ps) | +8.9 ps | +3.4 ps | +3.3 ps | +11.2 ps, missed (pending) | sign-off |
+| hold at FF, every mode (grade: at least +11.4 ps) | +8.9 ps | +3.4 ps | +3.3 ps | +12.0 ps (shift; functional +13.1) | sign-off |
 | port budgets (west, drain, ack, AXI4-Lite) | 430/530/480/1,070 ps met | met | met | 351/432/391/872 ps met | sign-off |
 | insertion at most 350 ps, SS | 290.4 ps | 288.6 ps | 288.6 ps | 284.1 ps | own check |
 | skew at most 80 ps, SS / FF, offsets counted | 59.6 / 39.5 ps | 33.7 / 23.3 ps | 33.7 / 23.3 ps | 24.0 / 21.1 ps | own check |
 | SLVT at most 28% of cells | 0.6% | 6.5% | 6.5% | 11.9% | own check |
-| hold cells | 2,836 | 3,549 | 3,549 | 3,625 | census |
+| hold cells | 2,836 | 3,549 | 3,549 | 3,624, and 3 shift-mode delay cells | census |
 | utilization, logic / with spares | 44.3% | 47.6 / 48.37% | same cells | 47.9 / 48.65% with spares, reported | own check |
 | power at the workload | 129.0 mW | 135.8 mW | 135.8 mW | 167.2 mW | sign-off |
 | static IR drop at most 3% | 1.78% | 1.85% | 1.85% | 2.26% | sign-off |
@@ -57,10 +58,13 @@ laid out once more (runs 52 to 58). One whole sign-off run of each, one after
 the other, gave SIGNOFF PASS for all four: `quire_sb` 28 passed,
 `quire_sb_wc` 29 (faults 7 of 7), `quire_sb_wc_eco1` 30 (frozen 8 of 8,
 equiv 6 of 6, faults 3 of 3) and the grade 28. The own checks passed 7 of 7,
-8 of 8 and 8 of 8 on the first three. On the grade the hold census failed, on
-one hold buffer that repair put on the `test_mode` input, and the grade's
-hold is +11.2 ps against its +11.4 ps target; both stand in tb/pending with
-their cause. The final layouts' pins match the base's. These runs are not a
+8 of 8 and 8 of 8 on the first three. On the grade's layout of run 57 the hold
+census failed on a hold buffer on `test_mode`, and shift-mode hold at FF was
++11.2 ps against the grade's +11.4 ps target. Run 59 takes the grade through a
+scripted hold repair in shift mode on its routed database (three delay cells
+added, that buffer taken out); its whole sign-off gave SIGNOFF PASS, 28
+passed, hold +12.0 ps, and the own checks passed 8 of 8. The final layouts'
+pins match the base's. These runs are not a
 release: release 1.4 (ffa3e7a) is the last one, and a release run of these
 layouts has not been made. Release history and the open items are in
 doc/releases.rst; tb/pending lists what is open.
