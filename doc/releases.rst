@@ -7,10 +7,10 @@ GDS and its views at the flow's 8 threads, judges each by a whole
 ``signoff run --release``, runs the project's own checks on the same layout,
 and compares the final layouts' pins with the base's.
 
-Since release 1.4
------------------
+Release 1.5
+-----------
 
-No release has been made since release 1.4. The reset-entry fixes are now in
+Release 1.5 is commit 560a680, with all four revisions. The reset-entry fixes are now in
 the RTL of every revision: no handshake completes in the first cycle of either
 reset, and the AXI4-Lite port takes no address from the AXI edge after the core
 registers take their reset until it ends (interface specification, Reset
@@ -47,8 +47,30 @@ the own checks then gave (runs/25_grade_shift_hold.rst)::
     SIGNOFF PASS quire_sb_wc_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     pins final quire_sb_wc_1150: passed
 
-Every figure below is from those runs: run 57 and 58 for the first three
-revisions, run 59 for the grade.
+The release run of 560a680 started from a clean clone with an empty
+``build/`` at the flow's 8 threads, took 147 minutes (8,833 s) with nothing
+else running on the machine, and ended with exit status 0::
+
+    quire_sb: layout and views built, SIGNOFF PASS, own checks 7 passed, 0 failed
+    quire_sb_wc: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    quire_sb_wc_eco1: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    quire_sb_wc_1150: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    pins and outline of the final layouts against the base: passed
+
+    SIGNOFF PASS quire_sb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS quire_sb_wc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS quire_sb_wc_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS quire_sb_wc_1150: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check was not applicable there: the clone's folder had no copy of the
+locked limits beside it, so the command had nothing to compare
+(``there is no ... lock, so nothing was compared``). In the working checkout,
+at the same commit, ``signoff run --only lock`` passed 3 of 3 items for each
+of the four revisions. The release's final DEFs are byte for byte those of
+runs 57, 58 and 59 (SHA-256 f8622759..., 43bcb5f0..., 6fc2d9e2... and
+5e26372b...), so every figure below, from those runs' whole sign-off runs
+and own checks, is also the release's (its sign-off figures were compared:
+setup, hold in each mode, power, IR drop and cell area are the same).
 
 .. list-table::
    :header-rows: 1

@@ -25,8 +25,8 @@ corner (dark red).
 
 Every figure is from one whole sign-off run of each revision on its layout of
 run 57 (`_eco1`: run 58, `_1150`: run 59), with the own checks on the same
-layout (runs/24_reset_entry_rtl.rst, runs/25_grade_shift_hold.rst). These runs
-were not a release run.
+layout (runs/24_reset_entry_rtl.rst, runs/25_grade_shift_hold.rst). The
+release run of release 1.5 rebuilt the same final layouts byte for byte.
 
 | target | `quire_sb` | `quire_sb_wc` | `_eco1` | `_1150` | by |
 |---|---|---|---|---|---|
@@ -64,10 +64,12 @@ census failed on a hold buffer on `test_mode`, and shift-mode hold at FF was
 scripted hold repair in shift mode on its routed database (three delay cells
 added, that buffer taken out); its whole sign-off gave SIGNOFF PASS, 28
 passed, hold +12.0 ps, and the own checks passed 8 of 8. The final layouts'
-pins match the base's. These runs are not a
-release: release 1.4 (ffa3e7a) is the last one, and a release run of these
-layouts has not been made. Release history and the open items are in
-doc/releases.rst; tb/pending lists what is open.
+pins match the base's. Release 1.5 is commit 560a680: its release run from a
+clean clone (147 minutes) gave SIGNOFF PASS and passing own checks for all
+four, with the final DEFs of runs 57 to 59 byte for byte; its lock check found
+no locked limits beside the clone's folder and was not applicable there, and
+passed 3 of 3 for each revision in the working checkout. Release history and
+the open items are in doc/releases.rst; tb/pending lists what is open.
 
 ## Commands
 
