@@ -86,9 +86,9 @@ the open items are in doc/releases.rst; tb/pending lists what is open.
 | `make hold-census`, `make clock-tree` | hold cells by endpoint class, and insertion, skew and offsets |
 | `make layout-picture` | the picture above |
 
-One whole `.ci/run` in a clean clone of 1b9c8fd with an empty HOME passed in
-1,133 s (19 minutes) on this machine, at lower priority beside a whole
-sign-off run, within the 20 minutes aimed at.
+One whole `.ci/run` in a clean clone of d0511b6 with an empty HOME passed in
+738 s (12 minutes) on this machine, with nothing else running, within the
+20 minutes aimed at.
 
 ## Tools
 
