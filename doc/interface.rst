@@ -508,18 +508,23 @@ reset.
 A read returns each register as it stands in the cycle that ends with the
 read address handshake. In ``OCCUPANCY`` a line counts as pending from the
 second cycle after its acceptance (the third in the final drop) until the
-cycle of its ``dr_valid``. A credit counts as spent from the cycle after its
-``dr_valid``, and as returned from the second cycle after ``dr_credit``.
+cycle of its ``dr_valid``. An entry counts as held from the same cycle as its
+line counts as pending, until the second cycle after the acknowledgment that
+frees it. A credit counts as spent from the cycle after its ``dr_valid``, and
+as returned from the second cycle after ``dr_credit``.
 
 Counters are 32 bits and wrap. ``HIT_COUNT`` and ``PARTIAL_COUNT`` count at
-the edge that ends a cycle in which ``fw_valid`` is high, ``DRAIN_COUNT`` at
-the edge that ends a cycle in which ``dr_valid`` is high, and
-``RELEASE_COUNT`` when the release is freed. A write lands
-in a counter at the core edge one cycle after the AXI edge of the write
-handshake, and wins over the events of that edge. Events at that edge or
-earlier are lost, and later ones count from the written value. Bytes that
-``WSTRB`` leaves out keep their value from before that edge, so an event at
-the edge is lost from them too.
+the edge that ends a cycle in which ``fw_valid`` is high, and ``DRAIN_COUNT``
+at the edge that ends a cycle in which ``dr_valid`` is high. ``STORE_COUNT``,
+``LOOKUP_COUNT`` and ``RELEASE_COUNT`` count at the edge that ends the cycle
+after the store's acceptance, the lookup, or the acknowledgment that frees the
+release. An ``ERR_STATUS`` bit is set at the edge that ends the cycle after
+the credit or acknowledgment that it reports. A write lands in a counter at
+the core edge one cycle after the AXI edge of the write handshake, and wins
+over the events that the counter counts at that edge. Events counted at that
+edge or earlier are lost, and those counted at later edges count from the
+written value. Bytes that ``WSTRB`` leaves out keep their value from before
+that edge, so an event counted at the edge is lost from them too.
 
 Write combining (``quire_sb_wc``)
 ---------------------------------
