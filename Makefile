@@ -119,8 +119,10 @@ early: place
 	signoff run signoff/$(REVISION).toml --early $(PLACE_DIR)/quire_sb.def --out $(BUILD)/early
 
 # Floorplan and scan targets on the placed design. The bad case (a turned bank, a pin
-# on M5, a chain that ends on a synchronizer's first stage and more) must fail, and
-# by those checks, not by a crash.
+# on M5, a chain that ends on a synchronizer's first stage, a falling-edge scan
+# flip-flop inside a chain and more) must fail, and by those checks, not by a crash.
+# So must the placed design with its falling-edge scan flip-flop turned back into a
+# plain flip-flop.
 # A revision made by a metal-only change keeps its start revision's cells, so its
 # utilization is counted from that revision's netlist. The speed grade's limits ask
 # only for its utilization with spares to be reported, so the final drop's bound of
@@ -137,10 +139,20 @@ check-floorplan: place
 	status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "^FAIL  bank orientation" $(BUILD)/check_floorplan_bad.log \
 	  && grep -q "^FAIL  pins on M4 and M6 only" $(BUILD)/check_floorplan_bad.log \
-	  && grep -q "ends on synchronizer first stage" $(BUILD)/check_floorplan_bad.log; then \
+	  && grep -q "ends on synchronizer first stage" $(BUILD)/check_floorplan_bad.log \
+	  && grep -q "^FAIL  every one of 1 falling-edge scan flip-flops heads its chain" $(BUILD)/check_floorplan_bad.log; then \
 	  echo "check-floorplan: the bad case fails as it must ($$(grep -c '^FAIL' $(BUILD)/check_floorplan_bad.log) checks)"; \
 	else \
 	  echo "check-floorplan: the bad case did not fail as expected (exit $$status)"; exit 1; \
+	fi
+	@sed -e '/^COMPONENTS/,/^END COMPONENTS/s/ SDFLx\([0-9]\)_ASAP7_75t_L / DFFLQNx\1_ASAP7_75t_L /' \
+	  $(PLACE_DIR)/quire_sb.def > $(BUILD)/check_floorplan_plain.def
+	@$(CHECK_FLOORPLAN) --def $(BUILD)/check_floorplan_plain.def > $(BUILD)/check_floorplan_plain.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL  every flip-flop is a scan flip-flop (1 are not" $(BUILD)/check_floorplan_plain.log; then \
+	  echo "check-floorplan: the plain falling-edge flip-flop fails as it must"; \
+	else \
+	  echo "check-floorplan: the plain falling-edge flip-flop did not fail as expected (exit $$status)"; exit 1; \
 	fi
 
 ci: place equivalence early check-floorplan

@@ -158,6 +158,28 @@ if {$mode eq "flow"} {
   set_false_path -from [get_ports test_mode] -to [get_ports {st_ready s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 }
 
+# Falling-edge scan flip-flops
+# The first stage of the readies' reset synchronizer is an SDFL at the head of a
+# chain, so scan_in and scan_en reach it half a cycle after the budgets' edge. In
+# functional mode scan_en is held at 0, and the cell's next state is then its data
+# input alone (QN = !D), so no scan_in transition is ever captured there. The flow
+# also times scan_en, which is a constant in both signed-off modes; shift mode runs
+# on the test clock and keeps every check.
+if {$mode ne "shift"} {
+  set falling_scan_in {}
+  set falling_scan_enable {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ SDFL*" *] {
+    lappend falling_scan_in [get_full_name $cell]/SI
+    lappend falling_scan_enable [get_full_name $cell]/SE
+  }
+  if {[llength $falling_scan_in] && $mode eq "func"} {
+    set_false_path -from [get_ports scan_in*] -to [get_pins $falling_scan_in]
+  }
+  if {[llength $falling_scan_in] && $mode eq "flow"} {
+    set_false_path -setup -from [get_ports {scan_in* scan_en}] -to [get_pins [concat $falling_scan_in $falling_scan_enable]]
+  }
+}
+
 # In shift mode the tester drives and samples every port on the test clock, with
 # 40% of its period outside the block.
 if {$mode eq "shift"} {

@@ -198,7 +198,7 @@ proc eco_chain_of {inst} {
       set load [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       set master [[$load getMaster] getName]
-      if {$pin eq "SI" && [string match SDFH* $master]} {
+      if {$pin eq "SI" && [string match SDF* $master]} {
         lappend frontier [[$load findITerm QN] getNet]
       } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
         set next [[$load findITerm Y] getNet]

@@ -34,9 +34,50 @@ proc scan_is_tie {inst} {
   return [string match TIE* [[$inst getMaster] getName]]
 }
 
+# Falling-edge scan flip-flops. Each heads a chain: it takes scan_in at the falling
+# edge and the chain's first rising-edge flip-flop takes its bit at the next rising
+# edge, so that it is a shift stage of its own and keeps its captured value until it
+# is shifted on. Between two rising-edge flip-flops it would take its neighbour's new
+# bit within the same shift cycle and overwrite that neighbour's captured value.
+proc scan_is_falling {inst} {
+  return [string match SDFL* [[$inst getMaster] getName]]
+}
+
+proc scan_falling_flops {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[scan_is_falling $inst] && ![scan_is_spare $inst]} { lappend found $inst }
+  }
+  return $found
+}
+
+# Each falling-edge flip-flop goes at the head of the chain whose scan_in port lies
+# nearest it in x. orders: chain -> list of flip-flops; returns it with the heads.
+proc scan_head_falling {orders} {
+  set block [ord::get_db_block]
+  foreach inst [scan_falling_flops] {
+    lassign [$inst getLocation] x y
+    set best -1
+    set best_distance -1
+    dict for {chain order} $orders {
+      set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $chain
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} { error "scan: no chain for [$inst getName]" }
+    dict set orders $best [concat [list $inst] [dict get $orders $best]]
+    puts "scan: falling-edge flip-flop [$inst getName] heads chain $best"
+  }
+  return $orders
+}
+
 # Swap
-# Every flip-flop becomes the LVT SDFH of its drive strength, under its own name, with
-# its scan enable on scan_en. Clock gates that synthesis inferred have their test enable
+# Every flip-flop becomes the LVT scan flip-flop of its edge and drive strength, SDFH
+# for a rising-edge one and SDFL for a falling-edge one, under its own name, with its
+# scan enable on scan_en. Clock gates that synthesis inferred have their test enable
 # tied low; it goes to scan_en too, so that shift reaches the registers behind them.
 proc scan_swap_flops {} {
   set db [ord::get_db]
@@ -46,8 +87,8 @@ proc scan_swap_flops {} {
   set counts {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_\w+$} $master -> drive]} continue
-    set twin [$db findMaster "SDFHx${drive}_ASAP7_75t_L"]
+    if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_\w+$} $master -> edge drive]} continue
+    set twin [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_L"]
     if {$twin eq "NULL"} { error "scan: $master has no scan twin" }
     set name [$inst getName]
     set nets {}
@@ -113,7 +154,7 @@ proc scan_first_stages {ports} {
   set block [ord::get_db_block]
   set found {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [scan_is_spare $inst]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [scan_is_spare $inst]} continue
     set net [scan_net_of $inst D]
     for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
       lassign [scan_driver $net] kind driver
@@ -170,8 +211,7 @@ proc scan_stitch_chains {} {
   set first_stages [scan_first_stages {rst_n axi_rst_n}]
   set flops [lsort -integer -index 0 $flops]
 
-  set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-  puts $report "# chain length first last"
+  set orders {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set from [expr {$chain * $total / $scan_chains}]
     set to [expr {($chain + 1) * $total / $scan_chains - 1}]
@@ -180,9 +220,14 @@ proc scan_stitch_chains {} {
     set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$middle - 1}]]]
     set down [lsort -integer -decreasing -index 1 [lrange $stripe $middle end]]
     set order [lmap entry [concat $up $down] { lindex $entry 2 }]
+    dict set orders $chain [scan_end_off_first_stages $chain $order $first_stages]
+  }
+  set orders [scan_head_falling $orders]
 
-    set order [scan_end_off_first_stages $chain $order $first_stages]
-
+  set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+  puts $report "# chain length first last"
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set order [dict get $orders $chain]
     set port [$block findBTerm "scan_in\[$chain\]"]
     lassign [scan_port_buffer $port] buffer source
     [$buffer findITerm A] connect [$port getNet]
@@ -249,8 +294,9 @@ proc scan_walk_clock {net} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    if {[string match SDFH* [$master getName]]} {
-      if {[scan_is_spare $inst]} continue
+    if {[string match SDF* [$master getName]]} {
+      # Falling-edge flip-flops head chains of their own choosing and stay out of the walk.
+      if {[scan_is_spare $inst] || [scan_is_falling $inst]} continue
       if {[[$iterm getMTerm] getName] eq "CLK"} { lappend flops [list flop $inst] }
     } else {
       lappend cells [list cell $inst]
@@ -322,7 +368,7 @@ proc scan_restitch_by_leaf {} {
 
   # Old scan connections off
   set touched {}
-  foreach inst $flops {
+  foreach inst [concat $flops [scan_falling_flops]] {
     set si [$inst findITerm SI]
     set net [$si getNet]
     if {$net ne "NULL"} {
@@ -356,12 +402,16 @@ proc scan_restitch_by_leaf {} {
   }
   set ports [lsort -integer -index 0 $ports]
 
+  set orders {}
+  foreach piece $pieces port $ports {
+    dict set orders [lindex $port 1] [lindex $piece 1]
+  }
+  set orders [scan_head_falling $orders]
+
   set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
   puts $report "# chain length first last"
   set lines {}
-  foreach piece $pieces port $ports {
-    set chain [lindex $port 1]
-    set order [lindex $piece 1]
+  dict for {chain order} $orders {
     set buffer [$block findInst "scan_in_${chain}_buffer"]
     if {$buffer eq "NULL"} { error "scan: no buffer at scan_in\[$chain\]" }
     set source [[$buffer findITerm Y] getNet]

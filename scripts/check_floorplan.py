@@ -391,7 +391,8 @@ def run(args, report):
                  f"({len(south_bad)} off, {len(clashes)} too near)")
 
     # Scan chains
-    flops = {name for name, value in design.components.items() if re.match(r"SDFH", value[0])}
+    flops = {name for name, value in design.components.items() if re.match(r"SDF[HL]", value[0])}
+    falling = {name for name in flops if design.components[name][0].startswith("SDFL")}
     plain = [name for name, value in design.components.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", value[0])]
     pin_net = {}
     for net, connections in design.nets.items():
@@ -424,14 +425,7 @@ def run(args, report):
             net = pin_net.get((source[0], "A"))
         return False
 
-    # A falling-edge synchronizer first stage stays off the chains. Between rising-edge
-    # cells it would pass its bit on within the shift cycle and lose its neighbour's
-    # captured value, and it holds nothing but an asynchronous pin's value.
-    falling = [name for name in plain if design.components[name][0].startswith("DFFLQN") and first_stage(name)]
-    plain = [name for name in plain if name not in falling]
     report.check(not plain, f"every flip-flop is a scan flip-flop ({len(plain)} are not, such as {plain[:3]})")
-    if falling:
-        report.note(f"falling-edge synchronizer first stages off the chains: {', '.join(falling)}")
 
     # Repair may put buffers, delay cells and pairs of inverters into a chain; a
     # chain's net is followed through them.
@@ -451,6 +445,7 @@ def run(args, report):
         return [inst for net in nets for inst, pin in design.nets.get(net, []) if pin == "SI" and inst in flops]
 
     on_chain = {}
+    heads = set()
     lengths = []
     for chain in range(CHAINS):
         port_in, port_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
@@ -469,6 +464,8 @@ def run(args, report):
                 report.check(False, f"chain {chain}: {flop} already on chain {on_chain[flop]}")
                 break
             on_chain[flop] = chain
+            if length == 0:
+                heads.add(flop)
             length += 1
             last = flop
             net = pin_net.get((flop, "QN"))
@@ -489,6 +486,11 @@ def run(args, report):
     report.check(not missing and len(flops) > 0,
                  f"every one of {len(flops) - len(spares)} flip-flops on one chain ({len(missing)} on none, "
                  f"such as {sorted(missing)[:3]}; {len(spares)} unused spare registers left out)")
+    # A falling-edge scan flip-flop shifts as a stage of its own only at the head of a
+    # chain; between rising-edge ones it takes its neighbour's new bit in the same cycle.
+    inside = sorted(name for name in falling if name in on_chain and name not in heads)
+    report.check(not inside, f"every one of {len(falling)} falling-edge scan flip-flops heads its chain"
+                 + (f" ({len(inside)} do not, such as {inside[:3]})" if inside else ""))
     if lengths:
         report.note(f"chain lengths {min(lengths)} to {max(lengths)}")
 

@@ -72,7 +72,9 @@ check-vt:
 # The cells are modelled from the kit's typical Liberty files, which leave out the
 # clock gate: the project's own model stands in for it. Tap, fill and decap cells
 # have no function and are taken out of the netlist's copy. The bad netlist has the
-# first scan input in the file tied low, which cuts one chain.
+# first scan input in the file tied low, which cuts one chain. The capture bench
+# runs through the falling-edge heads; its bad netlist has a head's data input tied
+# high, so that it captures 1 whatever rst_n is.
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
@@ -81,6 +83,8 @@ SCAN_MODELS := $(SCAN_DIR)/cells.v tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fake
 SCAN_BUILD = verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -j $(CHECK_THREADS) --top-module scan_shift_tb
 SCAN_RUN = +chains=$(SCAN_DIR)/chains.txt +verilator+rand+reset+2
+CAPTURE_BUILD = $(subst --top-module scan_shift_tb,--top-module scan_capture_tb,$(SCAN_BUILD))
+CAPTURE_RUN = +heads=$(SCAN_DIR)/heads.txt +verilator+rand+reset+2
 
 $(SCAN_DIR)/cells.v: $(SCAN_LIBS)
 	mkdir -p $(SCAN_DIR)
@@ -88,7 +92,8 @@ $(SCAN_DIR)/cells.v: $(SCAN_LIBS)
 	  write_verilog -noattr $@"
 
 scan-shift: $(SCAN_DIR)/cells.v
-	python3 scripts/scan_chains.py --netlist $(LAYOUT_NETLIST) --stitch $(STITCH_REPORT) --out $(SCAN_DIR)/chains.txt
+	python3 scripts/scan_chains.py --netlist $(LAYOUT_NETLIST) --stitch $(STITCH_REPORT) --out $(SCAN_DIR)/chains.txt \
+	  --heads $(SCAN_DIR)/heads.txt
 	sed -E '/^\s*(TAPCELL|FILLER|DECAP)\w* .*;\s*$$/d' $(LAYOUT_NETLIST) > $(SCAN_DIR)/layout.v
 	sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_DIR)/layout.v > $(SCAN_DIR)/bad.v
 	$(SCAN_BUILD) -Mdir $(SCAN_DIR)/layout $(SCAN_MODELS) $(SCAN_DIR)/layout.v tb/scan_shift_tb.sv \
@@ -99,6 +104,16 @@ scan-shift: $(SCAN_DIR)/cells.v
 	  > $(SCAN_DIR)/build_bad.log 2>&1 || { tail -20 $(SCAN_DIR)/build_bad.log; exit 1; }
 	$(call bad_case,scan shift,$(SCAN_DIR)/bad.log,^SCAN FAIL: 1 of 16 chains, \
 	  $(SCAN_DIR)/bad/Vscan_shift_tb $(SCAN_RUN))
+	$(CAPTURE_BUILD) -Mdir $(SCAN_DIR)/capture $(SCAN_MODELS) $(SCAN_DIR)/layout.v tb/scan_capture_tb.sv \
+	  > $(SCAN_DIR)/build_capture.log 2>&1 || { tail -20 $(SCAN_DIR)/build_capture.log; exit 1; }
+	$(call good_case,scan capture,$(SCAN_DIR)/capture.log,^SCAN PASS, \
+	  $(SCAN_DIR)/capture/Vscan_capture_tb $(CAPTURE_RUN))
+	perl -0pe "s/(SDFLx\d_ASAP7_75t_L [^;]*?\.D\()[^)]*\)/\$${1}1'b1)/" $(SCAN_DIR)/layout.v > $(SCAN_DIR)/capture_bad.v
+	! cmp -s $(SCAN_DIR)/layout.v $(SCAN_DIR)/capture_bad.v
+	$(CAPTURE_BUILD) -Mdir $(SCAN_DIR)/capture_bad $(SCAN_MODELS) $(SCAN_DIR)/capture_bad.v tb/scan_capture_tb.sv \
+	  > $(SCAN_DIR)/build_capture_bad.log 2>&1 || { tail -20 $(SCAN_DIR)/build_capture_bad.log; exit 1; }
+	$(call bad_case,scan capture,$(SCAN_DIR)/capture_bad.log,^SCAN FAIL: 1 of 2 captures, \
+	  $(SCAN_DIR)/capture_bad/Vscan_capture_tb $(CAPTURE_RUN))
 
 # Floorplan and scan targets on the final layout; the bad case is that of check-floorplan.
 check-final-floorplan:

@@ -13,7 +13,7 @@ import sys
 
 from netlist import Unreadable, read_verilog
 
-REGISTER = re.compile(r"^(DFF|SDFH)")
+REGISTER = re.compile(r"^(DFF|SDF[HL])")
 TIE = {"TIEHIx1_ASAP7_75t_L": "1", "TIELOx1_ASAP7_75t_L": "0"}
 
 

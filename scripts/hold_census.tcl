@@ -83,7 +83,7 @@ if {$mode eq "shift" && $shift_case eq "pins"} {
   # With the scan enable at 1 a flip-flop takes its scan input, but the cells' views
   # keep the data input's setup and hold checks under any scan enable. They are taken
   # off here, so that shift mode is judged on the scan inputs, as in shift.
-  set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+  set_disable_timing -from CLK -to D [get_lib_cells */SDF*]
 }
 read_spef $::env(CENSUS_SPEF)
 set ps [sta::time_sta_ui 1e-12]
