@@ -1,121 +1,149 @@
-# Hold repair of the speed grade in shift mode, on the routed layout
+# Hold repair at FF in both signed-off modes, on the routed layout
 #
 # The flow times one set of constraints, with the functional clocks and scan_en and
 # test_mode left free (constraints/quire_sb.sdc), and its repairs work on that alone.
-# Sign-off also times shift mode, on the test clock, where every port's earliest
-# arrival is the test clock's edge at the pin, and where it keeps the data inputs'
-# hold checks of the scan flip-flops. On the grade's layout of run 57 that left
-# shift-mode hold at FF under the grade's target at an AXI4-Lite input register,
-# and left one hold buffer on test_mode, a constant in both signed-off modes.
+# Sign-off times functional mode and shift mode at FF one corner a session, in
+# OpenROAD, on its own extraction, with the port budgets counted from the register
+# whose clock arrival lies nearest the mean of the extracted tree, and in shift mode
+# on the test clock, where every port's earliest arrival is the test clock's edge at
+# the pin and the data inputs' hold checks of the scan flip-flops stay. Input ports
+# whose registers a clock gate feeds then come out several picoseconds under what
+# the flow's repair reads, and test_mode, a constant in both signed-off modes, may
+# still carry a hold buffer that the flow put there.
 #
 # MODE_HOLD_STEP names the step, each a session of its own, since one session holds
 # one set of constraints:
-#   find    shift mode at FF, extracted: each endpoint under the target and margin
-#           goes to mode_hold_endpoints.tsv with its slack
-#   repair  the flow's constraints, extracted: hold buffers on the test_mode input
-#           are taken out, and each endpoint found gets one delay cell in front of
-#           it, sized to its shortfall, where setup at SS keeps its 40 ps; the
-#           touched nets are routed again
-#   check   shift mode at FF on the result, extracted: fails below the target and
-#           the difference from sign-off's timing
+#   export  the place-and-route tool: MODE_HOLD_ODB written as mode_hold.def
+#   find    OpenROAD, MODE_HOLD_MODE (func or shift) at FF on mode_hold.def: each
+#           endpoint under the target and margin goes to mode_hold_endpoints.MODE.tsv
+#   repair  the place-and-route tool, the flow's constraints on 5_2_route_flow.odb:
+#           hold buffers on the test_mode input are taken out, and each endpoint
+#           found in either mode gets one delay cell in front of it, sized to its
+#           shortfall, where setup at SS keeps its 40 ps; the touched nets are
+#           routed again
+#   check   as find, on the result: fails below the target and the gap
 
-source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(MODE_HOLD_STEP)
-if {$step ni {find repair check}} { error "mode_hold_eco: unknown step $step" }
+if {$step ni {export find repair check}} { error "mode_hold_eco: unknown step $step" }
 
-# The grade's target for hold at FF in every mode. This session read 1.2 to 1.3 ps
-# more than sign-off at the worst shift-mode endpoint, on run 57's layout and on the
-# result of this repair (run 59), so the check asks for 1.5 ps past the target, and
-# repair aims at 2 ps past it.
+# The target for hold at FF in every mode. Repair aims at 2 ps past it, and the check
+# asks for the gap past it that covers the rounding of sign-off's report.
 set target 11.4
-set gap 1.5
+set gap 0.2
 set margin 2.0
-set endpoint_file $::env(RESULTS_DIR)/mode_hold_endpoints.tsv
+proc mode_hold_endpoint_file {mode} {
+  return $::env(RESULTS_DIR)/mode_hold_endpoints.$mode.tsv
+}
 
 # Extraction, then the constraints read again and the parasitics after them, since
 # a load that the constraints set after the parasitics is timed wrongly until they
 # are read again.
-proc mode_hold_extract {name sdc} {
+proc mode_hold_extract {name sdc corners} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
-  foreach corner {slow fast} { read_spef -corner $corner $spef }
+  foreach corner $corners { read_spef -corner $corner $spef }
   read_sdc $sdc
-  foreach corner {slow fast} { read_spef -corner $corner $spef }
+  foreach corner $corners { read_spef -corner $corner $spef }
 }
 
-# Shift mode as sign-off reads it: the committed constraints with MODE shift, the
-# grade from the environment, and the tree built. The port budgets count from the
-# register whose clock arrival lies nearest the mean, so the constraints are read
-# again once the extracted parasitics are in; read with the estimates alone, they
-# took another register and put the worst shift-mode endpoint 3 ps above sign-off's
-# figure. The constraints hold scan_en at 1, and a standalone timer then passes no
-# rising edge through the clock gates, whose test enables that value reaches. The
-# value is moved to the flip-flops' scan enables, so that the gates pass the clock;
-# the data inputs' checks stay, as sign-off keeps them.
-proc mode_hold_load_shift {odb step} {
-  set wrapper $::env(RESULTS_DIR)/mode_hold_shift.sdc
+# Export
+# extract_parasitics drops the router's patches from the database, so the layout
+# goes to OpenROAD as DEF, before any extraction.
+if {$step eq "export"} {
+  read_db $::env(RESULTS_DIR)/$::env(MODE_HOLD_ODB)
+  write_def $::env(RESULTS_DIR)/mode_hold.def
+  puts "mode_hold_eco: export, $::env(MODE_HOLD_ODB) written as mode_hold.def"
+  exit
+}
+
+# Find and check
+# A signed-off mode as sign-off reads it, in OpenROAD: the layout from DEF, the fast
+# corner alone, the platform's via resistances, the committed constraints with MODE,
+# the grade from the environment, and the tree built. The place-and-route tool's
+# extraction gave the final drop's st_mask[126] input net 6.9 fF where OpenROAD's and
+# sign-off's give 5.3 fF, which read that endpoint 6.6 ps above sign-off. With both
+# corners loaded, the port budgets' reference register is the one nearest the mean
+# at both. The clock gate's clock arcs hold the condition that the enable or the test
+# enable is high, and in shift mode, with the test enable held at 1, the timer would
+# otherwise leave every register behind a gate unclocked and out of the mean that
+# the port budgets count from. The gate's views are read from a copy without it.
+if {$step eq "find" || $step eq "check"} {
+  set mode $::env(MODE_HOLD_MODE)
+  if {$mode ni {func shift}} { error "mode_hold_eco: unknown mode $mode" }
+  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
+  define_corners fast
+  set copies $::env(RESULTS_DIR)/mode_hold_libs
+  file mkdir $copies
+  foreach lib $::env(FAST_LIB_FILES) {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+      if {$count == 0} { error "mode_hold_eco: no clock gate condition in $lib" }
+      set lib $copies/[file tail $lib]
+      set file [open $lib w]
+      puts -nonewline $file $text
+      close $file
+    }
+    read_liberty -corner fast $lib
+  }
+  read_def $::env(RESULTS_DIR)/mode_hold.def
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  set wrapper $::env(RESULTS_DIR)/mode_hold_$mode.sdc
   set file [open $wrapper w]
-  puts $file "set ::MODE shift"
+  puts $file "set ::MODE $mode"
   puts $file "set ::clock_tree_built 1"
   puts $file "source [file normalize $::env(TIMING_SDC)]"
   close $file
-  load_design $odb [file tail $wrapper]
-  mode_hold_extract mode_hold_$step $wrapper
-  unset_case_analysis [get_ports scan_en]
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
-    set iterm [$inst findITerm SE]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    # The spare registers' scan enables are tied and keep their constant.
-    set tied 0
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other getIoType] eq "OUTPUT" && [regexp {^TIE} [[[$other getInst] getMaster] getName]]} { set tied 1 }
-    }
-    if {$tied || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
-    lappend pins [get_pins [$inst getName]/SE]
-  }
-  if {![llength $pins]} { error "mode_hold_eco: no flip-flop scan enable found" }
-  set_case_analysis 1 $pins
-  puts [format "mode_hold_eco: shift mode, scan enable held at 1 on %d flip-flops" [llength $pins]]
-}
+  mode_hold_extract mode_hold_${step}_$mode $wrapper fast
 
-if {$step eq "find" || $step eq "check"} {
-  mode_hold_load_shift [expr {$step eq "find" ? "5_2_route_flow.odb" : "5_2_route.odb"}] $step
   set ps [sta::time_sta_ui 1e-12]
-  set worst [find_timing_paths -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $worst]} { error "mode_hold_eco: no hold path in shift mode at FF" }
-  set worst [lindex $worst 0]
-  set worst_slack [expr {[get_property $worst slack] / $ps}]
-  puts [format "mode_hold_eco: %s, worst hold in shift mode at FF %.2f ps, %s to %s" $step $worst_slack \
-    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  # The worst path of each path group; a later search frees the path ends, so their
+  # properties are read first.
+  set groups [find_timing_paths -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $groups]} { error "mode_hold_eco: no hold path in $mode mode at FF" }
+  set worst_slack ""
+  foreach path $groups {
+    set slack [expr {[get_property $path slack] / $ps}]
+    if {$worst_slack eq "" || $slack < $worst_slack} {
+      set worst_slack $slack
+      set worst_start [get_full_name [get_property $path startpoint]]
+      set worst_end [get_full_name [get_property $path endpoint]]
+    }
+  }
+  report_checks -path_delay min -corner fast -fields {slew cap} -digits 4 -to $worst_end
+  puts [format "mode_hold_eco: %s, worst hold in %s mode at FF %.2f ps, %s to %s" $step $mode $worst_slack \
+    $worst_start $worst_end]
   if {$step eq "find"} {
     set paths [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
       -slack_max [expr {$target + $margin}]]
-    set file [open $endpoint_file w]
+    set file [open [mode_hold_endpoint_file $mode] w]
     puts $file "endpoint\thold_ps\tstart"
     foreach path $paths {
       puts $file [format "%s\t%.2f\t%s" [get_full_name [get_property $path endpoint]] \
         [expr {[get_property $path slack] / $ps}] [get_full_name [get_property $path startpoint]]]
     }
     close $file
-    puts [format "mode_hold_eco: find, %d endpoints under %.1f ps" [llength $paths] [expr {$target + $margin}]]
+    puts [format "mode_hold_eco: find, %d endpoints under %.1f ps in %s mode" [llength $paths] [expr {$target + $margin}] $mode]
   } elseif {$worst_slack < $target + $gap} {
-    error [format "mode_hold_eco: check, hold in shift mode at FF %.2f ps is under the target of %.1f ps and %.1f ps" \
-      $worst_slack $target $gap]
+    error [format "mode_hold_eco: check, hold in %s mode at FF %.2f ps is under the target of %.1f ps and %.1f ps" \
+      $mode $worst_slack $target $gap]
   } else {
-    puts [format "mode_hold_eco: check, hold in shift mode at FF meets the target of %.1f ps and %.1f ps" $target $gap]
+    puts [format "mode_hold_eco: check, hold in %s mode at FF meets the target of %.1f ps and %.1f ps" $mode $target $gap]
   }
   exit
 }
 
 # Repair, against the flow's constraints as the routed hold repair reads them
+source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_flow.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-mode_hold_extract mode_hold_repair $::env(TIMING_SDC)
+mode_hold_extract mode_hold_repair $::env(TIMING_SDC) $::env(CORNERS)
 set ps [sta::time_sta_ui 1e-12]
 
 # Delay cells, as in the routed hold repair (flow/hold_eco.tcl): the least delay that
@@ -176,15 +204,17 @@ if {[llength $removed]} {
 foreach name $before { mode_hold_touch [$block findNet $name] }
 puts [format "mode_hold_eco: repair, %d hold buffers on test_mode removed: %s" [llength $removed] [join $removed " "]]
 
-# Delay cells at the shift-mode endpoints
-set file [open $endpoint_file]
-gets $file
+# Delay cells at the endpoints found, each sized to its lower slack of the two modes
 set endpoints {}
-while {[gets $file line] >= 0} {
-  lassign [split $line \t] name slack start
-  lappend endpoints $name $slack
+foreach mode {func shift} {
+  set file [open [mode_hold_endpoint_file $mode]]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] name slack start
+    if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} { dict set endpoints $name $slack }
+  }
+  close $file
 }
-close $file
 
 set fixed {}
 foreach inst [$block getInsts] {
@@ -194,7 +224,7 @@ foreach inst [$block getInsts] {
   }
 }
 set added 0
-foreach {name slack} $endpoints {
+dict for {name slack} $endpoints {
   set pin [get_pins $name]
   if {[get_property $pin is_port]} {
     puts "mode_hold_eco: $name left, an output port"
@@ -207,17 +237,27 @@ foreach {name slack} $endpoints {
     set cell $candidate
     if {$gain >= $shortfall + 1.0} break
   }
+  # Setup at SS keeps 40 ps past the cell's cost. An endpoint under the target
+  # itself takes its cell while 5 ps are kept, since the costs are the tables' upper
+  # bounds and sign-off judges the setup that is left.
   set setup [expr {[get_property $pin slack_max] / $ps}]
-  if {$setup < 40.0 + $cost} {
+  set keep [expr {$slack < $target + $gap ? 5.0 : 40.0}]
+  if {$setup < $keep + $cost} {
     puts [format "mode_hold_eco: %s left, %.1f ps of setup slack for a %s" $name $setup $cell]
     continue
   }
+  # The cell goes beside its endpoint's cell, or beside the pin on a bank, whose pins
+  # lie far from its origin.
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   lassign [$inst getLocation] x y
-  set buffer_name hold_shift_$added
+  if {[[$inst getMaster] isBlock]} {
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+    if {!$found} { error "mode_hold_eco: no place for the pin $name" }
+  }
+  set buffer_name hold_mode_$added
   set buffer [insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell [get_lib_cells */$cell] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name $buffer_name]
-  puts [format "mode_hold_eco: %s gets a %s, hold %.2f ps in shift mode at FF, setup %.1f ps at SS" $name $cell $slack $setup]
+  puts [format "mode_hold_eco: %s gets a %s, hold %.2f ps at FF, setup %.1f ps at SS" $name $cell $slack $setup]
   incr added
   foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] { mode_hold_touch [$iterm getNet] }
 }
