@@ -119,51 +119,58 @@ flow-grt: flow-cts
 	    REPORT_PARASITICS=global_routing REPORT_OUT=$(abspath $(ROUTE_DIR)/global) > /dev/null)
 	@cat $(ROUTE_DIR)/global/overflow.txt $(ROUTE_DIR)/global/summary.txt
 
-# Detailed route, the routed hold repair and filler cells. The speed grade then
-# takes a hold repair in shift mode on its routed layout (flow/mode_hold_eco.tcl,
-# three sessions: find, repair, check), between the routed hold repair and the
-# filler cells.
-MODE_HOLD_REVISIONS := quire_sb_wc_1150
-MODE_HOLD := $(filter $(REVISION),$(MODE_HOLD_REVISIONS))
-HOLD_ECO_ODB := $(if $(MODE_HOLD),5_2_route_flow.odb,5_2_route.odb)
+# Detailed route, the routed hold repair and filler cells. A revision laid out from
+# RTL then takes a hold repair at FF in both signed-off modes on its routed layout
+# (flow/mode_hold_eco.tcl), between the routed hold repair and the filler cells: the
+# layout written as DEF, endpoints found in each mode, repair, and the result
+# checked in each mode. Finding and checking run in OpenROAD, as sign-off does,
+# since laypnr's extraction read an input net 1.6 fF heavier than sign-off's. A
+# revision made by a metal-only change has its patched layout checked the same way.
+OPENROAD := $(shell command -v openroad)
+MODE_HOLD_SESSION = $(ORFS) run RUN_SCRIPT=$(abspath flow/mode_hold_eco.tcl)
+MODE_HOLD_STA = OPENROAD_EXE=$(OPENROAD) CORNERS=fast
+# $(1): database, $(2): step (find or check), $(3): log, $(4): the sessions' work folder's ORFS
+mode_hold_sta = \
+  $(4) RUN_LOG_NAME_STEM=5_2_mode_hold_export_$(2) MODE_HOLD_STEP=export MODE_HOLD_ODB=$(1) >> $(3) 2>&1 && \
+  $(4) RUN_LOG_NAME_STEM=5_2_mode_hold_$(2)_func MODE_HOLD_STEP=$(2) MODE_HOLD_MODE=func $(MODE_HOLD_STA) >> $(3) 2>&1 && \
+  $(4) RUN_LOG_NAME_STEM=5_2_mode_hold_$(2)_shift MODE_HOLD_STEP=$(2) MODE_HOLD_MODE=shift $(MODE_HOLD_STA) >> $(3) 2>&1
 flow-route: flow-grt
 	$(call stage,5_2_route,$(RESULTS)/5_1_grt.odb flow/config.mk,$(RESULTS)/5_2_route_unrepaired.odb, \
 	  $(ORFS) do-5_2_route && mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb)
-	$(call stage,5_2_hold_eco,$(RESULTS)/5_2_route_unrepaired.odb flow/hold_eco.tcl flow/config.mk $(SDC),$(RESULTS)/$(HOLD_ECO_ODB), \
+	$(call stage,5_2_hold_eco,$(RESULTS)/5_2_route_unrepaired.odb flow/hold_eco.tcl flow/config.mk $(SDC),$(RESULTS)/5_2_route_flow.odb, \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_hold_eco > $(LOGS)/5_2_hold_eco.out 2>&1 \
 	  || { tail -20 $(LOGS)/5_2_hold_eco.out; exit 1; } \
-	  $(if $(MODE_HOLD),&& mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_flow.odb))
+	  && mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_flow.odb)
 	@grep -h "^hold_eco:" $(LOGS)/5_2_hold_eco.out || true
-ifneq ($(MODE_HOLD),)
 	$(call stage,5_2_mode_hold,$(RESULTS)/5_2_route_flow.odb flow/mode_hold_eco.tcl $(SDC),$(RESULTS)/5_2_route.odb, \
 	  rm -f $(LOGS)/5_2_mode_hold.out && \
-	  for step in find repair check; do \
-	    $(ORFS) run RUN_SCRIPT=$(abspath flow/mode_hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_mode_hold_$$step \
-	      MODE_HOLD_STEP=$$step >> $(LOGS)/5_2_mode_hold.out 2>&1 \
-	    || { rm -f $(RESULTS)/5_2_route.odb; tail -20 $(LOGS)/5_2_mode_hold.out; exit 1; }; \
-	  done)
+	  { $(call mode_hold_sta,5_2_route_flow.odb,find,$(LOGS)/5_2_mode_hold.out,$(MODE_HOLD_SESSION)) && \
+	    $(MODE_HOLD_SESSION) RUN_LOG_NAME_STEM=5_2_mode_hold_repair MODE_HOLD_STEP=repair >> $(LOGS)/5_2_mode_hold.out 2>&1 && \
+	    $(call mode_hold_sta,5_2_route.odb,check,$(LOGS)/5_2_mode_hold.out,$(MODE_HOLD_SESSION)); } \
+	  || { rm -f $(RESULTS)/5_2_route.odb; tail -20 $(LOGS)/5_2_mode_hold.out; exit 1; })
 	@grep -h "^mode_hold_eco:" $(LOGS)/5_2_mode_hold.out || true
-endif
 	$(call stage,5_3_fillcell,$(RESULTS)/5_2_route.odb,$(RESULTS)/5_route.odb, \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# The bad case of that stage's check, outside the build: the stage's input, the
-# routed layout before the repair, on which sign-off read +11.2 ps in shift mode at
-# FF (run 57), checked in a folder of its own, must fail the check.
+# The bad case of that check, outside the build: the routed layout before the
+# repair, checked in a folder of its own, must fail the check by the target. A
+# revision made by a metal-only change takes the layout of its start revision
+# before that repair.
 MODE_HOLD_BAD := $(BUILD)/mode_hold_bad
-MODE_HOLD_BAD_ORFS = $(subst WORK_HOME=$(FLOW_WORK),WORK_HOME=$(abspath $(MODE_HOLD_BAD)),$(ORFS))
+MODE_HOLD_BAD_SESSION = $(subst WORK_HOME=$(FLOW_WORK),WORK_HOME=$(abspath $(MODE_HOLD_BAD)),$(MODE_HOLD_SESSION))
 MODE_HOLD_BAD_RESULTS = $(abspath $(MODE_HOLD_BAD))/results/asap7/quire_sb/base
+MODE_HOLD_BAD_INPUT = $(if $(ECO_START),$(ECO_RESULTS),$(RESULTS))/5_2_route_flow.odb
 .PHONY: mode-hold-bad
-mode-hold-bad: flow-route
+mode-hold-bad: $(if $(ECO_START),flow-eco,flow-route)
 	@rm -rf $(MODE_HOLD_BAD) && mkdir -p $(MODE_HOLD_BAD_RESULTS)
-	@cp $(RESULTS)/5_2_route_flow.odb $(MODE_HOLD_BAD_RESULTS)/5_2_route.odb
-	@if $(MODE_HOLD_BAD_ORFS) run RUN_SCRIPT=$(abspath flow/mode_hold_eco.tcl) RUN_LOG_NAME_STEM=check \
-	  MODE_HOLD_STEP=check > $(MODE_HOLD_BAD)/check.log 2>&1; then \
-	  echo "mode-hold-bad: the check passed the bad case, which it must not"; exit 1; \
-	elif grep -q "mode_hold_eco: check, hold in shift mode at FF .* is under the target" $(MODE_HOLD_BAD)/check.log; then \
-	  grep -h "mode_hold_eco: check" $(MODE_HOLD_BAD)/check.log; echo "mode-hold-bad: the check fails as it must"; \
+	@cp $(MODE_HOLD_BAD_INPUT) $(MODE_HOLD_BAD_RESULTS)/bad.odb
+	@log=$(abspath $(MODE_HOLD_BAD))/check.log; \
+	if $(call mode_hold_sta,bad.odb,check,$$log,$(MODE_HOLD_BAD_SESSION)); then \
+	  grep -h "mode_hold_eco: check" $$log; echo "mode-hold-bad: the check passed the bad case, which it must not"; exit 1; \
+	elif grep -q "mode_hold_eco: check, hold in .* mode at FF .* is under the target" $$log; then \
+	  grep -h "mode_hold_eco: check" $$log; echo "mode-hold-bad: the check fails as it must"; \
 	else \
-	  tail -20 $(MODE_HOLD_BAD)/check.log; echo "mode-hold-bad: the check failed, but not by the target"; exit 1; \
+	  tail -20 $$log; echo "mode-hold-bad: the check failed, but not by the target"; exit 1; \
 	fi
 
 # Metal-only change: the patch on the start revision's final database, in the
@@ -194,6 +201,13 @@ FINAL_FROM := $(if $(ECO_START),flow-eco,flow-route)
 FINAL_INPUT := $(if $(ECO_START),$(RESULTS)/6_1_fill.odb,$(RESULTS)/5_route.odb)
 FINAL_STEPS := $(if $(ECO_START),do-6_final.sdc do-6_report,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 flow-final: $(FINAL_FROM)
+ifneq ($(ECO_START),)
+	$(call stage,6_0_mode_hold_check,$(RESULTS)/6_1_fill.odb flow/mode_hold_eco.tcl $(SDC),$(RESULTS)/mode_hold_check.done, \
+	  rm -f $(LOGS)/6_0_mode_hold_check.out && \
+	  { $(call mode_hold_sta,6_1_fill.odb,check,$(LOGS)/6_0_mode_hold_check.out,$(MODE_HOLD_SESSION)); } \
+	  && touch $(RESULTS)/mode_hold_check.done || { tail -20 $(LOGS)/6_0_mode_hold_check.out; exit 1; })
+	@grep -h "^mode_hold_eco:" $(LOGS)/6_0_mode_hold_check.out || true
+endif
 	$(call stage,6_report,$(FINAL_INPUT) flow/final.tcl,$(RESULTS)/6_final.def, \
 	  $(ORFS) $(FINAL_STEPS))
 	$(call stage,6_gds,$(RESULTS)/6_final.def,$(RESULTS)/6_final.gds, \
