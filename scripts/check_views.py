@@ -80,6 +80,7 @@ def read_def(path):
         x, y = int(place.group(1)) / scale, int(place.group(2)) / scale
         pins[name] = {"direction": direction, "layers": layers, "edge": edge_of(x, y, width, height)}
     port_nets = {}
+    cell_nets = {}
     net_entries = re.split(r"\n\s*- ", nets_section.group(1))[1:]
     for entry in net_entries:
         head = entry.split("+", 1)[0]
@@ -88,11 +89,14 @@ def read_def(path):
         cells = [(unescape(owner), pin) for owner, pin in members if owner != "PIN"]
         for port in ports:
             port_nets[port] = cells
+        for cell in cells:
+            cell_nets[cell] = cells
     masters = {}
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     for match in re.finditer(r"^\s*- (\S+) (\S+)", components.group(1), re.M):
         masters[unescape(match.group(1))] = match.group(2)
-    return {"width": width, "height": height, "pins": pins, "port_nets": port_nets, "masters": masters,
+    return {"width": width, "height": height, "pins": pins, "port_nets": port_nets, "cell_nets": cell_nets,
+            "masters": masters,
             "nets": len(net_entries), "routed_nets": sum(1 for entry in net_entries if "ROUTED" in entry)}
 
 
@@ -108,12 +112,28 @@ def edge_of(x, y, width, height):
     return "inside"
 
 
+def falling_head_only(layout, cells):
+    """Whether a net reaches, through buffers, the scan inputs of falling-edge flip-flops alone.
+    Functional mode holds scan_en low, and its constraints leave those inputs out."""
+    loads = []
+    todo = list(cells)
+    while todo:
+        cell, pin = todo.pop()
+        master = layout["masters"].get(cell, "")
+        if master.startswith("BUF") and pin == "A":
+            todo.extend(member for member in layout["cell_nets"].get((cell, "Y"), []) if member != (cell, "Y"))
+        else:
+            loads.append((master, pin))
+    return bool(loads) and all(master.startswith("SDFL") and pin == "SI" for master, pin in loads)
+
+
 def untimed_ports(layout):
-    """Inputs that reach no cell, and outputs driven by a tie cell only."""
+    """Inputs that reach no cell or only a falling-edge flip-flop's scan input, and
+    outputs driven by a tie cell only."""
     unread, constant = set(), set()
     for name, pin in layout["pins"].items():
         cells = layout["port_nets"].get(name, [])
-        if pin["direction"] == "INPUT" and not cells:
+        if pin["direction"] == "INPUT" and (not cells or falling_head_only(layout, cells)):
             unread.add(name)
         if pin["direction"] == "OUTPUT" and cells and all(
                 layout["masters"].get(cell, "").startswith(TIE_CELLS) for cell, _ in cells):
@@ -362,7 +382,7 @@ def main():
     try:
         layout = read_def(arguments.def_path)
         unread, constant = untimed_ports(layout)
-        print(f"untimed by design: {len(unread)} unread inputs, {len(constant)} constant outputs "
+        print(f"untimed by design: {len(unread)} inputs that reach no cell or a falling-edge scan input alone, {len(constant)} constant outputs "
               f"({', '.join(sorted(unread | constant)[:6])})")
         check(digest(arguments.gds[0]) == digest(arguments.gds[1]), "GDS equals the final layout's")
         if arguments.same_as:
