@@ -237,27 +237,36 @@ dict for {name slack} $endpoints {
     set cell $candidate
     if {$gain >= $shortfall + 1.0} break
   }
-  # Setup at SS keeps 40 ps past the cell's cost. An endpoint under the target
-  # itself takes its cell while 5 ps are kept, since the costs are the tables' upper
-  # bounds and sign-off judges the setup that is left.
-  set setup [expr {[get_property $pin slack_max] / $ps}]
-  set keep [expr {$slack < $target + $gap ? 5.0 : 40.0}]
-  if {$setup < $keep + $cost} {
+  # A bank's input pin is a heavy load that a delay cell would drive slowly. Its cell
+  # goes in front of the pin's driver instead, on the driver's input that the worst
+  # hold path takes, whose setup slack is that of its own paths.
+  set load $pin
+  if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+    set worst_path [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0]
+    set load [lindex [[$worst_path path] pins] 2]
+    if {$load eq "" || [get_property $load is_port] || [get_property $load direction] ne "input"} {
+      puts "mode_hold_eco: $name left, no gate drives it"
+      continue
+    }
+    set driver [[$block findInst [get_full_name [get_cells -of_objects $load]]] getMaster]
+    if {[regexp {^(SDF|DFF|ICG)} [$driver getName]] || [$driver isBlock]} {
+      puts "mode_hold_eco: $name left, no gate drives it"
+      continue
+    }
+  }
+
+  set setup [expr {[get_property $load slack_max] / $ps}]
+  if {$setup < 40.0 + $cost} {
     puts [format "mode_hold_eco: %s left, %.1f ps of setup slack for a %s" $name $setup $cell]
     continue
   }
-  # The cell goes beside its endpoint's cell, or beside the pin on a bank, whose pins
-  # lie far from its origin.
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
   lassign [$inst getLocation] x y
-  if {[[$inst getMaster] isBlock]} {
-    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
-    if {!$found} { error "mode_hold_eco: no place for the pin $name" }
-  }
   set buffer_name hold_mode_$added
-  set buffer [insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell [get_lib_cells */$cell] \
+  set buffer [insert_buffer -net [get_nets -of_objects $load] -load_pins $load -buffer_cell [get_lib_cells */$cell] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name $buffer_name]
-  puts [format "mode_hold_eco: %s gets a %s, hold %.2f ps at FF, setup %.1f ps at SS" $name $cell $slack $setup]
+  set at [expr {$load eq $pin ? "" : " before [get_full_name $load]"}]
+  puts [format "mode_hold_eco: %s gets a %s%s, hold %.2f ps at FF, setup %.1f ps at SS" $name $cell $at $slack $setup]
   incr added
   foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] { mode_hold_touch [$iterm getNet] }
 }
