@@ -796,12 +796,13 @@ every timing, given E5. It ran nothing.
        loaded apart from that neighbour, and the neighbour's captured value
        is overwritten before it is shifted on, which loses that register's
        input cone from scan test.
-     - Fixed: the stage stays a plain falling-edge flip-flop off the chains.
-       It holds only the asynchronous pin's value, which its second stage
-       captures in test. The floorplan check allows a flip-flop off the
-       chains for a falling-edge synchronizer first stage alone, and names
-       it.
-     - own floorplan check; scan-shift simulation
+     - Fixed: the SDFL heads a chain, where it takes ``scan_in`` at the
+       falling edge and the chain's first rising-edge cell takes its bit at
+       the next rising edge. In capture it takes ``rst_n``, and its second
+       stage takes its output at the capture's rising edge. The floorplan
+       check holds every flip-flop to be a scan flip-flop and every
+       falling-edge one to head its chain.
+     - own floorplan check; scan-shift and scan-capture simulations
    * - E5
      - medium
      - The half-cycle order holds only while ``rst_n`` reaches the readies'
@@ -847,6 +848,8 @@ every timing, given E5. It ran nothing.
      - low
      - The flow's exception for ``scan_en`` to the falling-edge stage chose
        cells by type and could match nothing.
-     - Taken out with the stage's scan cell.
+     - Fixed: the exceptions for the chain's falling-edge head take the
+       cells of master ``SDFL``, which the scan swap puts in, and sign-off's
+       exceptions check sees the functional-mode one match paths.
      - text
 

@@ -307,12 +307,21 @@ Scan and modes
 
 There are 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 clock leaf after the clock tree, and their order is found in the hand-off
-netlist. In run 57 the base revision's chains hold 617 or 618 flip-flops and
-the final drop's 629 or 630, so a full shift at 100 MHz takes 6.2 us and
-6.3 us. In ``quire_sb_wc_eco1`` (run 58) the register of ``CTRL.COMBINE_OFF``
-joins chain 9, which then holds 630. The first stage of the readies' reset
-synchronizer, which samples at the falling edge, is on no chain, and neither
-are the final drop's 80 spare registers, 79 after the first change. Every
+netlist. Every flip-flop is a scan flip-flop and lies on a chain, save the
+final drop's 80 spare registers, 79 after the first change. The first stage of
+the readies' reset synchronizer, the one falling-edge flip-flop (an ``SDFL``),
+heads the chain whose ``scan_in`` lies nearest it: chain 0 in the base, chain 9
+in the final drop and its change, chain 4 in the grade (run 60). The tester
+drives ``scan_in`` after the rising edge, within the shift constraints, and the
+head takes that bit at the falling edge, so it adds no shift cycle: a chain
+shifts in as many cycles as it holds rising-edge flip-flops. In run 60 the
+base's chains take 617 or 618 shift cycles and the final drop's 629 or 630, so
+a full shift at 100 MHz takes 6.2 us and 6.3 us. In ``quire_sb_wc_eco1``
+(run 61) the register of ``CTRL.COMBINE_OFF`` joins chain 14. In capture the head takes
+``rst_n`` at the falling edge inside the capture cycle, and its second stage
+takes that value at the capture's rising edge with the AXI phase input high.
+In functional mode the head's scan input has no timing check (``scan_en`` is
+0), so the functional views carry no arc on that chain's ``scan_in``. Every
 flip-flop on a chain is an inverting scan cell (its scan output is QN), so the
 parent's test program takes each chain's inversions from the netlist.
 ``test_mode`` high holds both internal resets inactive, so that a reset input
@@ -321,7 +330,7 @@ cannot disturb the chains. The shift view ``quire_sb_shift.sdc`` holds
 the clock through the clock gates, whose test enable that value reaches, and
 times only about a quarter of the registers in shift mode. A parent that times
 shift mode itself can set the value on the flip-flops' scan enables (the
-``SE`` pins of the ``SDFH`` cells, leaving the spare registers' tied ones) and
+``SE`` pins of the ``SDFH`` and ``SDFL`` cells, leaving the spare registers' tied ones) and
 take off the flip-flops' data-input checks, as ``scripts/hold_census.tcl``
 does. In functional use the parent holds ``scan_en`` and
 ``test_mode`` low.
@@ -545,8 +554,9 @@ Timing arcs
 ``build/quire_sb_wc_1150/views/`` under the same file names as the other
 revisions' views. Their check against the layout passes, including the
 abstract held to the base's, where 0 of 3,924 signal pins differ. The grade's
-scan chains are stitched at its own layout: in run 59 chains 2, 7 and 14 hold
-630 flip-flops and the other 13 hold 629, so the test program takes the order
+scan chains are stitched at its own layout: in run 60 chain 4 holds the
+falling-edge head and 630 rising-edge flip-flops, two other chains hold 630
+and the remaining 13 hold 629, so the test program takes the order
 and the inversions from the grade's netlist.
 
 The table gives the input setup and clock-to-output arcs that moved most

@@ -316,10 +316,8 @@ the rising edge can take a pin that falls within its sampling window one edge
 after the core's (Quire-SB design review, E1). The order holds only while
 ``rst_n`` reaches both first stages at nearly the same time, so the
 constraints bound the pin to a quarter of the core period (design review,
-E5). The falling-edge stage stays off the scan chains. Between rising-edge
-cells it would pass its bit on within the shift cycle and lose its
-neighbour's captured value, and it holds nothing but the pin's value, which
-its second stage captures in test. The store-in registers keep
+E5). The falling-edge stage is a scan flip-flop at the head of a chain
+(see Scan and clock gating). The store-in registers keep
 the ungated acceptance, since the reset clears in its first cycle every
 register that a store would set, and a reset term on the enables of the
 1,200-bit input register costs about 165 um2. Apart from ``test_mode``,
@@ -896,11 +894,29 @@ a spare gate and its wires to the store-in compare path (``st_addr`` to
 ``stage_lookup_q``). Repaired to 40 ps, that path came out at +36 ps after the
 change.
 
-The flow times the functional clocks with ``scan_en`` and ``test_mode`` free,
-so shift paths between flip-flops are repaired with the rest, but the test
-clock's port timing in shift mode is not. In release 1.2 the final drop's
-worst hold at FF was such a path (``ack_id[4]`` to its port register, +9.1 ps
-in shift mode), and sign-off's figure in each mode is recorded with each run.
+Hold at FF must be at least +11.4 ps in every mode in every revision. The
+flow times the functional clocks with ``scan_en`` and ``test_mode`` free, so
+shift paths between flip-flops are repaired with the rest, but the test
+clock's port timing in shift mode is not, and the port budgets count from the
+register nearest the mean clock arrival of the extracted tree, which the
+flow's repair reads on its own extraction. Input registers behind the clock
+gates that a store's acceptance opens see their clock later against that
+register, and the final drop's ``st_mask[126]`` register came out at +3.4 ps
+(run 57). After the routed hold repair, every revision laid out from RTL
+therefore takes one more stage (``flow/mode_hold_eco.tcl``). Functional and
+shift mode at FF are timed as sign-off times them: in OpenROAD, from the
+layout as DEF, with the fast corner alone, the platform's via resistances,
+and the clock gate's views without the enable condition on their clock arcs,
+which would otherwise leave every register behind a gate unclocked in shift
+mode. On the layouts of run 57 this matched sign-off's worst hold to within
+0.05 ps in both modes. Each endpoint under +13.4 ps then gets one delay cell,
+sized to its shortfall, where setup at SS keeps 40 ps past the cell's cost.
+A bank input is a heavy load for a delay cell, so its cell goes in front of
+the driving gate's input that the worst hold path takes. Hold buffers on
+``test_mode``,
+which both signed-off modes hold constant, are taken out, and two last
+sessions fail below +11.6 ps. The metal-only change's patched layout is
+checked the same way.
 
 Power grid
 ----------
@@ -931,7 +947,9 @@ about 1.3% of the M6 tracks over the banks in all. Sign-off then measured
 Scan and clock gating
 ---------------------
 
-Every register is a scan flip-flop (``SDFH``), swapped in after the floorplan.
+Every register is a scan flip-flop, swapped in after the floorplan: an
+``SDFH`` for a rising-edge register and an ``SDFL`` for the one falling-edge
+register, the first stage of the readies' reset synchronizer.
 After global placement the flip-flops are stitched by location into 16 chains,
 so that placement and its repair see the scan paths. Once the clock tree is
 built they are stitched again by clock leaf: a depth-first walk of the tree
@@ -945,6 +963,20 @@ their own. A shift of 618 bits at 100 MHz takes 6.2 us.
 No chain ends on the first stage of a synchronizer, because that
 flip-flop samples an asynchronous reset and may be unsettled after a capture,
 and at the end of a chain it would drive ``scan_out`` directly.
+
+The falling-edge flip-flop heads the chain whose ``scan_in`` lies nearest it.
+The tester drives ``scan_in`` after the rising edge, the head takes the bit at
+the falling edge, and the chain's first rising-edge flip-flop takes it from
+the head at the next rising edge. The head therefore adds no shift cycle, and
+its chain shifts in as many cycles as it holds rising-edge flip-flops. In the
+capture cycle the head takes ``rst_n`` at the falling edge, and its second
+stage, which is on another chain, takes the head's output at the capture's
+rising edge and shifts it out (``tb/scan_capture_tb.sv`` simulates this on the
+final netlist). Inside a chain, between two rising-edge flip-flops, the head
+would take its neighbour's new bit within the same cycle and lose that
+neighbour's captured value. In functional mode ``scan_en`` is 0 and the
+head's next state is its data input alone, so the constraints leave the
+half-cycle path from ``scan_in`` to its scan input out of that mode.
 
 Clock gates switch the entry tags (one gate per entry, since tags are only
 written at allocation), the port and pipeline stages, the write and read
@@ -1363,14 +1395,8 @@ The clock schedule and the hold repair are the final drop's. The banks stay on
 the tree (about 8 ps before the registers' mean at SS), since the census and
 the paths gave no reason to move them.
 
-The grade's hold target of +11.4 ps at FF holds in every mode, and the flow's
-repairs time only its own constraints, with ``scan_en`` and ``test_mode``
-free. After the routed hold repair the grade therefore takes one more stage
-(``flow/mode_hold_eco.tcl``): shift mode at FF is timed as sign-off times it,
-each endpoint under the target plus 2 ps gets one delay cell where setup at
-SS keeps 40 ps, hold buffers on ``test_mode``, which both signed-off modes
-hold constant, are taken out, and a last session fails below the target plus
-1.5 ps, the most that it was seen to read above sign-off (run 59). A later bank clock would give its time
+The grade takes the same hold repair in both modes after routing as the
+other revisions, against the same +11.4 ps. A later bank clock would give its time
 to the ``lk_`` paths into the banks from the bank outputs, which keep 287 ps and
 more, at the cost of hold cells on the bank write data.
 

@@ -374,17 +374,30 @@ Function and verification
   edge so that it leads the core's by half a cycle. No simulation can place
   the pin inside a sampling window, so that order rests on the design review
   (E1, E5) and on the constraint that bounds the pin's delay to both first
-  stages. Its falling-edge first stage is the one flip-flop off the scan
-  chains. With cycle r+2 the second core cycle of an AXI cycle, one address
+  stages. With cycle r+2 the second core cycle of an AXI cycle, one address
   can still be taken at the edge at which the core registers take their
   reset, since the pin is sampled at that very edge; the write is then
   overwritten by the reset.
 - The flow's constraints leave ``test_mode`` live for hold, so the repairs
-  before routing may put a hold buffer on it again in a later layout; the
-  grade's shift-mode stage takes such buffers out, and the other revisions
-  have none today (their censuses pass). The stage's own timing reads 1.2 to
-  1.3 ps more than sign-off in shift mode, and its bounds carry 1.5 and 2 ps
-  for that.
+  before routing may put a hold buffer on it; the routed hold repair in both
+  modes takes such buffers out in every revision laid out from RTL. Its
+  finding and checking read sign-off's worst hold to within 0.05 ps on the
+  layouts of run 57, and its check asks for 0.2 ps past the target.
+- The locked shift bench drives ``scan_in`` at the falling edge, the very
+  edge at which a chain's falling-edge head takes it. The simulator takes the
+  new value there, as a tester that drives after the rising edge would have
+  the head do, but the bench's result on that chain rests on that order of
+  evaluation.
+- In the base, the clock schedule's guard kept the banks on the tree in run
+  60 (6 of 24 bank gates had 27.6 to 37.1 ps of setup slack at the tree,
+  under the 55 ps that the advance and guard need), so the banks lie +6.7 ps
+  from the registers' mean at SS against the plan's -35 ps, the clock-tree
+  check fails, and the census counts 3,516 hold buffers against 2,836 in run
+  57 (tb/pending).
+- The integration notes' arc tables, port arrivals and grade figures, and the
+  drop cost, still give the views and sign-off figures of runs 57 to 59. The
+  views of runs 60 and 61 were built and checked against their layouts, but
+  not compared with those tables.
 - ``scripts/view_arcs.py`` reads the rising-edge arcs only, so the falling-edge
   setup arc of ``rst_n`` is not in its tables.
 - A write to ``ERR_STATUS`` or a counter over an AXI4-Lite reset, and a
