@@ -197,7 +197,8 @@ test-%:
 
 # Pins, outline, rows and banks of the final drop, its speed grade and its
 # metal-only change against the base, on the placed layouts (CI) or the final ones.
-# The bad case has one pin moved and must fail by it.
+# The bad case, the floorplan check's bad DEF with scan_in[0] moved 0.144 um north,
+# must fail by that pin alone.
 PIN_CHECK_DIR := build/pin_check
 check-pins: PIN_STAGE := place
 check-final-pins: PIN_STAGE := final
@@ -209,8 +210,12 @@ check-pins check-final-pins:
 	  python3 scripts/check_pins.py build/quire_sb/$(PIN_STAGE)/quire_sb.def build/quire_sb_wc_1150/$(PIN_STAGE)/quire_sb.def)
 	$(if $(filter final,$(PIN_STAGE)),$(call good_case,pins final quire_sb_wc_eco1,$(PIN_CHECK_DIR)/final_quire_sb_wc_eco1.log,^all checks passed, \
 	  python3 scripts/check_pins.py build/quire_sb/final/quire_sb.def build/quire_sb_wc_eco1/final/quire_sb.def))
+	@sed '/^    - scan_in\[0\] /,/FIXED/s/FIXED ( 100 60000 )/FIXED ( 100 60144 )/' tests/cases/floorplan_bad.def \
+	  > $(PIN_CHECK_DIR)/pins_moved.def
+	@test $$(diff tests/cases/floorplan_bad.def $(PIN_CHECK_DIR)/pins_moved.def | grep -c "^>") -eq 1 \
+	  || { echo "pins: the bad case's pin was not moved"; exit 1; }
 	$(call bad_case,pins,$(PIN_CHECK_DIR)/bad.log,^FAIL  pin layers and positions, \
-	  python3 scripts/check_pins.py tests/cases/floorplan_bad.def tests/cases/pins_moved.def)
+	  python3 scripts/check_pins.py tests/cases/floorplan_bad.def $(PIN_CHECK_DIR)/pins_moved.def)
 	@test $$(grep -c "^FAIL" $(PIN_CHECK_DIR)/bad.log) -eq 1 || { echo "pins: the bad case failed by more than the moved pin"; exit 1; }
 
 # Murphi models, outside CI
