@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Worst arc of each port group in Liberty timing views, and how far it moved
-between two releases of the views."""
+"""Worst arc of each port group (or, with --by-bus, of each port bus) in Liberty
+timing views, and how far it moved between two releases of the views."""
 
 import argparse
 import gzip
@@ -15,6 +15,11 @@ class Unreadable(Exception):
     pass
 
 
+def bus_of(pin):
+    """The port's name without its bit index, for a pin of a known group."""
+    return re.sub(r"\[\d+\]$", "", pin) if group_of(pin) else None
+
+
 def group_of(pin):
     for group in GROUPS:
         if pin == group or pin.startswith(group) and group.endswith("_"):
@@ -22,8 +27,10 @@ def group_of(pin):
     return None
 
 
-def arcs(path):
-    """{(group, kind): (worst ps, pin)} from one Liberty view."""
+def arcs(path, key_of=None):
+    """{(group, kind): (worst ps, pin)} from one Liberty view; key_of maps a pin
+    to its group (group_of unless given)."""
+    key_of = key_of or group_of
     opener = gzip.open if path.endswith(".gz") else open
     try:
         with opener(path, "rt") as handle:
@@ -44,7 +51,7 @@ def arcs(path):
             continue
         match = re.match(r"\s*values\s*\((.*)", line)
         if match and pin and kind:
-            group = group_of(pin)
+            group = key_of(pin)
             if group is None:
                 continue
             numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE]-?\d+)?", match.group(1))]
@@ -63,20 +70,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("new", help="Liberty view of this layout")
     parser.add_argument("--old", help="the same view of an earlier release")
+    parser.add_argument("--by-bus", action="store_true", help="one row for each port bus instead of each group")
     args = parser.parse_args()
+    key_of = bus_of if args.by_bus else group_of
     try:
-        new = arcs(args.new)
-        old = arcs(args.old) if args.old else {}
+        new = arcs(args.new, key_of)
+        old = arcs(args.old, key_of) if args.old else {}
     except Unreadable as error:
         print(f"FAIL  unreadable: {error}")
         return 1
-    print(f"{'group':<12} {'arc':<16} {'worst (ps)':>10} {'before':>8} {'moved':>7}  pin")
+    width = 18 if args.by_bus else 12
+    print(f"{'bus' if args.by_bus else 'group':<{width}} {'arc':<16} {'worst (ps)':>10} {'before':>8} {'moved':>7}  pin")
     for key in sorted(new):
         value, pin = new[key]
         before = old.get(key, (None, None))[0]
         moved = "" if before is None else f"{value - before:+7.1f}"
         before_text = "" if before is None else f"{before:8.1f}"
-        print(f"{key[0]:<12} {key[1]:<16} {value:10.1f} {before_text:>8} {moved:>7}  {pin}")
+        print(f"{key[0]:<{width}} {key[1]:<16} {value:10.1f} {before_text:>8} {moved:>7}  {pin}")
     return 0
 
 
