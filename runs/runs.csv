@@ -115,3 +115,16 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 57,24_reset_entry_rtl,"detailed route (extracted), quire_sb_wc_1150",37.4,0.0,13.4,16,0,8157.0,59505
 58,24_reset_entry_rtl,"ECO, quire_sb_wc_eco1 on run 57 (frozen 8 of 8, equivalence 6 of 6)",104.0,0.0,12.7,45,0,7984.7,57824
 59,25_grade_shift_hold,"shift-mode hold repair on run 57's route (extracted), quire_sb_wc_1150",37.4,0.0,13.4,16,0,8157.1,59507
+60,26_scan_head_mode_hold,"global placement, quire_sb",-2.9,-2.9,-10.3,not run,not routed,6930.4,47638
+60,26_scan_head_mode_hold,"clock tree, quire_sb",61.7,0.0,10.0,not run,not routed,7268.5,51435
+60,26_scan_head_mode_hold,"global route, quire_sb",55.4,0.0,10.1,32,not routed,7325.5,52187
+60,26_scan_head_mode_hold,"detailed route with the routed hold repair in both modes (extracted), quire_sb",62.1,0.0,12.9,32,0,7343.0,52487
+60,26_scan_head_mode_hold,"global placement, quire_sb_wc",-77.3,-257.5,-10.8,not run,not routed,7501.0,52483
+60,26_scan_head_mode_hold,"clock tree, quire_sb_wc",80.0,0.0,10.0,not run,not routed,7942.8,56673
+60,26_scan_head_mode_hold,"global route, quire_sb_wc",87.4,0.0,10.0,163,not routed,7968.7,57100
+60,26_scan_head_mode_hold,"detailed route with the routed hold repair in both modes (extracted), quire_sb_wc",98.5,0.0,14.0,163,0,7995.3,57556
+60,26_scan_head_mode_hold,"global placement, quire_sb_wc_1150",-249.1,-190983.4,-11.0,not run,not routed,7598.2,52734
+60,26_scan_head_mode_hold,"clock tree, quire_sb_wc_1150",-2.2,-4.3,10.0,not run,not routed,8160.7,59765
+60,26_scan_head_mode_hold,"global route, quire_sb_wc_1150",25.4,0.0,10.1,9,not routed,8203.8,60362
+60,26_scan_head_mode_hold,"detailed route with the routed hold repair in both modes (extracted), quire_sb_wc_1150",33.0,0.0,13.0,9,0,8218.7,60617
+61,26_scan_head_mode_hold,"ECO, quire_sb_wc_eco1 on run 60",82.1,0.0,14.0,163,0,7995.3,57556
