@@ -97,61 +97,65 @@ first synthesis).
      - 39 edges
      - runs 20, 22, 23
 
-On run 57's layouts, after the reset-entry change to the RTL of every
-revision, the drop costs 3.3 points of utilization and 8.5% of routed cell
-area. The base's worst path is now a counter carry of the CSR block, with less
-setup left than the final drop, whose repair aims at 75 ps. The final drop's
-input-port registers sit behind the clock gates that the store acceptance
-opens, which leaves it less hold at FF. Sign-off and own-check figures are
-from the whole sign-off run of each layout (runs/24_reset_entry_rtl.rst).
+On run 60's layouts, with the falling-edge synchronizer stage on a scan chain
+and the routed hold repair in both modes, the drop costs 3.3 points of
+utilization and 9.1% of routed cell area. The base's worst path is a counter
+carry of the CSR block, with less setup left than the final drop, whose repair
+aims at 75 ps; the final drop's worst path runs from ``lk_addr`` to a data
+bank. The routed repair brings hold at FF in both revisions to +13.4 ps in
+both modes, with 47 delay cells in the base and 16 in the final drop, mostly
+at the input-port registers and at the AXI4-Lite input registers in shift
+mode. Sign-off and own-check figures are from the whole sign-off run of each
+layout (runs/26_scan_head_mode_hold.rst); the base's clock-tree check failed
+on its banks' offset (tb/pending).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure, run 57
+   * - Figure, run 60
      - ``quire_sb``
      - ``quire_sb_wc``
      - Source
    * - Standard-cell area, synthesized netlist with scan
-     - 6,179.5 um2
-     - 6,646.9 um2
+     - 6,179.6 um2
+     - 6,647.0 um2
      - floorplan check
    * - Utilization of the core less banks, logic / with spares
      - 44.3%
      - 47.6 / 48.37%
      - floorplan check
    * - Cell area, routed
-     - 7,197 um2
-     - 7,812 um2
+     - 7,170 um2
+     - 7,822 um2
      - sign-off
    * - Worst setup slack at SS
-     - +63.9 ps
-     - +114.0 ps
+     - +71.1 ps
+     - +103.3 ps
      - sign-off
    * - Worst hold slack at FF, every mode
-     - +8.9 ps
-     - +3.4 ps
+     - +13.4 ps
+     - +13.4 ps
      - sign-off
    * - Insertion and skew at SS
-     - 290.4 / 59.6 ps
-     - 288.6 / 33.7 ps
+     - 283.4 / 30.3 ps
+     - 280.2 / 21.5 ps
      - own check
-   * - Hold cells
-     - 2,836
-     - 3,549
+   * - Hold cells, and delay cells of the routed repair in both modes
+     - 3,516 and 47
+     - 3,215 and 16
      - census
    * - Power at the workload, TT
-     - 129.0 mW
-     - 135.8 mW
+     - 128.9 mW
+     - 136.4 mW
      - sign-off
    * - Static IR drop, worst rail
      - 1.78%
      - 1.85%
      - sign-off
    * - Global-route overflow
-     - 9 edges
-     - 45 edges
+     - 32 edges
+     - 163 edges
      - flow
 
 Where the cost came from

@@ -133,13 +133,16 @@ load-store unit and the L1, because the port budgets below are counted from
 the mean clock arrival at the block's registers. The insertion delay of the
 built block is in its clock-tree report and in the Liberty views.
 
-The port registers are clocked with the rest of the tree. The base revision's
-banks are clocked about 35 ps ahead of the registers at SS and 22 ps at FF
-(Quire-SB implementation plan, Clock schedule), which the parent does not see,
-since no port reaches a bank without a register. Measured from the clock pin
-without the parent's driver by the project's clock-tree check on the layouts
-of run 57, and of run 58 for ``quire_sb_wc_eco1``, the registers that the
-``st_``, ``lk_``, ``ack_`` and ``dr_`` inputs reach arrive at:
+The port registers are clocked with the rest of the tree. The plan clocks the
+base revision's banks about 35 ps ahead of the registers at SS and 22 ps at FF
+(Quire-SB implementation plan, Clock schedule). In the base's layout of run 60
+the schedule's guard kept them on the tree, +6.7 ps from the registers' mean
+at SS and +3.0 ps at FF, which is listed as missed. The parent does not see
+the base's bank clocks, since no port of the base reaches a bank without a
+register. Measured from the clock pin without the parent's driver by the
+project's clock-tree check on the layouts of run 60, and of run 61 for
+``quire_sb_wc_eco1``, the registers that the ``st_``, ``lk_``, ``ack_`` and
+``dr_`` inputs reach arrive at:
 
 .. list-table::
    :header-rows: 1
@@ -147,19 +150,20 @@ of run 57, and of run 58 for ``quire_sb_wc_eco1``, the registers that the
 
    * - Revision
      - Pins
-     - SS (ps), registers' mean
-     - FF (ps), registers' mean
+     - SS (ps), their mean
+     - FF (ps), their mean
    * - ``quire_sb``
      - 1,402
-     - 256.6 to 288.2, 277.1
-     - 155.5 to 177.1, 169.0
+     - 254.1 to 279.9, 272.3
+     - 152.7 to 169.7, 163.4
    * - ``quire_sb_wc``, ``quire_sb_wc_eco1``
      - 1,518
-     - 259.3 to 285.2, 276.7 (276.6 in ``quire_sb_wc_eco1``)
-     - 157.4 to 174.4, 167.6
+     - 258.7 to 280.2, 272.4
+     - 154.2 to 170.9, 164.6
 
-Their mean lies within 2 ps of the mean of all the block's registers, against
-which the port budgets count.
+Their mean lies within 2.5 ps of the mean of all the block's registers, against
+which the port budgets count. The check stops at its first failing corner, so
+the base's FF figures come from the same check run at the fast corner alone.
 
 The AXI4-Lite domain runs on ``clk`` through a clock gate whose enable is
 ``axi_clk_en``. The gate passes the edge that ends a cycle in which its enable
@@ -413,36 +417,35 @@ drop's logic meets the ports. A lookup at the port stops a merge that is
 written to the banks in the same cycle, and a store's line and wave are
 compared with the open entries and the lookups in its acceptance cycle. The
 setup arcs at SS of the worst bit are therefore longer in the final drop than
-in the base. In the views of run 57, and of run 58 for ``quire_sb_wc_eco1``,
-they are for ``quire_sb_wc`` and ``quire_sb_wc_eco1``: ``lk_addr`` 147.1 and
-147.1 ps (base -90.9 ps), ``lk_wave`` 126.5 and 126.7 ps (-60.3 ps),
-``st_addr`` 121.4 and 151.6 ps (-76.8 ps) and ``st_wave`` 92.5 and 125.8 ps
-(-95.2 ps). The ``lk_`` arcs end at the banks' write-mask and address pins.
+in the base. In the views of run 60, and of run 61 for ``quire_sb_wc_eco1``,
+they are for ``quire_sb_wc`` and ``quire_sb_wc_eco1``: ``lk_addr`` 162.1 and
+162.1 ps (base -91.7 ps), ``lk_wave`` 151.4 and 151.4 ps (-65.2 ps),
+``st_addr`` 129.0 and 179.0 ps (-73.1 ps) and ``st_wave`` 114.3 and 166.9 ps
+(-74.1 ps). The ``lk_`` arcs end at the banks' write-mask and address pins.
 The metal-only change lengthens the arcs into the store-in register that
-records a lookup in flight, those of ``st_addr`` and ``st_wave`` by 30 and
-33 ps at the worst bit and by up to 47 ps on other bits, and that of one
-``lk_addr`` bit by 6.5 ps. Through the new write term it lengthens the setup arc
-of ``s_axi_wstrb`` from -16.7 to 13.2 ps and that of ``s_axi_wdata[1]`` by
-36 ps, to -56.8 ps, and through the new read term those of several
-``s_axi_araddr`` bits by 9 ps, below the group's worst bit of 359.2 ps. All
+records a lookup in flight, those of ``st_addr`` and ``st_wave`` by 50.1 and
+52.6 ps at the worst bit. It also lengthens the worst ``s_axi_araddr`` arc by
+24.8 ps, to 351.8 ps, and the ``lk_valid`` arc by 15.9 ps, to 129.3 ps. All
 stay well within the 430 ps budget of the west ports, which leaves 637 ps
-before the edge, and the 1,070 ps of the AXI4-Lite ports. The worst bit of
-every other port differs by at most 123 ps between the base and the final
-drop (the clock-to-output arc of ``dr_valid``, 905.8 and 783.2 ps at SS), from
-the different placement and tree. Between the final drop and its change the
-hold arc of ``s_axi_wdata[1]`` grows by 11 ps and every other arc moves by
-3.1 ps or less. The parent must time each revision with its own views.
+before the edge, and the 1,070 ps of the AXI4-Lite ports. Between the final
+drop and its change the worst bit of every other port moves by 5.0 ps or less
+at SS and 0.8 ps or less at FF. Between the base and the final drop the worst
+bit of every other port differs by at most 138.1 ps (the clock-to-output arc
+of ``fw_hit``, 749.1 and 611.0 ps at SS), from the different logic, placement
+and tree. The parent must time each revision with its own views.
 
 ``scripts/view_arcs.py`` gives the worst bit of each port group. At SS in the
-views of run 57 the ``st_`` setup arc is 168.6 ps in the base (``st_valid``)
-and 121.4 ps in the final drop (``st_addr[13]``), and the ``lk_`` setup arc
-45.0 ps (``lk_mask[18]``) and 147.1 ps (``lk_addr[22]``). The clock-to-output
-arcs reach 935.7 and 875.1 ps at ``st_ready``, 905.8 and 810.7 ps on ``dr_``
-and 800.7 and 888.0 ps on ``s_axi_``. The longest hold arcs are those of the
-``st_`` and ``lk_`` masks, 229.6 ps at SS and 139.5 ps at FF in the base and
-230.3 and 138.6 ps in the final drop. Those of ``ack_id``, ``scan_in`` and
-``dr_credit`` lie between 159 and 185 ps at SS and between 110 and 123 ps at
-FF in both revisions. Each arc meets its budget in the block's own sign-off.
+views of run 60 the ``st_`` setup arc is 153.1 ps in the base (``st_valid``)
+and 129.0 ps in the final drop (``st_addr[34]``), and the ``lk_`` setup arc
+105.2 ps (``lk_valid``) and 162.1 ps (``lk_addr[33]``). The clock-to-output
+arcs reach 867.5 and 870.4 ps at ``st_ready``, 816.4 and 811.1 ps on ``dr_``
+and 865.7 and 860.1 ps on ``s_axi_``. The longest hold arcs are those of the
+``lk_`` masks, 227.2 ps at SS and 137.0 ps at FF in the base and 226.5 and
+135.5 ps in the final drop. Those of ``ack_id``, ``scan_in`` and
+``dr_credit`` lie between 158 and 185 ps at SS and between 106 and 118 ps at
+FF in both revisions. The figures of single buses in the paragraph above come
+from the same script with ``--by-bus``. Each arc meets its budget in the
+block's own sign-off.
 
 Speed grade ``quire_sb_wc_1150``
 --------------------------------
@@ -457,7 +460,7 @@ The parent integrates it as described above, with the clocks, budgets and
 views of this section.
 
 The arcs, latencies and power below were measured on the grade's layout of
-run 59. Its views come from ``make views REVISION=quire_sb_wc_1150``, which
+run 60. Its views come from ``make views REVISION=quire_sb_wc_1150``, which
 built and checked them on that layout, and the parent times the grade with
 those.
 
@@ -561,7 +564,7 @@ and the inversions from the grade's netlist.
 
 The table gives the input setup and clock-to-output arcs that moved most
 against the final drop's views, as the worst bit of each port group in the
-views of run 59 (the final drop's: run 57). It was made with the views of ``quire_sb_wc`` in
+views of run 60. It was made with the views of ``quire_sb_wc`` in
 ``build/quire_sb_wc/views/`` by
 
 ::
@@ -579,63 +582,71 @@ views of run 59 (the final drop's: run 57). It was made with the views of ``quir
      - FF, ``quire_sb_wc`` / grade (ps)
    * - ``st_`` clock to output
      - ``st_ready``
-     - 875.1 / 834.5
-     - 429.6 / 410.4
+     - 870.4 / 791.5
+     - 420.9 / 395.6
    * - ``st_`` setup
-     - ``st_addr[26]``
-     - 121.4 / 83.6
-     - 47.7 / 39.8
+     - ``st_valid``
+     - 129.0 / 108.4
+     - 58.0 / 44.7
    * - ``lk_`` setup
-     - ``lk_addr[29]``
-     - 147.1 / 109.9
-     - 98.3 / 87.3
+     - ``lk_addr[25]``
+     - 162.1 / 109.8
+     - 97.8 / 86.6
    * - ``s_axi_`` setup
-     - ``s_axi_araddr[8]``
-     - 359.3 / 327.6
-     - 141.8 / 142.7
+     - ``s_axi_araddr[11]``
+     - 327.0 / 259.5
+     - 128.3 / 107.2
+   * - ``scan_in`` setup
+     - ``scan_in[2]``
+     - −48.7 / −10.6
+     - −48.4 / −36.6
    * - ``dr_`` setup
      - ``dr_credit``
-     - −111.4 / −135.7
-     - −85.8 / −89.4
+     - −86.0 / −105.5
+     - −71.3 / −78.3
+   * - ``rst_n`` setup, rising edge
+     - ``rst_n``
+     - −193.3 / −171.3
+     - −124.1 / −116.0
    * - ``dr_`` clock to output
-     - ``dr_id[1]``
-     - 810.7 / 791.2
-     - 405.6 / 393.4
+     - ``dr_data[441]``
+     - 811.1 / 787.3
+     - 399.9 / 395.4
    * - ``s_axi_`` clock to output
      - ``s_axi_wready``
-     - 888.0 / 870.1
-     - 434.8 / 424.3
+     - 860.1 / 872.1
+     - 426.8 / 426.6
    * - ``scan_out`` clock to output
      - ``scan_out[13]``
-     - 896.6 / 878.4
-     - 453.1 / 445.4
+     - 874.7 / 870.5
+     - 452.3 / 439.2
 
 Each figure is the worst bit of its group in that view, which need not be the
 same bit in both revisions or at both corners. The script takes the largest
 value of each table, so the clock-to-output figures are those at the views'
 largest load of 92 fF, not at the 4 and 8 fF of the budgets. Every other
-input setup and clock-to-output arc moved by 13.1 ps or less at both corners,
-and the hold arcs by up to 18.5 ps at SS and 7.8 ps at FF. Most arcs are
+input setup and clock-to-output arc moved by 9.4 ps or less at both corners,
+and the hold arcs by up to 20.1 ps at SS and 6.8 ps at FF. Most arcs are
 shorter in the grade, as synthesis and repair worked to the shorter period.
-The ``ack_`` setup and ``fw_`` clock-to-output arcs are 13.1 and 10.1 ps
-longer at SS. The input setup arcs stay well within the budgets, which leave
-519 ps before the edge at the west ports and 867 ps at the AXI4-Lite ports. In
-run 59 the flow's report by path class gives the grade 37.4 ps of setup slack
-at SS on its worst path, from ``lk_addr`` into the drain selection's
-eligibility registers, 40.4 ps on the ``lk_`` port paths into the mask banks'
-write pins and 137.7 ps on the ``st_`` and ``fw_`` outputs. Sign-off's worst
-setup slack at SS is +37.6 ps, on the same ``lk_addr`` path, and its worst
-hold slack at FF is +13.1 ps in functional mode and +12.0 ps in shift mode
-(run 59), above the +11.4 ps that the grade aims at. The parent times the
-grade with its own views, not with those of the final drop.
+The ``scan_in`` and ``rst_n`` setup arcs are 38.1 and 22.0 ps longer at SS,
+and the ``s_axi_`` and ``fw_`` clock-to-output arcs 12.0 and 9.4 ps. The input
+setup arcs stay well within the budgets, which leave 519 ps before the edge at
+the west ports and 867 ps at the AXI4-Lite ports. In run 60 the flow's report
+by path class on the final layout gives the grade 33.0 ps of setup slack at SS
+on its worst class, the ``st_`` and ``lk_`` inputs, 36.6 ps on the ``lk_``
+port paths into the mask banks' write pins and 181.6 ps on the ``st_`` and
+``fw_`` outputs. Sign-off's worst setup slack at SS is +34.6 ps, from
+``lk_addr[36]`` into a data bank's write pins, and its worst hold slack at FF
+is +13.4 ps in both modes (run 60), above the +11.4 ps that the grade aims at.
+The parent times the grade with its own views, not with those of the final
+drop.
 
 Clock latency
 ~~~~~~~~~~~~~
 
 The views carry the insertion delay from ``clk`` to the earliest and the
 latest sink as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-of ``clk``. For the rising edge they are, in the views of run 57 (the grade's:
-run 59):
+of ``clk``. For the rising edge they are, in the views of run 60:
 
 .. list-table::
    :header-rows: 1
@@ -645,32 +656,32 @@ run 59):
      - ``quire_sb_wc`` (ps)
      - ``quire_sb_wc_1150`` (ps)
    * - SS
-     - 238.4 to 288.6
-     - 244.2 to 284.1
+     - 244.3 to 280.2
+     - 244.4 to 286.7
    * - TT
-     - 178.2 to 216.6
-     - 182.0 to 211.9
+     - 182.7 to 209.5
+     - 182.3 to 216.6
    * - FF
-     - 144.5 to 177.0
-     - 146.1 to 173.0
+     - 147.3 to 170.9
+     - 146.0 to 177.9
 
-The falling edge's arcs are up to 15 ps longer in the grade, and the view
-check prints the larger of the two as the insertion delay on ``clk``
-(299.0 ps at SS). The project's clock-tree check on the grade's layout of
-run 59 gives 284.1 ps of insertion and 24.0 ps of skew over all sinks at SS,
-and 173.0 and 21.1 ps at FF, within the 350 ps and 80 ps of Clocks and
-resets. The port registers' 1,518 clock pins arrive at 261.4 to 283.0 ps at SS
-(mean 273.5 ps) and 154.5 to 169.3 ps at FF (mean 164.2 ps), 0.4 ps before
-and 0.7 ps after the mean of all the block's registers. The banks stay on the
-tree as in the final drop, with their mean 4.1 ps after the registers' mean at
-SS.
+The falling edge's arcs are up to 18.5 ps longer than the rising edge's in the
+grade (15.0 ps in the final drop), and the view check prints the larger of
+the two as the insertion delay on ``clk`` (305.2 ps at SS).
+The project's clock-tree check on the grade's layout of run 60 gives
+286.7 ps of insertion and 28.0 ps of skew over all sinks at SS, and 177.9 and
+26.5 ps at FF, within the 350 ps and 80 ps of Clocks and resets. The port
+registers' 1,518 clock pins arrive at 263.5 to 285.6 ps at SS (mean
+272.1 ps) and 156.2 to 176.9 ps at FF (mean 164.0 ps), 0.3 and 0.2 ps before
+the mean of all the block's registers. The banks stay on the tree as in the
+final drop, with their mean 6.0 ps after the registers' mean at SS.
 
 Power at 1,150 MHz
 ~~~~~~~~~~~~~~~~~~
 
 Each bank draws 1.2 mW at full rate at 937.5 MHz and 1.2 × 1150 / 937.5 =
 1.472 mW at the grade's clock, so the 18 banks count 26.5 mW, about 42 mA at
-0.63 V. In the sign-off of run 59, power at the workload at TT is 167.2 mW,
-of which 134.4 mW is counted in the banks, against 135.8 mW and 110.1 mW for
+0.63 V. In the sign-off of run 60, power at the workload at TT is 167.0 mW,
+of which 134.4 mW is counted in the banks, against 136.4 mW and 110.1 mW for
 the final drop. Static IR drop on the worst rail is 2.26% of the supply (VDD,
 15.8 mV), held to the same 3% inside the block.

@@ -909,7 +909,8 @@ layout as DEF, with the fast corner alone, the platform's via resistances,
 and the clock gate's views without the enable condition on their clock arcs,
 which would otherwise leave every register behind a gate unclocked in shift
 mode. On the layouts of run 57 this matched sign-off's worst hold to within
-0.05 ps in both modes. Each endpoint under +13.4 ps then gets one delay cell,
+0.05 ps in both modes, and on those of runs 60 and 61 the last check and
+sign-off agree to 0.01 ps. Each endpoint under +13.4 ps then gets one delay cell,
 sized to its shortfall, where setup at SS keeps 40 ps past the cell's cost.
 A bank input is a heavy load for a delay cell, so its cell goes in front of
 the driving gate's input that the worst hold path takes. Hold buffers on

@@ -7,6 +7,40 @@ GDS and its views at the flow's 8 threads, judges each by a whole
 ``signoff run --release``, runs the project's own checks on the same layout,
 and compares the final layouts' pins with the base's.
 
+After release 1.5: runs 60 and 61, not a release
+------------------------------------------------
+
+The readies' falling-edge reset synchronizer stage is now an ``SDFL`` scan
+flip-flop at the head of a chain, and every revision laid out from RTL takes a
+routed hold repair in both signed-off modes, whose finding and checking time
+as sign-off does, with a check that fails a layout under +11.4 ps at FF in
+either mode. ``quire_sb``, ``quire_sb_wc`` and the grade were laid out again
+from RTL (run 60), and ``quire_sb_wc_eco1`` is the ``COMBINE_OFF`` ECO on the
+new final drop (run 61). One ``make signoff SIGNOFF_FLAGS=--record`` in the
+working checkout, at the flow's 8 threads, judged each by a whole sign-off
+run and the own checks, one after the other (runs/26_scan_head_mode_hold.rst)::
+
+    quire_sb: layout and views built, SIGNOFF PASS, own checks 6 passed, 1 failed
+    quire_sb_wc: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    quire_sb_wc_eco1: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    quire_sb_wc_1150: layout and views built, SIGNOFF PASS, own checks 8 passed, 0 failed
+    pins and outline of the final layouts against the base: passed
+    make: *** [Makefile:229: signoff] Error 1
+
+    SIGNOFF PASS quire_sb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS quire_sb_wc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS quire_sb_wc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS quire_sb_wc_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 175 minutes and ended with exit status 2, since the base's own
+checks failed; the grade's and the metal-only change's layouts, the routed
+hold check's bad cases and a CI run went on beside it for its first 25
+minutes.
+
+No release run was made of these layouts: the base's own clock-tree check
+fails (its banks stayed on the tree, see below), and a release asks every own
+check to pass. Release 1.5 remains the last release.
+
 Release 1.5
 -----------
 
@@ -312,9 +346,9 @@ Layout
 ~~~~~~
 
 - Global route leaves overflowing gcell edges, all with free tracks, and
-  detailed routing ends with no violation in every revision: 9 in the base,
-  45 in the final drop and 16 in the speed grade on run 57's layouts (20, 57
-  and 7 in release 1.4). Nearly every edge is one track over, on the
+  detailed routing ends with no violation in every revision: 32 in the base,
+  163 in the final drop and 9 in the speed grade on run 60's layouts (9, 45
+  and 16 in release 1.5). Nearly every edge is one track over, on the
   horizontal layer over the west bank column, where only M6 crosses the
   banks (``scripts/route_crossings.py``, runs/21_clock_schedule.rst). The
   grade routes M6 at an adjustment of 0.15; the base and the final drop keep
@@ -341,10 +375,18 @@ Layout
   49.0% that the plan allows the final drop. The grade's limits ask only for
   the figure, so the floorplan check reports it for the grade and holds the
   final drop to the bound.
-- The store-in registers are now clocked through gates that the acceptance
-  opens, which delays their capture clock, and the input-port hold at FF is
-  +3.4 ps at sign-off in the final drop (+8.9 ps in the base, in shift mode),
-  where the flow's own extraction reads +12.7 ps. Sign-off's bound is met.
+- The store-in registers are clocked through gates that the acceptance
+  opens, which delays their capture clock, and the flow's own hold repair
+  reads their hold on its own extraction, which lies above sign-off's. Hold
+  at FF of +11.4 ps in every mode therefore rests on the routed repair in
+  both modes, which times as sign-off does and added 47, 16 and 5 delay
+  cells in the base, the final drop and the grade in run 60.
+- In the base, the clock schedule's guard kept the banks on the tree in run
+  60 (6 of 24 bank gates had 27.6 to 37.1 ps of setup slack at the tree,
+  under the 55 ps that the advance and guard need), so the banks lie +6.7 ps
+  from the registers' mean at SS against the plan's -35 ps, the clock-tree
+  check fails, and the census counts 3,516 hold buffers against 2,836 in run
+  57 (tb/pending).
 
 Function and verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -388,16 +430,6 @@ Function and verification
   new value there, as a tester that drives after the rising edge would have
   the head do, but the bench's result on that chain rests on that order of
   evaluation.
-- In the base, the clock schedule's guard kept the banks on the tree in run
-  60 (6 of 24 bank gates had 27.6 to 37.1 ps of setup slack at the tree,
-  under the 55 ps that the advance and guard need), so the banks lie +6.7 ps
-  from the registers' mean at SS against the plan's -35 ps, the clock-tree
-  check fails, and the census counts 3,516 hold buffers against 2,836 in run
-  57 (tb/pending).
-- The integration notes' arc tables, port arrivals and grade figures, and the
-  drop cost, still give the views and sign-off figures of runs 57 to 59. The
-  views of runs 60 and 61 were built and checked against their layouts, but
-  not compared with those tables.
 - ``scripts/view_arcs.py`` reads the rising-edge arcs only, so the falling-edge
   setup arc of ``rst_n`` is not in its tables.
 - A write to ``ERR_STATUS`` or a counter over an AXI4-Lite reset, and a

@@ -15,8 +15,8 @@ change adding `CTRL.COMBINE_OFF`), all at 937.5 MHz, and the speed grade
 
 ![Final layouts](runs/layout.png)
 
-Final layouts of `quire_sb` and `quire_sb_wc` of run 57 and `quire_sb_wc_1150`
-of run 59 (`make layout-picture`): banks in three columns, port units in the west strip
+Final layouts of `quire_sb`, `quire_sb_wc` and `quire_sb_wc_1150` of run 60
+(`make layout-picture`): banks in three columns, port units in the west strip
 (blue), control core (gold), drain registers on the east edge (green), CSRs in
 the southeast (teal), spare islands (black), clock trunk from the southwest
 corner (dark red).
@@ -24,27 +24,28 @@ corner (dark red).
 ## Targets and results
 
 Every figure is from one whole sign-off run of each revision on its layout of
-run 57 (`_eco1`: run 58, `_1150`: run 59), with the own checks on the same
-layout (runs/24_reset_entry_rtl.rst, runs/25_grade_shift_hold.rst). The
-release run of release 1.5 rebuilt the same final layouts byte for byte.
+run 60 (`_eco1`: run 61), with the own checks on the same layout
+(runs/26_scan_head_mode_hold.rst).
 
 | target | `quire_sb` | `quire_sb_wc` | `_eco1` | `_1150` | by |
 |---|---|---|---|---|---|
 | clock, SS, 5% OCV, 32 ps uncertainty | 937.5 MHz | 937.5 MHz | 937.5 MHz | 1,150 MHz | spec |
-| worst setup at SS | +63.9 ps | +114.0 ps | +111.5 ps | +37.6 ps | sign-off |
-| hold at FF, every mode (grade: at least +11.4 ps) | +8.9 ps | +3.4 ps | +3.3 ps | +12.0 ps (shift; functional +13.1) | sign-off |
+| worst setup at SS | +71.1 ps | +103.3 ps | +83.1 ps | +34.6 ps | sign-off |
+| hold at FF, every mode, at least +11.4 ps | +13.4 ps | +13.4 ps | +12.8 ps (shift; functional +13.4) | +13.4 ps (both modes) | sign-off |
 | port budgets (west, drain, ack, AXI4-Lite) | 430/530/480/1,070 ps met | met | met | 351/432/391/872 ps met | sign-off |
-| insertion at most 350 ps, SS | 290.4 ps | 288.6 ps | 288.6 ps | 284.1 ps | own check |
-| skew at most 80 ps, SS / FF, offsets counted | 59.6 / 39.5 ps | 33.7 / 23.3 ps | 33.7 / 23.3 ps | 24.0 / 21.1 ps | own check |
-| SLVT at most 28% of cells | 0.6% | 6.5% | 6.5% | 11.9% | own check |
-| hold cells | 2,836 | 3,549 | 3,549 | 3,624, and 3 shift-mode delay cells | census |
+| full scan: every flip-flop a scan flip-flop on one of 16 chains | met | met | met | met | own checks |
+| insertion at most 350 ps, SS | 283.4 ps | 280.2 ps | 280.2 ps | 286.7 ps | own check |
+| skew at most 80 ps, SS / FF, offsets counted | 30.3 / 19.1 ps | 21.5 / 17.6 ps | 21.5 / 17.6 ps | 28.0 / 26.5 ps | own check |
+| banks' clock offset from the registers' mean, SS | +6.7 ps, missed: the plan's -35 ps (pending) | 0 planned, met | 0 planned, met | 0 planned, met | own check |
+| SLVT at most 28% of cells | 0.7% | 7.3% | 7.3% | 11.3% | own check |
+| hold cells | 3,516, and 47 delay cells of the routed repair in both modes | 3,215, and 16 | 3,215, and 16 | 3,560, and 5 | census |
 | utilization, logic / with spares | 44.3% | 47.6 / 48.37% | same cells | 47.9 / 48.65% with spares, reported | own check |
-| power at the workload | 129.0 mW | 135.8 mW | 135.8 mW | 167.2 mW | sign-off |
+| power at the workload | 128.9 mW | 136.4 mW | 136.4 mW | 167.0 mW | sign-off |
 | static IR drop at most 3% | 1.78% | 1.85% | 1.85% | 2.26% | sign-off |
 | outline 95.31 x 190.62 um, same pins, rows, banks | reference | 0 of 3,926 pins differ | same | same | own check |
 | one line in, one lookup, one line out per cycle; forward in 5 cycles | 1,000 / 1,000 / 1,000 per 1,000; 4 cycles | same | same | same | bench |
 | no port accepts a transfer while the logic behind it is in reset | met | met | met | met | reset-entry bench |
-| global-route overflow (gcell edges, one track each) | 9 (pending) | 45 (pending) | the final drop's | 16 (pending) | flow |
+| global-route overflow (gcell edges, one track each) | 32 (pending) | 163 (pending) | the final drop's | 9 (pending) | flow |
 | DRC, LVS, routing | clean | clean | clean | clean | sign-off |
 
 Bank timing, power and drop rest on the banks' typical-only view and are
@@ -52,23 +53,23 @@ estimates.
 
 ## Status
 
-After release 1.4 the reset-entry fixes went into the RTL of every revision,
-the banks' setup checks took the plan's 10% derate, and each revision was
-laid out once more (runs 52 to 58). One whole sign-off run of each, one after
-the other, gave SIGNOFF PASS for all four: `quire_sb` 28 passed,
-`quire_sb_wc` 29 (faults 7 of 7), `quire_sb_wc_eco1` 30 (frozen 8 of 8,
-equiv 6 of 6, faults 3 of 3) and the grade 28. The own checks passed 7 of 7,
-8 of 8 and 8 of 8 on the first three. On the grade's layout of run 57 the hold
-census failed on a hold buffer on `test_mode`, and shift-mode hold at FF was
-+11.2 ps against the grade's +11.4 ps target. Run 59 takes the grade through a
-scripted hold repair in shift mode on its routed database (three delay cells
-added, that buffer taken out); its whole sign-off gave SIGNOFF PASS, 28
-passed, hold +12.0 ps, and the own checks passed 8 of 8. The final layouts'
-pins match the base's. Release 1.5 is commit 560a680: its release run from a
-clean clone (147 minutes) gave SIGNOFF PASS and passing own checks for all
-four, with the final DEFs of runs 57 to 59 byte for byte; its lock check found
-no locked limits beside the clone's folder and was not applicable there, and
-passed 3 of 3 for each revision in the working checkout. Release history and
+After release 1.5 the one falling-edge flip-flop, the first stage of the
+AXI4-Lite readies' reset synchronizer, became a scan flip-flop at the head of
+a chain, and every revision laid out from RTL took a hold repair at FF in both
+signed-off modes after routing, whose finding and checking time as sign-off
+does. `quire_sb`, `quire_sb_wc` and the grade were laid out again from RTL
+(run 60), and `quire_sb_wc_eco1` is the `COMBINE_OFF` ECO mapped onto the new
+final drop (run 61). One whole sign-off run of each with `--record`, one after
+the other, gave SIGNOFF PASS for all four: `quire_sb` 28 passed, `quire_sb_wc` 29 (faults 7 of 7),
+`quire_sb_wc_eco1` 30 (frozen 8 of 8, equiv 6 of 6, faults 3 of 3) and the
+grade 28. Hold at FF is at
+least +11.4 ps in every mode of every revision (+12.8 ps at the least, in
+`quire_sb_wc_eco1`'s shift mode). The own checks passed 8 of 8 for the final drop, its change and the grade, and 6 of 7
+for the base. In the base
+the clock schedule kept the banks on the tree, so its clock-tree check fails
+against the plan's bank advance (tb/pending). The final layouts' pins match
+the base's. These layouts are not
+a release; release 1.5 (commit 560a680) is the last one. Release history and
 the open items are in doc/releases.rst; tb/pending lists what is open.
 
 ## Commands
@@ -84,6 +85,7 @@ the open items are in doc/releases.rst; tb/pending lists what is open.
 | `make frozen-equivalence` | the base's and the final drop's netlists against the RTL that they were laid out from |
 | `make bench`, `make model` | the testbenches, and the Murphi models (outside CI) |
 | `make hold-census`, `make clock-tree` | hold cells by endpoint class, and insertion, skew and offsets |
+| `make mode-hold-bad` | the routed hold check in both modes on the layout before its repair, which must fail |
 | `make layout-picture` | the picture above |
 
 One whole `.ci/run` in a clean clone of d0511b6 with an empty HOME passed in
