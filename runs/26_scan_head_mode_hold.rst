@@ -124,13 +124,19 @@ sign-off runs below: the final DEFs came out byte for byte as in run 60
 (SHA-256 796d9694..., 140537c7... and 9f2fb9f4...), and ``quire_sb_wc_eco1``'s
 as ae0c58c8....
 
-``make mode-hold-bad`` times each layout before the stage and must see the
-check fail::
+``make mode-hold-bad`` times each layout before the stage (for
+``quire_sb_wc_eco1``, its start revision's) and must see the check fail; in
+this session, for ``quire_sb``, ``quire_sb_wc``, the grade and
+``quire_sb_wc_eco1``::
 
-    quire_sb          func 9.02 ps is under the target of 11.4 ps and 0.2 ps: fails as it must
-    quire_sb_wc       shift 11.36 ps is under the target: fails as it must
-    quire_sb_wc_1150  func 8.29 ps is under the target: fails as it must
-    quire_sb_wc_eco1  (its start revision's layout before the stage) shift 11.36 ps: fails as it must
+    mode_hold_eco: check, hold in func mode at FF 9.02 ps is under the target of 11.4 ps and 0.2 ps
+    mode-hold-bad: the check fails as it must
+    mode_hold_eco: check, hold in shift mode at FF 11.36 ps is under the target of 11.4 ps and 0.2 ps
+    mode-hold-bad: the check fails as it must
+    mode_hold_eco: check, hold in func mode at FF 8.29 ps is under the target of 11.4 ps and 0.2 ps
+    mode-hold-bad: the check fails as it must
+    mode_hold_eco: check, hold in shift mode at FF 11.36 ps is under the target of 11.4 ps and 0.2 ps
+    mode-hold-bad: the check fails as it must
 
 Sign-off
 --------
