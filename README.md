@@ -33,7 +33,7 @@ run 60 (`_eco1`: run 61), with the own checks on the same layout
 | worst setup at SS | +71.1 ps | +103.3 ps | +83.1 ps | +34.6 ps | sign-off |
 | hold at FF, every mode, at least +11.4 ps | +13.4 ps | +13.4 ps | +12.8 ps (shift; functional +13.4) | +13.4 ps (both modes) | sign-off |
 | port budgets (west, drain, ack, AXI4-Lite) | 430/530/480/1,070 ps met | met | met | 351/432/391/872 ps met | sign-off |
-| full scan: every flip-flop a scan flip-flop on one of 16 chains | met | met | met | met | own checks |
+| full scan: every flip-flop a scan flip-flop, every one in use on one of 16 chains (unused spare registers on none) | met | met | met | met | own checks |
 | insertion at most 350 ps, SS | 283.4 ps | 280.2 ps | 280.2 ps | 286.7 ps | own check |
 | skew at most 80 ps, SS / FF, offsets counted | 30.3 / 19.1 ps | 21.5 / 17.6 ps | 21.5 / 17.6 ps | 28.0 / 26.5 ps | own check |
 | banks' clock offset from the registers' mean, SS | +6.7 ps, missed: the plan's -35 ps (pending) | 0 planned, met | 0 planned, met | 0 planned, met | own check |
@@ -60,15 +60,14 @@ signed-off modes after routing, whose finding and checking time as sign-off
 does. `quire_sb`, `quire_sb_wc` and the grade were laid out again from RTL
 (run 60), and `quire_sb_wc_eco1` is the `COMBINE_OFF` ECO mapped onto the new
 final drop (run 61). One whole sign-off run of each with `--record`, one after
-the other, gave SIGNOFF PASS for all four: `quire_sb` 28 passed, `quire_sb_wc` 29 (faults 7 of 7),
-`quire_sb_wc_eco1` 30 (frozen 8 of 8, equiv 6 of 6, faults 3 of 3) and the
-grade 28. Hold at FF is at
-least +11.4 ps in every mode of every revision (+12.8 ps at the least, in
-`quire_sb_wc_eco1`'s shift mode). The own checks passed 8 of 8 for the final drop, its change and the grade, and 6 of 7
-for the base. In the base
-the clock schedule kept the banks on the tree, so its clock-tree check fails
-against the plan's bank advance (tb/pending). The final layouts' pins match
-the base's. These layouts are not
+the other, gave SIGNOFF PASS for all four: `quire_sb` 28 passed, `quire_sb_wc`
+29 (faults 7 of 7), `quire_sb_wc_eco1` 30 (frozen 8 of 8, equiv 6 of 6, faults
+3 of 3) and the grade 28. Hold at FF is at least +11.4 ps in every mode of
+every revision (+12.8 ps at the least, in `quire_sb_wc_eco1`'s shift mode).
+The own checks passed 8 of 8 for the final drop, its change and the grade, and
+6 of 7 for the base. In the base the clock schedule kept the banks on the
+tree, so its clock-tree check fails against the plan's bank advance
+(tb/pending). The final layouts' pins match the base's. These layouts are not
 a release; release 1.5 (commit 560a680) is the last one. Release history and
 the open items are in doc/releases.rst; tb/pending lists what is open.
 
