@@ -87,9 +87,9 @@ the open items are in doc/releases.rst; tb/pending lists what is open.
 | `make mode-hold-bad` | the routed hold check in both modes on the layout before its repair, which must fail |
 | `make layout-picture` | the picture above |
 
-One whole `.ci/run` in a clean clone of 66c0fc2 with an empty HOME passed in
-937 s (16 minutes) on this machine, with the routed hold check's bad cases of
-two revisions running beside it, within the 20 minutes aimed at.
+One whole `.ci/run` in a clean clone of cfa0ab0 with an empty HOME passed in
+905 s (15 minutes) on this machine, with nothing else running, within the 20
+minutes aimed at.
 
 ## Tools
 
